@@ -2,45 +2,44 @@ Tulear-RX interface manual
 ==========================
 
 Tulear-RX receives Wireless M-Bus frames on 32 channels and holds them for a host,
-which reads them and sets the receiver up over an SPI slave. This manual gives
-every port, the SPI protocol and every register.
+which reads them and sets the receiver up over an SPI slave.
 
 Ports
 -----
 
-=================  =====  =======  ==================================================
-port               dir    edge     function
-=================  =====  =======  ==================================================
-``adc_data[11:0]`` in     west     ADC samples, two's complement, 51.2 Msps
-``adc_clk``        in     west     ADC forwarded clock, clk_adc
-``adc_ovr``        in     north    ADC overrange
-``clk_core``       in     south    core clock, 140 MHz
-``rst_n``          in     south    reset, active low, asynchronous
-``bist_en``        in     south    memory BIST request, active high
-``bist_done``      out    south    BIST finished
-``bist_fail``      out    south    BIST found a fault
-``spi_sclk``       in     east     SPI clock, up to 12.5 MHz
-``spi_cs_n``       in     east     SPI chip select, active low
-``spi_mosi``       in     east     SPI data in
-``spi_miso``       out    east     SPI data out
-``host_irq``       out    east     interrupt, active high
-``test_mode``      in     north    test mode: clock gates open, reset synchronizers bypassed
-``scan_en``        in     north    scan shift enable
-``scan_in[3:0]``   in     north    scan chain inputs
-``scan_out[3:0]``  out    north    scan chain outputs
-=================  =====  =======  ==================================================
+===================  =====  =======  ==================================================
+port                 dir    edge     function
+===================  =====  =======  ==================================================
+``adc_data[11:0]``   in     west     ADC samples, two's complement, 51.2 Msps
+``adc_clk``          in     west     ADC forwarded clock, clk_adc
+``adc_ovr``          in     north    ADC overrange
+``clk_core``         in     south    core clock, 140 MHz
+``rst_n``            in     south    reset, active low, asynchronous
+``bist_en``          in     south    memory BIST request, active high
+``bist_done``        out    south    BIST finished
+``bist_fail``        out    south    BIST found a fault
+``spi_sclk``         in     east     SPI clock, up to 12.5 MHz
+``spi_cs_n``         in     east     SPI chip select, active low
+``spi_mosi``         in     east     SPI data in
+``spi_miso``         out    east     SPI data out
+``host_irq``         out    east     interrupt, active high
+``test_mode``        in     north    test mode (clock gates open, reset synchronizers bypassed)
+``scan_en``          in     north    scan shift enable
+``scan_in[3:0]``     in     north    scan chain inputs
+``scan_out[3:0]``    out    north    scan chain outputs
+===================  =====  =======  ==================================================
 
 ``test_mode``, ``scan_en`` and ``scan_in`` must be low in functional operation.
+Every output is driven at all times. ``spi_miso`` is low whenever the slave has no
+read data to send, so it cannot share a line with another slave.
 
 SPI protocol
 ------------
 
-The slave works in SPI mode 0: ``spi_sclk`` idles low, ``spi_mosi`` is sampled on
+The slave works in SPI mode 0. ``spi_sclk`` idles low, ``spi_mosi`` is sampled on
 the rising edge and ``spi_miso`` changes on the falling edge. Bytes are sent most
 significant bit first. A transaction starts with the fall of ``spi_cs_n`` and ends
-with its rise; ``spi_cs_n`` must be high for at least 200 ns between transactions.
-After ``rst_n`` is released, the first transaction accepted is the one that starts
-after ``spi_cs_n`` was seen high.
+with its rise. ``spi_sclk`` may pause at any point of a transaction.
 
 ==========  =================================================================  ===========================
 command     bytes on ``spi_mosi``                                              bytes on ``spi_miso``
@@ -49,43 +48,256 @@ command     bytes on ``spi_mosi``                                              b
 ``0x02``    read: command, address, dummy byte, then any bytes                 zero until the dummy ends, then data halfwords, high byte first
 ==========  =================================================================  ===========================
 
-Every halfword of a write burst is written to the same address, in order. Every
-halfword of a read burst is a new read of the same address, so a burst on
-``FRAME_DATA`` reads a frame. A write halfword that is cut short by ``spi_cs_n``
-is discarded. Any other command is ignored until ``spi_cs_n`` rises, and
-``spi_miso`` then stays low. Raising ``spi_cs_n`` inside a transaction ends it at
-once and leaves no request behind.
+Every halfword of a write burst is written to the same address, in order. A write
+halfword takes effect once its sixteenth bit has been clocked in. A halfword that
+is cut short by ``spi_cs_n`` is discarded.
+
+Every halfword of a read burst is a new read of the same address, so a burst on
+``FRAME_DATA`` reads a frame. The value is fetched while the byte before it is
+shifted in, and the halfword counts as read when the host clocks its first bit. A
+halfword that was fetched but not started, because ``spi_cs_n`` rose first, is not
+lost, and on ``FRAME_DATA`` the next read returns it. A read halfword cut short
+after its first bit is lost.
+
+Any command other than ``0x01`` and ``0x02`` is ignored until ``spi_cs_n`` rises.
+Raising ``spi_cs_n`` inside a transaction ends it at once and leaves no request
+behind.
+
+SPI timing
+~~~~~~~~~~
+
+The figures hold at the pads, with 10 pF on ``spi_miso``.
+
+==============================================================  ========  ========
+parameter                                                       min       max
+==============================================================  ========  ========
+``spi_sclk`` period                                             80 ns
+``spi_sclk`` high time, low time                                40 ns
+``spi_mosi`` setup before the rising edge of ``spi_sclk``       12 ns
+``spi_mosi`` hold after the rising edge of ``spi_sclk``         10 ns
+``spi_miso`` valid after the falling edge of ``spi_sclk``                 12 ns
+``spi_miso`` hold after the falling edge of ``spi_sclk``        1 ns
+fall of ``spi_cs_n`` to the first rising edge of ``spi_sclk``   40 ns
+last falling edge of ``spi_sclk`` to the rise of ``spi_cs_n``   40 ns
+``spi_cs_n`` high time between transactions                     200 ns
+rise of ``rst_n`` to the fall of ``spi_cs_n``                   200 ns
+==============================================================  ========  ========
+
+``spi_sclk`` must be low while ``spi_cs_n`` changes. The time from the fall of
+``spi_cs_n`` to the first rising edge is a recovery time, because the fall of
+``spi_cs_n`` releases the slave's shift logic. The 200 ns after ``rst_n`` and
+between transactions let the core see ``spi_cs_n`` high.
 
 Registers
 ---------
 
 Registers are 16 bits wide. Bits not listed read as zero and ignore writes.
+Addresses not listed read as zero and ignore writes.
 
-=========  ===============  ======  ===========  ===============================================
-address    name             access  reset        contents
-=========  ===============  ======  ===========  ===============================================
-``0x00``   ``ID``           R       ``0x7152``   design identifier
-``0x01``   ``CONTROL``      RW      ``0x0000``   [0] ``irq_enable``, [1] ``soft_reset_adc``, [2] ``soft_reset_dsp``, [3] ``coef_valid``
-``0x02``   ``STATUS``       R/W1C   ``0x0000``   [0] ``frame_ready``, [1] ``store_full``, [2] ``adc_ovr`` (sticky, W1C), [3] ``bist_done``, [4] ``bist_fail``, [5] ``dsp_ready``, [6] ``adc_running``
-``0x03``   ``FRAME_COUNT``  R       0            queued frames, 0 to 15
-``0x04``   ``FLAG_DROPS``   R/W     0            flags dropped with every decoder busy; any write clears the three counters
-``0x05``   ``STORE_DROPS``  R/W     0            flags dropped with no free frame slot
-``0x06``   ``CRC_ERRORS``   R/W     0            frames removed after a failed CRC or an invalid code
-``0x07``   ``BUSY``         R       0            decoders holding a frame, one bit each
-``0x08``   ``NCO_LO``       RW      ``0x0000``   NCO word [15:0]
-``0x09``   ``NCO_HI``       RW      ``0x3580``   NCO word [31:16]; a write sends the NCO word and ``ADC_CONFIG`` to the front end
-``0x0A``   ``ADC_CONFIG``   RW      see unit     [3:0] ``cic_shift``, [4] ``adc_enable``; a write sends both to the front end
-``0x0B``   ``THRESH_S``     RW      see unit     S correlation threshold [9:0]
-``0x0C``   ``THRESH_T``     RW      see unit     T correlation threshold [9:0]
-``0x0D``   ``THRESH_C``     RW      see unit     C correlation threshold [9:0]
-``0x0E``   ``COEF_ADDR``    RW      0            next tap index [7:0]; steps after each ``COEF_DATA`` write
-``0x0F``   ``COEF_DATA``    W       ---          tap value, written to the coefficient memory at ``COEF_ADDR``
-``0x10``   ``TIME_HI``      R       0            ``block_count`` [31:16]; reading it latches [15:0] for ``TIME_LO``
-``0x11``   ``TIME_LO``      R       0            latched ``block_count`` [15:0]
-``0x12``   ``SYNC_LATENCY`` R/W     0            [12:8] largest, [4:0] smallest core cycles from channel sample to sync flag since the last write; any write clears
-``0x20``   ``FRAME_DATA``   R       0            next halfword of the oldest queued frame, zero when there is none
-``0x21``   ``FRAME_POP``    W       ---          writing 1 releases the oldest frame
-=========  ===============  ======  ===========  ===============================================
+=========  ================  ======  ===========  ===============================================
+address    name              access  reset        contents
+=========  ================  ======  ===========  ===============================================
+``0x00``   ``ID``            R       ``0x7152``   design identifier
+``0x01``   ``CONTROL``       RW      ``0x0000``   [0] ``irq_enable``, [1] ``soft_reset_adc``, [2] ``soft_reset_dsp``, [3] ``coef_valid``
+``0x02``   ``STATUS``        R/W1C   ``0x0000``   [0] ``frame_ready``, [1] ``store_full``, [2] ``adc_ovr`` (sticky, W1C), [3] ``bist_done``, [4] ``bist_fail``, [5] ``dsp_ready``, [6] ``adc_running``
+``0x03``   ``FRAME_COUNT``   R       0            queued frames, 0 to 15
+``0x04``   ``FLAG_DROPS``    R/W     0            flags dropped with every decoder busy; any write clears the three counters
+``0x05``   ``STORE_DROPS``   R/W     0            flags dropped with no free frame slot; any write clears the three counters
+``0x06``   ``CRC_ERRORS``    R/W     0            frames removed after a failed CRC or an invalid code; any write clears the three counters
+``0x07``   ``BUSY``          R       0            decoders holding a frame, one bit each
+``0x08``   ``NCO_LO``        RW      ``0x0000``   NCO word [15:0]
+``0x09``   ``NCO_HI``        RW      ``0x3580``   NCO word [31:16]; a write sends the NCO word and ``ADC_CONFIG`` to the front end
+``0x0A``   ``ADC_CONFIG``    RW      ``0x001C``   [3:0] ``cic_shift``, [4] ``adc_enable``; a write sends the NCO word and both fields to the front end
+``0x0B``   ``THRESH_S``      RW      ``0x00C0``   S correlation threshold [9:0]
+``0x0C``   ``THRESH_T``      RW      ``0x00C0``   T correlation threshold [9:0]
+``0x0D``   ``THRESH_C``      RW      ``0x00C0``   C correlation threshold [9:0]
+``0x0E``   ``COEF_ADDR``     RW      0            next tap index [7:0]; steps when a tap has been written
+``0x0F``   ``COEF_DATA``     W       none         tap value, written to the coefficient memory at ``COEF_ADDR``
+``0x10``   ``TIME_HI``       R       0            ``block_count`` [31:16]; reading it latches [15:0] for ``TIME_LO``
+``0x11``   ``TIME_LO``       R       0            latched ``block_count`` [15:0]
+``0x12``   ``SYNC_LATENCY``  R/W     0            [12:8] largest, [4:0] smallest core cycles from channel sample to sync flag since the last write; any write clears
+``0x20``   ``FRAME_DATA``    R       0            next halfword of the oldest queued frame, zero when there is none
+``0x21``   ``FRAME_POP``     W       none         writing 1 to bit 0 releases the oldest frame
+=========  ================  ======  ===========  ===============================================
+
+The reset values of ``ADC_CONFIG`` and of the three thresholds are parameters of
+``rx_core``. They follow the front end's and the correlator's sections of the
+specification.
 
 ``host_irq`` is high while ``CONTROL.irq_enable`` and ``STATUS.frame_ready`` are
-both set.
+both set. It follows them within two core cycles.
+
+Status bits
+~~~~~~~~~~~
+
+``frame_ready`` is set while ``FRAME_COUNT`` is not zero, and ``store_full``
+while it is 15. ``adc_ovr`` is set by an overrange of the ADC and stays set until
+the host writes 1 to it. ``bist_done`` and ``bist_fail`` are copies of the pads.
+``dsp_ready`` is set when the datapath is out of reset and its memories have been
+cleared. ``adc_running`` is set while the front end is out of reset. Every bit
+but ``adc_ovr`` follows the hardware and ignores writes.
+
+The three counters saturate at ``0xFFFF``. They are held at zero while the
+datapath is in reset.
+
+Register timing
+~~~~~~~~~~~~~~~
+
+A write takes effect about 5 core cycles (40 ns) after the last rising edge of its
+halfword. A write to ``NCO_HI`` or ``ADC_CONFIG`` reaches the front end about four
+ADC clock cycles later. The first halfword of a read burst returns the value at
+the end of the address byte. Each later halfword returns the value at the first
+bit of the halfword before it.
+
+``TIME_HI`` latches ``block_count`` at the first ``TIME_HI`` read of a
+transaction. Every halfword of that transaction returns the latched bits [31:16],
+and later ``TIME_LO`` reads return the latched bits [15:0]. Reading ``TIME_HI`` in
+a transaction of its own and then ``TIME_LO`` gives one consistent timestamp.
+
+Frame reads
+~~~~~~~~~~~
+
+A frame is read from ``FRAME_DATA`` as halfwords in the order that the
+specification gives (header ``h0`` to ``h3``, then the frame bytes). Each halfword
+read steps the read position. ``h1`` gives the number of frame bytes, so the host
+knows how many halfwords remain. It can read the frame in one burst or in several
+transactions. Reads past the end of the frame return undefined data. A write of 1
+to ``FRAME_POP`` releases the frame and moves the read position to the start of
+the next one. ``FRAME_DATA`` reads zero, and ``FRAME_POP`` is ignored, while
+``FRAME_COUNT`` is zero.
+
+Filter taps
+~~~~~~~~~~~
+
+The host writes ``COEF_ADDR`` once and then the 256 taps to ``COEF_DATA``, in one
+burst or in several. Each ``COEF_DATA`` write is taken into a one-tap buffer and
+written to the coefficient memory within 100 core cycles, after which
+``COEF_ADDR`` steps by one and wraps from 255 to 0. A write to ``COEF_DATA`` or
+``COEF_ADDR`` that arrives while a tap is still in the buffer waits in the
+slave's request register until the tap has been written, so no tap is lost. At
+12.5 MHz a halfword takes 179 core cycles, so the wait never delays the host. The
+host sets ``CONTROL.coef_valid`` when all 256 taps are loaded. Sync flags are
+masked until then.
+
+Memory BIST
+-----------
+
+BIST is started by raising ``bist_en`` and runs while it stays high. It runs
+March C- twice on all ten memories in parallel, first with an all-zeros
+background and then with a checkerboard one, which takes 5,124 core cycles
+(36.6 us). ``bist_fail`` rises at the first mismatch. ``bist_done`` rises when
+the test has ended and ``bist_fail`` is final. Both stay until ``bist_en`` falls.
+Lowering ``bist_en`` before ``bist_done`` stops the test.
+
+The datapath is held in reset from the start of BIST until the memories have been
+cleared after ``bist_en`` falls (256 core cycles). The start of BIST clears
+``CONTROL.coef_valid``, and the test overwrites the filter taps, so the host must
+load them again afterwards. The registers and SPI keep working during BIST.
+
+Resets
+------
+
+``rst_n`` resets every domain at once. Each of ``soft_reset_adc``,
+``soft_reset_dsp`` and ``spi_cs_n`` resets one part alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - reset
+     - what it resets
+     - what the rest of the chip sees
+   * - ``rst_n`` low
+     - everything, asynchronously
+     - ``spi_miso``, ``host_irq``, ``bist_done`` and ``bist_fail`` low
+   * - ``CONTROL.soft_reset_adc`` set
+     - ADC front end, except its copy of the configuration
+     - the channelizer takes no samples, ``STATUS.adc_running`` falls, the block count stops
+   * - ``CONTROL.soft_reset_dsp`` set
+     - channelizer, discriminator, correlator, decoders, frame store
+     - the queue is emptied, the counters read zero, ``STATUS.dsp_ready`` falls, registers and SPI keep their state
+   * - ``spi_cs_n`` high
+     - SPI shift register, bit counter and command state
+     - a request already passed to the registers completes
+
+After ``rst_n`` rises, the parts leave reset in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - time after the rise of ``rst_n``
+     - event
+   * - 2 core cycles
+     - registers, interrupt and BIST controller run, and the clear of the memories starts
+   * - 2 ADC cycles
+     - the front end runs, and ``STATUS.adc_running`` rises two core cycles later
+   * - 200 ns
+     - the first SPI transaction may start
+   * - about 262 core cycles
+     - memories cleared (256 cycles), datapath out of reset, ``STATUS.dsp_ready`` rises
+
+After ``soft_reset_dsp`` is cleared, the memories are cleared in the same way and
+``dsp_ready`` rises about 262 core cycles later. After ``soft_reset_adc`` is
+cleared, the front end runs again with the last configuration that was written,
+since its copy is kept. An ``rst_n`` pulse while ``spi_cs_n`` is low ends the
+transaction, and the slave ignores all further bits until ``spi_cs_n`` has risen.
+The first transaction after ``rst_n`` is accepted only if ``spi_cs_n`` was high
+for the 200 ns after ``rst_n`` rose.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - access while that part is in reset
+     - outcome
+   * - SPI bits with ``rst_n`` low
+     - ignored until ``spi_cs_n`` has risen after ``rst_n``
+   * - ``FRAME_DATA``, datapath in reset
+     - reads zero, and the read position does not move
+   * - ``FRAME_COUNT``, datapath in reset
+     - reads zero, as do ``frame_ready`` and ``store_full``
+   * - ``FRAME_POP``, datapath in reset
+     - ignored
+   * - ``COEF_DATA``, datapath in reset
+     - discarded, and ``COEF_ADDR`` does not step
+   * - tap in the buffer when the datapath enters reset
+     - discarded, and ``COEF_ADDR`` does not step
+   * - counter clear, datapath in reset
+     - ignored (the counters are zero)
+   * - ADC samples, front end in reset
+     - none arrive, and the channelizer waits
+   * - ``NCO_HI`` or ``ADC_CONFIG`` write, front end in ``soft_reset_adc``
+     - accepted, because the front end's copy of the configuration is reset by ``rst_n`` only, and used when the front end runs again
+
+The host can poll ``STATUS.dsp_ready`` before it loads taps or reads frames.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - host read and decoder write on one frame-store bank in one cycle
+     - The host reads only queued frames and a decoder writes only its own reserved slot, so they never touch one word. The order is free and the host's halfword is unchanged.
+   * - W1C write of ``STATUS.adc_ovr`` in the cycle of a new overrange
+     - The bit stays set.
+   * - counter clear in the cycle of a counted event
+     - The counter reads zero and the event is not counted.
+   * - ``SYNC_LATENCY`` write in the cycle of a sync flag
+     - The register reads zero and the flag is not measured.
+   * - ``CONTROL.coef_valid`` write of 1 during BIST
+     - The bit stays clear.
+   * - two sync flags for the last free decoder
+     - Flags leave the correlator at most one a cycle. The first takes the decoder, and the second is dropped and counted in ``FLAG_DROPS`` unless the ownership rule applies to it.
+   * - two decoders finishing in one cycle
+     - Both frames are queued, the lower-numbered decoder's first.
+   * - sync flag while the frame store is full
+     - The flag is dropped and counted in ``STORE_DROPS``, and no decoder is taken.
+   * - ``COEF_DATA`` write against a MAC read of the coefficient memory
+     - The tap is written in a cycle in which the MAC does not read the memory, so the MAC reads either the old or the new tap. Which one a block in progress uses is free.
