@@ -25,9 +25,10 @@ set_input_delay -clock clk_adc -min 1.0 [get_ports {adc_data[*] adc_ovr}]
 
 # spi mode 0: the host launches mosi and cs_n on the falling sclk edge and
 # samples miso on the rising one, so the cs_n budget times the recovery of
-# the spi clear against the first rising edge
+# the spi clear against the first rising edge. The minimum is the 10 ns hold
+# after the rising edge, counted from the falling one.
 set_input_delay -clock clk_spi -clock_fall -max 28.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock clk_spi -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock clk_spi -clock_fall -min -30.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock clk_spi -max 28.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
