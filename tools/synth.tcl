@@ -1,0 +1,46 @@
+lassign $argv out_dir num_decoders threads view
+
+set_thread_count $threads
+
+# slow corner, cells first for the units
+foreach lib $::env(LIB_SLOW) {
+    read_liberty $lib
+}
+read_lef -tech $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+
+# pads stand only where the rtl places them, and the clock gates only through
+# their wrapper, so neither may be picked for mapping
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# registers keep their names and polarity for the equivalence and rtl checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# the unit view groups cells under their modules only to count them
+if {$view eq "units"} {
+    set_keep_hierarchy -all -across
+}
+
+read_rtl -top tulear_rx -parameter NUM_DECODERS=$num_decoders $::env(RTL)
+read_sdc -read_dir constraints constraints/func.sdc
+
+if {$view eq "units"} {
+    synthesize
+    write_netlist -flat -paths $out_dir/tulear_rx.v
+    report_design_area > $out_dir/area.rpt
+    return
+}
+
+synthesize -stages $out_dir/stages
+
+write_netlist -flat $out_dir/tulear_rx.v
+write_register_record -flat $out_dir/registers.txt
+
+report_worst_slack -max > $out_dir/setup.rpt
+report_tns > $out_dir/tns.rpt
+report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.rpt
+report_design_area > $out_dir/area.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_results > $out_dir/results.rpt

@@ -1,0 +1,47 @@
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+CHECK_THREADS ?= 4
+
+PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+SIM = poppy sim
+
+EQ_DIR := $(BUILD)/eqcheck
+EQ_NETLIST ?= $(PLACED_NETLIST)
+
+.PHONY: synth synth-units eqcheck
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	RTL="$(RTL)" LIB_SLOW="$(LIB_SLOW)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(NUM_DECODERS) $(SYNTH_THREADS) flat > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|Warning" $(SYNTH_DIR)/synth.log | grep -v OUT-012 || true
+
+synth-units: $(SYNTH_DIR)/units/unit_cells.txt
+
+$(SYNTH_DIR)/units/unit_cells.txt: $(RTL) $(SDC) tools/synth.tcl scripts/unit_cells.tcl
+	rm -rf $(SYNTH_DIR)/units
+	mkdir -p $(SYNTH_DIR)/units
+	RTL="$(RTL)" LIB_SLOW="$(LIB_SLOW)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	gatesyn tools/synth.tcl $(SYNTH_DIR)/units $(NUM_DECODERS) $(SYNTH_THREADS) units > $(SYNTH_DIR)/units/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }
+	tclsh scripts/unit_cells.tcl $(SYNTH_DIR)/units/$(TOP).v > $@
+	cat $@
+
+# the checker refuses paths through links and inputs in its own folder, so it
+# runs in the resolved folder with its inputs one level below
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIB_SLOW)) -G NUM_DECODERS=$(NUM_DECODERS) \
+		--remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	tclsh tools/drop_port.tcl scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(foreach lib,$(LIB_SLOW),'"'"'$(lib)'"'"',)|' -e 's|,\]|]|' \
+		-e 's|@THREADS@|$(CHECK_THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep "Verdict" eqcheck.out; exit $$status
