@@ -1,0 +1,195 @@
+Discriminator
+=============
+
+The discriminator turns each channel sample into a soft-chip record. It finds the
+phase and magnitude of the sample with a CORDIC, takes the phase step since the
+previous sample of the same channel, removes that channel's carrier offset and
+integrates the result over one T/C chip and, at S steps, over one S chip. The
+state of every channel lives in ``u_chstate``, so the logic holds no per-channel
+registers. A record leaves exactly 10 cycles after its channel sample.
+
+Ports
+-----
+
+======================  ======  ===============================================================
+signal                  dir     meaning
+======================  ======  ===============================================================
+``ch_valid``            in      channel sample present, at least 8 cycles after the previous one
+``ch_index[4:0]``       in      channel, 0 first in every block
+``ch_i[15:0]``          in      in-phase part, two's complement
+``ch_q[15:0]``          in      quadrature part, two's complement
+``ch_tag[7:0]``         in      low bits of the channelizer's cycle counter
+``block_count[31:0]``   in      block index ``m`` of the sample
+``chstate_req``         out     ``u_chstate`` access
+``chstate_we``          out     write
+``chstate_addr[5:0]``   out     channel in [5:1], word in [0]
+``chstate_wdata[63:0]`` out     write data
+``chstate_rdata[63:0]`` in      read data, two cycles after the read
+``sc_valid``            out     one-cycle pulse, 10 cycles after ``ch_valid``
+``sc_channel[4:0]``     out     channel
+``sc_phase[1:0]``       out     T/C timing phase, ``m mod 4``
+``sc_tc[3:0]``          out     T/C soft chip, two's complement, -7 to 7
+``sc_s_step``           out     the sample completes an S quarter chip
+``sc_s_phase[1:0]``     out     S phase of that step, zero without a step
+``sc_s[3:0]``           out     S soft chip, -7 to 7, zero without a step
+``sc_rssi[7:0]``        out     signal strength
+``sc_tag[7:0]``         out     ``ch_tag`` of the sample
+======================  ======  ===============================================================
+
+The ``sc_*`` fields hold their values from the ``sc_valid`` cycle until the next
+record. The control registers are reset by ``rst_n``, which is ``dsp_rst_n`` in
+``rx_core``. The data registers have no reset and are unknown until the first
+sample has passed through them. The clear sequence that precedes every release of
+that reset leaves ``u_chstate`` all zero, which is the start state below.
+
+Arithmetic
+----------
+
+All values are integers. ``wN(x)`` reduces ``x`` to an ``N``-bit two's complement
+value, ``>>`` is an arithmetic shift (floor) and ``clamp7(x)`` limits ``x`` to
+-7 to 7. Phase is counted in 1/4096 of a turn, so one unit of frequency is
+400 kHz / 4096 = 97.66 Hz at the channel rate.
+
+CORDIC
+~~~~~~
+
+The input is scaled by 4 to keep two guard bits. A sample in the left half-plane
+is turned by half a turn with a ones' complement, which is 1/4 LSB short of a
+negation:
+
+.. code-block:: none
+
+   if i < 0:  x = ~(4*i), y = ~(4*q), z = 2048
+   else:      x = 4*i,    y = 4*q,    z = 0
+
+Seven vectoring iterations follow, ``k`` = 0 to 6, with the angles ``A`` = 512,
+302, 160, 81, 41, 20, 10:
+
+.. code-block:: none
+
+   if y >= 0:  x, y, z = x + (y >> k), y - (x >> k), z + A[k]
+   else:       x, y, z = x - (y >> k), y + (x >> k), z - A[k]
+
+``x`` stays below 2^19 and ``|y|`` at most 2^17. The phase is ``z mod 4096``,
+within 12 units of the true angle. The magnitude ``x`` carries the CORDIC gain of
+1.6467.
+
+RSSI
+~~~~
+
+With ``a = x >> 2``, the RSSI is zero for ``a = 0`` and otherwise
+
+.. code-block:: none
+
+   rssi = 8*e + (((8*a) >> e) & 7)      e = index of the leading one of a
+
+which is 8 log2(a) to within a piecewise-linear error, 0.753 dB a step. A
+full-scale sample gives about 130.
+
+Channel state
+~~~~~~~~~~~~~
+
+=====  ========  =====  ====================================================
+word   bits      name   contents
+=====  ========  =====  ====================================================
+0      [11:0]    p      phase of the previous sample
+0      [29:12]   o      carrier offset, in 1/64 frequency units, two's complement
+0      [43:30]   a      S quarter being summed, w14
+0      [57:44]   q1     last completed S quarter, w14
+0      [63:58]          zero
+1      [11:0]    g1     corrected frequency of the previous sample, w12
+1      [23:12]   g2     the one before
+1      [35:24]   g3     the one before that
+1      [49:36]   q2     second-last S quarter, w14
+1      [63:50]   q3     third-last S quarter, w14
+=====  ========  =====  ====================================================
+
+Soft chips
+~~~~~~~~~~
+
+For a sample of phase ``z`` the frequency corrected for the carrier offset and
+the T/C soft chip are
+
+.. code-block:: none
+
+   g  = w12(z - p - (o >> 6))
+   tc = clamp7((g + g1 + g2 + g3 + 128) >> 8)
+
+so ``tc`` is the rounded sum over the last four samples, one T/C chip, and a
+deviation of 50 kHz (512 units a sample) gives 7. The S soft chip sums the last
+four S quarters, which is one S chip of 12 or 13 samples:
+
+.. code-block:: none
+
+   s = clamp7((g + a + q1 + q2 + q3 + 256) >> 9)     at an S step, else 0
+
+A positive soft chip is a frequency above the channel centre.
+
+The state written back is
+
+.. code-block:: none
+
+   p' = z,  o' = w18(o + g),  g1' = g, g2' = g1, g3' = g2
+   at an S step:  a' = 0,  q1' = w14(a + g),  q2' = q1,  q3' = q2
+   otherwise:     a' = w14(a + g), q1, q2, q3 unchanged
+
+The offset estimate is a first-order average of the frequency with a time
+constant of 64 samples (16 T/C chips). A meter 50 kHz off its channel centre is
+seen at +512 units on one channel and at -512 on the next, and each estimate
+settles within 3 time constants, well inside a T or C preamble. The correlation
+patterns hold as many ones as zeros, so a residual offset biases the soft chips
+but not the correlation scores.
+
+S steps
+~~~~~~~
+
+Block ``m`` is an S step when ``r(m) < 1024``, with ``r(m) = 1024 m mod 3125``,
+and its S phase is ``(-r(m)) mod 4``. This is the rule ``Q(m) != Q(m-1)`` of the
+block grid, because ``Q(m) = (1024 m - r(m)) / 3125`` and 3125 is 1 modulo 4.
+
+The unit keeps the index that it expects for the next block, ``e`` (reset 0), and
+``r(e)`` (reset 0). When channel 0 of block ``m`` arrives, the block is an S step
+if ``m = e`` and ``r(e) < 1024``. Then ``e`` becomes ``m + 1`` and ``r(e)`` is
+found again by 42 steps of a serial reduction, one a cycle, over the 32 bits of
+``e`` and 10 zero bits (``r = 2r + bit``, less 3125 when that is 3125 or more).
+The 32 channels of a block take at least 256 cycles, so the result is always
+ready for the next block. A block whose index is not the expected one, which can
+only be the first block after a reset or a jump in ``block_count``, has no S step
+on any channel.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which ``ch_valid`` is high. Channel samples are at least
+8 cycles apart, and every access of a sample to ``u_chstate`` falls in cycles 5
+to 11, so the accesses of consecutive samples never meet whatever their
+spacing. In the steady state of one sample every 8 cycles the reads fall in slots
+5 and 6 and the writes in slots 2 and 3.
+
+=====  ==============================================================================
+cycle  action
+=====  ==============================================================================
+0      input register, channel and tag; at channel 0 the block's S step is decided
+1      half-plane fold and iteration 0
+2-7    iterations 1 to 6, one a cycle, in one iterative stage
+5      read word 0
+6      read word 1
+7      word 0 arrives: ``p + (o >> 6)``, ``a + q1 + 256`` and ``o``, ``a``, ``q1`` are registered
+8      CORDIC result and word 1: ``g``, RSSI, ``g1 + g2 + g3 + 128`` and the S sum less ``g``
+9      ``tc``, ``s``, new word 0
+10     ``sc_valid``, write word 0; new word 1
+11     write word 1
+=====  ==============================================================================
+
+Word 1 is taken from ``chstate_rdata`` in cycle 10, which relies on the wrapper
+holding its read data until the next read. The CORDIC result is held in its
+stage until the next sample.
+
+Reference model
+---------------
+
+``model/discriminator.py`` holds ``Discriminator``, whose ``block(m, channels)``
+takes the 32 ``(i, q)`` pairs of block ``m`` in channel order and returns the 32
+records as dictionaries with the keys ``channel``, ``phase``, ``tc``, ``s_step``,
+``s_phase``, ``s`` and ``rssi``. The model starts from the cleared state and
+computes every field as above, so that it matches the unit bit for bit.
