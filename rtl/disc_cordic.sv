@@ -8,7 +8,7 @@ module disc_cordic (
     output logic        [16:0] magnitude
 );
 
-    logic        [2:0]  iteration;
+    logic        [6:1]  iteration;
     logic signed [19:0] x;
     logic signed [19:0] y;
     logic        [11:0] z;
@@ -47,17 +47,27 @@ module disc_cordic (
     logic signed [19:0] next_y;
     logic        [11:0] next_z;
 
-    assign shifted_x = x >>> iteration;
-    assign shifted_y = y >>> iteration;
+    // one-hot iteration, so the shift is a single and-or level
+    always_comb begin
+        shifted_x = '0;
+        shifted_y = '0;
+        for (int k = 1; k < 7; k++) begin
+            if (iteration[k]) begin
+                shifted_x = shifted_x | (x >>> k);
+                shifted_y = shifted_y | (y >>> k);
+            end
+        end
+    end
 
     always_comb begin
         case (iteration)
-            3'd1: angle = 12'd302;
-            3'd2: angle = 12'd160;
-            3'd3: angle = 12'd81;
-            3'd4: angle = 12'd41;
-            3'd5: angle = 12'd20;
-            default: angle = 12'd10;
+            6'b000001: angle = 12'd302;
+            6'b000010: angle = 12'd160;
+            6'b000100: angle = 12'd81;
+            6'b001000: angle = 12'd41;
+            6'b010000: angle = 12'd20;
+            6'b100000: angle = 12'd10;
+            default: angle = 12'd0;
         endcase
     end
 
@@ -75,11 +85,11 @@ module disc_cordic (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            iteration <= 3'd7;
+            iteration <= '0;
         end else if (start) begin
-            iteration <= 3'd1;
-        end else if (iteration != 3'd7) begin
-            iteration <= iteration + 3'd1;
+            iteration <= 6'b000001;
+        end else begin
+            iteration <= {iteration[5:1], 1'b0};
         end
     end
 
@@ -88,7 +98,7 @@ module disc_cordic (
             x <= first_x;
             y <= first_y;
             z <= first_z;
-        end else if (iteration != 3'd7) begin
+        end else if (iteration != '0) begin
             x <= next_x;
             y <= next_y;
             z <= next_z;

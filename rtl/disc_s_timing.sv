@@ -37,15 +37,30 @@ module disc_s_timing (
     assign doubled = {remainder, in_bit};
     assign reduced = doubled[11:0] - 12'd3125;
 
+    // the index is stepped in two halves after the block start, to keep a 32-bit
+    // carry chain out of one cycle
+    logic [1:0] advance;
+    logic       carry;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             expected <= 32'd0;
             remainder <= 12'd0;
             count <= 6'd42;
+            advance <= 2'd0;
+            carry <= 1'b0;
         end else if (block_start) begin
-            expected <= block_count + 32'd1;
+            expected <= block_count;
+            advance <= 2'd1;
+        end else if (advance == 2'd1) begin
+            expected[15:0] <= expected[15:0] + 16'd1;
+            carry <= &expected[15:0];
+            advance <= 2'd2;
+        end else if (advance == 2'd2) begin
+            expected[31:16] <= expected[31:16] + {15'd0, carry};
             remainder <= 12'd0;
             count <= 6'd0;
+            advance <= 2'd0;
         end else if (count != 6'd42) begin
             remainder <= (doubled >= 13'd3125) ? reduced : doubled[11:0];
             count <= count + 6'd1;

@@ -200,18 +200,25 @@ module sync_correlator (
         end
     end
 
+    // block of the sample, from block_count a cycle before the flag choice
+    logic [31:0] block_late;
+    logic [1:0]  block_lag;
+
+    always_ff @(posedge clk) begin
+        block_late <= block_count;
+        block_lag <= block_count[1:0] - rec_phase;
+    end
+
     // cycle 17, s threshold and flag choice
     logic        pass_s;
     logic        raise;
     logic [31:0] sample_block;
-    logic [1:0]  block_lag;
     logic [7:0]  cycle_count;
     logic [7:0]  latency;
 
     assign pass_s = rec_s_step && (11'(score_s) >= $signed({1'b0, thresh_s}));
     assign raise = stage[17] && flag_enable && (tc_pass || pass_s);
-    assign block_lag = block_count[1:0] - rec_phase;
-    assign sample_block = block_count - 32'(block_lag);
+    assign sample_block = block_late - 32'(block_lag);
     assign latency = cycle_count + 8'd1 - rec_tag;
 
     always_ff @(posedge clk or negedge rst_n) begin

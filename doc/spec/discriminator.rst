@@ -149,11 +149,11 @@ block grid, because ``Q(m) = (1024 m - r(m)) / 3125`` and 3125 is 1 modulo 4.
 
 The unit keeps the index that it expects for the next block, ``e`` (reset 0), and
 ``r(e)`` (reset 0). When channel 0 of block ``m`` arrives, the block is an S step
-if ``m = e`` and ``r(e) < 1024``. Then ``e`` becomes ``m + 1`` and ``r(e)`` is
-found again by 42 steps of a serial reduction, one a cycle, over the 32 bits of
-``e`` and 10 zero bits (``r = 2r + bit``, less 3125 when that is 3125 or more).
-The 32 channels of a block take at least 256 cycles, so the result is always
-ready for the next block. A block whose index is not the expected one, which can
+if ``m = e`` and ``r(e) < 1024``. Then ``e`` becomes ``m + 1``, one 16-bit
+half a cycle, and ``r(e)`` is found again by 42 steps of a serial reduction, one
+a cycle, over the 32 bits of ``e`` and 10 zero bits (``r = 2r + bit``, less 3125
+when that is 3125 or more). The 32 channels of a block take at least 256 cycles,
+so the result is always ready for the next block. A block whose index is not the expected one, which can
 only be the first block after a reset or a jump in ``block_count``, has no S step
 on any channel.
 
