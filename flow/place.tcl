@@ -1,0 +1,32 @@
+source [file dirname [info script]]/settings.tcl
+open_stage scan_stitch place
+
+set_routing_layers -signal Metal2-Metal5
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# scan_en and the other wide nets get their buffer trees here
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+check_macros
+check_supplies
+check_endpoints
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+foreach clock {clk_core clk_adc clk_spi} {
+    report_checks -path_delay max -group_path_count 1 -format end -to [all_registers -clock $clock] 
+}
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_net scan_en
+close_stage place

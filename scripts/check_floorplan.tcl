@@ -1,0 +1,391 @@
+source [file dirname [info script]]/../flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set faults 0
+proc fault {text} {
+    global faults
+    puts "fail: $text"
+    incr faults
+}
+
+proc box_of {box} {
+    return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+lassign [box_of [[block] getCoreArea]] core_x0 core_y0 core_x1 core_y1
+lassign [box_of [[block] getDieArea]] die_x0 die_y0 die_x1 die_y1
+set cells {}
+set flops {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    switch [$master getType] {
+        CORE {
+            lappend cells $inst
+            set cell_area [expr {$cell_area + $area}]
+        }
+        BLOCK {
+            set macro_area [expr {$macro_area + $area}]
+        }
+    }
+}
+
+# utilization
+set used [expr {($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $used}] $cell_area $macro_area]
+if {$used > $utilization + 0.01 || $used < $utilization - $utilization_band} {
+    fault [format "utilization %.3f lies outside %.2f to %.2f" $used [expr {$utilization - $utilization_band}] [expr {$utilization + 0.01}]]
+}
+
+# macro orientation and places
+set macros [macro_list]
+if {[llength $macros] != 10} {
+    fault "[llength $macros] macros, not 10"
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    if {$orient ni {R0 MX}} {
+        fault "macro $name is turned to $orient"
+        continue
+    }
+    if {abs($y1 - $core_y1) < 0.01 && $orient ne "R0"} {
+        fault "macro $name on the north edge is $orient, not R0"
+    }
+    if {abs($y0 - $core_y0) < 0.01 && $orient ne "MX"} {
+        fault "macro $name on the south edge is $orient, not MX"
+    }
+}
+proc macro_box {name} {
+    return [box_of [[find_macro $name] getBBox]]
+}
+foreach name {u_dline u_coef u_fftbuf} {
+    if {abs([lindex [macro_box $name] 3] - $core_y1) > 0.01} {
+        fault "$name is not on the north edge"
+    }
+}
+if {[lindex [macro_box u_dline] 0] > [lindex [macro_box u_fftbuf] 0] || [lindex [macro_box u_coef] 0] > [lindex [macro_box u_fftbuf] 0]} {
+    fault "u_fftbuf is not east of u_dline and u_coef"
+}
+set middle [expr {($core_x0 + $core_x1) / 2}]
+lassign [macro_box u_chstate] x0 y0 x1 y1
+if {abs($y0 - $core_y0) > 0.01 || ($x0 + $x1) / 2 > $middle} {
+    fault "u_chstate is not on the south edge, west half"
+}
+lassign [macro_box u_hist_lo] lo_x0 lo_y0 lo_x1 lo_y1
+lassign [macro_box u_hist_hi] hi_x0 hi_y0 hi_x1 hi_y1
+if {abs($lo_y0 - $core_y0) > 0.01 || ($lo_x0 + $lo_x1) / 2 < $middle} {
+    fault "u_hist_lo is not on the south edge, east half"
+}
+if {[[find_macro u_hist_lo] getOrient] ne "MX" || [[find_macro u_hist_hi] getOrient] ne "R0" || abs($lo_x0 - $hi_x0) > 0.01} {
+    fault "u_hist_lo and u_hist_hi do not face each other"
+}
+set channel [expr {$hi_y0 - $lo_y1}]
+puts [format "history channel: %.1f um" $channel]
+if {abs($channel - $hist_channel) > 0.1 * $hist_channel} {
+    fault [format "history channel %.1f um, not about %.0f" $channel $hist_channel]
+}
+foreach {lower upper} {u_fstore0 u_fstore1 u_fstore2 u_fstore3} {
+    lassign [macro_box $lower] x0 y0 x1 y1
+    lassign [macro_box $upper] ux0 uy0 ux1 uy1
+    if {[[find_macro $lower] getOrient] ne "MX" || [[find_macro $upper] getOrient] ne "R0" || $uy0 < $y1} {
+        fault "$lower and $upper do not face each other"
+    }
+    if {abs($x1 - $core_x1) > 0.01 || abs($ux1 - $core_x1) > 0.01} {
+        fault "$lower and $upper are not on the east edge"
+    }
+}
+
+# channels between facing pin edges
+foreach lower $macros {
+    foreach upper $macros {
+        if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} {
+            continue
+        }
+        lassign [box_of [$lower getBBox]] x0 y0 x1 y1
+        lassign [box_of [$upper getBBox]] ux0 uy0 ux1 uy1
+        if {$uy0 >= $y1 && $ux0 < $x1 && $x0 < $ux1 && $uy0 - $y1 < $pin_channel} {
+            fault [format "channel of %.1f um between [$lower getName] and [$upper getName]" [expr {$uy0 - $y1}]]
+        }
+    }
+}
+
+# halos: no cell on a macro or within the halo of its pin edge
+set zones {}
+foreach inst $macros {
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    lappend zones [list [$inst getName] [list $x0 $y0 $x1 $y1]]
+    if {[$inst getOrient] eq "R0"} {
+        lappend zones [list "halo of [$inst getName]" [list $x0 [expr {$y0 - $macro_halo}] $x1 $y0]]
+    } else {
+        lappend zones [list "halo of [$inst getName]" [list $x0 $y1 $x1 [expr {$y1 + $macro_halo}]]]
+    }
+}
+set intruders 0
+foreach inst $cells {
+    set box [box_of [$inst getBBox]]
+    foreach zone $zones {
+        if {[overlaps $box [lindex $zone 1]]} {
+            if {$intruders < 5} {
+                fault "[$inst getName] lies in [lindex $zone 0]"
+            }
+            incr intruders
+        }
+    }
+}
+puts "keep-outs: $intruders cells inside"
+if {$intruders > 5} {
+    fault "$intruders cells inside keep-outs in all"
+}
+
+# pads by edge and order
+set pads {}
+foreach inst [[block] getInsts] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        lappend pads $inst
+    }
+}
+if {[llength $pads] != 60} {
+    fault "[llength $pads] pads, not 60"
+}
+proc pad_edge {inst} {
+    global die_x0 die_y0 die_x1 die_y1
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    set gaps [list [expr {$x0 - $die_x0}] west [expr {$die_y1 - $y1}] north [expr {$die_x1 - $x1}] east [expr {$y0 - $die_y0}] south]
+    set best [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+    return $best
+}
+foreach edge {west north east south} {
+    set found {}
+    foreach inst $pads {
+        if {[pad_edge $inst] eq $edge} {
+            lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+            lappend found [list [expr {$edge in {west east} ? $y0 : $x0}] $inst]
+        }
+    }
+    set placed {}
+    foreach item [lsort -real -index 0 $found] {
+        lappend placed [[lindex $item 1] getName]
+    }
+    set wanted {}
+    foreach token $pad_order($edge) {
+        lappend wanted [[pad_instance $token] getName]
+    }
+    if {$placed ne $wanted} {
+        fault "pads of the $edge edge are [llength $placed] in the order $placed"
+    } else {
+        puts "pads: $edge edge holds its [llength $placed] pads in order"
+    }
+}
+foreach {token edge} {adc_clk west clk_core south} {
+    set index [lsearch -exact $pad_order($edge) $token]
+    if {$index != ([llength $pad_order($edge)] - 1) / 2} {
+        fault "$token is not in the middle of the $edge edge"
+    }
+}
+if {[lindex $pad_order(north) 0] ne "adc_ovr"} {
+    fault "adc_ovr is not at the west end of the north edge"
+}
+set supplies {}
+foreach inst $pads {
+    if {[regexp {^sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)$} [[$inst getMaster] getName]]} {
+        lappend supplies $inst
+    }
+}
+foreach a $supplies {
+    foreach b $supplies {
+        if {$a ne $b && [overlaps [box_of [$a getBBox]] [box_of [$b getBBox]]] == 0} {
+            lassign [box_of [$a getBBox]] ax0 ay0 ax1 ay1
+            lassign [box_of [$b getBBox]] bx0 by0 bx1 by1
+            if {(abs($ax1 - $bx0) < 0.01 && $ay0 < $by1 && $by0 < $ay1) || (abs($ay1 - $by0) < 0.01 && $ax0 < $bx1 && $bx0 < $ax1)} {
+                fault "supply pads [$a getName] and [$b getName] abut without a filler"
+            }
+        }
+    }
+}
+
+# adc capture flops near their pads, through any buffers
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} {
+    set pin [[pad_instance "adc_data\[$bit\]"] findITerm p2c]
+    lassign [$pin getAvgXY] ok px py
+    set px [microns $px]
+    set py [microns $py]
+    set captures 0
+    set nets [list [$pin getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                incr captures
+                lassign [centre $inst] x y
+                set reach [expr {abs($x - $px) + abs($y - $py)}]
+                if {$reach > $adc_capture_reach} {
+                    fault [format "capture flop [$inst getName] lies %.0f um from its pad" $reach]
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    if {$captures == 0} {
+        fault "adc_data\[$bit\] reaches no capture flop"
+    }
+}
+
+# scan chains traced from the pads
+set scan_masters {}
+foreach {plain scan} $scan_twins {
+    lappend scan_masters $scan
+    foreach inst $cells {
+        if {[[$inst getMaster] getName] eq $plain} {
+            fault "[$inst getName] is not a scan flop"
+        }
+    }
+}
+set scan_total 0
+foreach inst $cells {
+    if {[[$inst getMaster] getName] in $scan_masters} {
+        incr scan_total
+    }
+}
+
+# the next scan input on a net, through buffers and inverters
+proc next_stage {net} {
+    global scan_masters lockup_master
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" && $master in $scan_masters} {
+                lappend found $iterm
+            } elseif {$pin eq "D" && $master eq $lockup_master} {
+                lappend found $iterm
+            } elseif {$pin eq "c2p" && [string match u_pad_scan_out* [$inst getName]]} {
+                lappend found $iterm
+            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $master]} {
+                set out [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set lengths {}
+set seen 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[[pad_instance "scan_in\[$chain\]"] findITerm p2c] getNet]
+    set length 0
+    set changes 0
+    set latches 0
+    set domain ""
+    set latch_pending 0
+    set last ""
+    set end ""
+    while {$net ne "NULL"} {
+        set next [next_stage $net]
+        if {[llength $next] != 1} {
+            fault "chain $chain forks or breaks after [expr {$last eq "" ? "its input" : $last}] ([llength $next] scan loads)"
+            break
+        }
+        set iterm [lindex $next 0]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $lockup_master} {
+            incr latches
+            set latch_pending 1
+            set net [[$inst findITerm Q] getNet]
+            continue
+        }
+        if {![string match sg13g2_IOPad* $master]} {
+            set this [lindex [clock_source [$inst findITerm CLK]] 0]
+            if {$domain ne "" && $this ne $domain} {
+                incr changes
+                if {!$latch_pending} {
+                    fault "chain $chain changes from $domain to $this at [$inst getName] without a lockup latch"
+                }
+            } elseif {$latch_pending} {
+                fault "chain $chain has a lockup latch before [$inst getName] without a change of domain"
+            }
+            set latch_pending 0
+            set domain $this
+            set last [$inst getName]
+            incr length
+            set net [[$inst findITerm Q] getNet]
+            continue
+        }
+        set end [$inst getName]
+        break
+    }
+    if {$end ne [[pad_instance "scan_out\[$chain\]"] getName]} {
+        fault "chain $chain does not end on scan_out\[$chain\]"
+    }
+    if {$changes > 2} {
+        fault "chain $chain changes clock domain $changes times"
+    }
+    if {[string match $sync_first_pattern $last]} {
+        fault "chain $chain ends on the synchronizer stage $last"
+    }
+    puts "chain $chain: $length flops, $changes domain changes, $latches lockup latches"
+    lappend lengths $length
+    incr seen $length
+}
+if {$seen != $scan_total} {
+    fault "the chains hold $seen of $scan_total scan flops"
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest == 0 || ($longest - $shortest) > 0.01 * $longest} {
+    fault "chains of $shortest to $longest flops are not balanced within 1%"
+}
+
+# signal wires only on the signal layers
+set stray 0
+set wired 0
+foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    incr wired
+    foreach shape [[$net getWire] getShapes] {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ni $signal_layers} {
+            incr stray
+            break
+        }
+    }
+}
+puts "routing layers: $wired routed nets, $stray with wires off [join $signal_layers {, }]"
+if {$stray > 0} {
+    fault "$stray nets routed outside the signal layers"
+}
+
+if {$faults > 0} {
+    puts "floorplan check: $faults faults"
+    exit 1
+}
+puts "floorplan check: pass"
