@@ -1,0 +1,270 @@
+import argparse
+import os
+import random
+import sys
+import time
+from multiprocessing import Pool
+
+from model import stimulus, wmbus
+from model.correlator import RESET_THRESHOLDS
+from model.frontend import CIC_SHIFT_RESET
+from model.stimulus import ADC_RATE
+
+SAMPLES_PER_MS = int(ADC_RATE / 1000)
+START = 32768
+BIST_START = 65536
+DRAIN = 10240
+NOISE = 4.0
+
+PREAMBLE_PAIRS = {"S": 16, "T": 28, "CA": 16, "CB": 16}
+POSTAMBLE_PAIRS = 4
+
+REG_CONTROL = 0x01
+REG_ADC_CONFIG = 0x0A
+REG_THRESH_S = 0x0B
+REG_THRESH_T = 0x0C
+REG_THRESH_C = 0x0D
+
+THRESHOLDS = dict(RESET_THRESHOLDS)
+CIC_SHIFT = CIC_SHIFT_RESET
+ADC_ENABLE = 1
+IRQ_ENABLE = 1
+COEF_VALID = 1 << 3
+
+
+class Transmission:
+    def __init__(self, mode, channel, data, start, amplitude, serial,
+                 offset=0.0, ppm=0.0, timing=0.0, corrupt=False, stored=True):
+        generator = random.Random(serial)
+        body = wmbus.link_header(0x44, "TLR", serial, 1, 7)
+        body += bytes([0x7A]) + bytes(generator.randrange(256) for _ in range(data - 1)) if data else b""
+        wire = wmbus.frame_b(body) if mode == "CB" else wmbus.frame_a(body)
+        self.stored_bytes = wmbus.stored_bytes(mode, wire)
+        if corrupt:
+            wire = wire[:-1] + bytes([wire[-1] ^ 0x01])
+        chips = wmbus.chip_sequence(mode, wire, PREAMBLE_PAIRS[mode], POSTAMBLE_PAIRS)
+        self.mode = mode
+        self.channel = channel
+        self.offset = offset
+        self.corrupt = corrupt
+        self.stored = stored and not corrupt
+        self.meter = stimulus.Meter(mode, channel, chips, start, amplitude, offset, ppm, timing,
+                                    generator.uniform(0.0, 6.283185307179586))
+
+
+class Case:
+    def __init__(self, name, start, transmissions, nonzero=(), gap=None, read_after=False):
+        self.name = name
+        self.start = start
+        self.transmissions = transmissions
+        self.nonzero = set(nonzero)
+        self.gap = gap
+        self.read_after = read_after
+        last = max(item.meter.sample_range()[1] for item in transmissions)
+        self.length = last + DRAIN - start
+
+
+def at(case_start, milliseconds):
+    return case_start + int(round(milliseconds * SAMPLES_PER_MS))
+
+
+def workload():
+    t = lambda ms: at(START, ms)
+    items = [
+        Transmission("S", 2, 0, t(0.0), 260, 10000001, offset=8e3, ppm=20, timing=0.1),
+        Transmission("S", 29, 0, t(0.35), 220, 10000002, offset=-10e3, ppm=-30, timing=0.6),
+        Transmission("T", 8, 21, t(0.1), 240, 10000003, offset=-12e3, timing=0.3),
+        Transmission("CA", 14, 11, t(0.5), 200, 10000004, offset=15e3, timing=0.6),
+        Transmission("CB", 20, 10, t(0.8), 220, 10000005, offset=-5e3, timing=0.85),
+        Transmission("T", 26, 3, t(1.2), 180, 10000006, offset=20e3, ppm=-40, timing=0.45),
+        Transmission("CA", 5, 0, t(3.6), 200, 10000007, offset=-18e3, timing=0.2),
+        Transmission("CB", 11, 4, t(3.9), 240, 10000008, offset=10e3, ppm=30, timing=0.7),
+        Transmission("T", 17, 0, t(4.2), 200, 10000009, offset=5e3, timing=0.95),
+        Transmission("CA", 23, 5, t(4.6), 180, 10000010, offset=-8e3, timing=0.4),
+        Transmission("CB", 14, 20, t(4.9), 220, 10000011, offset=12e3, timing=0.15),
+        Transmission("T", 20, 0, t(5.2), 240, 10000012, offset=-20e3, ppm=25, timing=0.55),
+    ]
+    return Case("workload", START, items)
+
+
+def r2():
+    chip = SAMPLES_PER_MS // 100
+    items = [Transmission("T", 4 + 6 * phase, 0, at(START, 0.25 * phase) + phase * chip // 4,
+                          400, 20000001 + phase)
+             for phase in range(4)]
+    items.append(Transmission("T", 28, 0, at(START, 1.0), 400, 20000005, offset=50e3))
+    return Case("r2", START, items)
+
+
+def limits():
+    channels = [1 + 3 * index for index in range(10)]
+    first = [Transmission("CA", channel, 0, at(START, 0.02 * index), 180, 30000001 + index,
+                          stored=index < 8)
+             for index, channel in enumerate(channels)]
+    second = []
+    for index in range(8):
+        begin = first[index].meter.sample_range()[1] + at(0, 0.05)
+        second.append(Transmission("CA", channels[index], 0, begin, 180, 30000101 + index,
+                                   corrupt=index == 2, stored=index < 7))
+    return Case("limits", START, first + second,
+                nonzero=("flag_drops", "store_drops", "crc_errors"), read_after=True)
+
+
+def reset():
+    first = Transmission("CA", 12, 0, at(START, 0.0), 220, 40000001, offset=6e3)
+    gap_start = first.meter.sample_range()[1] + at(0, 0.15)
+    gap_end = gap_start + 32768
+    second = Transmission("CB", 19, 2, gap_end, 220, 40000002, offset=-9e3, timing=0.3)
+    return Case("reset", START, [first, second], gap=(gap_start, gap_end))
+
+
+def bist():
+    items = [Transmission("T", 7, 6, at(BIST_START, 0.0), 250, 50000001, offset=-15e3, timing=0.65)]
+    return Case("bist", BIST_START, items)
+
+
+CASES = {"workload": workload, "r2": r2, "limits": limits, "reset": reset, "bist": bist}
+
+
+def samples(case):
+    quiet = [case.gap] if case.gap else []
+    signal = stimulus.render([item.meter for item in case.transmissions], case.start, case.length,
+                             NOISE, seed=len(case.name), quiet=quiet)
+    values, scale = stimulus.quantize(signal)
+    return values, scale
+
+
+def thresholds():
+    return dict(THRESHOLDS)
+
+
+def config_writes():
+    return [
+        (REG_THRESH_S, THRESHOLDS["S"]),
+        (REG_THRESH_T, THRESHOLDS["T"]),
+        (REG_THRESH_C, THRESHOLDS["C"]),
+        (REG_ADC_CONFIG, (ADC_ENABLE << 4) | CIC_SHIFT),
+        (REG_CONTROL, COEF_VALID | IRQ_ENABLE),
+    ]
+
+
+def run_chain(case, values, taps, zero_before=None):
+    from model import top
+
+    adc = [0] * case.start + values
+    if zero_before is not None:
+        adc[:zero_before] = [0] * zero_before
+    return top.receive(adc, thresholds(), CIC_SHIFT, taps)
+
+
+def match(case, frames, transmissions):
+    """Every frame that should be stored is found exactly once, and nothing else is."""
+    received = wmbus.parse_halfwords([word for frame in frames for word in frame])
+    problems = []
+    used = set()
+    for item in transmissions:
+        hits = [index for index, frame in enumerate(received)
+                if frame[4] == item.stored_bytes and frame[0] == item.mode]
+        near = [index for index in hits if abs(received[index][1] - item.channel) <= 1]
+        if item.stored:
+            if len(near) != 1:
+                problems.append("%s: %s frame on channel %d found %d times"
+                                % (case.name, item.mode, item.channel, len(near)))
+            if near and abs(item.offset) < 40e3 and received[near[0]][1] != item.channel:
+                problems.append("%s: %s frame on channel %d stored on channel %d"
+                                % (case.name, item.mode, item.channel, received[near[0]][1]))
+        elif hits:
+            problems.append("%s: %s frame on channel %d should be dropped"
+                            % (case.name, item.mode, item.channel))
+        used.update(hits)
+    for index, frame in enumerate(received):
+        if index not in used:
+            problems.append("%s: unexpected %s frame on channel %d" % (case.name, frame[0], frame[1]))
+    return problems
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def generate(name, out, taps, keep_misses=False):
+    started = time.time()
+    case = CASES[name]()
+    values, scale = samples(case)
+    result = run_chain(case, values, taps)
+    problems = match(case, result.frames, case.transmissions)
+    counters = {"flag_drops": result.flag_drops, "store_drops": result.store_drops,
+                "crc_errors": result.crc_errors}
+    for counter in sorted(case.nonzero):
+        if counters[counter] == 0:
+            problems.append("%s: %s is zero" % (name, counter))
+    for counter in sorted(set(counters) - case.nonzero):
+        if counter != "crc_errors" and counters[counter] != 0:
+            problems.append("%s: %s is %d" % (name, counter, counters[counter]))
+
+    after = []
+    if case.gap:
+        later = [item for item in case.transmissions if item.meter.start >= case.gap[1]]
+        after = run_chain(case, values, taps, zero_before=case.gap[1]).frames
+        problems.extend(match(case, after, later))
+
+    if problems and not keep_misses:
+        return name, problems, None
+
+    folder = os.path.join(out, name)
+    os.makedirs(folder, exist_ok=True)
+    halfwords = [word for frame in result.frames for word in frame]
+    halfwords_after = [word for frame in after for word in frame]
+    writes = config_writes()
+    settings = [
+        case.start, len(values), len(result.frames), len(halfwords),
+        result.flag_drops, result.store_drops, result.crc_errors,
+        len(writes), int(case.read_after),
+        case.gap[0] if case.gap else 0, case.gap[1] if case.gap else 0,
+        len(after), len(halfwords_after),
+    ]
+    write_lines(os.path.join(folder, "adc.hex"), [stimulus.hex12(value) for value in values])
+    write_lines(os.path.join(folder, "settings.hex"), [format(value, "08x") for value in settings])
+    write_lines(os.path.join(folder, "config.hex"),
+                [format(value, "04x") for write in writes for value in write])
+    write_lines(os.path.join(folder, "frames.hex"), [format(word, "04x") for word in halfwords])
+    if case.gap:
+        write_lines(os.path.join(folder, "frames_after.hex"),
+                    [format(word, "04x") for word in halfwords_after])
+    summary = "%-9s %7d samples  scale %.3f  frames %2d  drops %d/%d  crc %d  %.1f s" % (
+        name, len(values), scale, len(result.frames), result.flag_drops, result.store_drops,
+        result.crc_errors, time.time() - started)
+    return name, [], summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the top-level test cases from the reference model.")
+    parser.add_argument("--out", default=os.path.join("tests", "cases"))
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--keep-misses", action="store_true",
+                        help="write a case even where the model misses or adds a frame")
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    options = parser.parse_args()
+
+    from model.channelizer import prototype_taps
+
+    taps = prototype_taps()
+    os.makedirs(options.out, exist_ok=True)
+    write_lines(os.path.join(options.out, "taps.hex"), [format(tap & 0xFFFF, "04x") for tap in taps])
+
+    with Pool(min(options.jobs, len(options.cases))) as pool:
+        results = pool.starmap(generate, [(name, options.out, taps, options.keep_misses)
+                                          for name in options.cases])
+    failed = False
+    for name, problems, summary in results:
+        for problem in problems:
+            print(("warning: " if options.keep_misses else "error: ") + problem)
+            failed = failed or not options.keep_misses
+        if summary:
+            print(summary)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,35 @@
+from model.channelizer import channelize, prototype_taps
+from model.correlator import Correlator
+from model.decoder import ChipRecord, DecoderPool, SyncFlag
+from model.discriminator import Discriminator
+from model.frontend import CIC_SHIFT_RESET, NCO_WORD_RESET, downconvert
+
+NUM_DECODERS = 8
+
+
+class Result:
+    def __init__(self, frames, flag_drops, store_drops, crc_errors):
+        self.frames = frames
+        self.flag_drops = flag_drops
+        self.store_drops = store_drops
+        self.crc_errors = crc_errors
+
+
+def receive(adc, thresholds=None, cic_shift=CIC_SHIFT_RESET, taps=None,
+            nco_word=NCO_WORD_RESET, num_decoders=NUM_DECODERS):
+    """Frames as the host reads them, in queue order, from ADC samples that start at front-end count 0."""
+    if taps is None:
+        taps = prototype_taps()
+    samples = downconvert(adc, nco_word, cic_shift)
+    discriminator = Discriminator()
+    correlator = Correlator(thresholds)
+    pool = DecoderPool(num_decoders)
+
+    frames = []
+    for block, channels in channelize(samples, taps):
+        for record in discriminator.block(block, channels):
+            flag = correlator.record(record, block)
+            chip = ChipRecord(record["channel"], record["phase"], record["tc"],
+                              record["s_step"], record["s_phase"], record["s"])
+            frames.extend(pool.step(chip, SyncFlag(**flag) if flag else None))
+    return Result(frames, pool.flag_drops, pool.store_drops, pool.crc_errors)
