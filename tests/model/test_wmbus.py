@@ -83,7 +83,13 @@ def test_host_halfwords():
 
 
 if __name__ == "__main__":
-    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
-    for test in tests:
-        test()
-    print("%d passed, 0 failed" % len(tests))
+    failed = 0
+    tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for name, test in tests:
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print("%s failed: %s" % (name, error))
+    print("%d passed, %d failed" % (len(tests) - failed, failed))
+    sys.exit(1 if failed else 0)
