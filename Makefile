@@ -34,7 +34,7 @@ SIGNOFF := signoff/$(TOP).toml
 all: synth
 
 include tools/tools.mk
--include flow/flow.mk
+include flow/flow.mk
 
 ci:
 	.ci/run
