@@ -98,10 +98,10 @@ Thresholds
 
 The reset value of each threshold is 192 (``0x0C0``). A clean frame of any mode
 scores 205 to 224 at its best phase, also with a carrier offset of 50 kHz. The
-preamble alone reaches at most 168 on the T tree. With noise only, 313,000
-scores of the model gave none above 135 (roughly 1 in 10^5 above 128), so a
-threshold of 192 leaves both margins at about 30. A threshold above 224 turns its
-trees off.
+preamble alone reaches at most 168 on the T tree. On noise alone the model gives
+about one score in 10^5 above 128 and none above 135 in 313,000, so a threshold
+of 192 leaves a margin of about 30 on either side. A threshold above 224 turns
+its trees off.
 
 Latency monitor
 ---------------

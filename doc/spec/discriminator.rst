@@ -11,30 +11,30 @@ registers. A record leaves exactly 10 cycles after its channel sample.
 Ports
 -----
 
-======================  ======  ===============================================================
-signal                  dir     meaning
-======================  ======  ===============================================================
-``ch_valid``            in      channel sample present, at least 8 cycles after the previous one
-``ch_index[4:0]``       in      channel, 0 first in every block
-``ch_i[15:0]``          in      in-phase part, two's complement
-``ch_q[15:0]``          in      quadrature part, two's complement
-``ch_tag[7:0]``         in      low bits of the channelizer's cycle counter
-``block_count[31:0]``   in      block index ``m`` of the sample
-``chstate_req``         out     ``u_chstate`` access
-``chstate_we``          out     write
-``chstate_addr[5:0]``   out     channel in [5:1], word in [0]
-``chstate_wdata[63:0]`` out     write data
-``chstate_rdata[63:0]`` in      read data, two cycles after the read
-``sc_valid``            out     one-cycle pulse, 10 cycles after ``ch_valid``
-``sc_channel[4:0]``     out     channel
-``sc_phase[1:0]``       out     T/C timing phase, ``m mod 4``
-``sc_tc[3:0]``          out     T/C soft chip, two's complement, -7 to 7
-``sc_s_step``           out     the sample completes an S quarter chip
-``sc_s_phase[1:0]``     out     S phase of that step, zero without a step
-``sc_s[3:0]``           out     S soft chip, -7 to 7, zero without a step
-``sc_rssi[7:0]``        out     signal strength
-``sc_tag[7:0]``         out     ``ch_tag`` of the sample
-======================  ======  ===============================================================
+========================  ======  ===============================================================
+signal                    dir     meaning
+========================  ======  ===============================================================
+``ch_valid``              in      channel sample present, at least 8 cycles after the previous one
+``ch_index[4:0]``         in      channel, 0 first in every block
+``ch_i[15:0]``            in      in-phase part, two's complement
+``ch_q[15:0]``            in      quadrature part, two's complement
+``ch_tag[7:0]``           in      low bits of the channelizer's cycle counter
+``block_count[31:0]``     in      block index ``m`` of the sample
+``chstate_req``           out     ``u_chstate`` access
+``chstate_we``            out     write
+``chstate_addr[5:0]``     out     channel in [5:1], word in [0]
+``chstate_wdata[63:0]``   out     write data
+``chstate_rdata[63:0]``   in      read data, two cycles after the read
+``sc_valid``              out     one-cycle pulse, 10 cycles after ``ch_valid``
+``sc_channel[4:0]``       out     channel
+``sc_phase[1:0]``         out     T/C timing phase, ``m mod 4``
+``sc_tc[3:0]``            out     T/C soft chip, two's complement, -7 to 7
+``sc_s_step``             out     the sample completes an S quarter chip
+``sc_s_phase[1:0]``       out     S phase of that step, zero without a step
+``sc_s[3:0]``             out     S soft chip, -7 to 7, zero without a step
+``sc_rssi[7:0]``          out     signal strength
+``sc_tag[7:0]``           out     ``ch_tag`` of the sample
+========================  ======  ===============================================================
 
 The ``sc_*`` fields hold their values from the ``sc_valid`` cycle until the next
 record. The control registers are reset by ``rst_n``, which is ``dsp_rst_n`` in
@@ -57,7 +57,7 @@ The input is scaled by 4 to keep two guard bits. A sample in the left half-plane
 is turned by half a turn with a ones' complement, which is 1/4 LSB short of a
 negation:
 
-.. code-block:: none
+.. code-block:: text
 
    if i < 0:  x = ~(4*i), y = ~(4*q), z = 2048
    else:      x = 4*i,    y = 4*q,    z = 0
@@ -65,7 +65,7 @@ negation:
 Seven vectoring iterations follow, ``k`` = 0 to 6, with the angles ``A`` = 512,
 302, 160, 81, 41, 20, 10:
 
-.. code-block:: none
+.. code-block:: text
 
    if y >= 0:  x, y, z = x + (y >> k), y - (x >> k), z + A[k]
    else:       x, y, z = x - (y >> k), y + (x >> k), z - A[k]
@@ -79,12 +79,12 @@ RSSI
 
 With ``a = x >> 2``, the RSSI is zero for ``a = 0`` and otherwise
 
-.. code-block:: none
+.. code-block:: text
 
    rssi = 8*e + (((8*a) >> e) & 7)      e = index of the leading one of a
 
 which is 8 log2(a) to within a piecewise-linear error, 0.753 dB a step. A
-full-scale sample gives about 130.
+full-scale sample gives 125 to 129.
 
 Channel state
 ~~~~~~~~~~~~~
@@ -110,7 +110,7 @@ Soft chips
 For a sample of phase ``z`` the frequency corrected for the carrier offset and
 the T/C soft chip are
 
-.. code-block:: none
+.. code-block:: text
 
    g  = w12(z - p - (o >> 6))
    tc = clamp7((g + g1 + g2 + g3 + 128) >> 8)
@@ -119,7 +119,7 @@ so ``tc`` is the rounded sum over the last four samples, one T/C chip, and a
 deviation of 50 kHz (512 units a sample) gives 7. The S soft chip sums the last
 four S quarters, which is one S chip of 12 or 13 samples:
 
-.. code-block:: none
+.. code-block:: text
 
    s = clamp7((g + a + q1 + q2 + q3 + 256) >> 9)     at an S step, else 0
 
@@ -127,7 +127,7 @@ A positive soft chip is a frequency above the channel centre.
 
 The state written back is
 
-.. code-block:: none
+.. code-block:: text
 
    p' = z,  o' = w18(o + g),  g1' = g, g2' = g1, g3' = g2
    at an S step:  a' = 0,  q1' = w14(a + g),  q2' = q1,  q3' = q2
