@@ -235,7 +235,7 @@ def generate(name, out, taps, keep_misses=False):
     summary = "%-9s %7d samples  scale %.3f  frames %2d  drops %d/%d  crc %d  %.1f s" % (
         name, len(values), scale, len(result.frames), result.flag_drops, result.store_drops,
         result.crc_errors, time.time() - started)
-    return name, [], summary
+    return name, problems, summary
 
 
 def main():
