@@ -24,9 +24,17 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-foreach clock {clk_core clk_adc clk_spi} {
-    report_checks -path_delay max -group_path_count 1 -format end -to [all_registers -clock $clock] 
-}
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
-report_net scan_en
 close_stage place
+
+# congestion estimate, kept out of the checkpoint
+utl::teeStringBegin
+global_route -allow_congestion -verbose
+set routing [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $routing -> overflow]} {
+    puts "error: no congestion figure from global routing"
+    exit 1
+}
+puts "overflow: $overflow"

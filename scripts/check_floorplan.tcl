@@ -249,6 +249,31 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} {
     }
 }
 
+# the adc front end inside its region
+set region [[block] findRegion adc_frontend]
+if {$region eq "NULL"} {
+    fault "no region adc_frontend"
+} else {
+    set outside 0
+    set inside 0
+    foreach box [$region getBoundaries] {
+        set area [box_of $box]
+    }
+    foreach inst $cells {
+        if {[string match $adc_region_pattern [$inst getName]]} {
+            if {[overlaps [box_of [$inst getBBox]] $area]} {
+                incr inside
+            } else {
+                incr outside
+            }
+        }
+    }
+    puts "region adc_frontend: $inside cells inside, $outside outside"
+    if {$outside > 0 || $inside == 0} {
+        fault "$outside cells of the adc front end lie outside its region"
+    }
+}
+
 # scan chains traced from the pads
 set scan_masters {}
 foreach {plain scan} $scan_twins {

@@ -1,0 +1,183 @@
+Floorplan, power grid and scan
+==============================
+
+``tulear_rx`` is laid out flat with its pad ring. The flow in ``flow/`` builds it
+in stages, each a Tcl script that reads the checkpoint of the stage before and
+writes its own (``build/pnr/<stage>.odb`` with a DEF and a netlist beside it).
+``flow/settings.tcl`` holds every figure below. The tools that run the scripts
+are named in ``tools/README.rst``.
+
+=================  ==============================================================
+stage              work
+=================  ==============================================================
+``floorplan``      die and core from the synthesized area, pad ring, tracks
+``macros``         the ten memories, their keep-outs, the ``adc_frontend`` region
+``scan_replace``   every flip-flop becomes its scan twin
+``power_grid``     core ring, mesh and memory straps
+``global_place``   timing-driven global placement
+``scan_stitch``    four chains in placement order, lockup latches
+``place``          design repair, legal placement, setup repair, congestion
+=================  ==============================================================
+
+Scan replacement runs before the power grid, because the router crashes on it
+once the grid of this kit is built. A stage is run again only when the content
+of one of its inputs changes (``flow/flow.mk`` keeps a hash of them).
+
+Die and core
+------------
+
+The die is square. Its side is the core's plus 355 um on each edge: 35 um for
+the core ring, 180 um for the I/O cells, 70 um for the bond pads and 70 um to the
+seal ring. The core holds the standard cells and the ten macros at 52%
+utilization:
+
+.. math::
+
+   s_{core} = \sqrt{(1.30 \, A_{synth} + A_{macro}) / 0.52}
+
+where ``A_synth`` is the synthesized standard-cell area and the factor 1.30
+allows for scan flip-flops, the clock tree and repair. ``A_macro`` is
+562,909 um\ :sup:`2`. The side is rounded up to a multiple of 30.24 um, the least
+common multiple of the row height (3.78 um) and the site width (0.48 um), and is
+never less than the south row of macros (``u_chstate`` and ``u_hist_lo``,
+784.48 um each, with three 20 um gaps), which sets a floor of 1,632.96 um. The
+plan's estimate of 800,000 um\ :sup:`2` of cells after scan and repair gives
+1,619 um, so the core is 1,632.96 um square and the die 2,344 um square until the
+first synthesis of the whole design sets it. The outline is frozen at RTL freeze
+by writing the side into ``core_side``.
+
+Pad ring
+--------
+
+Each edge carries 15 pads, spread evenly between the corner cells. A row is
+1,704 um long on a die of 2,344 um, so the pitch is 113.6 um and I/O fillers
+close the 33.6 um between neighbouring pads. No two supply pads abut. Inputs
+are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, each with a 70 um
+bond pad outside it. West and east rows are listed from south to north, north
+and south rows from west to east.
+
+=====  ==========================================================================
+edge   pads in order
+=====  ==========================================================================
+west   vdd, adc_data[0:5], adc_clk, adc_data[6:11], vss
+north  adc_ovr, scan_en, test_mode, iovdd, scan_in[0:1], vdd, scan_in[2:3], vss,
+       scan_out[0:1], iovss, scan_out[2:3]
+east   vdd, iovss, vss, iovdd, vdd, spi_sclk, spi_cs_n, spi_mosi, spi_miso,
+       host_irq, vss, iovdd, vdd, iovss, vss
+south  vdd, iovss, vss, rst_n, bist_en, iovdd, vdd, clk_core, vss, bist_done,
+       bist_fail, iovss, vdd, iovdd, vss
+=====  ==========================================================================
+
+``adc_clk`` and ``clk_core`` are the eighth of 15 pads on their edges. The
+supply pads are found by instance name (``u_pad_vdd_w0`` and so on), the signal
+pads by the port on their ``pad`` pin. The synthesized netlist must keep the
+``scan_en`` and ``scan_in`` pads, which drive nothing until the chains are
+stitched.
+
+Macros
+------
+
+Every macro has its pins on its lower edge. It is never turned by 90 degrees:
+one on the north edge is R0, one on the south edge is MX, and the pins face the
+logic that uses them. Positions are computed from the core outline.
+
+=============  ======  =========================================================
+instance       orient  place
+=============  ======  =========================================================
+u_dline        R0      north edge, at the west corner
+u_coef         R0      north edge, 20 um east of u_dline
+u_fftbuf       R0      north edge, 20 um east of u_coef
+u_chstate      MX      south edge, at the west corner
+u_hist_lo      MX      south edge, at the east corner
+u_hist_hi      R0      above u_hist_lo, across a 300 um channel
+u_fstore0, 2   MX      east edge column, lower macro of each pair
+u_fstore1, 3   R0      east edge column, 140 um above its partner
+=============  ======  =========================================================
+
+The frame-store column is four macros of 118.78 um in two facing pairs, 140 um
+apart across each pair's pin edges and 20 um apart between the pairs, 775.12 um
+in all. It is centred between the top of ``u_hist_hi`` (plus its 40 um margin)
+and a line 140 um below the pin edge of ``u_fftbuf``, which keeps rows for the
+FFT buffer's read registers. On the 1,632.96 um core that leaves about 60 um
+above and below the column.
+
+Every pin edge keeps a 40 um halo free of standard cells, so a 140 um channel
+between facing pin edges keeps 60 um of rows for the read registers, within the
+300 um that ``A_DOUT`` may drive. The history channel keeps 220 um of rows
+along its 784 um length, 172,600 um\ :sup:`2` for the read registers and the four
+correlation trees (about 120,000 um\ :sup:`2` of cells). The other edges keep
+10 um. Rows are cut 10 um
+around every macro.
+
+``adc_frontend`` sits in an inclusive region at the west edge, from the top of
+the ``u_chstate`` halo to the bottom of the ``u_dline`` halo and at least 230 um
+wide (wider if its cells need it at the placement density). Its capture flops
+must lie within 150 um of their pads.
+
+Power grid
+----------
+
+================  ===========  ==========  =========  ===========================
+shape             layer        width (um)  pitch      joins
+================  ===========  ==========  =========  ===========================
+core ring         TopMetal1/2  10          3 apart    the 8 core supply pairs
+rails             Metal1       0.44        rows       standard cells
+stripes           TopMetal1    2.2         75.6 um    rails, by via stacks
+stripes           TopMetal2    5.0         75.6 um    TopMetal1 stripes
+macro straps      Metal5       2.8         20 um      VDD!, VDDARRAY!, VSS! on Metal4,
+                                                      and TopMetal1
+================  ===========  ==========  =========  ===========================
+
+The ring sits 4 um outside the core. ``VDDARRAY!`` joins ``VDD``. The mesh is
+fed only from the pads through the ring. With about 150 mA spread over the core
+and TopMetal2 stripes of 0.011 ohm per square, the drop across the mesh is
+about 3 mV, and along a Metal1 rail between two via stacks under 0.1 mV, well
+inside the 3% budget. Signals use Metal2 to Metal5 in the router and Metal1
+only inside cells.
+
+Scan
+----
+
+Each flip-flop is replaced by its scan twin (``sg13g2_dfrbp_1`` by
+``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1``, and so on), with
+``SCE`` on the ``scan_en`` pad's net. Until the chains are stitched each scan
+flop shifts into itself, so that no scan input is left open.
+
+After global placement the flops are sorted by clock domain, which is traced
+from each clock pin through buffers, inverters and clock gates to its port.
+The four chains differ in length by one flop at most. Each smaller domain
+(clk_adc, clk_spi) opens a chain of its own, and clk_core fills every chain to
+its length, so no chain changes domain more than once. Within a domain the flops
+are taken in a serpentine through 40 um wide upright strips, and the pieces of
+clk_core go to the chains in the west-to-east order of their other domain.
+Falling-edge flops come first in their domain's piece. A ``sg13g2_dllrq_1``
+latch, with ``GATE_N`` on the clock of the flop before it and ``RESET_B`` tied
+high, stands at each change of domain. No chain ends on a synchronizer's first
+stage (a register named ``stage1``). The order is written to
+``build/pnr/scan_chains.txt``.
+
+Checks
+------
+
+Each stage stops with an error on any of these:
+
+=====================  ==========================================================
+check                  stages
+=====================  ==========================================================
+a constraint that      every stage, as the constraints are read
+matches nothing
+unconstrained          floorplan, global_place, scan_stitch, place
+endpoint
+illegal macro          macros, global_place, place (unplaced, turned, outside the
+                       core, off the 5 nm grid, overlapping)
+unconnected supply     power_grid, global_place, scan_stitch, place (every supply
+                       pin on a net, and the grid of VDD and VSS connected)
+=====================  ==========================================================
+
+``scripts/check_floorplan.tcl`` (``make check-floorplan``) holds the placed DEF to
+this section: utilization between 42% and 53% before the clock tree, the macro
+places, orientations and channels, no cell in a halo, the pads of every edge in
+order, the capture flops near their pads, the ``adc_frontend`` region, four
+chains traced from pad to pad with their balance, latches and domain changes,
+and signal wires on Metal1 to Metal5 only. ``make test-flow`` shows it refusing
+``tests/flow/bad_floorplan.def``, in which ``u_hist_hi`` is turned by 90 degrees.
