@@ -88,6 +88,7 @@ set scan_twins {
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set scan_strip 40.0
+set scan_enable_fanout 8
 set sync_first_pattern {*stage1*}
 set clock_ports {clk_core adc_clk spi_sclk}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -119,9 +120,9 @@ proc open_stage {previous stage} {
 }
 
 proc close_stage {stage} {
-    global build_dir
+    global build_dir io_fillers
     write_def $build_dir/$stage.def
-    write_verilog $build_dir/$stage.v
+    write_verilog -remove_cells [list bondpad_70x70 sg13g2_Corner {*}$io_fillers] $build_dir/$stage.v
     write_db $build_dir/$stage.odb
 }
 

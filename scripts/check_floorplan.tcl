@@ -388,6 +388,42 @@ if {$longest == 0 || ($longest - $shortest) > 0.01 * $longest} {
     fault "chains of $shortest to $longest flops are not balanced within 1%"
 }
 
+# scan_en through a buffer tree to every scan flop
+set queue [list [[[pad_instance scan_en] findITerm p2c] getNet]]
+set buffers 0
+set enables 0
+set widest 0
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr fanout
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            incr buffers
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr enables
+        }
+    }
+    set widest [expr {max($widest, $fanout)}]
+}
+puts "scan_en: $buffers buffers, $enables scan enables, fanout up to $widest"
+if {$enables != $scan_total} {
+    fault "scan_en reaches $enables of $scan_total scan flops"
+}
+if {$widest > $scan_enable_fanout} {
+    fault "a scan_en net drives $widest pins"
+}
+
 # signal wires only on the signal layers
 set stray 0
 set wired 0
