@@ -45,6 +45,7 @@ check-floorplan: $(PNR_DIR)/place.odb
 
 # a floorplan that breaks the rules must be refused
 test-flow:
+	@mkdir -p $(PNR_DIR)
 	! CHECK_DEF=tests/flow/bad_floorplan.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(PNR_DIR)/bad_floorplan.log 2>&1
 	grep -q "turned to R90" $(PNR_DIR)/bad_floorplan.log
 

@@ -6,11 +6,9 @@ foreach lef $cell_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal1" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/TopMetal2" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+# cells, macros and pads, with the upper grid layers left out
+set options {}
+foreach layer {Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
+    lappend options -display_option [list "Layers/$layer" false]
+}
+save_image -width 800 {*}$options $::env(PICTURE_PNG)
