@@ -173,78 +173,74 @@ module adc_frontend (
         end
     end
 
-    // cic combs, one stage a cycle after the strobe
-    logic [CIC_WIDTH-1:0] comb_delay_i [4];
-    logic [CIC_WIDTH-1:0] comb_delay_q [4];
-    logic [CIC_WIDTH-1:0] comb_i [4];
-    logic [CIC_WIDTH-1:0] comb_q [4];
+    // cic combs in sequence: i stages 0 to 3, then q stages 0 to 3, one a cycle
+    logic comb_active;
+    logic [2:0] comb_index;
+    logic [CIC_WIDTH-1:0] comb_delay [8];
+    logic [CIC_WIDTH-1:0] comb_input;
+    logic [CIC_WIDTH-1:0] comb_value;
+    logic [CIC_WIDTH-1:0] waiting_q;
+
+    assign comb_active = (divider >= 4'd5) && (divider <= 4'd12);
+    assign comb_index = 3'(divider - 4'd5);
+    assign comb_input = (divider == 4'd5) ? integrator_i[3] : (divider == 4'd9) ? waiting_q : comb_value;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int stage = 0; stage < 4; stage++) begin
-                comb_delay_i[stage] <= '0;
-                comb_delay_q[stage] <= '0;
-                comb_i[stage] <= '0;
-                comb_q[stage] <= '0;
+            for (int stage = 0; stage < 8; stage++) begin
+                comb_delay[stage] <= '0;
             end
+            comb_value <= '0;
+            waiting_q <= '0;
         end else if (!adc_enable) begin
-            for (int stage = 0; stage < 4; stage++) begin
-                comb_delay_i[stage] <= '0;
-                comb_delay_q[stage] <= '0;
-                comb_i[stage] <= '0;
-                comb_q[stage] <= '0;
+            for (int stage = 0; stage < 8; stage++) begin
+                comb_delay[stage] <= '0;
             end
+            comb_value <= '0;
+            waiting_q <= '0;
         end else begin
             if (divider == 4'd5) begin
-                comb_i[0] <= integrator_i[3] - comb_delay_i[0];
-                comb_q[0] <= integrator_q[3] - comb_delay_q[0];
-                comb_delay_i[0] <= integrator_i[3];
-                comb_delay_q[0] <= integrator_q[3];
+                waiting_q <= integrator_q[3];
             end
-            for (int stage = 1; stage < 4; stage++) begin
-                if (divider == 4'(5 + stage)) begin
-                    comb_i[stage] <= comb_i[stage-1] - comb_delay_i[stage];
-                    comb_q[stage] <= comb_q[stage-1] - comb_delay_q[stage];
-                    comb_delay_i[stage] <= comb_i[stage-1];
-                    comb_delay_q[stage] <= comb_q[stage-1];
-                end
+            if (comb_active) begin
+                comb_value <= comb_input - comb_delay[comb_index];
+                comb_delay[comb_index] <= comb_input;
             end
         end
     end
 
-    // output scaling: round, shift by cic_shift + 8, saturate
+    // output scaling: round, shift by cic_shift + 8, saturate; i first, then q
     logic [4:0] shift;
-    logic signed [CIC_WIDTH:0] rounded_i;
-    logic signed [CIC_WIDTH:0] rounded_q;
-    logic signed [CIC_WIDTH:0] shifted_i;
-    logic signed [CIC_WIDTH:0] shifted_q;
+    logic signed [CIC_WIDTH:0] rounded;
+    logic signed [CIC_WIDTH:0] shifted;
+    logic signed [15:0] saturated;
     logic signed [15:0] scaled_i;
     logic signed [15:0] scaled_q;
 
     assign shift = {1'b0, cic_shift} + 5'd8;
-    assign rounded_i = $signed({comb_i[3][CIC_WIDTH-1], comb_i[3]}) + ((CIC_WIDTH+1)'(1) << (shift - 5'd1));
-    assign rounded_q = $signed({comb_q[3][CIC_WIDTH-1], comb_q[3]}) + ((CIC_WIDTH+1)'(1) << (shift - 5'd1));
-    assign shifted_i = rounded_i >>> shift;
-    assign shifted_q = rounded_q >>> shift;
+    assign rounded = $signed({comb_value[CIC_WIDTH-1], comb_value}) + ((CIC_WIDTH+1)'(1) << (shift - 5'd1));
+    assign shifted = rounded >>> shift;
+
+    always_comb begin
+        if (shifted > 32767) begin
+            saturated = 16'sd32767;
+        end else if (shifted < -32768) begin
+            saturated = -16'sd32768;
+        end else begin
+            saturated = shifted[15:0];
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scaled_i <= '0;
             scaled_q <= '0;
-        end else if (divider == 4'd9) begin
-            if (shifted_i > 32767) begin
-                scaled_i <= 16'sd32767;
-            end else if (shifted_i < -32768) begin
-                scaled_i <= -16'sd32768;
-            end else begin
-                scaled_i <= shifted_i[15:0];
+        end else begin
+            if (divider == 4'd9) begin
+                scaled_i <= saturated;
             end
-            if (shifted_q > 32767) begin
-                scaled_q <= 16'sd32767;
-            end else if (shifted_q < -32768) begin
-                scaled_q <= -16'sd32768;
-            end else begin
-                scaled_q <= shifted_q[15:0];
+            if (divider == 4'd13) begin
+                scaled_q <= saturated;
             end
         end
     end
@@ -260,7 +256,7 @@ module adc_frontend (
             sample_data <= '0;
             sample_count <= '0;
             sample_toggle <= 1'b0;
-        end else if (divider == 4'd10) begin
+        end else if (divider == 4'd14) begin
             primed <= 1'b1;
             if (primed) begin
                 counter <= counter + 35'd1;

@@ -193,43 +193,61 @@ module fft_output (
         end
     end
 
-    // accumulate the four parts of a bin
+    // accumulate the four parts of a bin: real part, then imaginary part
     logic signed [41:0] accumulator_re;
     logic signed [41:0] accumulator_im;
-    logic finished;
+    logic signed [41:0] accumulator_base;
+    logic signed [41:0] accumulator_next;
+    logic finished_re;
+    logic finished_im;
     logic [4:0] finished_channel;
+
+    assign accumulator_base = (product_part == 2'd0) ? 42'sd0 : product_second_half ? accumulator_im : accumulator_re;
+    assign accumulator_next = accumulator_base + 42'(product_first)
+        + (product_second_half ? 42'(product_second) : -42'(product_second));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accumulator_re <= '0;
             accumulator_im <= '0;
-            finished <= 1'b0;
+            finished_re <= 1'b0;
+            finished_im <= 1'b0;
             finished_channel <= '0;
         end else begin
-            finished <= product_valid && product_second_half && (product_part == 2'd3);
+            finished_re <= product_valid && !product_second_half && (product_part == 2'd3);
+            finished_im <= product_valid && product_second_half && (product_part == 2'd3);
             finished_channel <= product_channel;
             if (product_valid && !product_second_half) begin
-                accumulator_re <= (product_part == 2'd0 ? 42'sd0 : accumulator_re)
-                    + 42'(product_first) - 42'(product_second);
+                accumulator_re <= accumulator_next;
             end
             if (product_valid && product_second_half) begin
-                accumulator_im <= (product_part == 2'd0 ? 42'sd0 : accumulator_im)
-                    + 42'(product_first) + 42'(product_second);
+                accumulator_im <= accumulator_next;
             end
         end
     end
 
-    // round, saturate and hand out
-    logic signed [41:0] rounded_re;
-    logic signed [41:0] rounded_im;
+    // round and saturate the real part, then the imaginary part, and hand out
+    logic signed [41:0] rounded;
+    logic [15:0] saturated;
     logic [7:0] cycle_count;
+    logic [15:0] held_i;
 
-    assign rounded_re = (accumulator_re + 42'sd131072) >>> 18;
-    assign rounded_im = (accumulator_im + 42'sd131072) >>> 18;
+    assign rounded = ((finished_im ? accumulator_im : accumulator_re) + 42'sd131072) >>> 18;
+
+    always_comb begin
+        if (rounded > 42'sd32767) begin
+            saturated = 16'h7FFF;
+        end else if (rounded < -42'sd32768) begin
+            saturated = 16'h8000;
+        end else begin
+            saturated = rounded[15:0];
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle_count <= '0;
+            held_i <= '0;
             ch_valid <= 1'b0;
             ch_index <= '0;
             ch_i <= '0;
@@ -238,24 +256,15 @@ module fft_output (
             block_count <= '0;
         end else begin
             cycle_count <= cycle_count + 8'd1;
-            ch_valid <= finished;
-            if (finished) begin
+            ch_valid <= finished_im;
+            if (finished_re) begin
+                held_i <= saturated;
+            end
+            if (finished_im) begin
                 ch_index <= finished_channel;
                 ch_tag <= cycle_count;
-                if (rounded_re > 42'sd32767) begin
-                    ch_i <= 16'h7FFF;
-                end else if (rounded_re < -42'sd32768) begin
-                    ch_i <= 16'h8000;
-                end else begin
-                    ch_i <= rounded_re[15:0];
-                end
-                if (rounded_im > 42'sd32767) begin
-                    ch_q <= 16'h7FFF;
-                end else if (rounded_im < -42'sd32768) begin
-                    ch_q <= 16'h8000;
-                end else begin
-                    ch_q <= rounded_im[15:0];
-                end
+                ch_i <= held_i;
+                ch_q <= saturated;
                 if (finished_channel == 5'd0) begin
                     block_count <= work_block;
                 end

@@ -269,6 +269,18 @@ The memories are cleared by the clear sequence while ``rst_n`` is held low, and 
 taps must be loaded again by the host. The free-running counter behind ``ch_tag``
 restarts at 0.
 
+Size
+----
+
+Synthesis for the slow corner (1.08 V, 125 C) gives 15,061 cells, 1,791 of them
+flip-flops, against 8,000 in the plan, and meets the clk_core period with 0.12 ns to
+spare before layout. The output pass is about 5,600 cells (two 24-by-16-bit
+multipliers in two stages and the 42-bit accumulators), the radix-8 pass about
+5,000 (eight complex 24-bit registers with their operand multiplexers, the
+butterfly and the rotation), and the MAC with capture and ports the rest. The worst
+path runs from the output pass's operand phase through the twiddle multiplexer into
+the first multiplier stage.
+
 Verification
 ------------
 
@@ -280,9 +292,10 @@ front-end sample and every channel sample with the model:
 ====================================================  ======================
 run                                                   result
 ====================================================  ======================
-tones and noise through the front end, 303 blocks     2,431 samples and 303 blocks equal
+tones and noise through the front end, 303 blocks     2,430 samples and 303 blocks equal
 full-scale random samples, capture gap of 21 samples   305 blocks equal
+taps at 1.5 times the gain, full-scale tone           149 blocks equal, 399 samples saturated
 sample writes during a MAC                            1,515 and 1,520
 host tap writes during a MAC                          40 and 39
-first toggle after reset                              edge 27
+first toggle after reset                              edge 31
 ====================================================  ======================

@@ -171,8 +171,8 @@ def main():
         print(f"chain: {len(mismatched)} front-end samples differ, first {mismatched[0]} "
               f"expected {expected[mismatched[0][0]] if mismatched[0][0] < len(expected) else None}")
     print(f"chain: {len(got)} front-end samples compared")
-    if records["F"].get("first_toggle_edge") != 27:
-        print(f"chain: first toggle at edge {records['F'].get('first_toggle_edge')}, not 27")
+    if records["F"].get("first_toggle_edge") != 31:
+        print(f"chain: first toggle at edge {records['F'].get('first_toggle_edge')}, not 31")
         errors += 1
     block_errors, block_total = compare_blocks("chain", records, taps)
     errors += block_errors + check_figures("chain", records["F"], records["T"])
@@ -188,6 +188,24 @@ def main():
     block_errors, block_total = compare_blocks("direct", records, taps)
     errors += block_errors + check_figures("direct", records["F"], records["T"])
     print(f"direct: {block_total} blocks compared")
+
+    # taps at 1.5 times the gain and a full-scale tone, to reach the output saturation
+    loud_taps = [int(round(1.5 * value)) for value in taps]
+    count = options.blocks * 4
+    stimulus = []
+    for index in range(count):
+        angle = 2 * math.pi * (-700e3) * index / channelizer.SAMPLE_RATE
+        value_i = int(round(30000 * math.cos(angle))) + generator.randint(-500, 500)
+        value_q = int(round(30000 * math.sin(angle))) + generator.randint(-500, 500)
+        stimulus.append(((max(-32768, min(32767, value_i)) & 0xFFFF) << 16) | (max(-32768, min(32767, value_q)) & 0xFFFF))
+    records = simulate(binary, options.work, "saturation", loud_taps, stimulus, ["+direct"])
+    block_errors, block_total = compare_blocks("saturation", records, loud_taps)
+    saturated = sum(1 for entry in records["C"] if 32767 in (abs(entry[2]), abs(entry[3])) or -32768 in entry[2:4])
+    if saturated == 0:
+        print("saturation: no channel sample saturated")
+        errors += 1
+    errors += block_errors + check_figures("saturation", records["F"], records["T"])
+    print(f"saturation: {block_total} blocks compared, {saturated} samples saturated")
 
     print("PASS" if errors == 0 else f"FAIL: {errors} errors")
     return 0 if errors == 0 else 1
