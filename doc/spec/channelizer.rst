@@ -161,8 +161,8 @@ Cycle 0 is the cycle of ``block_strobe``, in which the MAC makes its first read
 decision. A decision in cycle ``t`` drives the port flops in cycle ``t + 1``, and
 read data is in the wrapper registers in cycle ``t + 3``.
 
-MAC
-~~~
+MAC timing
+~~~~~~~~~~
 
 The MAC reads the oldest samples first, branch 31 down to 0, and within a branch tap
 7 down to 0, one tap a cycle: step ``s = 0 .. 255`` reads coefficient
@@ -175,40 +175,40 @@ takes the delay-line port first and the MAC waits one cycle, so the MAC issues f
 256 plus 5 to 7 cycles. Each read is multiplied in two stages (split by the tap's
 bytes), accumulated, and the branch sum is rounded in the following cycle.
 
-====================================  ===============================
-event                                 cycle
-====================================  ===============================
-read decisions                        0 to about 261
-branch 31 sum rounded                 14
-branch 31 sum written                 15
-branch ``r`` sum rounded              ``8 (31 - r) + 14`` plus the waits so far
-last branch written to the FFT buffer 264 to 269 (measured)
-====================================  ===============================
+======================================  ==========================================
+event                                   cycle
+======================================  ==========================================
+read decisions                          0 to about 261
+branch 31 sum rounded                   14
+branch 31 sum written                   15
+branch ``r`` sum rounded                ``8 (31 - r) + 14`` plus the waits so far
+last branch written to the FFT buffer   264 to 269 (measured)
+======================================  ==========================================
 
-Radix-8 pass
-~~~~~~~~~~~~
+Radix-8 pass timing
+~~~~~~~~~~~~~~~~~~~
 
 The pass starts the cycle after the last branch sum is written and runs 24 steps a
 group, four groups, one step a cycle unless a port access of the step is not
 granted:
 
-==========  ==============================================================
-step        action
-==========  ==============================================================
-0 to 7      read ``X(i)`` in the order 0, 4, 1, 5, 2, 6, 3, 7
-6, 7, 9, 11 first butterflies (0,4), (1,5), (2,6) with ``i``, (3,7)
-8 to 10     rotation of ``d(1)``: sum and difference, multiply, write back
-12 to 14    rotation of ``d(3)``
-12 to 15    second butterflies (0,2), (1,3) with ``i``, (4,6), (5,7) with ``i``
-16 to 23    write ``A(0), A(4), A(2), A(6), A(1), A(5), A(3), A(7)``
-==========  ==============================================================
+============  ======================================================================
+step          action
+============  ======================================================================
+0 to 7        read ``X(i)`` in the order 0, 4, 1, 5, 2, 6, 3, 7
+6, 7, 9, 11   first butterflies (0,4), (1,5), (2,6) with ``i``, (3,7)
+8 to 10       rotation of ``d(1)``: sum and difference, multiply, write back
+12 to 14      rotation of ``d(3)``
+12 to 15      second butterflies (0,2), (1,3) with ``i``, (4,6), (5,7) with ``i``
+16 to 23      write ``A(0), A(4), A(2), A(6), A(1), A(5), A(3), A(7)``
+============  ======================================================================
 
 Read data is used no earlier than four steps after its read, so a stall only adds
 margin. The pass takes 96 cycles plus 2 to 5 cycles lost to the other users of the
 port, and ends 367 to 371 cycles into the block (measured).
 
-Output pass
-~~~~~~~~~~~
+Output pass timing
+~~~~~~~~~~~~~~~~~~
 
 The output pass starts the cycle after the radix-8 pass ends and runs in frames of
 8 cycles, one channel a frame. In frame cycles 0, 2, 4 and 6 it reads words
@@ -228,13 +228,13 @@ the output pass leaves, at most one cycle later. The radix-8 pass takes what
 remains and stalls otherwise. Branch sums come at least 8 cycles apart, so the
 holding register is always free in time.
 
-========  =================  =============================  =====================
-macro     user               accesses a block               of 350 cycles
-========  =================  =============================  =====================
-u_dline   capture, MAC       8 writes, 256 reads            264
-u_coef    MAC, host          256 reads, host writes between  256 and the writes
-u_fftbuf  MAC, both passes   32 + 64 + 128                  224
-========  =================  =============================  =====================
+==========  =================  ===============================  =====================
+macro       user               accesses a block                 of 350 cycles
+==========  =================  ===============================  =====================
+u_dline     capture, MAC       8 writes, 256 reads              264
+u_coef      MAC, host          256 reads, host writes between   256 and the writes
+u_fftbuf    MAC, both passes   32 + 64 + 128                    224
+==========  =================  ===============================  =====================
 
 The FFT buffer sees more accesses than a separate radix-4 pass would need (192),
 because the output pass reads each word four times. In exchange there is no second
@@ -243,14 +243,13 @@ write pass, and the last channel leaves 250 cycles after the radix-8 pass.
 Slack
 ~~~~~
 
-Block ``m`` uses half ``m mod 2`` (alternating with every block started). The last
-read of a half is decided in cycle 623 to 627 of its block; the half is written
-again by the MAC of block ``m + 2``, which starts two block periods later (350 or
-351 cycles each, measured) and writes its first branch sum 15 cycles after that.
-The measured slack from the last read to the start of block ``m + 2`` is 73 cycles,
-88 to its first write. Every engine is busy less than a block period: the MAC about 263 cycles, the
-radix-8 pass about 100 and the output pass 256, so the channelizer never falls
-behind.
+The blocks use the two halves in turn. The last read of a half is decided in cycle
+623 to 627 of its block, and the half is written again by the MAC of the block after
+next, which starts two block periods later (350 or 351 cycles each, measured) and
+writes its first branch sum 15 cycles after that. The measured slack from the last
+read to the start of that block is 73 cycles, 88 to its first write. Every engine is
+busy for less than a block period (the MAC about 263 cycles, the radix-8 pass about
+100 and the output pass 256), so the channelizer never falls behind.
 
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
@@ -287,7 +286,9 @@ Verification
 The unit testbench (``tests/unit/channelizer``) runs the front end and the
 channelizer with the three memory wrappers and the kit's SRAM models, loads the
 taps through ``coef_wr`` and rewrites them while blocks run, and compares every
-front-end sample and every channel sample with the model:
+front-end sample and every channel sample with the model. ``run.py`` in that folder
+builds it with Verilator, writes its stimulus into ``build/chan/unit``, runs three
+cases and prints PASS or FAIL:
 
 ====================================================  ======================
 run                                                   result
