@@ -55,14 +55,49 @@ module fft_pass (
         butterfly = 1'b0;
         rotate = 1'b0;
         case (step)
-            5'd6: begin operand_a = 3'd0; operand_b = 3'd4; butterfly = 1'b1; end
-            5'd7: begin operand_a = 3'd1; operand_b = 3'd5; butterfly = 1'b1; end
-            5'd9: begin operand_a = 3'd2; operand_b = 3'd6; butterfly = 1'b1; rotate = 1'b1; end
-            5'd11: begin operand_a = 3'd3; operand_b = 3'd7; butterfly = 1'b1; end
-            5'd12: begin operand_a = 3'd0; operand_b = 3'd2; butterfly = 1'b1; end
-            5'd13: begin operand_a = 3'd1; operand_b = 3'd3; butterfly = 1'b1; rotate = 1'b1; end
-            5'd14: begin operand_a = 3'd4; operand_b = 3'd6; butterfly = 1'b1; end
-            5'd15: begin operand_a = 3'd5; operand_b = 3'd7; butterfly = 1'b1; rotate = 1'b1; end
+            5'd6: begin
+                operand_a = 3'd0;
+                operand_b = 3'd4;
+                butterfly = 1'b1;
+            end
+            5'd7: begin
+                operand_a = 3'd1;
+                operand_b = 3'd5;
+                butterfly = 1'b1;
+            end
+            5'd9: begin
+                operand_a = 3'd2;
+                operand_b = 3'd6;
+                butterfly = 1'b1;
+                rotate = 1'b1;
+            end
+            5'd11: begin
+                operand_a = 3'd3;
+                operand_b = 3'd7;
+                butterfly = 1'b1;
+            end
+            5'd12: begin
+                operand_a = 3'd0;
+                operand_b = 3'd2;
+                butterfly = 1'b1;
+            end
+            5'd13: begin
+                operand_a = 3'd1;
+                operand_b = 3'd3;
+                butterfly = 1'b1;
+                rotate = 1'b1;
+            end
+            5'd14: begin
+                operand_a = 3'd4;
+                operand_b = 3'd6;
+                butterfly = 1'b1;
+            end
+            5'd15: begin
+                operand_a = 3'd5;
+                operand_b = 3'd7;
+                butterfly = 1'b1;
+                rotate = 1'b1;
+            end
             default: begin
                 operand_a = {write_step[2:1], 1'b0};
                 operand_b = {write_step[2:1], 1'b1};
