@@ -299,4 +299,5 @@ taps at 1.5 times the gain, full-scale tone           149 blocks equal, 399 samp
 sample writes during a MAC                            1,515 and 1,520
 host tap writes during a MAC                          40 and 39
 first toggle after reset                              edge 31
+configuration words, disable and enable               taken, count kept its time base
 ====================================================  ======================

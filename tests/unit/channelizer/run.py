@@ -171,6 +171,9 @@ def main():
         print(f"chain: {len(mismatched)} front-end samples differ, first {mismatched[0]} "
               f"expected {expected[mismatched[0][0]] if mismatched[0][0] < len(expected) else None}")
     print(f"chain: {len(got)} front-end samples compared")
+    if records["F"].get("config_ok") != 1:
+        print("chain: configuration words not taken as written, or the count lost its time base")
+        errors += 1
     if records["F"].get("first_toggle_edge") != 31:
         print(f"chain: first toggle at edge {records['F'].get('first_toggle_edge')}, not 31")
         errors += 1

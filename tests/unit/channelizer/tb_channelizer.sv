@@ -177,6 +177,15 @@ module tb_channelizer;
     int log_file;
     string path;
 
+    int config_ok = 0;
+
+    task automatic send_config(input logic enable, input logic [3:0] shift, input logic [31:0] word);
+        @(posedge clk_core);
+        cfg_data <= {enable, shift, word};
+        repeat (2) @(posedge clk_core);
+        cfg_toggle <= ~cfg_toggle;
+    endtask
+
     task automatic load_taps();
         for (int index = 0; index < 256; index++) begin
             @(posedge clk_core);
@@ -316,6 +325,25 @@ module tb_channelizer;
         join
         capture_enable = 1'b0;
         repeat (2000) @(posedge clk_core);
+
+        // configuration: new scaling, then disable and enable; the count keeps its time base
+        if (!direct_mode) begin
+            longint count_before;
+            config_ok = 1;
+            send_config(1'b1, 4'd13, 32'h1234_5678);
+            repeat (8) @(posedge clk_adc);
+            if (u_frontend.cic_shift != 4'd13 || u_frontend.nco_word != 32'h1234_5678) config_ok = 0;
+            send_config(1'b0, 4'd13, 32'h1234_5678);
+            repeat (8) @(posedge clk_adc);
+            if (fe_running) config_ok = 0;
+            count_before = fe_count;
+            repeat (160) @(posedge clk_adc);
+            if (fe_count != count_before) config_ok = 0;
+            send_config(1'b1, 4'd14, 32'h3580_0000);
+            repeat (64) @(posedge clk_adc);
+            if (!fe_running || fe_count < count_before + 10 || fe_count > count_before + 15) config_ok = 0;
+            $fdisplay(log_file, "F config_ok %0d", config_ok);
+        end
 
         begin
             longint slack;
