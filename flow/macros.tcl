@@ -108,4 +108,38 @@ foreach inst $members {
 }
 puts [format "region adc_frontend: %d cells, %.0f um2, %.1f by %.1f um" [llength $members] $area $width [expr {$top - $bottom}]]
 
+# adc capture flops fixed beside their pads and inside the region, so that the bus keeps its budget
+set rows {}
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] == [dbu $core_x0]} {
+        lappend rows $row
+    }
+}
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} {
+    set pin [[pad_instance "adc_data\[$bit\]"] findITerm p2c]
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    set pin_y [expr {min(max($pin_y, [dbu $bottom]), [dbu [expr {$top - $row_height}]])}]
+    set x [dbu $core_x0]
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] ne "D"} {
+            continue
+        }
+        set flop [$iterm getInst]
+        foreach row $rows {
+            set box [$row getBBox]
+            if {[$box yMin] <= $pin_y && $pin_y < [$box yMax]} {
+                $flop setOrient [$row getOrient]
+                $flop setLocation $x [$box yMin]
+                $flop setPlacementStatus FIRM
+                set x [expr {$x + [[$flop getMaster] getWidth]}]
+            }
+        }
+    }
+    if {$x == [dbu $core_x0]} {
+        puts "error: no capture flop placed for adc_data\[$bit\]"
+        exit 1
+    }
+}
+
 close_stage macros

@@ -19,6 +19,7 @@ foreach inst [[block] getInsts] {
     }
     set name [$inst getName]
     set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
     lassign [$inst getLocation] x y
     set group [$inst getGroup]
     set pins {}
@@ -31,6 +32,7 @@ foreach inst [[block] getInsts] {
     set scan_cell [odb::dbInst_create [block] [$db findMaster $twin($master_name)] $name]
     $scan_cell setOrient $orient
     $scan_cell setLocation $x $y
+    $scan_cell setPlacementStatus $status
     foreach {pin net} $pins {
         [$scan_cell findITerm $pin] connect $net
     }

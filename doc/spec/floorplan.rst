@@ -111,8 +111,11 @@ around every macro.
 
 ``adc_frontend`` sits in an inclusive region at the west edge, from the top of
 the ``u_chstate`` halo to the bottom of the ``u_dline`` halo and at least 230 um
-wide (wider if its cells need it at the placement density). Its capture flops
-must lie within 150 um of their pads.
+wide (wider if its cells need it at the placement density). The capture flop
+of each ``adc_data`` bit is fixed in the row beside its pad, at the west edge
+of the core and inside the region, so it lies within 150 um of the pad whatever
+the logic behind it pulls. The hold delay on the bus then goes between pad and
+flop.
 
 Power grid
 ----------
