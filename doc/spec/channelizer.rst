@@ -264,6 +264,8 @@ Resets
 ------
 
 ``rst_n`` (``dsp_rst_n``) clears the capture, the MAC, both passes and the outputs.
+While it is low no sample and no tap request is taken, and no ``coef_ack`` comes, so
+a request must be sent again after the reset ends.
 The memories are cleared by the clear sequence while ``rst_n`` is held low, and the
 taps must be loaded again by the host. The free-running counter behind ``ch_tag``
 restarts at 0.
