@@ -262,7 +262,7 @@ module fft_output (
             end
             if (finished_im) begin
                 ch_index <= finished_channel;
-                ch_tag <= cycle_count;
+                ch_tag <= cycle_count + 8'd1;
                 ch_i <= held_i;
                 ch_q <= saturated;
                 if (finished_channel == 5'd0) begin
