@@ -7,14 +7,14 @@ foreach {plain scan} $scan_twins {
     lappend scan_masters $scan
 }
 
-# serpentine through upright strips, west to east
+# serpentine through upright strips, west to east, starting at the north end where the scan pads are
 proc snake {insts} {
     global scan_strip
     set keyed {}
     foreach inst $insts {
         lassign [centre $inst] x y
         set strip [expr {int(floor($x / $scan_strip))}]
-        set key [expr {$strip % 2 == 0 ? $y : -$y}]
+        set key [expr {$strip % 2 == 0 ? -$y : $y}]
         lappend keyed [list $strip $key $inst]
     }
     set ordered {}
