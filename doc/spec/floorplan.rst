@@ -151,8 +151,8 @@ from each clock pin through buffers, inverters and clock gates to its port.
 The four chains differ in length by one flop at most. Each smaller domain
 (clk_adc, clk_spi) opens a chain of its own, and clk_core fills every chain to
 its length, so no chain changes domain more than once. Within a domain the flops
-are taken in a serpentine through 40 um wide upright strips, starting each strip
-from the north end where the scan pads are, and the pieces of
+are taken in a serpentine through 40 um wide upright strips that starts at the
+north end, where the scan pads are, and the pieces of
 clk_core go to the chains in the west-to-east order of their other domain.
 Falling-edge flops come first in their domain's piece. A ``sg13g2_dllrq_1``
 latch, with ``GATE_N`` on the clock of the flop before it and ``RESET_B`` tied
