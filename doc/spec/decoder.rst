@@ -1,0 +1,290 @@
+Decoder pool and frame store
+============================
+
+``decoder_pool`` holds ``NUM_DECODERS`` frame decoders (4 to 12, default 8). A
+decoder is started by a sync flag, follows the chip timing of its frame on one
+channel, decodes the chips into bytes, checks every block CRC and writes the
+frame bytes into a slot of ``frame_store`` while they arrive. A frame whose last
+block passes is queued for the host. A frame that fails is removed and its slot
+is freed. ``frame_store`` keeps the 15 slots in the four bank memories
+``u_fstore0`` to ``u_fstore3``, the free list, the queue in commit order and the
+host read port. Both units run on clk_core and are reset by ``dsp_rst_n``. The
+reference model is ``model/decoder.py``.
+
+Decoder
+-------
+
+Chip timing
+~~~~~~~~~~~
+
+Every channel sample brings one chip record. For modes T and C the record holds
+the soft chip of the window that ends at that sample (``chip_tc``), and its
+timing phase is ``chip_phase``. For mode S only the records with
+``chip_s_step`` count, and their phase is ``chip_s_phase``. A decoder in mode S
+therefore works on S steps exactly as a T or C decoder works on channel
+samples, and the description below uses "sample" for both.
+
+A decoder at phase ``p`` takes its on-time chip from the sample of phase ``p``.
+The sample after it (phase ``p+1``) is the late sample of that chip, and the
+sample before the next on-time chip is that chip's early sample. The chip is 1
+when the soft value is zero or positive.
+
+Timing is tracked with an early-late detector that acts at chip transitions.
+When on-time chip ``k+1`` differs from chip ``k``, the error is the sum of the
+late sample of chip ``k`` and the early sample of chip ``k+1``, negated when chip
+``k`` is 0. With ideal chips that straddle the windows by a fraction ``d`` of a
+sample, the error is ``4 a d`` for a sample amplitude ``a``, and zero when the
+windows are centred. The error is added to a signed accumulator. When the sum
+reaches +8 the decoder moves to phase ``p+1``, at -8 to phase ``p-1``, and the
+accumulator restarts at zero. The next on-time chip is then 3, 4 or 5 samples
+after the last one. Phase 3 to 0 and 0 to 3 are ordinary moves, so a frame can
+slip over a chip boundary in either direction any number of times.
+
+The longest T frame (L of 255) is 290 bytes on the air, 3,480 chips, so a
+chip-rate error of 100 ppm moves it by 0.35 chip (1.4 samples) over the frame. The loop follows far
+faster drift than this, and the unit testbench runs every mode at +1% and -1%.
+
+Start
+~~~~~
+
+A decoder that takes a flag starts at the flag's phase. The flag comes with the
+record of the last sync chip, so that record's chip is chip ``k`` of the first
+transition test and the next sample of the channel is its late sample. The first
+data chip is the on-time chip one chip period after the flag.
+
+Codes
+~~~~~
+
+====  ===================================================================
+mode  decoding
+====  ===================================================================
+S     chip pairs; ``10`` is 1 and ``01`` is 0; ``00`` or ``11`` ends the frame as an error
+T     six chips give a nibble, high nibble first; an invalid code ends the frame as an error, except in the first 20 chips (see `Ownership`_)
+C     one chip is one bit
+====  ===================================================================
+
+Bits form bytes most significant first. Modes S and T carry format A, mode C
+carries format A or B by its flag (``flag_mode`` 2 or 3).
+
+Blocks
+~~~~~~
+
+The first byte is L. Format A needs L of 9 or more. Format B needs L of 11 or
+more and has no frame with L of 128 or 129, because its third block would be
+shorter than its CRC. A frame with another L ends as an error at once.
+
+=================  ========================================  ======================================
+block              format A data bytes                       format B data bytes
+=================  ========================================  ======================================
+first              L and 9 more                              L and ``min(L, 127) - 2`` more
+each next          ``min(rest, 16)``                         the rest, ``L - 129``, if L is over 127
+=================  ========================================  ======================================
+
+``rest`` starts at ``L - 9`` in format A and is decreased by each block. Every
+block is followed by its two CRC bytes. The CRC of each block starts at zero and
+runs over its data bytes, L included in the first. The two bytes received after
+the block must equal the complemented CRC, high byte first, or the frame ends as
+an error when the second of them arrives. The frame is complete when the CRC of
+the block that leaves no rest has passed. The stored frame is every data byte
+(``L + 1`` bytes in format A), so the slot never holds a CRC.
+
+The CRC is updated one bit a cycle in the eight cycles after a data byte, which
+leaves more than 700 cycles before the next byte of the same decoder.
+
+Writes to the slot
+~~~~~~~~~~~~~~~~~~
+
+Data bytes are packed four to a word, first byte in [31:24], and data word ``j``
+of the frame goes to word ``2 + j`` of the slot. A word is written when its
+fourth byte arrives or when the last data byte of the frame arrives, with the
+unused bytes zero. When the frame is complete, the decoder writes header word 0
+(``h0`` and ``h1``, with the mode, channel and RSSI of the flag it last took and
+the stored byte count) and queues the slot with that same write. Header word 1,
+the timestamp, is written when a flag is taken (see `Allocation`_).
+
+A decoder has one write request at a time. Because it completes at most one byte
+per chip record of its own channel, the request is always served before the
+next.
+
+Ownership
+---------
+
+The pool follows the specification's decoder ownership rule, with two
+refinements given below. A busy decoder claims a flag when all of these hold
+after the flag's own record has been processed:
+
+* the flag's mode group (S, or T and C) is the decoder's,
+* the flag's channel is the decoder's channel or the channel of the flag that
+  started it (its home), or a neighbour of either (channels 0 and 31 are not
+  neighbours),
+* either fewer than 4 samples of the decoder's channel (13 in mode S) have
+  passed since it took its last flag, the flag's own record counted, or the flag
+  is C and the decoder is a T decoder that holds (see below).
+
+When several decoders claim a flag, the lowest-numbered one decides it:
+
+================================================  ==========================================
+claim                                              outcome
+================================================  ==========================================
+C flag, T decoder that holds                       takeover: the decoder restarts in mode C at the flag
+T flag, decoder in mode C                          the flag is dropped
+any other, flag score higher than the decoder's   move: the decoder restarts at the flag
+any other                                          the flag is dropped
+================================================  ==========================================
+
+A restart takes the flag's phase, channel, mode, score, RSSI and timestamp,
+keeps the slot, rewrites header word 1 and begins a new ownership period. A move
+keeps the home channel and a takeover sets it to the flag's channel. A dropped
+claimed flag is a copy of a frame that is already being received, so it is not
+counted.
+
+A mode C frame starts with the preamble and ``0x543D``, which is exactly the T
+pattern, so the T tree passes 16 chips before the C tree. The T decoder that
+takes that flag meets an invalid three-out-of-six code at its sixth chip
+(``010101`` in both sync words). A T decoder that meets an invalid code within
+its first 20 data chips therefore holds. It stops decoding but stays busy,
+keeps its slot and counts chips, and it ends as an error at its 21st chip unless
+a C flag takes it over first.
+
+The first refinement is that only a T decoder that holds can be taken over. The
+specification allows any T decoder that started at most 20 chips earlier, but
+then a C frame that starts on a neighbour channel within 20 chips of a real T
+frame takes that T decoder away and the T frame is lost. A T decoder on a C
+frame always holds by its 12th chip, so the narrower rule loses no C frame. The
+second refinement is the home channel. A move to a neighbour channel would
+otherwise release the channel on the far side, and a flag there would start a
+second decoder on the same frame.
+
+Scores of the T and C trees are not compared, since the T tree can also pass on
+the second ``0x543D`` of a format B sync word with four chips wrong. The choice
+between trees that pass on one sample, C over T and the higher score between
+C-A and C-B, is made in ``sync_correlator``, which sends one flag per sample.
+
+Allocation
+----------
+
+A flag that no decoder claims is served in this order:
+
+#. With every decoder busy, it is dropped and ``flag_drops`` counts it.
+#. With no free slot, it is dropped and ``store_drops`` counts it. The frames
+   already queued are kept.
+#. Otherwise the lowest-numbered free decoder takes it with the lowest-numbered
+   free slot, and header word 1 of that slot is written with ``flag_time``.
+
+Flags come one per channel sample, at least 8 cycles apart, and a flag is
+decided before the next record arrives. When two flags compete for the last
+free decoder, the first takes it and the second is counted in ``flag_drops``,
+unless the first decoder claims it. A decoder or slot that is freed by a frame
+ending on a record serves the flag of that same record.
+
+Counters
+--------
+
+``flag_drops``, ``store_drops`` and ``crc_errors`` are 16 bits and stop at
+``0xFFFF``. ``crc_errors`` counts every frame that ends as an error (block CRC,
+invalid code, invalid L or a T start that no C flag took over), by as many as
+end on one record. ``counters_clear`` clears all three and wins over an
+increment in the same cycle. ``busy`` has one bit for each decoder between
+taking a flag and the end of its frame.
+
+Timing of a record
+------------------
+
+Records and flags are registered on entry. The decoders process a record in
+three stages (chip, symbol and byte, framing). The flag is matched against the
+decoders in the fourth cycle after it arrives, decided in the fifth and taken
+in the sixth, so every effect of a record is complete before the next one is
+registered.
+
+Frame store
+-----------
+
+Slots and banks
+~~~~~~~~~~~~~~~
+
+Slot ``s`` holds words ``68 s`` to ``68 s + 67``. Word ``w`` of the store is in
+bank ``w mod 4`` at row ``w div 4``, so word ``o`` of slot ``s`` is in bank ``o
+mod 4`` at row ``17 s + o div 4``. Words 0 and 1 are the header, words 2 to 65
+hold up to 256 frame bytes and words 66 and 67 are not used.
+
+A slot is free, reserved by a decoder, or queued. Reservation takes the
+lowest-numbered free slot at a flag. The slot returns to the free list when its
+frame fails, or when it is the head of the queue and the host pops it. The
+queue holds up to 15 slots in commit order, and ``frame_count`` is its length.
+
+Write requests
+~~~~~~~~~~~~~~
+
+Writes reach the store through one request channel from ``decoder_pool``, one
+word a cycle. The requests are the timestamp word of a taken flag and the data
+and header words of the decoders. The pool serves the requests of an earlier
+record before those of a later one, and among requests of one record the
+timestamp first and then the decoders from the lowest number up. So two
+decoders that complete on one record are queued lowest-numbered first, and
+frames that complete on different records are queued in record order, which
+keeps frames that overlap in time on two channels apart. The requests of two
+consecutive records are at most ``NUM_DECODERS + 2``, 14 at most, and two records
+are at least 16 cycles apart, so requests never wait behind those of a third
+record and one bit of record parity suffices to order them.
+
+Host reads
+~~~~~~~~~~
+
+``rd_req`` reads the next halfword of the head frame. The store reads the word
+that holds it and returns ``rd_data`` with a one-cycle ``rd_valid`` 5 cycles
+after ``rd_req``, later when writes to the same bank go first, and 2 cycles
+after it when the read needs no memory access. The host must wait for
+``rd_valid`` before the next ``rd_req``. The
+halfword pointer starts at ``h0`` after reset and after every pop. Halfwords
+after the last one of the frame, ``h(3 + ceil(count / 2))``, read as zero
+without a memory access, and so does every read with no frame queued. ``pop``
+frees the head slot and removes it from the queue. A ``pop`` that arrives while
+a read is in progress is held until ``rd_valid``, and a ``pop`` with no frame
+queued is ignored.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=====================================================  ==============================================================
+case                                                    outcome
+=====================================================  ==============================================================
+host read and decoder write on one bank in one cycle    the write goes first, the read is issued in a later cycle
+host read and write on different banks                  both in the same cycle
+two decoders complete on one record                     both are queued, the lower-numbered first
+a frame fails while others are queued                   its slot is freed, the queue is unchanged
+flag with every slot reserved or queued                 the new frame is dropped and counted in ``store_drops``
+``pop`` and a commit in one cycle                       both are done, ``frame_count`` is unchanged
+``pop`` with the queue empty                            ignored
+``rd_req`` with the queue empty                         ``rd_data`` zero
+=====================================================  ==============================================================
+
+Interface between the units
+---------------------------
+
+decoder_pool to frame_store:
+
+========================  ===  ======================================================================
+signal                    dir  meaning
+========================  ===  ======================================================================
+slot_free_any             in   at least one slot is free
+slot_free_index[3:0]      in   the lowest-numbered free slot
+slot_reserve              out  one-cycle pulse, reserve ``slot_reserve_index``
+slot_reserve_index[3:0]   out  slot taken by a flag
+slot_release[14:0]        out  one bit for each slot freed by a failed frame in this cycle
+store_valid               out  write request
+store_commit              out  queue the slot after this write (header word 0)
+store_slot[3:0]           out  slot of the write
+store_offset[6:0]         out  word within the slot, 0 to 65
+store_data[31:0]          out  write data
+========================  ===  ======================================================================
+
+frame_store to the bank wrappers, for ``n`` from 0 to 3: ``fstoren_req``,
+``fstoren_we``, ``fstoren_addr[7:0]``, ``fstoren_wdata[31:0]`` (all from flops)
+and ``fstoren_rdata[31:0]``. The ports to ``host_regs`` are listed in the
+specification's unit interfaces.
+
+Cells
+-----
+
+The estimates are about 1,000 cells for a decoder and 1,500 for the store. The
+figures from synthesis are in the run records.
