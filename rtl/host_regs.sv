@@ -1,6 +1,6 @@
 module host_regs #(
     parameter int NUM_DECODERS = 8,
-    parameter logic [4:0] ADC_CONFIG_RESET = 5'h1C,
+    parameter logic [4:0] ADC_CONFIG_RESET = 5'h1E,
     parameter logic [9:0] THRESH_S_RESET = 10'd192,
     parameter logic [9:0] THRESH_T_RESET = 10'd192,
     parameter logic [9:0] THRESH_C_RESET = 10'd192
@@ -122,6 +122,7 @@ module host_regs #(
     logic [31:0] nco_word;
     logic [4:0] adc_config;
     logic [7:0] coef_address;
+    logic tap_pending;
     logic [31:0] time_latch;
     logic [15:0] frame_spare;
     logic frame_spare_valid;
@@ -153,7 +154,7 @@ module host_regs #(
     logic frame_fetch;
 
     assign tap_access = cmd_addr == ADDR_COEF_ADDR || cmd_addr == ADDR_COEF_DATA;
-    assign write_stall = tap_access && coef_wr;
+    assign write_stall = tap_access && tap_pending;
     assign write_strobe = state == EXECUTE && cmd_write && !write_stall;
     assign read_strobe = state == EXECUTE && !cmd_write;
 
@@ -387,20 +388,23 @@ module host_regs #(
     // tap buffer
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            tap_pending <= 1'b0;
             coef_wr <= 1'b0;
             coef_address <= '0;
             coef_data <= '0;
         end else begin
-            if (coef_wr && coef_ack) begin
-                coef_wr <= 1'b0;
+            coef_wr <= 1'b0;
+            if (tap_pending && coef_ack) begin
+                tap_pending <= 1'b0;
                 coef_address <= coef_address + 8'd1;
-            end else if (coef_wr && dsp_in_reset) begin
-                coef_wr <= 1'b0;
+            end else if (tap_pending && dsp_in_reset) begin
+                tap_pending <= 1'b0;
             end
             if (write_coef_addr) begin
                 coef_address <= cmd_wdata[7:0];
             end
             if (write_coef_data && !dsp_in_reset) begin
+                tap_pending <= 1'b1;
                 coef_wr <= 1'b1;
                 coef_data <= cmd_wdata;
             end

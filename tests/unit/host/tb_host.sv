@@ -9,7 +9,7 @@ module tb_host;
     localparam logic [9:0] THRESH_S_RESET = 10'd192;
     localparam logic [9:0] THRESH_T_RESET = 10'd192;
     localparam logic [9:0] THRESH_C_RESET = 10'd192;
-    localparam logic [4:0] ADC_CONFIG_RESET = 5'h1C;
+    localparam logic [4:0] ADC_CONFIG_RESET = 5'h1E;
 
     localparam logic [7:0] ADDR_ID = 8'h00;
     localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -414,23 +414,35 @@ module tb_host;
         end
     end
 
-    // channelizer tap port, served 1 to 99 cycles after the request
+    // channelizer tap port, a request is latched and served 1 to 99 cycles later
     logic [15:0] coef_model [256];
+    logic coef_pending = 1'b0;
+    logic [7:0] coef_pending_addr;
+    logic [15:0] coef_pending_data;
     int coef_wait = 0;
     int coef_delay = 5;
-    int coef_writes = 0;
+    int coef_overlaps = 0;
+    int coef_forced_delay = 0;
 
     always_ff @(posedge clk) begin
         coef_ack <= 1'b0;
         if (!dsp_rst_n) begin
+            coef_pending <= 1'b0;
             coef_wait <= 0;
-        end else if (coef_wr && !coef_ack) begin
-            if (coef_wait >= coef_delay) begin
-                coef_model[coef_addr] <= coef_data;
+        end else if (coef_wr) begin
+            if (coef_pending) begin
+                coef_overlaps <= coef_overlaps + 1;
+            end
+            coef_pending <= 1'b1;
+            coef_pending_addr <= coef_addr;
+            coef_pending_data <= coef_data;
+            coef_wait <= 0;
+        end else if (coef_pending) begin
+            if (coef_wait >= (coef_forced_delay != 0 ? coef_forced_delay : coef_delay)) begin
+                coef_model[coef_pending_addr] <= coef_pending_data;
                 coef_ack <= 1'b1;
-                coef_wait <= 0;
+                coef_pending <= 1'b0;
                 coef_delay <= $urandom_range(99, 1);
-                coef_writes <= coef_writes + 1;
             end else begin
                 coef_wait <= coef_wait + 1;
             end
@@ -748,6 +760,20 @@ module tb_host;
             check($sformatf("tap %0d", i), 32'(coef_model[8'(8'hF8 + i)]), 32'(taps[i]));
         end
         expect_register(ADDR_COEF_ADDR, 16'h0010);
+        check("tap requests while one is pending", 32'(coef_overlaps), 32'd0);
+
+        // a tap served later than allowed holds the next write back
+        taps = '{16'h1111, 16'h2222};
+        spi_write1(ADDR_COEF_ADDR, 16'h0040);
+        coef_forced_delay = 250;
+        spi_write(ADDR_COEF_DATA, taps);
+        wait_core(600);
+        coef_forced_delay = 0;
+        check("slow tap 0", 32'(coef_model[8'h40]), 32'h1111);
+        check("slow tap 1", 32'(coef_model[8'h41]), 32'h2222);
+        check("tap requests while one is pending", 32'(coef_overlaps), 32'd0);
+        expect_register(ADDR_COEF_ADDR, 16'h0042);
+        spi_write1(ADDR_COEF_ADDR, 16'h0010);
 
         // taps are not accepted while the datapath is in reset
         spi_write1(ADDR_CONTROL, 16'h0004);
