@@ -99,7 +99,7 @@ address    name              access  reset        contents
 =========  ================  ======  ===========  ===============================================
 ``0x00``   ``ID``            R       ``0x7152``   design identifier
 ``0x01``   ``CONTROL``       RW      ``0x0000``   [0] ``irq_enable``, [1] ``soft_reset_adc``, [2] ``soft_reset_dsp``, [3] ``coef_valid``
-``0x02``   ``STATUS``        R/W1C   ``0x0000``   [0] ``frame_ready``, [1] ``store_full``, [2] ``adc_ovr`` (sticky, W1C), [3] ``bist_done``, [4] ``bist_fail``, [5] ``dsp_ready``, [6] ``adc_running``
+``0x02``   ``STATUS``        R/W1C   ``0x0060``   [0] ``frame_ready``, [1] ``store_full``, [2] ``adc_ovr`` (sticky, W1C), [3] ``bist_done``, [4] ``bist_fail``, [5] ``dsp_ready``, [6] ``adc_running``
 ``0x03``   ``FRAME_COUNT``   R       0            queued frames, 0 to 15
 ``0x04``   ``FLAG_DROPS``    R/W     0            flags dropped with every decoder busy; any write clears the three counters
 ``0x05``   ``STORE_DROPS``   R/W     0            flags dropped with no free frame slot; any write clears the three counters
@@ -107,7 +107,7 @@ address    name              access  reset        contents
 ``0x07``   ``BUSY``          R       0            decoders holding a frame, one bit each
 ``0x08``   ``NCO_LO``        RW      ``0x0000``   NCO word [15:0]
 ``0x09``   ``NCO_HI``        RW      ``0x3580``   NCO word [31:16]; a write sends the NCO word and ``ADC_CONFIG`` to the front end
-``0x0A``   ``ADC_CONFIG``    RW      ``0x001C``   [3:0] ``cic_shift``, [4] ``adc_enable``; a write sends the NCO word and both fields to the front end
+``0x0A``   ``ADC_CONFIG``    RW      ``0x001E``   [3:0] ``cic_shift``, [4] ``adc_enable``; a write sends the NCO word and both fields to the front end
 ``0x0B``   ``THRESH_S``      RW      ``0x00C0``   S correlation threshold [9:0]
 ``0x0C``   ``THRESH_T``      RW      ``0x00C0``   T correlation threshold [9:0]
 ``0x0D``   ``THRESH_C``      RW      ``0x00C0``   C correlation threshold [9:0]
@@ -135,7 +135,9 @@ while it is 15. ``adc_ovr`` is set by an overrange of the ADC and stays set unti
 the host writes 1 to it. ``bist_done`` and ``bist_fail`` are copies of the pads.
 ``dsp_ready`` is set when the datapath is out of reset and its memories have been
 cleared. ``adc_running`` is set while the front end is out of reset. Every bit
-but ``adc_ovr`` follows the hardware and ignores writes.
+but ``adc_ovr`` follows the hardware and ignores writes. The reset value of ``STATUS`` is the one
+read once the memories have been cleared and the front end runs. Before that
+``dsp_ready`` and ``adc_running`` read zero.
 
 The three counters saturate at ``0xFFFF``. They are held at zero while the
 datapath is in reset.
@@ -161,7 +163,7 @@ A frame is read from ``FRAME_DATA`` as halfwords in the order that the
 specification gives (header ``h0`` to ``h3``, then the frame bytes). Each halfword
 read steps the read position. ``h1`` gives the number of frame bytes, so the host
 knows how many halfwords remain. It can read the frame in one burst or in several
-transactions. Reads past the end of the frame return undefined data. A write of 1
+transactions. Halfwords after the last one of the frame read as zero. A write of 1
 to ``FRAME_POP`` releases the frame and moves the read position to the start of
 the next one. ``FRAME_DATA`` reads zero, and ``FRAME_POP`` is ignored, while
 ``FRAME_COUNT`` is zero.
@@ -184,8 +186,8 @@ Memory BIST
 
 BIST is started by raising ``bist_en`` and runs while it stays high. It runs
 March C- twice on all ten memories in parallel, first with an all-zeros
-background and then with a checkerboard one, which takes 5,124 core cycles
-(36.6 us). ``bist_fail`` rises at the first mismatch. ``bist_done`` rises when
+background and then with a checkerboard one, which takes 5,125 core cycles
+(36.6 us) from the synchronized ``bist_en``. ``bist_fail`` rises at the first mismatch. ``bist_done`` rises when
 the test has ended and ``bist_fail`` is final. Both stay until ``bist_en`` falls.
 Lowering ``bist_en`` before ``bist_done`` stops the test.
 
@@ -284,20 +286,20 @@ Requests that meet
    * - requests
      - outcome
    * - host read and decoder write on one frame-store bank in one cycle
-     - The host reads only queued frames and a decoder writes only its own reserved slot, so they never touch one word. The order is free and the host's halfword is unchanged.
+     - The write goes first and the read is issued in a later cycle. The host reads only queued frames and a decoder writes only its own reserved slot, so the halfword read is the same either way.
    * - W1C write of ``STATUS.adc_ovr`` in the cycle of a new overrange
      - The bit stays set.
    * - counter clear in the cycle of a counted event
      - The counter reads zero and the event is not counted.
    * - ``SYNC_LATENCY`` write in the cycle of a sync flag
      - The register reads zero and the flag is not measured.
-   * - ``CONTROL.coef_valid`` write of 1 during BIST
+   * - ``CONTROL.coef_valid`` write of 1 while the March test runs
      - The bit stays clear.
    * - two sync flags for the last free decoder
-     - Flags leave the correlator at most one a cycle. The first takes the decoder, and the second is dropped and counted in ``FLAG_DROPS`` unless the ownership rule applies to it.
+     - Flags come at least 8 cycles apart and each is decided before the next. The first takes the decoder. The second is counted in ``FLAG_DROPS``, unless the first decoder claims it under the ownership rule, in which case it is not counted.
    * - two decoders finishing in one cycle
      - Both frames are queued, the lower-numbered decoder's first.
    * - sync flag while the frame store is full
-     - The flag is dropped and counted in ``STORE_DROPS``, and no decoder is taken.
+     - With every slot reserved or queued, the flag is dropped and counted in ``STORE_DROPS``, no decoder is taken and the queued frames are kept.
    * - ``COEF_DATA`` write against a MAC read of the coefficient memory
      - The tap is written in a cycle in which the MAC does not read the memory, so the MAC reads either the old or the new tap. Which one a block in progress uses is free.

@@ -1,0 +1,130 @@
+Host interface and memory test
+==============================
+
+The host reaches the chip through ``spi_slave`` (clk_spi), which frames the SPI
+bytes and passes each register access to ``host_regs`` (clk_core) through a hold
+register and a toggle. ``host_regs`` holds the register map of the interface
+manual, drives the datapath's control inputs and returns read data through a
+second hold register and toggle. ``mbist`` (clk_core) owns the memories' test
+ports. It clears the five datapath memories after every reset of the datapath and
+runs March C- on all ten macros when ``bist_en`` is raised.
+
+Ports
+-----
+
+spi_slave
+~~~~~~~~~
+
+==================  ===  ==============================================================
+signal              dir  function
+==================  ===  ==============================================================
+clk                 in   ``spi_sclk``
+rst_n               in   ``rst_n`` pad, not synchronized
+test_mode           in   keeps ``spi_cs_n`` from clearing the shift logic
+spi_cs_n            in   pad
+spi_mosi            in   pad, sampled on the rising edge
+spi_miso            out  pad, from a falling-edge flop
+armed               in   ``host_regs.spi_armed``
+req_toggle          out  flips once for every request
+req_write           out  write request
+req_first           out  first read of a transaction
+req_addr[7:0]       out  register address
+req_wdata[15:0]     out  write data
+ret_toggle          in   ``host_regs.ret_toggle``
+ret_data[15:0]      in   ``host_regs.ret_data``
+==================  ===  ==============================================================
+
+host_regs
+~~~~~~~~~
+
+Parameters: ``NUM_DECODERS``, ``ADC_CONFIG_RESET`` (``5'h1E``, from the front
+end's section), ``THRESH_S_RESET``, ``THRESH_T_RESET`` and ``THRESH_C_RESET``
+(192, from the correlator's section).
+
+==========================================  ===  ==============================================================
+signal                                      dir  function
+==========================================  ===  ==============================================================
+clk, rst_n                                  in   clk_core, ``core_rst_n``
+spi_cs_n                                    in   pad, synchronized here
+spi_armed                                   out  ``spi_cs_n`` was seen high since reset
+req_*                                       in   from ``spi_slave``
+ret_toggle, ret_data[15:0]                  out  read data and acknowledge to ``spi_slave``
+soft_reset_adc, soft_reset_dsp              out  ``CONTROL`` bits
+coef_valid                                  out  ``CONTROL.coef_valid``
+host_irq                                    out  registered
+dsp_in_reset                                in   the datapath reset is asserted
+adc_ovr, adc_running                        in   synchronized in ``rx_core``
+cfg_data[36:0], cfg_toggle                  out  configuration hold register and toggle to the front end
+coef_wr, coef_addr[7:0], coef_data[15:0]    out  tap request, ``coef_wr`` a one-cycle pulse
+coef_ack                                    in   the tap has been written
+thresh_s, thresh_t, thresh_c [9:0]          out  thresholds
+block_count[31:0]                           in   timestamp source
+lat_min, lat_max [4:0]                      in   latency monitor
+lat_clear                                   out  one-cycle pulse
+busy, flag_drops, store_drops, crc_errors   in   decoder status and counters
+counters_clear                              out  one-cycle pulse
+frame_count[3:0], rd_data[15:0], rd_valid   in   frame store
+rd_req, pop                                 out  one-cycle pulses
+bist_active, bist_done, bist_fail           in   from ``mbist``
+==========================================  ===  ==============================================================
+
+mbist
+~~~~~
+
+==========================================  ===  ==============================================================
+signal                                      dir  function
+==========================================  ===  ==============================================================
+clk, rst_n                                  in   clk_core, ``core_rst_n``
+bist_en                                     in   synchronized ``bist_en`` pad
+soft_reset_dsp                              in   ``CONTROL.soft_reset_dsp``
+hold_dsp                                    out  holds the datapath in reset, registered
+bist_active                                 out  March test running
+bist_done, bist_fail                        out  registered, to the pads and ``STATUS``
+bist_<macro>_sel, _req, _we, _addr, _wdata  out  one set for each macro, each bit from a flop
+<macro>_rdata                               in   the wrapper's registered read data
+==========================================  ===  ==============================================================
+
+The macros are ``dline``, ``coef``, ``fftbuf``, ``chstate``, ``hist_lo``,
+``hist_hi`` and ``fstore0`` to ``fstore3``.
+
+SPI slave
+---------
+
+The shift register, the bit counter, the command state and the transmit register
+are reset asynchronously by ``rst_n & (~spi_cs_n | test_mode)``. The slave has no
+reset synchronizer, because ``spi_sclk`` runs only inside a transaction, and the
+fall of ``spi_cs_n`` releases this reset. The recovery check on ``spi_cs_n``
+against the first rising edge times that release. The request registers, the
+request toggle and the read-data synchronizer are reset by ``rst_n`` alone, so
+that the toggles of both sides stay in step across transactions.
+
+A command is accepted only when ``armed`` is high at the eighth rising edge.
+``host_regs`` sets ``spi_armed`` when it has seen ``spi_cs_n`` high through
+``sync_2ff`` after ``core_rst_n``, and clears it only with ``core_rst_n``. A
+transaction that was running when ``rst_n`` rose therefore finds ``armed`` low
+and is ignored whatever its framing, and the next transaction finds it high. The
+200 ns of ``spi_cs_n`` high that the interface manual asks for covers the reset
+synchronizer (2 core cycles), ``sync_2ff`` (2 to 3) and the flop.
+
+The receive side counts bits on the rising edge. A request is issued on the
+rising edge at these points:
+
+==========.. list-table::
+   :header-rows: 1
+   :widths: 10 78 12
+
+   * - run
+     - contents
+     - result
+   * - regs
+     - reset values, every register, write bursts, overrange W1C against a new overrange, configuration loads, 24 taps with random service times and one late tap, taps in reset, frames read in bursts split at every point, pops, reads in reset, unknown command, cut halfwords, ``rst_n`` in mid-transaction, reset ending with ``spi_cs_n`` low, first transaction after reset
+     - pass
+   * - bist
+     - clear after reset, March test passing in 5,125 cycles, registers during the test, clear after the test, test stopped early
+     - pass
+   * - fault
+     - March test on the stuck cell gives ``bist_fail`` with ``bist_done``
+     - pass
+
+The bench was seen to fail on a wrong expected value of ``ID``, and the
+``rst_n`` run was seen to fail with the ``armed`` check removed from the slave.
