@@ -21,12 +21,14 @@ check_supplies
 check_endpoints
 report_design_area
 report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
-report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -path_group clk_core -fields {slew cap fanout} -digits 3
+foreach clock {clk_core clk_adc clk_spi} {
+    set setup [lindex [find_timing_paths -path_group $clock -path_delay max -group_path_count 1] 0]
+    set hold [lindex [find_timing_paths -path_group $clock -path_delay min -group_path_count 1] 0]
+    puts [format "slack %s: setup %.3f ns, hold %.3f ns" $clock [get_property $setup slack] [get_property $hold slack]]
+}
 close_stage place
 
 # congestion estimate, kept out of the checkpoint

@@ -75,7 +75,6 @@ set place_density 0.60
 # the clock tree and hold repair still come after placement
 set utilization_band 0.10
 set setup_margin 0.0
-set hold_margin 0.05
 
 # scan
 set scan_chains 4
