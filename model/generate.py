@@ -185,7 +185,7 @@ def match(case, frames, transmissions):
 
 def write_lines(path, lines):
     with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+        handle.write("".join(line + "\n" for line in lines))
 
 
 def generate(name, out, taps, keep_misses=False):
