@@ -126,5 +126,10 @@ rising edge at these points:
      - March test on the stuck cell gives ``bist_fail`` with ``bist_done``
      - pass
 
+The runs also pass in a four-state simulator, where the bench checks that no
+output of the three units is unknown after reset. In simulation ``rst_n`` must
+fall after time zero, because the slave sees no clock edge during reset and its
+flops are reset only by the edge of ``rst_n``.
+
 The bench was seen to fail on a wrong expected value of ``ID``, and the
 ``rst_n`` run was seen to fail with the ``armed`` check removed from the slave.

@@ -47,7 +47,7 @@ module tb_host;
         forever #(ADC_HALF) adc_clk = ~adc_clk;
     end
 
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
     logic test_mode = 1'b0;
     logic spi_sclk = 1'b0;
     logic spi_cs_n = 1'b1;
@@ -458,7 +458,7 @@ module tb_host;
 
     assign frame_count = 4'(frame_ids.size());
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         rd_pipe <= {rd_pipe[1:0], rd_req};
         rd_valid <= rd_pipe[2];
         if (rd_req && core_rst_n) begin
@@ -782,7 +782,7 @@ module tb_host;
         value = 16'h5A5A;
         spi_write1(ADDR_COEF_DATA, value);
         wait_core(120);
-        check("tap in reset", 32'(coef_model[8'h10] == value), 32'd0);
+        check("tap in reset", 32'(coef_model[8'h10] === value), 32'd0);
         expect_register(ADDR_COEF_ADDR, 16'h0010);
         spi_write1(ADDR_CONTROL, 16'h0000);
         wait_clear_done("after soft_reset_dsp");
@@ -996,10 +996,16 @@ module tb_host;
             test = "regs";
         end
 
+        // the slave sees no clock in reset, so the reset must be an edge
+        #1;
+        rst_n = 1'b0;
         #300;
         rst_n = 1'b1;
         #200;
         wait_clear_done("after reset");
+        check("unknown outputs after reset", 32'($isunknown({spi_miso, host_irq, bist_done, bist_fail, bist_active, hold_dsp,
+            soft_reset_adc, soft_reset_dsp, coef_valid, coef_wr, rd_req, pop, counters_clear, lat_clear, cfg_toggle,
+            ret_toggle, req_toggle, spi_armed})), 32'd0);
 
         if (test == "regs") begin
             test_registers();
