@@ -283,8 +283,49 @@ frame_store to the bank wrappers, for ``n`` from 0 to 3: ``fstoren_req``,
 and ``fstoren_rdata[31:0]``. The ports to ``host_regs`` are listed in the
 specification's unit interfaces.
 
+Verification
+------------
+
+The unit testbench (``tests/unit/decoder/run.py``) builds soft chips from
+encoded frames, with fractional timing, chip-rate error and optional noise,
+places the flags, runs the model and the RTL in Verilator over the same records
+and compares every frame that the host reads, the halfword after its end
+included, and the counters at set points. The harness aims some host reads at
+the bank of the next write, so that the write-first rule is exercised. It runs
+with ``NUM_DECODERS`` of 4, 8 and 12.
+
+============  ===============================================================================
+case          contents
+============  ===============================================================================
+modes         one frame of each mode on separate channels, overlapping, at chip-rate errors of -1% to +1%
+duplicates    flags on neighbouring phases and channels with rising and falling scores; a flag one chip period late
+takeover      C-A and C-B frames first flagged by the T tree, one taken over on a neighbour channel, one T start with no C flag
+errors        failed block CRCs in modes S, T, C-A and C-B, L too short, L of 128 in format B, counters cleared
+full          twenty short frames with no host reads, so that the store fills, then pops and more frames
+busy          twelve frames at once
+long          T frames of 256 bytes at +100 and -100 ppm, C frames of the longest length at +1% and -1%
+long_s        S frames of 100 bytes and T frames of 256 bytes at +1% and -1%
+same_record   a T and an S frame on one channel that complete on the same record
+random        24 frames of random mode, channel, start, length and rate, with noise, copies of flags and pops
+============  ===============================================================================
+
 Cells
 -----
 
-The estimates are about 1,000 cells for a decoder and 1,500 for the store. The
-figures from synthesis are in the run records.
+Synthesis at the slow corner with a 7.142 ns clock gives:
+
+===========================  ======  =========  ===================================================
+block                        cells   registers  latest path
+===========================  ======  =========  ===================================================
+``frame_decoder``            971     184        flag take to the block counters
+``decoder_pool``, 4          5,265   973        take to a decoder's block counters
+``decoder_pool``, 8          9,957   1,725      record parity through the write arbiter to ``store_data``
+``decoder_pool``, 12         14,547  2,477      record parity through the write arbiter to ``store_data``
+``frame_store``              1,359   301        write request to a bank address
+===========================  ======  =========  ===================================================
+
+Each meets the clock by the estimate before placement. The pool at 8 is about
+2,000 cells over the plan's 8,000. Those cells are the pool's own logic (2,091
+cells with the decoders left out, 253 of them registers): the record and flag
+registers, the claim comparators of every decoder, the write arbiter with its
+request multiplexer, the timestamp request and the three counters.

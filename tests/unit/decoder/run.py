@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import random
 import subprocess
 import sys
 
@@ -169,7 +170,32 @@ def build_cases():
     result.append(case)
 
     result.append(same_record_case())
+    result.append(random_case())
     return result
+
+
+def random_case():
+    """Frames of every mode at random channels, starts and rates, with noise and copies of flags."""
+    generator = random.Random(7)
+    specs = []
+    for _ in range(24):
+        mode = generator.choice(("S", "T", "T", "CA", "CB"))
+        size = generator.randrange(10, 120 if mode == "S" else 200)
+        extra = []
+        if generator.random() < 0.5:
+            extra.append((generator.choice((-1, 1)) * (3 if mode == "S" else 1), 0,
+                          generator.randrange(400, 800), None))
+        if generator.random() < 0.3:
+            extra.append((0, 1, generator.randrange(400, 800), None))
+        options = {"score": generator.randrange(400, 800), "extra": tuple(extra)}
+        if mode in ("CA", "CB") and generator.random() < 0.7:
+            options["t_first"] = True
+        specs.append((mode, generator.randrange(0, 31), generator.uniform(20, 16000), size,
+                      generator.uniform(-0.002, 0.002), options))
+    case = cases.frame_case("random", specs, channels=32, noise=0.6, seed=3)
+    for block in sorted(generator.randrange(0, case.blocks) for _ in range(20)):
+        case.event(block, generator.randrange(0, 32), "P")
+    return case
 
 
 def same_record_case():
