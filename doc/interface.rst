@@ -134,10 +134,11 @@ Status bits
 while it is 15. ``adc_ovr`` is set by an overrange of the ADC and stays set until
 the host writes 1 to it. ``bist_done`` and ``bist_fail`` are copies of the pads.
 ``dsp_ready`` is set when the datapath is out of reset and its memories have been
-cleared. ``adc_running`` is set while the front end is out of reset. Every bit
-but ``adc_ovr`` follows the hardware and ignores writes. The reset value of ``STATUS`` is the one
-read once the memories have been cleared and the front end runs. Before that
-``dsp_ready`` and ``adc_running`` read zero.
+cleared. ``adc_running`` is set while the front end is out of reset and
+``ADC_CONFIG.adc_enable`` is set. Every bit but ``adc_ovr`` follows the hardware
+and ignores writes. The reset value of ``STATUS`` is the one read once the
+memories have been cleared and the front end runs. Before that ``dsp_ready`` and
+``adc_running`` read zero.
 
 The three counters saturate at ``0xFFFF``. They are held at zero while the
 datapath is in reset.
@@ -186,10 +187,11 @@ Memory BIST
 
 BIST is started by raising ``bist_en`` and runs while it stays high. It runs
 March C- twice on all ten memories in parallel, first with an all-zeros
-background and then with a checkerboard one, which takes 5,125 core cycles
-(36.6 us) from the synchronized ``bist_en``. ``bist_fail`` rises at the first mismatch. ``bist_done`` rises when
-the test has ended and ``bist_fail`` is final. Both stay until ``bist_en`` falls.
-Lowering ``bist_en`` before ``bist_done`` stops the test.
+background and then with a checkerboard one. The test takes 5,125 core cycles
+(36.6 us) from the synchronized ``bist_en``. ``bist_fail`` rises at the first
+mismatch. ``bist_done`` rises when the test has ended and ``bist_fail`` is final.
+Both stay until ``bist_en`` falls. Lowering ``bist_en`` before ``bist_done``
+stops the test.
 
 The datapath is held in reset from the start of BIST until the memories have been
 cleared after ``bist_en`` falls (256 core cycles). The start of BIST clears
