@@ -55,7 +55,7 @@ set hist_channel 300.0
 set macro_gap 20.0
 
 # adc front end region at the west edge
-set adc_region_width 230.0
+set adc_region_width 60.0
 set adc_region_pattern {u_core?u_adc_frontend?*}
 set adc_capture_reach 150.0
 

@@ -110,8 +110,9 @@ correlation trees (about 120,000 um\ :sup:`2` of cells). The other edges keep
 around every macro.
 
 ``adc_frontend`` sits in an inclusive region at the west edge, from the top of
-the ``u_chstate`` halo to the bottom of the ``u_dline`` halo and at least 230 um
-wide (wider if its cells need it at the placement density). The capture flop
+the ``u_chstate`` halo to the bottom of the ``u_dline`` halo. Its width is the
+front end's cell area, grown by the factor 1.30, at the placement density of
+60%, and at least 60 um (75 um for about 49,500 um\ :sup:`2` of cells). The capture flop
 of each ``adc_data`` bit is fixed in the row beside its pad, at the west edge
 of the core and inside the region, so it lies within 150 um of the pad whatever
 the logic behind it pulls. The hold delay on the bus then goes between pad and
