@@ -158,8 +158,8 @@ module host_regs #(
     assign write_strobe = state == EXECUTE && cmd_write && !write_stall;
     assign read_strobe = state == EXECUTE && !cmd_write;
 
-    // a burst fetches one halfword ahead; a fetched halfword that the host never
-    // started is kept and returned by the next transaction's first frame read
+    // a burst fetches one halfword ahead. a fetched halfword that the host never
+    // started is kept and returned by the next transaction's first frame read.
     assign frame_fetch = cmd_addr == ADDR_FRAME_DATA && frame_available && !(cmd_first && frame_spare_valid);
 
     logic write_control;

@@ -26,8 +26,9 @@ module spi_slave (
         IGNORE
     } state_t;
 
-    // the shift logic has no reset synchronizer because sclk runs only inside a
-    // transaction; the fall of spi_cs_n releases it, timed as recovery
+    // no reset synchronizer here, because sclk runs only inside a transaction.
+    // the fall of spi_cs_n releases the shift logic and is timed as recovery.
+    // test mode takes spi_cs_n out of the reset so that scan can shift.
     logic transaction_rst_n;
 
     assign transaction_rst_n = rst_n & (~spi_cs_n | test_mode);
