@@ -131,5 +131,28 @@ output of the three units is unknown after reset. In simulation ``rst_n`` must
 fall after time zero, because the slave sees no clock edge during reset and its
 flops are reset only by the edge of ``rst_n``.
 
+The netlists that synthesis makes of the three units pass the same runs at
+gate level, with the kit's cell models, from an unknown start.
+
 The bench was seen to fail on a wrong expected value of ``ID``, and the
 ``rst_n`` run was seen to fail with the ``armed`` check removed from the slave.
+
+Size
+----
+
+Synthesis of each unit alone at the slow corner gives these figures. The
+planned budget is 1,500 cells for the slave with the registers and 800 for
+``mbist``.
+
+=============  =====  =========  ===============================================
+unit           cells  registers  note
+=============  =====  =========  ===============================================
+``spi_slave``  240    77         36 ns of slack at 80 ns
+``host_regs``  1,051  242        1.9 ns of slack at 7.142 ns, read multiplexer
+``mbist``      1,026  57         527 of the cells are buffers on its own output
+                                 ports, which the flat design does not have
+=============  =====  =========  ===============================================
+
+Synthesis merges the per-macro select and request flops of ``mbist`` that
+carry the same value, which is why it counts 57 registers. A merged flop drives
+every macro from one place, so the layout may need them kept apart.
