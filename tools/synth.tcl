@@ -18,7 +18,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# the unit view groups cells under their modules only to count them
+# cells grouped under their modules
 if {$view eq "units"} {
     set_keep_hierarchy -all -across
 }
@@ -26,21 +26,20 @@ if {$view eq "units"} {
 read_rtl -top tulear_rx -parameter NUM_DECODERS=$num_decoders $::env(RTL)
 read_sdc -read_dir constraints constraints/func.sdc
 
+# the unit view is written only for its cell counts
 if {$view eq "units"} {
     synthesize
     write_netlist -flat -paths $out_dir/tulear_rx.v
     report_design_area > $out_dir/area.rpt
-    return
+} else {
+    synthesize -stages $out_dir/stages
+    write_netlist -flat $out_dir/tulear_rx.v
+    write_register_record -flat $out_dir/registers.txt
+
+    report_worst_slack -max > $out_dir/setup.rpt
+    report_tns > $out_dir/tns.rpt
+    report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.rpt
+    report_design_area > $out_dir/area.rpt
+    report_cell_usage -flat > $out_dir/cells.rpt
+    report_results > $out_dir/results.rpt
 }
-
-synthesize -stages $out_dir/stages
-
-write_netlist -flat $out_dir/tulear_rx.v
-write_register_record -flat $out_dir/registers.txt
-
-report_worst_slack -max > $out_dir/setup.rpt
-report_tns > $out_dir/tns.rpt
-report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.rpt
-report_design_area > $out_dir/area.rpt
-report_cell_usage -flat > $out_dir/cells.rpt
-report_results > $out_dir/results.rpt
