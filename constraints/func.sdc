@@ -56,3 +56,8 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_cl
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
+
+# spi_cs_n also enters clk_core through a synchronizer. Its arrival already
+# holds the falling edge and the 28 ns budget, so the bound is one core period
+# on top of them.
+set_max_delay 75.142 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
