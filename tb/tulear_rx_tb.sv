@@ -318,8 +318,8 @@ module tulear_rx_tb;
     // comparison of frames received after a reset
     longint time_shift;
     int channel_offset;
-    int time_tolerance;
-    int rssi_tolerance;
+    bit loose_main;
+    bit loose_after;
     bit any_order;
     bit main_allowed;
 
@@ -373,8 +373,8 @@ module tulear_rx_tb;
         frames_received = 0;
         time_shift = 0;
         channel_offset = 0;
-        time_tolerance = 0;
-        rssi_tolerance = 0;
+        loose_main = 1'b0;
+        loose_after = 1'b0;
         any_order = 1'b0;
         main_allowed = 1'b1;
         deadline_ns = $realtime + real'(settings[0] + settings[1]) * ADC_PERIOD + 4.0e6;
@@ -464,20 +464,21 @@ module tulear_rx_tb;
         frames_received++;
     endtask
 
-    // exact unless the run sets a tolerance
+    // a loose match allows one RSSI step and one block
     function automatic bit frame_matches(input logic [15:0] frame [$], input int index);
         int offset;
         int rssi_error;
         longint time_error;
+        int tolerance;
         offset = frame_offset[index];
+        tolerance = (index < main_frames ? loose_main : loose_after) ? 1 : 0;
         if (frame.size() != frame_halfwords(expected[offset + 1]) || frame[0][15:13] !== expected[offset][15:13]
             || int'(frame[0][12:8]) != int'(expected[offset][12:8]) + channel_offset) begin
             return 1'b0;
         end
         rssi_error = int'(frame[0][7:0]) - int'(expected[offset][7:0]);
         time_error = longint'({frame[2], frame[3]}) - (longint'({expected[offset + 2], expected[offset + 3]}) - time_shift);
-        if (rssi_error > rssi_tolerance || -rssi_error > rssi_tolerance
-            || time_error > time_tolerance || -time_error > time_tolerance) begin
+        if (rssi_error > tolerance || -rssi_error > tolerance || time_error > tolerance || -time_error > tolerance) begin
             return 1'b0;
         end
         for (int position = 4; position < frame.size(); position++) begin
@@ -755,6 +756,13 @@ module tulear_rx_tb;
         end
     endtask
 
+    // a reset run needs a frame before the gap and one after it
+    task automatic expect_gap_frames();
+        if (main_frames < 2 || all_frames == main_frames || frame_block(0) >= gap_start() / 128) begin
+            fail({"case ", case_name, " has no frame before its gap or none after it"});
+        end
+    endtask
+
     // rst_n inside a transaction, the first transaction after it, then the case again
     task automatic run_reset_core();
         logic [31:0] time_before;
@@ -763,6 +771,7 @@ module tulear_rx_tb;
         bit seen;
 
         load_case("reset");
+        expect_gap_frames();
         release_reset();
         wait_dsp_ready();
         expect_reset_values("after reset");
@@ -797,6 +806,9 @@ module tulear_rx_tb;
         // restart the time base on a multiple of 512 samples, which keeps NCO phase, decimation and
         // block grid, so the frames after the gap come bit for bit with timestamps less restart / 128
         restart = (adc.position / 512 + 2) * 512;
+        if (restart + 20000 > gap_end()) begin
+            fail("no time left in the gap to load the taps after rst_n");
+        end
         wait (adc.position == restart - 64);
         rst_n = 1'b0;
         wait (adc.position == restart - 3);
@@ -836,6 +848,7 @@ module tulear_rx_tb;
         logic [31:0] time_second;
 
         load_case("reset");
+        expect_gap_frames();
         release_reset();
         wait_dsp_ready();
 
@@ -867,8 +880,8 @@ module tulear_rx_tb;
         // the meter sits 100 kHz nearer the NCO on the CIC's droop, so RSSI may round to the next
         // step and the flag to the next block
         channel_offset = -1;
-        time_tolerance = 1;
-        rssi_tolerance = 1;
+        loose_main = 1'b1;
+        loose_after = 1'b1;
         any_order = 1'b1;
         receive_until_done();
         expect_frames(main_frames, all_frames);
@@ -880,6 +893,7 @@ module tulear_rx_tb;
         longint lag_after;
 
         load_case("reset");
+        expect_gap_frames();
         release_reset();
         wait_dsp_ready();
         start_reception();
@@ -893,6 +907,8 @@ module tulear_rx_tb;
         expect_reg("FRAME_DATA during soft_reset_dsp", FRAME_DATA, 16'h0000);
         expect_reg("BUSY during soft_reset_dsp", BUSY, 16'h0000);
         expect_reg("FLAG_DROPS during soft_reset_dsp", FLAG_DROPS, 16'h0000);
+        write_reg(COEF_DATA, 16'h7FFF);
+        expect_reg("COEF_ADDR after a tap write during soft_reset_dsp", COEF_ADDR, 16'h0000);
         write_reg(CONTROL, config_value(CONTROL));
         expect_reg("CONTROL after soft_reset_dsp", CONTROL, config_value(CONTROL));
         expect_reg("THRESH_C after soft_reset_dsp", THRESH_C, config_value(THRESH_C));
@@ -902,7 +918,8 @@ module tulear_rx_tb;
             fail($sformatf("time base moved by %0d blocks across soft_reset_dsp", lag_after - lag_before));
         end
 
-        // the cut frame may come whole or not at all, the next one must come exactly
+        // the frame whose preamble was cut may come or not, but right, and the next one bit for bit
+        loose_main = 1'b1;
         any_order = 1'b1;
         receive_until_done();
         expect_frames(main_frames, all_frames);
