@@ -26,6 +26,9 @@ if {$view eq "units"} {
 read_rtl -top tulear_rx -parameter NUM_DECODERS=$num_decoders $::env(RTL)
 read_sdc -read_dir constraints constraints/func.sdc
 
+# scan pads read nothing until the chains are stitched, and must stay
+set_dont_touch [get_cells u_pad_*]
+
 # the unit view is written only for its cell counts
 if {$view eq "units"} {
     synthesize
