@@ -149,6 +149,27 @@ module tulear_rx_tb;
         $finish;
     endtask
 
+    // outputs are driven at all times, and spi_miso is low outside a transaction
+    logic outputs_watched;
+
+    initial begin
+        outputs_watched = 1'b0;
+        wait (rst_n === 1'b1);
+        wait_core(4);
+        outputs_watched = 1'b1;
+    end
+
+    always @(negedge clk_core) begin
+        if (outputs_watched && $isunknown({bist_done, bist_fail, spi_miso, host_irq, scan_out})) begin
+            fail("an output is unknown after reset");
+            outputs_watched = 1'b0;
+        end
+        if (outputs_watched && spi_cs_n === 1'b1 && spi_miso !== 1'b0) begin
+            fail("spi_miso not low with spi_cs_n high");
+            outputs_watched = 1'b0;
+        end
+    end
+
     // one process makes every single access, so that its many callers stay small
     logic access_request;
     logic access_write;
@@ -216,7 +237,6 @@ module tulear_rx_tb;
     task automatic wait_core(input int cycles);
         repeat (cycles) @(posedge clk_core);
     endtask
-
 
     // watchdog
     real deadline_ns;
@@ -425,11 +445,9 @@ module tulear_rx_tb;
         expect_equal("COEF_ADDR after 256 taps", address, 16'h0000);
     endtask
 
-    task automatic apply_config(input logic [7:0] skip);
+    task automatic apply_config();
         for (int index = 0; index < int'(settings[7]); index++) begin
-            if (config_words[2 * index][7:0] != skip) begin
-                write_reg(config_words[2 * index][7:0], config_words[2 * index + 1]);
-            end
+            write_reg(config_words[2 * index][7:0], config_words[2 * index + 1]);
         end
     endtask
 
@@ -446,7 +464,7 @@ module tulear_rx_tb;
     task automatic start_reception();
         load_taps();
         write_reg(SYNC_LATENCY, 16'h0000);
-        apply_config(8'hFF);
+        apply_config();
     endtask
 
     task automatic receive_frame(output logic [15:0] frame [$]);
@@ -498,9 +516,10 @@ module tulear_rx_tb;
         if (!any_order) begin
             if (next_frame >= main_frames) begin
                 fail({"unexpected frame, ", describe(frame)});
-            end else if (!frame_matches(frame, next_frame)) begin
-                fail($sformatf("frame %0d of case %s differs, %s", next_frame, case_name, describe(frame)));
             end else begin
+                if (!frame_matches(frame, next_frame)) begin
+                    fail($sformatf("frame %0d of case %s differs, %s", next_frame, case_name, describe(frame)));
+                end
                 frame_taken[next_frame] = 1'b1;
             end
             next_frame++;
