@@ -32,7 +32,10 @@ set_input_delay -clock clk_spi -clock_fall -min -30.0 [get_ports {spi_mosi spi_c
 set_output_delay -clock clk_spi -max 28.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
-# asynchronous inputs, taken by reset and two-flop synchronizers
+# asynchronous inputs, taken by reset and two-flop synchronizers. The zero
+# input delay only makes the timer start their paths, which the maximum delay
+# then bounds.
+set_input_delay -clock clk_core 0.0 [get_ports {rst_n bist_en}]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n bist_en}]
 set_false_path -hold -from [get_ports {rst_n bist_en}]
 
@@ -42,6 +45,7 @@ set_false_path -hold -to [get_ports {host_irq bist_done bist_fail}]
 
 # scan pins carry no data outside shift, so they are bounded like the
 # asynchronous pins instead of taking a budget against clk_core
+set_input_delay -clock clk_core 0.0 [get_ports {scan_in[*]}]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 7.142 -ignore_clock_latency -to [get_ports {scan_out[*]}]
