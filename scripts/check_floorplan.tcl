@@ -219,6 +219,7 @@ foreach a $supplies {
 }
 
 # adc capture flops near their pads, through any buffers
+set farthest 0.0
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} {
     set pin [[pad_instance "adc_data\[$bit\]"] findITerm p2c]
     lassign [$pin getAvgXY] ok px py
@@ -236,6 +237,7 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} {
                 incr captures
                 lassign [centre $inst] x y
                 set reach [expr {abs($x - $px) + abs($y - $py)}]
+                set farthest [expr {max($farthest, $reach)}]
                 if {$reach > $adc_capture_reach} {
                     fault [format "capture flop [$inst getName] lies %.0f um from its pad" $reach]
                 }
@@ -248,6 +250,7 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} {
         fault "adc_data\[$bit\] reaches no capture flop"
     }
 }
+puts [format "adc capture: farthest flop %.0f um from its pad" $farthest]
 
 # the adc front end inside its region
 set region [[block] findRegion adc_frontend]
