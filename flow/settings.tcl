@@ -89,7 +89,6 @@ set tie_high_master sg13g2_tiehi
 set scan_strip 40.0
 set scan_enable_fanout 8
 set sync_first_pattern {*stage1*}
-set clock_ports {clk_core adc_clk spi_sclk}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # a stage's tool-specific additions, where the tools provide them
