@@ -41,6 +41,12 @@ floorplan check            pass     pass     5 faults
 Setup slack moves by about 0.3 ns between placements of the same netlist, so the
 table shows no timing effect of either change. Hold is read with ideal clocks
 and is set by the SRAM write data (``A_DIN``), which the clock tree stage
-repairs. The chains were 1,675 flops each, with one lockup latch in each of the
+repairs. Outside the clock groups one removal check fails by 26.8 ns in every
+run: ``spi_cs_n`` clears the falling-edge MISO flops, and its minimum input delay
+of -30 ns from the falling edge is checked against that same edge::
+
+    u_core.u_spi_slave.miso_shift[5]$_DFF_NN0_/RESET_B (sg13g2_sdfrbpq_1)   39.86   13.09  -26.76 (VIOLATED)
+
+That is for the constraints to settle. The chains were 1,675 flops each, with one lockup latch in each of the
 two chains that change domain. Timing at the fast corner, the shift mode and
 detailed routing were not run.
