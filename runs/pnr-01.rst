@@ -28,4 +28,7 @@ constrained arrival. Once the chains are stitched the same holds for the four
 zero against clk_core on ``rst_n``, ``bist_en`` and ``scan_in[*]``, beside the
 existing bound, cleared both in a copy of the constraints (pnr-03 onwards).
 
-Both changes belong to the RTL and the constraints and are not yet made there.
+Synthesis now keeps every pad and the constraints give the three inputs their
+zero delay. pnr-06 ran the committed RTL and constraints unchanged through
+placement, with clk_core at 0.438 ns of setup slack and the floorplan check
+passing.
