@@ -39,7 +39,7 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIB_SLOW)) -G NUM_DECODERS=$(NUM_DECODERS) \
 		--remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	tclsh tools/drop_port.tcl scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	tclsh tools/scan_off.tcl < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(foreach lib,$(LIB_SLOW),'"'"'$(lib)'"'"',)|' -e 's|,\]|]|' \
 		-e 's|@THREADS@|$(CHECK_THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
