@@ -294,6 +294,15 @@ class DecoderPool:
         return sum(1 << index for index, decoder in enumerate(self.decoders) if decoder.busy)
 
     @property
+    def receiving(self):
+        """Channels on which a busy decoder receives, one bit a channel."""
+        mask = 0
+        for decoder in self.decoders:
+            if decoder.busy:
+                mask |= 1 << decoder.channel
+        return mask
+
+    @property
     def frame_count(self):
         return len(self.store.queue)
 

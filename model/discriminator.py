@@ -86,15 +86,17 @@ class Discriminator:
         self.remainder = s_remainder(self.expected)
         return step, phase
 
-    def block(self, m, channels):
+    def block(self, m, channels, hold=0):
+        """Records of block m. A channel whose bit is set in `hold` keeps its offset estimate."""
         step, s_phase = self.s_timing(m)
         phase = m & 3
         records = []
         for channel, (i, q) in enumerate(channels):
-            records.append(self.sample(channel, phase, step, s_phase, i, q))
+            held = bool(hold >> channel & 1)
+            records.append(self.sample(channel, phase, step, s_phase, i, q, held))
         return records
 
-    def sample(self, channel, phase, step, s_phase, i, q):
+    def sample(self, channel, phase, step, s_phase, i, q, held=False):
         state = self.states[channel]
         z, magnitude = cordic(i, q)
 
@@ -113,7 +115,8 @@ class Discriminator:
             state.quarter = quarter
 
         state.phase = z
-        state.offset = wrap(state.offset + g, 18)
+        if not held:
+            state.offset = wrap(state.offset + g, 18)
         state.g3 = state.g2
         state.g2 = state.g1
         state.g1 = g

@@ -26,10 +26,12 @@ def receive(adc, thresholds=None, cic_shift=CIC_SHIFT_RESET, taps=None,
     pool = DecoderPool(num_decoders)
 
     frames = []
+    hold = 0
     for block, channels in channelize(samples, taps):
-        for record in discriminator.block(block, channels):
+        for record in discriminator.block(block, channels, hold):
             flag = correlator.record(record, block)
             chip = ChipRecord(record["channel"], record["phase"], record["tc"],
                               record["s_step"], record["s_phase"], record["s"])
             frames.extend(pool.step(chip, SyncFlag(**flag) if flag else None))
+        hold = pool.receiving
     return Result(frames, pool.flag_drops, pool.store_drops, pool.crc_errors)

@@ -22,6 +22,7 @@ module decoder_pool #(
 
     input  logic                    counters_clear,
     output logic [NUM_DECODERS-1:0] busy,
+    output logic [31:0]             rx_channels,
     output logic [15:0]             flag_drops,
     output logic [15:0]             store_drops,
     output logic [15:0]             crc_errors,
@@ -275,6 +276,26 @@ module decoder_pool #(
                 time_slot <= slot_free_index;
                 time_data <= sync_time;
             end
+        end
+    end
+
+    // channels being received
+    logic [31:0] receiving;
+
+    always_comb begin
+        receiving = '0;
+        for (int index = 0; index < N; index++) begin
+            if (busy[index]) begin
+                receiving[decoder_channel[index]] = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_channels <= '0;
+        end else begin
+            rx_channels <= receiving;
         end
     end
 

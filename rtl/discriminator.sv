@@ -7,6 +7,7 @@ module discriminator (
     input  logic [15:0] ch_q,
     input  logic [7:0]  ch_tag,
     input  logic [31:0] block_count,
+    input  logic [31:0] hold_offset,
     output logic        chstate_req,
     output logic        chstate_we,
     output logic [5:0]  chstate_addr,
@@ -53,6 +54,35 @@ module discriminator (
         end
     end
 
+    // offset hold mask of the block
+    logic        block_start;
+    logic [31:0] hold_mask;
+    logic        in_hold;
+
+    assign block_start = ch_valid && ch_index == 5'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_mask <= '0;
+        end else if (block_start) begin
+            hold_mask <= hold_offset;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage[1]) begin
+            in_hold <= hold_mask[in_channel];
+        end
+    end
+
+    // Check that the latched mask has settled. Decoder events of the previous block
+    // end about 70 cycles before channel 0, and those of this block begin 23 cycles after it.
+    always_ff @(posedge clk) begin
+        if (|stage[8:1] && in_channel == 5'd0) begin
+            assert (hold_offset == hold_mask);
+        end
+    end
+
     // s step of the block
     logic       block_s_step;
     logic [1:0] block_s_phase;
@@ -60,7 +90,7 @@ module discriminator (
     disc_s_timing u_s_timing (
         .clk(clk),
         .rst_n(rst_n),
-        .block_start(ch_valid && ch_index == 5'd0),
+        .block_start(block_start),
         .block_count(block_count),
         .s_step(block_s_step),
         .s_phase(block_s_phase)
@@ -152,6 +182,7 @@ module discriminator (
     logic               out_s_step;
     logic        [1:0]  out_s_phase;
     logic        [7:0]  out_rssi;
+    logic               out_hold;
 
     always_ff @(posedge clk) begin
         if (stage[8]) begin
@@ -165,6 +196,7 @@ module discriminator (
             out_s_step <= block_s_step;
             out_s_phase <= block_s_phase;
             out_rssi <= rssi;
+            out_hold <= in_hold;
         end
     end
 
@@ -221,7 +253,7 @@ module discriminator (
 
     assign quarter_sum = quarter + 14'(frequency);
     assign new_word0[11:0] = new_phase;
-    assign new_word0[29:12] = offset + 18'(frequency);
+    assign new_word0[29:12] = out_hold ? offset : offset + 18'(frequency);
     assign new_word0[43:30] = out_s_step ? 14'd0 : quarter_sum;
     assign new_word0[57:44] = out_s_step ? quarter_sum : q1;
     assign new_word0[63:58] = 6'd0;

@@ -202,6 +202,7 @@ module rx_core #(
     logic [3:0] sc_s;
     logic [7:0] sc_rssi;
     logic [7:0] sc_tag;
+    logic [31:0] rx_channels;
 
     discriminator u_discriminator (
         .clk(clk_core),
@@ -212,6 +213,7 @@ module rx_core #(
         .ch_q(ch_q),
         .ch_tag(ch_tag),
         .block_count(block_count),
+        .hold_offset(rx_channels),
         .chstate_req(chstate_req),
         .chstate_we(chstate_we),
         .chstate_addr(chstate_addr),
@@ -340,6 +342,7 @@ module rx_core #(
         .flag_time(flag_time),
         .counters_clear(counters_clear),
         .busy(busy),
+        .rx_channels(rx_channels),
         .flag_drops(flag_drops),
         .store_drops(store_drops),
         .crc_errors(crc_errors),

@@ -187,6 +187,17 @@ end on one record. ``counters_clear`` clears all three and wins over an
 increment in the same cycle. ``busy`` has one bit for each decoder between
 taking a flag and the end of its frame.
 
+Receiving channels
+------------------
+
+``rx_channels[31:0]`` tells the discriminator which channels are being received,
+so that it holds their carrier offset estimates. Bit ``c`` is high while a busy
+decoder has ``c`` as its channel, a T decoder that holds included. A move or a
+takeover carries the bit to the flag's channel, and the bit falls when the frame
+is complete or fails. The output is registered from the decoder state, so it
+shows every effect of a record 8 cycles after the record arrives, one cycle
+after the decoders.
+
 Timing of a record
 ------------------
 
@@ -290,7 +301,8 @@ The unit testbench (``tests/unit/decoder/run.py``) builds soft chips from
 encoded frames, with fractional timing, chip-rate error and optional noise,
 places the flags, runs the model and the RTL in Verilator over the same records
 and compares every frame that the host reads, the halfword after its end
-included, and the counters at set points. The harness aims some host reads at
+included, the counters at set points and ``rx_channels`` after every record
+against the model's ``receiving`` mask. The harness aims some host reads at
 the bank of the next write, so that the write-first rule is exercised. It runs
 with ``NUM_DECODERS`` of 4, 8 and 12.
 

@@ -20,6 +20,7 @@ signal                    dir     meaning
 ``ch_q[15:0]``            in      quadrature part, two's complement
 ``ch_tag[7:0]``           in      low bits of the channelizer's cycle counter
 ``block_count[31:0]``     in      block index ``m`` of the sample
+``hold_offset[31:0]``     in      channels whose offset estimate is held, taken at channel 0
 ``chstate_req``           out     ``u_chstate`` access
 ``chstate_we``            out     write
 ``chstate_addr[5:0]``     out     channel in [5:1], word in [0]
@@ -129,7 +130,7 @@ The state written back is
 
 .. code-block:: text
 
-   p' = z,  o' = w18(o + g),  g1' = g, g2' = g1, g3' = g2
+   p' = z,  o' = w18(o + g) or o on a held channel,  g1' = g, g2' = g1, g3' = g2
    at an S step:  a' = 0,  q1' = w14(a + g),  q2' = q1,  q3' = q2
    otherwise:     a' = w14(a + g), q1, q2, q3 unchanged
 
@@ -139,6 +140,42 @@ seen at +512 units on one channel and at -512 on the next, and each estimate
 settles within 3 time constants, well inside a T or C preamble. The correlation
 patterns hold as many ones as zeros, so a residual offset biases the soft chips
 but not the correlation scores.
+
+Offset hold
+~~~~~~~~~~~
+
+Mode C carries its data as NRZ chips, so a frame can hold a run of 16 or more
+equal chips (an A field such as ``04 00 00 10``, or two zero bytes). An estimate
+that kept tracking would follow such a run until the soft chips fell to zero and
+the frame failed its CRC. The estimate of a channel is therefore held while a
+decoder receives a frame on it. ``hold_offset`` is ``rx_channels`` of
+``decoder_pool``, whose bit ``c`` is high while a busy decoder has channel ``c``
+as its own. The unit registers the mask when channel 0 of a block arrives and
+uses that copy for all 32 samples of the block. A held sample is processed and
+written back as usual, except that ``o`` keeps its value.
+
+Taking the mask at channel 0 makes the rule exact and independent of latency.
+The mask of block ``m`` holds every decoder event caused by block ``m - 1`` and
+none caused by block ``m``, which is how the model applies it:
+
+==================================================  ==================================
+event                                               cycle
+==================================================  ==================================
+``ch_valid`` of channel 31, block ``m - 1``         0
+a record of channel 31 reaches the decoders         18
+its last change of ``rx_channels``                  26
+``ch_valid`` of channel 0, block ``m``, mask taken  98 to 107
+first change of ``rx_channels`` from block ``m``    121 or later
+==================================================  ==================================
+
+Channel 0 follows channel 31 of the previous block by 98 to 107 cycles, because
+channel ``c`` leaves the channelizer at cycle ``O + 8c + 15`` of its block with
+``O`` from 369 to 373, and blocks start 350 or 351 cycles apart. A record changes
+``rx_channels`` 23 cycles after its ``ch_valid`` when a frame ends, and 26 cycles
+after it when a decoder takes a flag. The mask has therefore been steady for at
+least 72 cycles when it is taken, and stays so for 23 cycles after. An assertion
+checks that ``hold_offset`` equals the registered mask in the 8 cycles after
+channel 0 arrives.
 
 S steps
 ~~~~~~~
@@ -169,8 +206,8 @@ spacing. In the steady state of one sample every 8 cycles the reads fall in slot
 =====  ==============================================================================
 cycle  action
 =====  ==============================================================================
-0      input register, channel and tag; at channel 0 the block's S step is decided
-1      half-plane fold and iteration 0
+0      input register, channel and tag; at channel 0 the block's S step is decided and ``hold_offset`` is registered
+1      half-plane fold and iteration 0; the channel's hold bit is taken from the mask
 2-7    iterations 1 to 6, one a cycle, in one iterative stage
 5      read word 0
 6      read word 1
@@ -188,8 +225,20 @@ stage until the next sample.
 Reference model
 ---------------
 
-``model/discriminator.py`` holds ``Discriminator``, whose ``block(m, channels)``
-takes the 32 ``(i, q)`` pairs of block ``m`` in channel order and returns the 32
-records as dictionaries with the keys ``channel``, ``phase``, ``tc``, ``s_step``,
-``s_phase``, ``s`` and ``rssi``. The model starts from the cleared state and
-computes every field as above, so that it matches the unit bit for bit.
+``model/discriminator.py`` holds ``Discriminator``, whose ``block(m, channels,
+hold)`` takes the 32 ``(i, q)`` pairs of block ``m`` in channel order and the
+block's hold mask, and returns the 32 records as dictionaries with the keys
+``channel``, ``phase``, ``tc``, ``s_step``, ``s_phase``, ``s`` and ``rssi``. The
+model starts from the cleared state and computes every field as above, so that
+it matches the unit bit for bit. ``model/top.py`` passes as ``hold`` the decoder
+pool's ``receiving`` mask taken after the last record of the previous block.
+
+Verification
+------------
+
+The unit testbench (``tests/unit/sync/run.py``) runs the discriminator and the
+correlator with their memories against the model. It gives every block a hold
+mask (the channels of its meters, random bits, none or all) at channel 0 and
+other values from channel 2 on, so that a unit that took the mask at any other
+sample fails. A third run moves the mask 3 cycles after channel 0 and passes only
+when the assertion stops the simulation.

@@ -30,6 +30,7 @@ def model_run(lines, num_decoders):
     sent = []
     transmitted = []
     most = 0
+    receiving = 0
 
     def drain_head():
         if pool.frame_count:
@@ -45,6 +46,9 @@ def model_run(lines, num_decoders):
             queued = pool.step(record, flag)
             transmitted.extend(queued)
             most = max(most, len(queued))
+            if pool.receiving != receiving:
+                receiving = pool.receiving
+                expected.append("M %08x" % receiving)
         elif kind == "P":
             drain_head()
         elif kind == "X":

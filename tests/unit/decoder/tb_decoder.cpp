@@ -13,6 +13,7 @@ namespace {
 Vtb_decoder* top = nullptr;
 long long cycle_count = 0;
 long long conflicts = 0;
+unsigned receiving = 0;
 
 struct Reader {
     std::vector<unsigned> words;
@@ -124,6 +125,12 @@ int main(int argc, char** argv) {
             seed = seed * 1103515245u + 12345u;
             int gap = ((seed >> 16) & 7) == 0 ? 8 + ((seed >> 20) & 3) : 8;
             wait_cycles(gap);
+
+            // the receiving mask has settled before the next record
+            if (top->rx_channels != receiving) {
+                receiving = top->rx_channels;
+                std::fprintf(output, "M %08x\n", receiving);
+            }
         } else if (kind == "P") {
             wait_cycles(24);
             if (top->frame_count != 0) {

@@ -66,8 +66,18 @@ def limit(value):
     return max(-32768, min(32767, int(round(value))))
 
 
+def hold_mask(rng, meters, block):
+    """Offset hold mask of a block: the meters' channels once their preamble is over, or random bits."""
+    choice = rng.random()
+    if choice < 0.5:
+        return sum(1 << meter.channel for meter in meters if block - meter.start > 200)
+    if choice < 0.9:
+        return rng.getrandbits(32) & rng.getrandbits(32)
+    return rng.choice([0, 0xFFFFFFFF])
+
+
 def stimulus(rng, blocks, first_block, meters, noise, full_scale_channels, jump_at):
-    """Blocks of 32 channel samples with their gaps, block indices and control bits."""
+    """Blocks of 32 channel samples with their gaps, block indices, control bits and hold masks."""
     lines = []
     block_index = first_block
     enable = 1
@@ -88,13 +98,15 @@ def stimulus(rng, blocks, first_block, meters, noise, full_scale_channels, jump_
                 if meter.channel == channel:
                     value += meter.sample(block)
             channels.append((limit(value.real), limit(value.imag)))
+        mask = hold_mask(rng, meters, block)
         for channel, (i, q) in enumerate(channels):
             if channel == 0:
                 gap = rng.randint(24, 40) if toggle or block == 0 else rng.choice([8, 8, 9, 30, 90])
             else:
                 gap = rng.choice([8, 8, 8, 9, 11])
             clear = int(block == clear_block and channel == 7)
-            lines.append((gap, channel, i, q, block_index, enable, clear))
+            hold = mask if channel == 0 else rng.getrandbits(32)
+            lines.append((gap, channel, i, q, block_index, enable, clear, hold))
         block_index = (block_index + 1) & 0xFFFFFFFF
     return lines
 
@@ -108,7 +120,7 @@ def expected(lines, thresholds):
         block = lines[start:start + 32]
         m = block[0][4]
         correlator.enable = bool(block[0][5])
-        for rec in discriminator.block(m, [(line[2], line[3]) for line in block]):
+        for rec in discriminator.block(m, [(line[2], line[3]) for line in block], block[0][7]):
             records.append(rec)
             flags.append(correlator.record(rec, m))
     return records, flags
@@ -116,7 +128,7 @@ def expected(lines, thresholds):
 
 def build(build_dir):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "tb_sync",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "--top-module", "tb_sync",
                "+define+FUNCTIONAL", "-Mdir", os.path.join(build_dir, "obj"),
                os.path.join(ROOT, "tests", "unit", "sync", "tb_sync.sv")]
     command += [os.path.join(ROOT, source) for source in SOURCES]
@@ -125,12 +137,17 @@ def build(build_dir):
     return os.path.join(build_dir, "obj", "Vtb_sync")
 
 
-def simulate(binary, build_dir, name, lines, thresholds):
-    stimulus_path = os.path.join(build_dir, name + ".stim")
-    log_path = os.path.join(build_dir, name + ".log")
-    with open(stimulus_path, "w") as handle:
+def write_stimulus(build_dir, name, lines):
+    path = os.path.join(build_dir, name + ".stim")
+    with open(path, "w") as handle:
         for line in lines:
             handle.write(" ".join(str(value) for value in line) + "\n")
+    return path
+
+
+def simulate(binary, build_dir, name, lines, thresholds):
+    stimulus_path = write_stimulus(build_dir, name, lines)
+    log_path = os.path.join(build_dir, name + ".log")
     if os.path.exists(log_path):
         os.remove(log_path)
     command = [binary, "+stimulus=" + stimulus_path, "+log=" + log_path,
@@ -139,6 +156,17 @@ def simulate(binary, build_dir, name, lines, thresholds):
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL, timeout=300)
     with open(log_path) as handle:
         return [line.split() for line in handle]
+
+
+def moved_mask(binary, build_dir, lines):
+    """A mask that moves 3 cycles after channel 0 must stop the simulation with a failed assertion."""
+    stimulus_path = write_stimulus(build_dir, "moved_mask", lines)
+    command = [binary, "+stimulus=" + stimulus_path, "+log=" + os.path.join(build_dir, "moved_mask.log"),
+               "+move_mask=3"]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    caught = result.returncode != 0 and "discriminator.sv" in result.stdout + result.stderr
+    print("moved mask: %s" % ("assertion failed as it must" if caught else "not caught"))
+    return caught
 
 
 def compare(name, lines, log, thresholds):
@@ -212,6 +240,7 @@ def main():
     for name, lines, thresholds in (("frames", frames, RESET_THRESHOLDS), ("noise", noise, low)):
         log = simulate(binary, args.build, name, lines, thresholds)
         passed &= compare(name, lines, log, thresholds)
+    passed &= moved_mask(binary, args.build, noise[:32 * 6])
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 

@@ -14,6 +14,7 @@ module tb_sync;
     logic [15:0] ch_q = '0;
     logic [7:0]  ch_tag;
     logic [31:0] block_count = '0;
+    logic [31:0] hold_offset = '0;
     logic        flag_enable = 1'b0;
     logic        lat_clear = 1'b0;
     logic [9:0]  thresh_s;
@@ -101,6 +102,7 @@ module tb_sync;
         .ch_q(ch_q),
         .ch_tag(ch_tag),
         .block_count(block_count),
+        .hold_offset(hold_offset),
         .chstate_req(chstate_req),
         .chstate_we(chstate_we),
         .chstate_addr(chstate_addr),
@@ -209,7 +211,7 @@ module tb_sync;
         end
     end
 
-    // stimulus: gap, channel, i, q, block, flag enable, latency clear
+    // stimulus: gap, channel, i, q, block, flag enable, latency clear, hold mask
     int stimulus_file;
     int fields;
     int gap;
@@ -219,6 +221,9 @@ module tb_sync;
     longint block;
     int enable;
     int clear;
+    longint hold;
+    int move_block;
+    int block_number;
     string stimulus_name;
     string log_name;
     int threshold;
@@ -242,6 +247,10 @@ module tb_sync;
         if ($value$plusargs("thresh_c=%d", threshold)) begin
             thresh_c = 10'(threshold);
         end
+        // +move_mask changes the mask 3 cycles after channel 0 of that block, which the unit must flag
+        move_block = -1;
+        void'($value$plusargs("move_mask=%d", move_block));
+        block_number = 0;
         stimulus_file = $fopen(stimulus_name, "r");
         log_file = $fopen(log_name, "w");
         if (stimulus_file == 0 || log_file == 0) begin
@@ -262,9 +271,9 @@ module tb_sync;
         repeat (3) @(negedge clk);
 
         while (!$feof(stimulus_file)) begin
-            fields = $fscanf(stimulus_file, "%d %d %d %d %d %d %d\n", gap, channel, sample_i, sample_q,
-                             block, enable, clear);
-            if (fields != 7) begin
+            fields = $fscanf(stimulus_file, "%d %d %d %d %d %d %d %d\n", gap, channel, sample_i, sample_q,
+                             block, enable, clear, hold);
+            if (fields != 8) begin
                 break;
             end
             repeat (gap - 1) @(negedge clk);
@@ -276,10 +285,23 @@ module tb_sync;
                 block_count = 32'(block);
                 flag_enable = enable[0];
             end
+
+            // the mask of the block is presented at channel 0, and other values
+            // from channel 2 on, clear of the unit's check after channel 0
+            if (channel == 0 || channel >= 2) begin
+                hold_offset = 32'(hold);
+            end
             lat_clear = clear[0];
             @(negedge clk);
             ch_valid = 1'b0;
             lat_clear = 1'b0;
+            if (channel == 0 && block_number == move_block) begin
+                repeat (2) @(negedge clk);
+                hold_offset = ~hold_offset;
+            end
+            if (channel == 0) begin
+                block_number++;
+            end
         end
         repeat (40) @(negedge clk);
         $fdisplay(log_file, "latency %0d %0d", lat_min, lat_max);
