@@ -101,7 +101,8 @@ class Discriminator:
         z, magnitude = cordic(i, q)
 
         g = wrap(z - state.phase - (state.offset >> 6), 12)
-        tc = clamp7((g + state.g1 + state.g2 + state.g3 + 128) >> 8)
+        total = g + state.g1 + state.g2 + state.g3 + 128
+        tc = clamp7((total + (total >> 2)) >> 8)
 
         quarter = wrap(state.quarter + g, 14)
         if step:

@@ -209,6 +209,7 @@ module discriminator (
 
     // cycle 9, soft chips
     logic signed [14:0] tc_total;
+    logic signed [14:0] tc_gain;
     logic signed [16:0] s_total;
     logic signed [6:0]  tc_scaled;
     logic signed [7:0]  s_scaled;
@@ -216,8 +217,10 @@ module discriminator (
     logic signed [3:0]  s_chip;
 
     assign tc_total = tc_partial + 15'(frequency);
+    // gain of 5/4, so that a mode C chip cut short by half a sample still reads 7
+    assign tc_gain = tc_total + (tc_total >>> 2);
     assign s_total = s_sum + 17'(frequency);
-    assign tc_scaled = 7'(tc_total >>> 8);
+    assign tc_scaled = 7'(tc_gain >>> 8);
     assign s_scaled = 8'(s_total >>> 9);
 
     always_comb begin
