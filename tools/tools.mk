@@ -8,7 +8,7 @@ SIM = poppy sim
 EQ_DIR := $(BUILD)/eqcheck
 EQ_NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: synth synth-units eqcheck
+.PHONY: synth synth-units eqcheck sim
 
 synth: $(SYNTH_NETLIST)
 
@@ -45,3 +45,7 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 		-e 's|@THREADS@|$(CHECK_THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 		grep "Verdict" eqcheck.out; exit $$status
+
+# top-level testbench in the simulator, four-state
+sim:
+	sh tools/bench.sh
