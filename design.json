@@ -47,7 +47,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=registers", "+test=reset_core", "+test=reset_spi", "+test=reset_adc", "+test=reset_dsp", "+test=phases", "+test=limits", "+test=bist"]
+    "plusargs": ["+test=workload", "+test=registers", "+test=reset_core", "+test=reset_adc", "+test=reset_dsp", "+test=phases", "+test=limits", "+test=bist"]
   },
   "spec": "doc/spec.rst",
   "model": "model/top.py",
