@@ -23,7 +23,7 @@ source constraints/board.sdc
 set_input_delay -clock clk_adc -max 12.7 [get_ports {adc_data[*] adc_ovr}]
 set_input_delay -clock clk_adc -min 1.0 [get_ports {adc_data[*] adc_ovr}]
 
-# spi mode 0: the host launches mosi and cs_n on the falling sclk edge and
+# in spi mode 0 the host launches mosi and cs_n on the falling sclk edge and
 # samples miso on the rising one, so the cs_n budget times the recovery of
 # the spi clear against the first rising edge. The minimum is the 10 ns hold
 # after the rising edge, counted from the falling one.
