@@ -3,12 +3,16 @@ PNR_THREADS ?= 8
 CHECK_THREADS ?= 4
 
 PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
-SIM = poppy sim
 
 EQ_DIR := $(BUILD)/eqcheck
 EQ_NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: synth synth-units eqcheck sim
+.PHONY: synth synth-units eqcheck sim check-tools
+
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
 
 synth: $(SYNTH_NETLIST)
 
