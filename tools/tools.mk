@@ -7,7 +7,7 @@ PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 EQ_DIR := $(BUILD)/eqcheck
 EQ_NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: synth synth-units eqcheck sim check-tools
+.PHONY: synth synth-units equivalence eqcheck sim check-tools
 
 check-tools:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
@@ -37,7 +37,9 @@ $(SYNTH_DIR)/units/unit_cells.txt: $(RTL) $(SDC) tools/synth.tcl scripts/unit_ce
 
 # the checker refuses paths through links and inputs in its own folder, so it
 # runs in the resolved folder with its inputs one level below
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+eqcheck: equivalence
+
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIB_SLOW)) -G NUM_DECODERS=$(NUM_DECODERS) \
