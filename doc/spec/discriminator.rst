@@ -184,9 +184,11 @@ channel ``c`` leaves the channelizer at cycle ``O + 8c + 15`` of its block with
 ``O`` from 369 to 373, and blocks start 350 or 351 cycles apart. A record changes
 ``rx_channels`` 23 cycles after its ``ch_valid`` when a frame ends, and 26 cycles
 after it when a decoder takes a flag. The mask has therefore been steady for at
-least 72 cycles when it is taken, and stays so for 23 cycles after. An assertion
-checks that ``hold_offset`` equals the registered mask in the 8 cycles after
-channel 0 arrives.
+least 72 cycles when it is taken, and stays so for 23 cycles after. In the eight
+runs of the top-level testbench channel 0 followed channel 31 by 99 to 104
+cycles, and the mask was steady from 92 cycles before channel 0 to 31 cycles
+after it. An assertion checks that ``hold_offset`` equals the registered mask in
+the 8 cycles after channel 0 arrives.
 
 S steps
 ~~~~~~~
