@@ -17,13 +17,17 @@ module spi_host (
 
     logic [7:0] tx_buffer [BUFFER_BYTES];
     logic [7:0] rx_buffer [BUFFER_BYTES];
-    int transactions;
+
+    // spi_sclk stays low for pause_ns after bit pause_bit of the next transaction
+    int pause_bit;
+    real pause_ns;
 
     initial begin
         sclk = 1'b0;
         cs_n = 1'b1;
         mosi = 1'b0;
-        transactions = 0;
+        pause_bit = -1;
+        pause_ns = 0.0;
     end
 
     int request_bytes;
@@ -57,13 +61,16 @@ module spi_host (
                 rx_buffer[index][position] = miso;
                 #(HALF_PERIOD);
                 sclk = 1'b0;
+                if (bits_sent == pause_bit) begin
+                    #(pause_ns);
+                end
                 bits_sent++;
             end
         end
         mosi = 1'b0;
         #(HALF_PERIOD);
         cs_n = 1'b1;
-        transactions++;
+        pause_bit = -1;
         #(GAP);
     endtask
 

@@ -645,6 +645,10 @@ module tulear_rx_tb;
 
         deadline_ns = 2.0e6;
         release_reset();
+
+        // the front end runs two ADC cycles after rst_n, the datapath once its memories are cleared
+        #200;
+        expect_status("STATUS before the memories are cleared", DSP_READY | ADC_RUNNING, ADC_RUNNING);
         wait_dsp_ready();
         expect_reset_values("after reset");
         read_time(time_first);
@@ -705,6 +709,19 @@ module tulear_rx_tb;
         expect_reg("STORE_DROPS after a write", STORE_DROPS, 16'h0000);
         expect_reg("CRC_ERRORS after a write", CRC_ERRORS, 16'h0000);
         expect_reg("SYNC_LATENCY after a write", SYNC_LATENCY, 16'h0000);
+
+        // spi_sclk paused inside the address byte, a write halfword, the dummy byte and a read halfword
+        host.pause_bit = 11;
+        host.pause_ns = 2000.0;
+        write_reg(THRESH_C, 16'h0321);
+        expect_reg("THRESH_C written with a pause in the address", THRESH_C, 16'h0321);
+        host.pause_bit = 21;
+        write_reg(THRESH_C, 16'h0123);
+        host.pause_bit = 19;
+        expect_reg("THRESH_C read with a pause in the dummy byte", THRESH_C, 16'h0123);
+        host.pause_bit = 28;
+        expect_reg("THRESH_C read with a pause in the halfword", THRESH_C, 16'h0123);
+        write_reg(THRESH_C, RESET_THRESHOLD);
 
         // read-only registers and an empty queue
         write_reg(ID, 16'h0000);
@@ -810,7 +827,11 @@ module tulear_rx_tb;
             begin
                 #1000;
                 rst_n = 1'b0;
-                #100;
+                #50;
+                if ({spi_miso, host_irq, bist_done, bist_fail} !== 4'b0000) begin
+                    fail("an output not low during rst_n");
+                end
+                #50;
                 rst_n = 1'b1;
             end
         join
