@@ -341,3 +341,6 @@ Each meets the clock by the estimate before placement. The pool at 8 is about
 cells with the decoders left out, 253 of them registers): the record and flag
 registers, the claim comparators of every decoder, the write arbiter with its
 request multiplexer, the timestamp request and the three counters.
+``rx_channels`` adds 32 registers and about 400 cells at 8 decoders (10,424 cells
+against 10,008 in a synthesis of the pool alone), and the pool still meets the
+clock.
