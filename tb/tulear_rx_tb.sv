@@ -641,6 +641,7 @@ module tulear_rx_tb;
         logic [15:0] values [$];
         logic [31:0] time_first;
         logic [31:0] time_second;
+        logic [31:0] time_third;
         real start_ns;
 
         deadline_ns = 2.0e6;
@@ -669,7 +670,17 @@ module tulear_rx_tb;
         expect_reg("THRESH_C", THRESH_C, 16'h02AA);
         write_reg(ADC_CONFIG, 16'hFFE3);
         expect_reg("ADC_CONFIG", ADC_CONFIG, 16'h0003);
+
+        // a disabled front end stops the samples and so the block count
+        expect_status("STATUS with the front end disabled", ADC_RUNNING, 16'h0000);
+        read_time(time_second);
+        #(4.0 * 128.0 * ADC_PERIOD);
+        read_time(time_third);
+        if (time_third != time_second) begin
+            fail("TIME advanced with the front end disabled");
+        end
         write_reg(ADC_CONFIG, RESET_ADC_CONFIG);
+        expect_status("STATUS with the front end enabled again", ADC_RUNNING, ADC_RUNNING);
         write_reg(CONTROL, 16'hFFF1);
         expect_reg("CONTROL", CONTROL, 16'h0001);
         if (host_irq !== 1'b0) begin
@@ -1101,6 +1112,14 @@ module tulear_rx_tb;
                       settings[2] == FRAME_SLOTS ? FRAME_READY | STORE_FULL : FRAME_READY);
         if (host_irq !== 1'b1) begin
             fail("host_irq low with frames queued");
+        end
+        write_reg(CONTROL, config_value(CONTROL) & ~IRQ_ENABLE);
+        if (host_irq !== 1'b0) begin
+            fail("host_irq high with irq_enable clear");
+        end
+        write_reg(CONTROL, config_value(CONTROL));
+        if (host_irq !== 1'b1) begin
+            fail("host_irq low with irq_enable set again");
         end
         expect_counters();
 
