@@ -221,6 +221,7 @@ signal                                    dir  meaning
 ========================================  ===  =================================================================================================================================
 sample_data, sample_count, sample_toggle  in   from ``adc_frontend`` (crossing)
 adc_running                               in   synchronized ``running``; no sample is taken while it is low
+taps_valid                                in   ``CONTROL.coef_valid``; while it is low the MAC multiplies by zero taps, so no unknown or stale tap reaches the channel samples
 coef_wr, coef_addr[7:0], coef_data[15:0]  in   tap write request from ``host_regs``
 coef_ack                                  out  one-cycle pulse when the tap is written
 dline, coef, fftbuf                       ---  wrapper ports (``*_req``, ``*_we``, ``*_addr``, ``*_wdata``, ``*_rdata``)
@@ -235,10 +236,11 @@ block_strobe                              out  one-cycle pulse when a block star
 discriminator (clk_core)
 ------------------------
 
-=========================================================  ===  ============================================================
+=========================================================  ===  =========================================================================================================================================
 signal                                                     dir  meaning
-=========================================================  ===  ============================================================
+=========================================================  ===  =========================================================================================================================================
 ch_valid, ch_index, ch_i, ch_q, ch_tag, block_count[31:0]  in   from the channelizer
+hold_offset[31:0]                                          in   channels on which a decoder receives (``rx_channels``), latched at channel 0 of each block; the offset estimate of a held channel is kept
 chstate                                                    ---  wrapper port
 sc_valid                                                   out  one soft-chip record per channel sample, at a fixed latency
 sc_channel[4:0]                                            out
@@ -249,7 +251,7 @@ sc_s_phase[1:0]                                            out  S phase of that 
 sc_s[3:0]                                                  out  S soft chip for that phase, signed, valid with ``sc_s_step``
 sc_rssi[7:0]                                               out  RSSI of this sample
 sc_tag[7:0]                                                out  ``ch_tag`` delayed
-=========================================================  ===  ============================================================
+=========================================================  ===  =========================================================================================================================================
 
 A soft chip is positive for a frequency above the channel centre (chip 1).
 
@@ -285,10 +287,11 @@ decoder_pool and frame_store (clk_core)
 ports. Between them the interface is the owner's (``doc/spec/decoder.rst``). To
 ``host_regs``:
 
-=======================  ===  ===============================================================
+=======================  ===  ==================================================================================
 signal                   dir  meaning
-=======================  ===  ===============================================================
+=======================  ===  ==================================================================================
 busy[NUM_DECODERS-1:0]   out  decoders holding a frame (``decoder_pool``)
+rx_channels[31:0]        out  channels on which a busy decoder receives, to the discriminator (``decoder_pool``)
 flag_drops[15:0]         out  flags dropped with every decoder busy, saturating
 store_drops[15:0]        out  flags dropped with no free slot, saturating
 crc_errors[15:0]         out  frames removed after a failed block CRC or a bad code
@@ -297,7 +300,7 @@ frame_count[3:0]         out  committed frames in the queue (``frame_store``)
 rd_req                   in   one-cycle pulse: read the next 16 bits of the head frame
 rd_data[15:0], rd_valid  out  the halfword, a few cycles later; zero when no frame
 pop                      in   one-cycle pulse: release the head frame, reset the read pointer
-=======================  ===  ===============================================================
+=======================  ===  ==================================================================================
 
 host_regs and spi_slave
 -----------------------

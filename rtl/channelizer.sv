@@ -5,6 +5,7 @@ module channelizer (
     input  logic [34:0] sample_count,
     input  logic        sample_toggle,
     input  logic        adc_running,
+    input  logic        taps_valid,
     input  logic        coef_wr,
     input  logic [7:0]  coef_addr,
     input  logic [15:0] coef_data,
@@ -211,7 +212,7 @@ module channelizer (
         if (tag_valid[2]) begin
             sample_i <= dline_rdata[31:16];
             sample_q <= dline_rdata[15:0];
-            tap <= coefmem_rdata;
+            tap <= taps_valid ? coefmem_rdata : 16'd0;
         end
         partial_i_high <= sample_i * $signed(tap[15:8]);
         partial_i_low <= sample_i * $signed({1'b0, tap[7:0]});

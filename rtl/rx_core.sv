@@ -144,6 +144,7 @@ module rx_core #(
     logic [7:0] coef_addr;
     logic [15:0] coef_data;
     logic coef_ack;
+    logic coef_valid;
     logic ch_valid;
     logic [4:0] ch_index;
     logic [15:0] ch_i;
@@ -159,6 +160,7 @@ module rx_core #(
         .sample_count(sample_count),
         .sample_toggle(sample_toggle),
         .adc_running(adc_running_sync),
+        .taps_valid(coef_valid),
         .coef_wr(coef_wr),
         .coef_addr(coef_addr),
         .coef_data(coef_data),
@@ -428,7 +430,6 @@ module rx_core #(
     logic [15:0] req_wdata;
     logic ret_toggle;
     logic [15:0] ret_data;
-    logic coef_valid;
     logic dsp_in_reset;
     logic bist_active;
 

@@ -260,6 +260,12 @@ holds the MAC. Such a cycle comes at least every 44 cycles, so a request waits a
 most 45 cycles (44 measured), within the 100 allowed. A tap written during a block
 may or may not be used by that block.
 
+While ``taps_valid`` (``CONTROL.coef_valid``) is low the MAC takes zero in place of
+every tap, so the channel samples are exactly zero. The coefficient memory holds
+unknown data from power-up until the host has written all 256 taps, and without
+this the unknown taps would reach the discriminator's offset average, which never
+forgets them.
+
 Resets
 ------
 

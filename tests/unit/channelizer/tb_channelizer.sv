@@ -97,6 +97,7 @@ module tb_channelizer;
         .sample_count(sample_count),
         .sample_toggle(sample_toggle),
         .adc_running(running_sync && capture_enable),
+        .taps_valid(1'b1),
         .coef_wr(coef_wr),
         .coef_addr(coef_addr),
         .coef_data(coef_data),
