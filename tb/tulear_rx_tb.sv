@@ -1140,12 +1140,31 @@ module tulear_rx_tb;
 
     // memory BIST at the core clock, then reception with the taps loaded again
     task automatic run_bist();
+        real bist_start_ns;
+        real bist_cycles;
+
         load_case("bist");
         release_reset();
         wait_dsp_ready();
         write_reg(CONTROL, IRQ_ENABLE | COEF_VALID);
 
+        // a test stopped before its end raises nothing
+        @(posedge clk_core);
+        #1;
         bist_en = 1'b1;
+        #(10.0e3);
+        bist_en = 1'b0;
+        wait_core(20);
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+            fail("BIST outputs raised by a stopped test");
+        end
+        wait_dsp_ready();
+
+        // the whole test, 5,125 cycles after bist_en passes its synchronizer
+        @(posedge clk_core);
+        #1;
+        bist_en = 1'b1;
+        bist_start_ns = $realtime;
         expect_status("STATUS during BIST", DSP_READY | BIST_DONE | BIST_FAIL, 16'h0000);
         expect_reg("CONTROL after the start of BIST", CONTROL, IRQ_ENABLE);
         write_reg(CONTROL, IRQ_ENABLE | COEF_VALID);
@@ -1155,8 +1174,11 @@ module tulear_rx_tb;
             #(500.0e3);
         join_any
         disable fork;
+        bist_cycles = ($realtime - bist_start_ns) / core_period;
         if (bist_done !== 1'b1) begin
             fail("bist_done not raised within 500 us");
+        end else if (bist_cycles < 5125.0 || bist_cycles > 5130.0) begin
+            fail($sformatf("bist_done after %0.1f core cycles", bist_cycles));
         end
         if (bist_fail !== 1'b0) begin
             fail("bist_fail raised");
