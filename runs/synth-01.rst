@@ -5,16 +5,14 @@ Both runs synthesized ``tulear_rx`` with ``NUM_DECODERS`` at 8 against
 ``constraints/func.sdc`` at the slow corner, clk_core at 7.142 ns from the start.
 
 synth-01 took the first complete wiring of ``rx_core``. Synthesis reported the
-clock missed by 22.73 ns and relaxed the whole of clk_core to suit one path::
-
-    the latest path runs from spi_cs_n to
-    u_core.u_host_regs.u_sync_cs_n.stage1$_DFF_PP0_/D
-
-``spi_cs_n`` is timed against the falling edge of ``spi_sclk`` with its 28 ns
-budget, so its arrival is 68 ns, and the bound of one core period on crossings
-from clk_spi to clk_core then covers the pin as well. The constraints now bound
-that path by the arrival plus one core period (75.142 ns). The same run dropped
-the unread scan pads, which synthesis now keeps by ``set_dont_touch``.
+clock missed by 22.73 ns and relaxed the whole of clk_core to suit one path,
+from ``spi_cs_n`` to ``u_core.u_host_regs.u_sync_cs_n.stage1`` (the log lines
+are kept in ``tools/logs``). ``spi_cs_n`` is timed against the falling edge of
+``spi_sclk`` with its 28 ns budget, so its arrival is 68 ns, and the bound of
+one core period on crossings from clk_spi to clk_core then covers the pin as
+well. The constraints now bound that path by the arrival plus one core period
+(75.142 ns). The same run dropped the unread scan pads, which synthesis now
+keeps by ``set_dont_touch``.
 
 synth-02 ran at commit d445a66 with both fixes. Its timing, by synthesis's own
 report with longer wires and less repair than the router applies:
