@@ -1,0 +1,63 @@
+# clk_core
+create_clock -name clk_core -period 7.142 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2143 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_adc, forwarded by the adc
+create_clock -name clk_adc -period 19.531 [get_ports adc_clk]
+set_clock_uncertainty -setup 0.586 [get_clocks clk_adc]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_adc]
+
+# clk_spi, running only inside a transaction
+create_clock -name clk_spi -period 80.0 [get_ports spi_sclk]
+set_clock_uncertainty -setup 2.4 [get_clocks clk_spi]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_spi]
+
+source constraints/board.sdc
+
+# adc bus against adc_clk at its pad
+set_input_delay -clock clk_adc -max 12.7 [get_ports {adc_data[*] adc_ovr}]
+set_input_delay -clock clk_adc -min 1.0 [get_ports {adc_data[*] adc_ovr}]
+
+# in spi mode 0 the host launches mosi and cs_n on the falling sclk edge and
+# samples miso on the rising one, so the cs_n budget times the recovery of
+# the spi clear against the first rising edge. The minimum is the 10 ns hold
+# after the rising edge, counted from the falling one.
+set_input_delay -clock clk_spi -clock_fall -max 28.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock clk_spi -clock_fall -min -30.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock clk_spi -max 28.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
+
+# asynchronous inputs, taken by reset and two-flop synchronizers. The zero
+# input delay only makes the timer start their paths, which the maximum delay
+# then bounds.
+set_input_delay -clock clk_core 0.0 [get_ports {rst_n bist_en}]
+set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n bist_en}]
+set_false_path -hold -from [get_ports {rst_n bist_en}]
+
+# status outputs, read by the host or tester without a clock
+set_max_delay 7.142 -ignore_clock_latency -to [get_ports {host_irq bist_done bist_fail}]
+set_false_path -hold -to [get_ports {host_irq bist_done bist_fail}]
+
+# scan pins carry no data outside shift, so they are bounded like the
+# asynchronous pins instead of taking a budget against clk_core
+set_input_delay -clock clk_core 0.0 [get_ports {scan_in[*]}]
+set_max_delay 7.142 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 7.142 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# crossings, each bounded by the clk_core period
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
+
+# spi_cs_n also enters clk_core through a synchronizer. Its arrival already
+# holds the falling edge and the 28 ns budget, so the bound is one core period
+# on top of them.
+set_max_delay 75.142 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
