@@ -1,6 +1,5 @@
 TOP := tulear_rx
 BUILD := build
-NUM_DECODERS ?= 8
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
