@@ -1,4 +1,4 @@
-lassign $argv out_dir num_decoders threads view
+lassign $argv out_dir threads view num_decoders
 
 set_thread_count $threads
 
@@ -23,7 +23,11 @@ if {$view eq "units"} {
     set_keep_hierarchy -all -across
 }
 
-read_rtl -top tulear_rx -parameter NUM_DECODERS=$num_decoders $::env(RTL)
+# the rtl's own decoder count unless one is given
+if {$num_decoders ne ""} {
+    read_rtl -parameter NUM_DECODERS=$num_decoders
+}
+read_rtl -top tulear_rx $::env(RTL)
 read_sdc -read_dir constraints constraints/func.sdc
 
 # scan pads read nothing until the chains are stitched, and must stay

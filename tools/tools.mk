@@ -20,7 +20,7 @@ $(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	RTL="$(RTL)" LIB_SLOW="$(LIB_SLOW)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(NUM_DECODERS) $(SYNTH_THREADS) flat > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) flat $(NUM_DECODERS) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|Warning" $(SYNTH_DIR)/synth.log | grep -v OUT-012 || true
 
@@ -30,7 +30,7 @@ $(SYNTH_DIR)/units/unit_cells.txt: $(RTL) $(SDC) tools/synth.tcl scripts/unit_ce
 	rm -rf $(SYNTH_DIR)/units
 	mkdir -p $(SYNTH_DIR)/units
 	RTL="$(RTL)" LIB_SLOW="$(LIB_SLOW)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	gatesyn tools/synth.tcl $(SYNTH_DIR)/units $(NUM_DECODERS) $(SYNTH_THREADS) units > $(SYNTH_DIR)/units/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(SYNTH_DIR)/units $(SYNTH_THREADS) units $(NUM_DECODERS) > $(SYNTH_DIR)/units/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }
 	tclsh scripts/unit_cells.tcl $(SYNTH_DIR)/units/$(TOP).v > $@
 	cat $@
@@ -42,7 +42,7 @@ eqcheck: equivalence
 equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIB_SLOW)) -G NUM_DECODERS=$(NUM_DECODERS) \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIB_SLOW)) $(if $(NUM_DECODERS),-G NUM_DECODERS=$(NUM_DECODERS)) \
 		--remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	tclsh tools/scan_off.tcl < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
