@@ -9,8 +9,9 @@ foreach lib $::env(LIB_SLOW) {
 read_lef -tech $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 
-# pads stand only where the rtl places them, and the clock gates only through
-# their wrapper, so neither may be picked for mapping
+# pads stand only where the rtl places them, and the clock gates only in their
+# wrapper. The bus holder and the double-strength reset flop are barred as in
+# the placement flow.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # registers keep their names and polarity for the equivalence and rtl checks

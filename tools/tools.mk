@@ -35,10 +35,10 @@ $(SYNTH_DIR)/units/unit_cells.txt: $(RTL) $(SDC) tools/synth.tcl scripts/unit_ce
 	tclsh scripts/unit_cells.tcl $(SYNTH_DIR)/units/$(TOP).v > $@
 	cat $@
 
-# the checker refuses paths through links and inputs in its own folder, so it
-# runs in the resolved folder with its inputs one level below
 eqcheck: equivalence
 
+# the checker refuses paths through links and inputs in its own folder, so it
+# runs in the resolved folder with its inputs one level below
 equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
