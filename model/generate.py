@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import random
 import sys
@@ -49,7 +50,7 @@ class Transmission:
         self.corrupt = corrupt
         self.stored = stored and not corrupt
         self.meter = stimulus.Meter(mode, channel, chips, start, amplitude, offset, ppm, timing,
-                                    generator.uniform(0.0, 6.283185307179586))
+                                    generator.uniform(0.0, 2.0 * math.pi))
 
 
 class Case:

@@ -222,12 +222,6 @@ def chip_sequence(mode, wire, preamble_pairs, postamble_pairs=4):
     return chips
 
 
-def frame_chips(mode, wire, preamble_pairs):
-    """Number of chips from the first preamble chip to the last frame chip."""
-    return 2 * max(preamble_pairs, C_PREAMBLE_PAIRS if mode in ("CA", "CB") else 0) \
-        + len(SYNC[mode]) + len(ENCODE[mode](wire))
-
-
 def halfwords(mode, channel, rssi, timestamp, stored):
     """A frame as the host reads it from the frame store."""
     words = [(MODE_CODE[mode] << 14) | (channel << 8) | rssi,
