@@ -175,10 +175,10 @@ module frame_decoder (
                     late_phase <= phase + 2'd1;
                     sequence_state <= WAIT_LATE;
                     if (transition) begin
-                        if (track_sum >= 7'sd8) begin
+                        if (track_sum >= 7'sd32) begin
                             phase <= phase + 2'd1;
                             track <= '0;
-                        end else if (track_sum <= -7'sd8) begin
+                        end else if (track_sum <= -7'sd32) begin
                             phase <= phase - 2'd1;
                             track <= '0;
                         end else begin

@@ -35,14 +35,18 @@ late sample of chip ``k`` and the early sample of chip ``k+1``, negated when chi
 ``k`` is 0. With ideal chips that straddle the windows by a fraction ``d`` of a
 sample, the error is ``4 a d`` for a sample amplitude ``a``, and zero when the
 windows are centred. The error is added to a signed accumulator. When the sum
-reaches +8 the decoder moves to phase ``p+1``, at -8 to phase ``p-1``, and the
-accumulator restarts at zero. The next on-time chip is then 3, 4 or 5 samples
-after the last one. Phase 3 to 0 and 0 to 3 are ordinary moves, so a frame can
-slip over a chip boundary in either direction any number of times.
+reaches +32 the decoder moves to phase ``p+1``, at -32 to phase ``p-1``, and
+the accumulator restarts at zero. The next on-time chip is then 3, 4 or 5
+samples after the last one. Phase 3 to 0 and 0 to 3 are ordinary moves, so a
+frame can slip over a chip boundary in either direction any number of times.
 
 The longest T frame (L of 255) is 290 bytes on the air, 3,480 chips, so a
-chip-rate error of 100 ppm moves it by 0.35 chip (1.4 samples) over the frame. The loop follows far
-faster drift than this, and the unit testbench runs every mode at +1% and -1%.
+chip-rate error of 100 ppm moves it by 0.35 chip (1.4 samples) over the frame.
+The limit of 32 follows a chip-rate error of 1%, and the unit testbench runs
+every mode at +1% and -1%. A smaller limit follows faster drift but lets noise
+on the soft chips move the phase, and every move away from the best phase costs
+chip errors. With a limit of 8, frames were lost in noise that a limit of 32
+survives.
 
 Start
 ~~~~~

@@ -205,7 +205,7 @@ def random_case():
 def same_record_case():
     """A T frame and an S frame on one channel that complete on the same record."""
     return cases.frame_case("same_record", [
-        ("T", 8, 1727.6, 20, 0.0, {}),
+        ("T", 8, 1730.3, 20, 0.0, {}),
         ("S", 8, 30.0, 10, 0.0, {}),
     ], channels=32)
 
