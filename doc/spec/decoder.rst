@@ -333,18 +333,16 @@ Synthesis at the slow corner with a 7.142 ns clock gives:
 ===========================  ======  =========  ===================================================
 block                        cells   registers  latest path
 ===========================  ======  =========  ===================================================
-``frame_decoder``            971     184        flag take to the block counters
-``decoder_pool``, 4          5,265   973        take to a decoder's block counters
-``decoder_pool``, 8          9,957   1,725      record parity through the write arbiter to ``store_data``
-``decoder_pool``, 12         14,547  2,477      record parity through the write arbiter to ``store_data``
+``frame_decoder``            986     186        flag take to the block counters
+``decoder_pool``, 4          5,552   1,013      flag take to a decoder's write request
+``decoder_pool``, 8          10,480  1,773      flag take to a decoder's data word
+``decoder_pool``, 12         15,394  2,533      record parity through the write arbiter to ``store_data``
 ``frame_store``              1,359   301        write request to a bank address
 ===========================  ======  =========  ===================================================
 
 Each meets the clock by the estimate before placement. The pool at 8 is about
-2,000 cells over the plan's 8,000. Those cells are the pool's own logic (2,091
-cells with the decoders left out, 253 of them registers): the record and flag
+2,500 cells over the plan's 8,000. Those cells are the pool's own logic (2,545
+cells with the decoders left out, 285 of them registers): the record and flag
 registers, the claim comparators of every decoder, the write arbiter with its
-request multiplexer, the timestamp request and the three counters.
-``rx_channels`` adds 32 registers and about 400 cells at 8 decoders (10,424 cells
-against 10,008 in a synthesis of the pool alone), and the pool still meets the
-clock.
+request multiplexer, the timestamp request and the three counters, and
+``rx_channels`` with 32 registers and about 400 cells.
