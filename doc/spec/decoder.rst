@@ -8,8 +8,13 @@ frame bytes into a slot of ``frame_store`` while they arrive. A frame whose last
 block passes is queued for the host. A frame that fails is removed and its slot
 is freed. ``frame_store`` keeps the 15 slots in the four bank memories
 ``u_fstore0`` to ``u_fstore3``, the free list, the queue in commit order and the
-host read port. Both units run on clk_core and are reset by ``dsp_rst_n``. The
-reference model is ``model/decoder.py``.
+host read port. Both units run on clk_core and are reset by ``dsp_rst_n``,
+which ends every frame in progress and empties the queue.
+
+The reference model is ``model/decoder.py``. ``DecoderPool(num_decoders)``
+takes one channel sample at a time with ``step(record, flag)`` and returns the
+frames queued on it, as the host reads them. Its ``read`` and ``pop`` act as
+the host's reads of ``FRAME_DATA`` and writes of ``FRAME_POP``.
 
 Decoder
 -------
@@ -322,6 +327,7 @@ busy          twelve frames at once
 long          T frames of 256 bytes at +100 and -100 ppm, C frames of the longest length at +1% and -1%
 long_s        S frames of 100 bytes and T frames of 256 bytes at +1% and -1%
 same_record   a T and an S frame on one channel that complete on the same record
+reset         reset in mid-frame with a frame queued, a flag in the first cycle after it, a host read in the first cycle after a second one
 random        24 frames of random mode, channel, start, length and rate, with noise, copies of flags and pops
 ============  ===============================================================================
 

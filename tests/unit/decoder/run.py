@@ -53,6 +53,10 @@ def model_run(lines, num_decoders):
             drain_head()
         elif kind == "X":
             pool.counters_clear()
+        elif kind == "Z":
+            pool = DecoderPool(num_decoders)
+        elif kind == "Q":
+            expected.append("Q %04x" % pool.read())
         elif kind == "K":
             counters = pool.counters()
             expected.append("K %d %d %d %x %d" % (counters["flag_drops"], counters["store_drops"],
@@ -174,6 +178,7 @@ def build_cases():
     result.append(case)
 
     result.append(same_record_case())
+    result.append(reset_case())
     result.append(random_case())
     return result
 
@@ -199,6 +204,25 @@ def random_case():
     case = cases.frame_case("random", specs, channels=32, noise=0.6, seed=3)
     for block in sorted(generator.randrange(0, case.blocks) for _ in range(20)):
         case.event(block, generator.randrange(0, 32), "P")
+    return case
+
+
+def reset_case():
+    """Reset in mid-traffic, with a flag and a host read in the first cycle after it ends."""
+    case = cases.frame_case("reset", [
+        ("T", 12, 30.3, 20, 0.0, {}),
+        ("CA", 5, 40.6, 150, 0.0, {}),
+        ("CB", 9, 50.1, 30, 0.0, {"corrupt": 20}),
+        ("CA", 20, 1712.2, 40, 0.0, {}),
+        ("S", 26, 2100.4, 12, 0.0, {}),
+    ], channels=32)
+    case.event(1900, 0, "K")
+    case.event(2000, 19, "Z")
+    case.event(2001, 0, "K")
+    pops(case, (case.blocks - 30, case.blocks - 29))
+    case.event(case.blocks - 20, 31, "Z")
+    case.event(case.blocks - 20, 31, "Q")
+    case.event(case.blocks - 19, 0, "K")
     return case
 
 

@@ -155,6 +155,23 @@ int main(int argc, char** argv) {
             wait_cycles(24);
             std::fprintf(output, "K %u %u %u %x %u\n", top->flag_drops, top->store_drops,
                          top->crc_errors, top->busy, top->frame_count);
+        } else if (kind == "Z") {
+            // the next line acts in the first cycle after the reset ends
+            top->rst_n = 0;
+            wait_cycles(3);
+            top->rst_n = 1;
+            reader = Reader();
+        } else if (kind == "Q") {
+            top->rd_req = 1;
+            long long limit = cycle_count + 100;
+            do {
+                tick();
+                if (cycle_count > limit) {
+                    std::fprintf(stderr, "read after reset timed out\n");
+                    return 1;
+                }
+            } while (!top->rd_valid);
+            std::fprintf(output, "Q %04x\n", top->rd_data);
         } else if (kind == "X") {
             top->counters_clear = 1;
             wait_cycles(1);
