@@ -45,13 +45,13 @@ module decoder_pool #(
     localparam logic [1:0] MODE_T = 2'd1;
 
     // input register
-    logic        rec_valid;
-    logic [4:0]  rec_channel;
-    logic [1:0]  rec_phase;
-    logic [3:0]  rec_tc;
-    logic        rec_s_step;
-    logic [1:0]  rec_s_phase;
-    logic [3:0]  rec_s;
+    logic        record_valid;
+    logic [4:0]  record_channel;
+    logic [1:0]  record_phase;
+    logic [3:0]  record_tc;
+    logic        record_s_step;
+    logic [1:0]  record_s_phase;
+    logic [3:0]  record_s;
     logic [4:0]  sync_channel;
     logic [1:0]  sync_phase;
     logic [1:0]  sync_mode;
@@ -63,13 +63,13 @@ module decoder_pool #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rec_valid <= 1'b0;
-            rec_channel <= '0;
-            rec_phase <= '0;
-            rec_tc <= '0;
-            rec_s_step <= 1'b0;
-            rec_s_phase <= '0;
-            rec_s <= '0;
+            record_valid <= 1'b0;
+            record_channel <= '0;
+            record_phase <= '0;
+            record_tc <= '0;
+            record_s_step <= 1'b0;
+            record_s_phase <= '0;
+            record_s <= '0;
             sync_channel <= '0;
             sync_phase <= '0;
             sync_mode <= '0;
@@ -79,16 +79,16 @@ module decoder_pool #(
             sync_stage <= '0;
             epoch <= 1'b0;
         end else begin
-            rec_valid <= chip_valid;
+            record_valid <= chip_valid;
             sync_stage <= {sync_stage[3:0], chip_valid && flag_valid};
             if (chip_valid) begin
                 epoch <= ~epoch;
-                rec_channel <= chip_channel;
-                rec_phase <= chip_phase;
-                rec_tc <= chip_tc;
-                rec_s_step <= chip_s_step;
-                rec_s_phase <= chip_s_phase;
-                rec_s <= chip_s;
+                record_channel <= chip_channel;
+                record_phase <= chip_phase;
+                record_tc <= chip_tc;
+                record_s_step <= chip_s_step;
+                record_s_phase <= chip_s_phase;
+                record_s <= chip_s;
                 sync_channel <= flag_channel;
                 sync_phase <= flag_phase;
                 sync_mode <= flag_mode;
@@ -121,20 +121,20 @@ module decoder_pool #(
     logic [3:0]   take_slot;
     logic         take_chip;
 
-    assign take_chip = sync_mode == MODE_S ? ~rec_s[3] : ~rec_tc[3];
+    assign take_chip = sync_mode == MODE_S ? ~record_s[3] : ~record_tc[3];
 
     for (genvar index = 0; index < N; index++) begin : g_decoder
         frame_decoder u_decoder (
             .clk(clk),
             .rst_n(rst_n),
             .epoch(epoch),
-            .rec_valid(rec_valid),
-            .rec_channel(rec_channel),
-            .rec_phase(rec_phase),
-            .rec_tc(rec_tc),
-            .rec_s_step(rec_s_step),
-            .rec_s_phase(rec_s_phase),
-            .rec_s(rec_s),
+            .record_valid(record_valid),
+            .record_channel(record_channel),
+            .record_phase(record_phase),
+            .record_tc(record_tc),
+            .record_s_step(record_s_step),
+            .record_s_phase(record_s_phase),
+            .record_s(record_s),
             .take(take[index]),
             .take_move(take_move),
             .take_channel(sync_channel),

@@ -3,13 +3,13 @@ module frame_decoder (
     input  logic        rst_n,
     input  logic        epoch,
 
-    input  logic        rec_valid,
-    input  logic [4:0]  rec_channel,
-    input  logic [1:0]  rec_phase,
-    input  logic [3:0]  rec_tc,
-    input  logic        rec_s_step,
-    input  logic [1:0]  rec_s_phase,
-    input  logic [3:0]  rec_s,
+    input  logic        record_valid,
+    input  logic [4:0]  record_channel,
+    input  logic [1:0]  record_phase,
+    input  logic [3:0]  record_tc,
+    input  logic        record_s_step,
+    input  logic [1:0]  record_s_phase,
+    input  logic [3:0]  record_s,
 
     input  logic        take,
     input  logic        take_move,
@@ -102,10 +102,10 @@ module frame_decoder (
     logic signed [6:0] track_sum;
 
     assign mode_s = mode == MODE_S;
-    assign own_record = rec_valid && busy && rec_channel == channel;
-    assign step = own_record && (!mode_s || rec_s_step);
-    assign step_phase = mode_s ? rec_s_phase : rec_phase;
-    assign step_value = mode_s ? rec_s : rec_tc;
+    assign own_record = record_valid && busy && record_channel == channel;
+    assign step = own_record && (!mode_s || record_s_step);
+    assign step_phase = mode_s ? record_s_phase : record_phase;
+    assign step_value = mode_s ? record_s : record_tc;
     assign late_hit = step && sequence_state == WAIT_LATE && step_phase == late_phase;
     assign early_hit = step && sequence_state == WAIT_EARLY && step_phase == phase - 2'd1;
     assign on_time = step && sequence_state == WAIT_ON && step_phase == phase;
