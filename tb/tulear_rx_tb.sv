@@ -602,16 +602,6 @@ module tulear_rx_tb;
         drain_frames();
     endtask
 
-    // frames flagged before a block
-    task automatic expect_frames_before(input longint block);
-        for (int index = 0; index < main_frames; index++) begin
-            if (frame_block(index) < block && !frame_taken[index]) begin
-                fail($sformatf("frame %0d of case %s not received, channel %0d time %0d", index, case_name,
-                               expected[frame_offset[index]][12:8], frame_block(index)));
-            end
-        end
-    endtask
-
     task automatic expect_frames(input int first, input int last);
         for (int index = first; index < last; index++) begin
             if (!frame_taken[index]) begin
@@ -814,6 +804,7 @@ module tulear_rx_tb;
     task automatic run_reset_core();
         logic [31:0] time_before;
         logic [31:0] time_after;
+        logic [15:0] values [$];
         longint restart;
         bit seen;
 
@@ -823,8 +814,19 @@ module tulear_rx_tb;
         wait_dsp_ready();
         expect_reset_values("after reset");
         start_reception();
-        receive_until_sample(gap_start());
-        expect_frames_before(gap_start() / 128);
+
+        // the first frame is read but left queued, so that host_irq is high at the reset
+        wait_irq(real'(gap_start()) * ADC_PERIOD / 1000.0, seen);
+        if (!seen) begin
+            fail("no frame before the gap");
+        end else begin
+            host.read_burst(FRAME_DATA, frame_halfwords(expected[frame_offset[0] + 1]), values);
+            if (!frame_matches(values, 0)) begin
+                fail({"first frame of case reset differs, ", describe(values)});
+            end
+        end
+        wait_block(gap_start() / 128 + 1);
+        expect_reg("FRAME_COUNT before rst_n", FRAME_COUNT, 16'h0001);
 
         // changed registers in the gap of the case
         write_reg(NCO_LO, 16'h1111);
@@ -838,6 +840,9 @@ module tulear_rx_tb;
             begin
                 #1000;
                 rst_n = 1'b0;
+                if (host_irq !== 1'b1) begin
+                    fail("host_irq low with a frame queued");
+                end
                 #50;
                 if ({spi_miso, host_irq, bist_done, bist_fail} !== 4'b0000) begin
                     fail("an output not low during rst_n");
@@ -878,17 +883,6 @@ module tulear_rx_tb;
         main_allowed = 1'b0;
         receive_until_done();
         expect_frames(main_frames, all_frames);
-    endtask
-
-    // take frames until the case reaches a sample
-    task automatic receive_until_sample(input longint sample);
-        bit seen;
-        while (adc.position < sample) begin
-            wait_irq(50.0, seen);
-            if (seen) begin
-                drain_frames();
-            end
-        end
     endtask
 
     // soft_reset_adc mid-frame after two configuration writes
