@@ -40,6 +40,7 @@ module tulear_rx_tb;
     localparam logic [15:0] ADC_RUNNING = 16'h0040;
 
     localparam real ADC_PERIOD = 19.531;
+    localparam logic [4:0] SYNC_CYCLES = 5'd18;
     localparam int FRAME_SLOTS = 15;
 
     logic [11:0] adc_data;
@@ -1003,6 +1004,7 @@ module tulear_rx_tb;
         drain_frames();
         expect_frames(0, main_frames);
         expect_counters();
+        expect_reg("SYNC_LATENCY", SYNC_LATENCY, {3'b000, SYNC_CYCLES, 3'b000, SYNC_CYCLES});
     endtask
 
     // spi_cs_n raised inside register transactions
@@ -1193,6 +1195,7 @@ module tulear_rx_tb;
         receive_until_done();
         expect_frames(0, main_frames);
         expect_counters();
+        expect_reg("SYNC_LATENCY", SYNC_LATENCY, {3'b000, SYNC_CYCLES, 3'b000, SYNC_CYCLES});
     endtask
 
     // sustained workload: every frame, throughput and sync latency
@@ -1224,7 +1227,7 @@ module tulear_rx_tb;
         read_reg(SYNC_LATENCY, latency);
         $display("FIGURE sync_latency_cycles %0d", latency[12:8]);
         $display("FIGURE sync_latency_spread_cycles %0d", int'(latency[12:8]) - int'(latency[4:0]));
-        if (latency[12:8] > 20 || latency[12:8] != latency[4:0]) begin
+        if (latency[12:8] != SYNC_CYCLES || latency[4:0] != SYNC_CYCLES) begin
             fail($sformatf("sync latency from %0d to %0d core cycles", latency[4:0], latency[12:8]));
         end
     endtask
