@@ -67,8 +67,8 @@ Codes
 ====  ===================================================================
 mode  decoding
 ====  ===================================================================
-S     chip pairs; ``10`` is 1 and ``01`` is 0; ``00`` or ``11`` ends the frame as an error
-T     six chips give a nibble, high nibble first; an invalid code ends the frame as an error, except in the first 20 chips (see `Ownership`_)
+S     chip pairs, ``10`` for 1 and ``01`` for 0, and ``00`` or ``11`` ends the frame as an error
+T     six chips give a nibble, high nibble first, and an invalid code ends the frame as an error, except in the first 20 chips (see `Ownership`_)
 C     one chip is one bit
 ====  ===================================================================
 
@@ -242,10 +242,11 @@ record before those of a later one, and among requests of one record the
 timestamp first and then the decoders from the lowest number up. So two
 decoders that complete on one record are queued lowest-numbered first, and
 frames that complete on different records are queued in record order, which
-keeps frames that overlap in time on two channels apart. The requests of two
-consecutive records are at most ``NUM_DECODERS + 2``, 14 at most, and two records
-are at least 16 cycles apart, so requests never wait behind those of a third
-record and one bit of record parity suffices to order them.
+keeps frames that overlap in time on two channels apart. A decoder makes at
+most one request per record and the pool one, so two consecutive records make
+at most ``NUM_DECODERS + 2`` requests (14). They are served before the record
+after them arrives at least 16 cycles later, and one bit of record parity is
+enough to order the requests that wait.
 
 Host reads
 ~~~~~~~~~~
@@ -254,11 +255,11 @@ Host reads
 that holds it and returns ``rd_data`` with a one-cycle ``rd_valid`` 5 cycles
 after ``rd_req``, later when writes to the same bank go first, and 2 cycles
 after it when the read needs no memory access. The host must wait for
-``rd_valid`` before the next ``rd_req``. The
-halfword pointer starts at ``h0`` after reset and after every pop. Halfwords
-after the last one of the frame, ``h(3 + ceil(count / 2))``, read as zero
-without a memory access, and so does every read with no frame queued. ``pop``
-frees the head slot and removes it from the queue. A ``pop`` that arrives while
+``rd_valid`` before the next ``rd_req``. The halfword pointer starts at ``h0``
+after reset and after every pop. Halfwords after the last one of the frame,
+``h(3 + ceil(count / 2))``, read as zero without a memory access, and so does
+every read with no frame queued. ``pop`` frees the head slot and removes it from
+the queue. A ``pop`` that arrives while
 a read is in progress is held until ``rd_valid``, and a ``pop`` with no frame
 queued is ignored.
 
@@ -319,7 +320,7 @@ with ``NUM_DECODERS`` of 4, 8 and 12.
 case          contents
 ============  ===============================================================================
 modes         one frame of each mode on separate channels, overlapping, at chip-rate errors of -1% to +1%
-duplicates    flags on neighbouring phases and channels with rising and falling scores; a flag one chip period late
+duplicates    flags on neighbouring phases and channels with rising and falling scores, and a flag one chip period late
 takeover      C-A and C-B frames first flagged by the T tree, one taken over on a neighbour channel, one T start with no C flag
 errors        failed block CRCs in modes S, T, C-A and C-B, L too short, L of 128 in format B, counters cleared
 full          twenty short frames with no host reads, so that the store fills, then pops and more frames
