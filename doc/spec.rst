@@ -400,14 +400,21 @@ Decoder ownership
 
 A decoder that takes a flag owns the flag's channel, both neighbours and its mode
 group (S, or T and C) for one chip period (4 channel samples of that channel for T
-and C, 13 for S). A later flag on an owned channel and group within that period is
+and C, 13 for S); the neighbours of the channel where it started stay owned while
+it moves. A later flag on an owned channel and group within that period is
 dropped, unless its score is higher, in which case it moves the owner to its
-phase, channel and mode. A C flag (format A or B) on a channel, or a neighbour,
-owned by a decoder in mode T that started at most 20 chips earlier takes that
-decoder over as a C decoder, whatever the ownership period. When the T and C trees
-pass on one sample, C is taken; when C-A and C-B both pass, the higher score wins,
-and C-B on a tie. A flag with every decoder busy is dropped and counted in
-``flag_drops``.
+phase, channel and mode. A T flag never moves a decoder in mode C, because the T
+tree can pass on the second half of a format B sync word.
+
+Every mode C frame passes the T tree first, on its first ``0x543D``, 16 chips
+before the C tree passes. The T decoder that starts there meets an invalid
+three-out-of-six code within 12 chips and then holds for up to 20 chips instead
+of ending. A C flag on its channel or a neighbour in that time takes it over as a
+C decoder, whatever the ownership period, so a mode C frame never needs a second
+decoder. When the T and C trees pass on one sample, C is taken; when C-A and C-B
+both pass, the higher score wins, and C-B on a tie. A flag with every decoder busy
+is dropped and counted in ``flag_drops``. The decoder section below gives each
+rule with its case.
 
 .. include:: spec/frontend.rst
 
