@@ -24,7 +24,7 @@ change made and the test or run that covers it.
      - The SPI domain has no reset synchronizer. Its shifter and command state
        are cleared while ``rst_n`` is low or ``spi_cs_n`` is high, and a
        transaction counts only after ``spi_cs_n`` was seen high.
-     - bench run ``r1``; sign-off recovery check on ``spi_cs_n``
+     - bench run ``reset_core``; sign-off recovery check on ``spi_cs_n``
    * - R2
      - A strong T or C frame passes on two or three neighbouring phases and a
        meter 50 kHz off centre also passes on the next channel, so one frame
@@ -33,7 +33,7 @@ change made and the test or run that covers it.
      - A decoder owns its channel, both neighbours and the mode group for one
        chip period. A later flag there is dropped, or moves the owner if its
        score is higher.
-     - bench run ``r2``
+     - bench run ``phases``
    * - R3
      - A shift-mode budget on every port gave ``spi_miso`` 16 ns at 40 ns with
        a falling-edge launch and a 10 pF load, which no pad meets.
@@ -48,7 +48,7 @@ change made and the test or run that covers it.
      - serious
      - The configuration copies and their synchronizer are reset by ``rst_n``
        only.
-     - bench run ``r4``
+     - bench run ``reset_adc``
    * - R5
      - Macro contents have no reset, so the first channel-state read after
        ``rst_n`` is unknown, half a stale preamble can raise a flag after
@@ -57,7 +57,7 @@ change made and the test or run that covers it.
      - ``mbist`` clears the delay line, FFT buffer, channel state and history
        after each of these, with the datapath held in reset, and the
        frame-store pointers reset with it.
-     - bench runs ``r5`` and ``bist``; four-state simulation after reset
+     - bench runs ``reset_dsp`` and ``bist``; every bench run in four states
    * - R6
      - A 160 um channel between the history macros left room for about 60% of
        the correlator, and history reads at the start of a slot had to be held
@@ -132,12 +132,14 @@ change made and the test or run that covers it.
      - serious
      - Each decoder tracks timing across the four phases, with slips over a
        chip boundary in both directions.
-     - decoder unit bench
+     - decoder unit bench, longest T frames at +-100 ppm and all modes at +-1%
    * - C5
      - Every mode C frame first passes the T tree on its first sync half and
        takes a decoder, so with seven decoders busy the C flag 16 chips later
        was dropped, and in format B the two trees matched together.
      - serious
-     - A C flag takes over a T decoder started on that channel or a neighbour
-       at most 20 chips earlier. When T and C pass together, C is taken.
-     - bench run ``workload`` (mode C frames); decoder unit bench
+     - A T decoder that meets an invalid code holds for up to 20 chips, and a C
+       flag on its channel or a neighbour takes it over. When T and C pass
+       together, C is taken.
+     - bench runs ``workload`` and ``limits`` (mode C frames); decoder unit
+       bench case ``takeover``
