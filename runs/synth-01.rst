@@ -35,21 +35,21 @@ Cells by unit
 The counts come from ``make synth-units``, a second build that keeps each cell
 under its module. Buffers and tie cells are left out, as are pads and macros.
 
-===================  =======  =========  ========
-unit                 cells    registers  plan
-===================  =======  =========  ========
-adc_frontend          7,034      1,011     5,000
-channelizer          15,862      1,836     8,000
-discriminator         3,150        408     3,500
-sync_correlator       2,620        538     4,000
-decoder_pool         10,161      1,753     8,000
-frame_store           1,483        301     1,500
-spi_slave, host_regs  1,255        319     1,500
-mbist                   577         87       800
-memory wrappers       1,248        432         -
-rx_core                 160         15         -
-total                43,550      6,700    31,000
-===================  =======  =========  ========
+======================  ========  ==========  ========
+unit                       cells   registers      plan
+======================  ========  ==========  ========
+adc_frontend               7,034       1,011     5,000
+channelizer               15,862       1,836     8,000
+discriminator              3,150         408     3,500
+sync_correlator            2,620         538     4,000
+decoder_pool              10,161       1,753     8,000
+frame_store                1,483         301     1,500
+spi_slave, host_regs       1,255         319     1,500
+mbist                        577          87       800
+memory wrappers            1,248         432
+rx_core                      160          15
+total                     43,550       6,700    31,000
+======================  ========  ==========  ========
 
 Builds with 4 and 12 decoders gave a pool of 5,398 and 14,862 cells, so one
 frame decoder takes 1,183 cells and the pool about 666 more. The design comes
