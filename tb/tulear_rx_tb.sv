@@ -151,25 +151,14 @@ module tulear_rx_tb;
     endtask
 
     // outputs are driven at all times, and spi_miso is low outside a transaction
-    logic outputs_watched;
-
-    initial begin
-        outputs_watched = 1'b0;
-        wait (rst_n === 1'b1);
-        wait_core(4);
-        outputs_watched = 1'b1;
-    end
-
-    always @(negedge clk_core) begin
-        if (outputs_watched && $isunknown({bist_done, bist_fail, spi_miso, host_irq, scan_out})) begin
+    task automatic check_outputs();
+        if ($isunknown({bist_done, bist_fail, spi_miso, host_irq, scan_out})) begin
             fail("an output is unknown after reset");
-            outputs_watched = 1'b0;
         end
-        if (outputs_watched && spi_cs_n === 1'b1 && spi_miso !== 1'b0) begin
+        if (spi_cs_n === 1'b1 && spi_miso !== 1'b0) begin
             fail("spi_miso not low with spi_cs_n high");
-            outputs_watched = 1'b0;
         end
-    end
+    endtask
 
     // one process makes every single access, so that its many callers stay small
     logic access_request;
@@ -193,6 +182,7 @@ module tulear_rx_tb;
             if (access_check) begin
                 expect_equal(access_what, access_value & access_mask, access_expected & access_mask);
             end
+            check_outputs();
             access_request = 1'b0;
         end
     end
