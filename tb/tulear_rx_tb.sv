@@ -830,15 +830,19 @@ module tulear_rx_tb;
             host.write_burst(THRESH_T, '{16'h0101, 16'h0202, 16'h0303});
             begin
                 #1000;
-                rst_n = 1'b0;
+                @(posedge clk_core);
+                #1;
                 if (host_irq !== 1'b1) begin
                     fail("host_irq low with a frame queued");
                 end
-                #50;
+
+                // the reset acts asynchronously, so the outputs are low before the next clock edge
+                rst_n = 1'b0;
+                #1;
                 if ({spi_miso, host_irq, bist_done, bist_fail} !== 4'b0000) begin
-                    fail("an output not low during rst_n");
+                    fail("an output not low at once with rst_n");
                 end
-                #50;
+                #98;
                 rst_n = 1'b1;
             end
         join
