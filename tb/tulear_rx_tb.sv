@@ -94,17 +94,22 @@ module tulear_rx_tb;
 
     // clocks
     real core_period;
+    longint core_cycles;
 
     initial begin
         real half_period;
         core_period = 7.142;
         void'($value$plusargs("period_ns=%f", core_period));
         half_period = core_period / 2.0;
+        core_cycles = 0;
         clk_core = 1'b0;
         #1.3;
         forever begin
             #(half_period);
             clk_core = ~clk_core;
+            if (clk_core) begin
+                core_cycles++;
+            end
         end
     end
 
@@ -1196,8 +1201,8 @@ module tulear_rx_tb;
     task automatic run_workload();
         logic [31:0] time_first;
         logic [31:0] time_last;
-        real first_ns;
-        real last_ns;
+        longint first_cycle;
+        longint last_cycle;
         logic [15:0] latency;
 
         load_case("workload");
@@ -1205,16 +1210,16 @@ module tulear_rx_tb;
         wait_dsp_ready();
         start_reception();
 
-        first_ns = $realtime;
+        first_cycle = core_cycles;
         read_time(time_first);
         receive_until_done();
-        last_ns = $realtime;
+        last_cycle = core_cycles;
         read_time(time_last);
         expect_frames(0, main_frames);
         expect_counters();
 
         if (time_last > time_first) begin
-            $display("FIGURE block_cycles %0.2f", (last_ns - first_ns) / core_period / real'(time_last - time_first));
+            $display("FIGURE block_cycles %0.2f", real'(last_cycle - first_cycle) / real'(time_last - time_first));
         end else begin
             fail("TIME did not advance");
         end
