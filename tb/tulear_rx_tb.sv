@@ -252,10 +252,13 @@ module tulear_rx_tb;
     localparam logic [15:0] RESET_ADC_CONFIG = 16'h001E;
     localparam logic [15:0] RESET_THRESHOLD = 16'h00C0;
 
+    real release_ns;
+
     task automatic release_reset();
         @(posedge adc_clk);
         #1;
         rst_n = 1'b1;
+        release_ns = $realtime;
         adc.start();
     endtask
 
@@ -1215,6 +1218,10 @@ module tulear_rx_tb;
         receive_until_done();
         last_cycle = core_cycles;
         read_time(time_last);
+
+        // the stretch of the run that carries meters, for the power window
+        $display("FIGURE traffic_start_ns %0.0f", release_ns + real'(settings[0] + 3) * ADC_PERIOD);
+        $display("FIGURE traffic_end_ns %0.0f", release_ns + real'(settings[0] + settings[1] + 3) * ADC_PERIOD);
         expect_frames(0, main_frames);
         expect_counters();
 
