@@ -113,7 +113,7 @@ module tulear_rx_tb;
         end
     end
 
-    // edges from absolute times, so that the mean period stays exact
+    // edges from absolute time, so that the mean period stays exact
     initial begin
         adc_clk = 1'b0;
         for (longint half = 1; ; half++) begin
@@ -155,7 +155,7 @@ module tulear_rx_tb;
         $finish;
     endtask
 
-    // outputs are driven at all times, and spi_miso is low outside a transaction
+    // output checks
     task automatic check_outputs();
         if ($isunknown({bist_done, bist_fail, spi_miso, host_irq, scan_out})) begin
             fail("an output is unknown after reset");
@@ -165,7 +165,7 @@ module tulear_rx_tb;
         end
     endtask
 
-    // one process makes every single access, so that its many callers stay small
+    // One process makes every access, so that the simulator's code for the many callers stays small.
     logic access_request;
     logic access_write;
     logic access_check;
@@ -307,7 +307,7 @@ module tulear_rx_tb;
         value = {high, low};
     endtask
 
-    // blocks that the time base lags the samples played, a constant while the front end runs
+    // time base lag in blocks
     task automatic read_time_lag(output longint lag);
         logic [31:0] value;
         longint played;
@@ -334,7 +334,7 @@ module tulear_rx_tb;
     int next_frame;
     int frames_received;
 
-    // comparison of frames received after a reset
+    // frame comparison after a reset
     longint time_shift;
     int channel_offset;
     bit loose_main;
@@ -415,7 +415,7 @@ module tulear_rx_tb;
         return {expected[frame_offset[index] + 2], expected[frame_offset[index] + 3]};
     endfunction
 
-    // blocks from the sync flag to the last CRC, with two CRC bytes for every 16 bytes
+    // blocks from flag to last CRC
     function automatic longint frame_blocks(input int index);
         longint air_bytes;
         air_bytes = expected[frame_offset[index] + 1] + 2 * (expected[frame_offset[index] + 1] / 16 + 1);
@@ -426,7 +426,7 @@ module tulear_rx_tb;
         endcase
     endfunction
 
-    // block m is complete once sample 128 m + 127 has been played
+    // block m ends with sample 128 m + 127
     task automatic wait_block(input longint block);
         wait (adc.position >= 128 * block);
     endtask
@@ -525,7 +525,7 @@ module tulear_rx_tb;
             return;
         end
 
-        // after a reset: frames the reset cut may be lost, but what arrives must be right
+        // A frame that a reset cut may be lost, but every frame that arrives must be right.
         for (int index = main_frames; index < all_frames; index++) begin
             if (!frame_taken[index] && frame_matches(frame, index)) begin
                 frame_taken[index] = 1'b1;
@@ -552,7 +552,7 @@ module tulear_rx_tb;
         seen = host_irq === 1'b1;
     endtask
 
-    // one process reads and checks every queued frame
+    // frame reader
     logic drain_request;
 
     initial begin
@@ -588,7 +588,7 @@ module tulear_rx_tb;
         return 1'b1;
     endfunction
 
-    // frames on the interrupt until the samples end; the case queues its last frame before then
+    // frames on the interrupt until the samples end
     task automatic receive_until_done();
         bit seen;
         while (!adc.done() && !(any_order && after_frames_taken())) begin
@@ -636,7 +636,7 @@ module tulear_rx_tb;
         deadline_ns = 2.0e6;
         release_reset();
 
-        // the front end runs two ADC cycles after rst_n, the datapath once its memories are cleared
+        // status before the memory clear ends
         #200;
         expect_status("STATUS before the memories are cleared", DSP_READY | ADC_RUNNING, ADC_RUNNING);
         wait_dsp_ready();
@@ -660,7 +660,7 @@ module tulear_rx_tb;
         write_reg(ADC_CONFIG, 16'hFFE3);
         expect_reg("ADC_CONFIG", ADC_CONFIG, 16'h0003);
 
-        // a disabled front end stops the samples and so the block count
+        // front end disabled
         expect_status("STATUS with the front end disabled", ADC_RUNNING, 16'h0000);
         read_time(time_second);
         #(4.0 * 128.0 * ADC_PERIOD);
@@ -677,7 +677,7 @@ module tulear_rx_tb;
         end
         write_reg(CONTROL, 16'h0000);
 
-        // write bursts land in order, read bursts read again
+        // bursts
         host.write_burst(THRESH_T, '{16'h0011, 16'h0022, 16'h0133});
         if (host.nonzero_bytes(8) != 0) begin
             fail("spi_miso not low during a write");
@@ -710,7 +710,7 @@ module tulear_rx_tb;
         expect_reg("CRC_ERRORS after a write", CRC_ERRORS, 16'h0000);
         expect_reg("SYNC_LATENCY after a write", SYNC_LATENCY, 16'h0000);
 
-        // spi_sclk paused inside the address byte, a write halfword, the dummy byte and a read halfword
+        // pauses of spi_sclk
         host.pause_bit = 11;
         host.pause_ns = 2000.0;
         write_reg(THRESH_C, 16'h0321);
@@ -743,7 +743,7 @@ module tulear_rx_tb;
         expect_reg("CONTROL after writes outside the map", CONTROL, 16'h0000);
         expect_reg("NCO_HI after writes outside the map", NCO_HI, 16'h3580);
 
-        // other commands are ignored and leave spi_miso low
+        // other commands
         host.tx_buffer[0] = 8'h03;
         host.tx_buffer[1] = ID;
         host.tx_buffer[2] = 8'h00;
@@ -760,7 +760,7 @@ module tulear_rx_tb;
         host.transfer(4, 32);
         expect_reg("THRESH_S after an unknown command", THRESH_S, 16'h03FF);
 
-        // sticky overrange, cleared by writing one
+        // sticky overrange
         @(posedge adc_clk);
         adc_ovr = 1'b1;
         repeat (3) @(posedge adc_clk);
@@ -772,7 +772,7 @@ module tulear_rx_tb;
         write_reg(STATUS, ADC_OVERRANGE);
         expect_status("STATUS after clearing adc_ovr", 16'hFFFF, DSP_READY | ADC_RUNNING);
 
-        // a clear that meets an overrange leaves the bit set
+        // clear against a lasting overrange
         adc_ovr = 1'b1;
         wait_core(20);
         write_reg(STATUS, ADC_OVERRANGE);
@@ -782,7 +782,7 @@ module tulear_rx_tb;
         write_reg(STATUS, ADC_OVERRANGE);
         expect_status("STATUS after the overrange", ADC_OVERRANGE, 16'h0000);
 
-        // time base at one block in 350 core cycles
+        // time base
         read_time(time_second);
         if (time_second <= time_first) begin
             fail($sformatf("TIME did not advance, %0d then %0d", time_first, time_second));
@@ -799,7 +799,7 @@ module tulear_rx_tb;
         end
     endtask
 
-    // rst_n inside a transaction, the first transaction after it, then the case again
+    // rst_n in mid-traffic
     task automatic run_reset_core();
         logic [31:0] time_before;
         logic [31:0] time_after;
@@ -827,13 +827,13 @@ module tulear_rx_tb;
         wait_block(gap_start() / 128 + 1);
         expect_reg("FRAME_COUNT before rst_n", FRAME_COUNT, 16'h0001);
 
-        // changed registers in the gap of the case
+        // registers changed in the gap
         write_reg(NCO_LO, 16'h1111);
         write_reg(THRESH_S, 16'h0321);
         write_reg(COEF_ADDR, 16'h0042);
         read_time(time_before);
 
-        // a pulse inside a write, whose rest must not land
+        // rst_n inside a write burst
         fork
             host.write_burst(THRESH_T, '{16'h0101, 16'h0202, 16'h0303});
             begin
@@ -947,7 +947,7 @@ module tulear_rx_tb;
         start_reception();
         read_time_lag(lag_before);
 
-        // sixteen chips into the preamble, which precedes 32 chips of sync
+        // middle of the first preamble
         wait_block(frame_block(0) - 192);
         write_reg(CONTROL, config_value(CONTROL) | SOFT_RESET_DSP);
         expect_status("STATUS during soft_reset_dsp", 16'hFFFF, ADC_RUNNING);
@@ -966,7 +966,7 @@ module tulear_rx_tb;
             fail($sformatf("time base moved by %0d blocks across soft_reset_dsp", lag_after - lag_before));
         end
 
-        // the frame whose preamble was cut may come or not, but right, and the next one bit for bit
+        // the cut frame may come, but right
         loose_main = 1'b1;
         any_order = 1'b1;
         receive_until_done();
@@ -1047,7 +1047,7 @@ module tulear_rx_tb;
         write_reg(THRESH_T, config_value(THRESH_T));
     endtask
 
-    // spi_cs_n raised inside reads of the head frame, before and after the first bit of a halfword
+    // frame reads cut short
     task automatic cut_frame_reads();
         logic [15:0] values [$];
         logic [15:0] value;
@@ -1079,7 +1079,7 @@ module tulear_rx_tb;
         frames_received = 1;
     endtask
 
-    // every decoder busy, a failed CRC and a full frame store, with spi_cs_n cuts in the traffic
+    // decoders busy, CRC error, store drops
     task automatic run_limits();
         logic [15:0] busy;
         bit all_busy;
@@ -1146,7 +1146,7 @@ module tulear_rx_tb;
         wait_dsp_ready();
         write_reg(CONTROL, IRQ_ENABLE | COEF_VALID);
 
-        // a test stopped before its end raises nothing
+        // BIST stopped early
         @(posedge clk_core);
         #1;
         bist_en = 1'b1;
@@ -1158,7 +1158,7 @@ module tulear_rx_tb;
         end
         wait_dsp_ready();
 
-        // the whole test, 5,125 cycles after bist_en passes its synchronizer
+        // whole test
         @(posedge clk_core);
         #1;
         bist_en = 1'b1;
@@ -1200,7 +1200,7 @@ module tulear_rx_tb;
         expect_reg("SYNC_LATENCY", SYNC_LATENCY, {3'b000, SYNC_CYCLES, 3'b000, SYNC_CYCLES});
     endtask
 
-    // sustained workload: every frame, throughput and sync latency
+    // sustained workload
     task automatic run_workload();
         logic [31:0] time_first;
         logic [31:0] time_last;
@@ -1219,7 +1219,7 @@ module tulear_rx_tb;
         last_cycle = core_cycles;
         read_time(time_last);
 
-        // the stretch of the run that carries meters, for the power window
+        // power window
         $display("FIGURE traffic_start_ns %0.0f", release_ns + real'(settings[0] + 3) * ADC_PERIOD);
         $display("FIGURE traffic_end_ns %0.0f", release_ns + real'(settings[0] + settings[1] + 3) * ADC_PERIOD);
         expect_frames(0, main_frames);
