@@ -49,4 +49,12 @@ crossings (as is)    fails       5,534 unlisted while the bypass is gates
 The ``spi_armed`` level and the raw ``rst_n`` into the SPI domain are listed
 with reasons and are not verified by the check.
 
+Gate-level runs
+---------------
+
+At commit 1cad797 the testbench passed on the synthesized and on the placed
+netlist from three random starts and from all ones (gatesim, 16 of 16 items, 24
+minutes on four cores). A first attempt that paired a newer testbench with older
+RTL failed in six runs on the RTL as well, and was discarded.
+
 Not run: crossings in shift, which the check does not search.

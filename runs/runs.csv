@@ -8,3 +8,4 @@ pnr-06,2026-12-21,60dce51,place,0.438,0.00,-0.468,0,,1379458,committed RTL and c
 synth-01,2026-12-21,e257242,synthesis,-22.73,,,,,,estimate; spi_cs_n into the core synchronizer bounded with its own 68 ns arrival; scan pads dropped
 synth-02,2026-12-21,d445a66,synthesis,-1.427,-87.42,,,,1253501,8 decoders; 43550 cells without buffers and ties; worst in clk_adc (CIC comb); clk_core -1.007
 logic-01,2026-12-21,d445a66,equivalence,,,,,,,placed netlist equal to the RTL with the scan pads taken off a copy; crossings pass only with a multiplexer cell as reset bypass
+logic-02,2026-12-21,1cad797,gatesim,,,,,,,testbench passes on the synthesized and placed netlists from three random starts and all ones
