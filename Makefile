@@ -27,6 +27,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 SIGNOFF := signoff/$(TOP).toml
+SIGNOFF_CORES ?= 4
 
 .PHONY: all ci signoff signoff-function signoff-early
 
@@ -39,10 +40,10 @@ ci:
 	.ci/run
 
 signoff-function:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
 
 signoff-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --early $(PLACED_DEF)
 
 signoff:
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES)
