@@ -1,5 +1,5 @@
 module decoder_pool #(
-    parameter int NUM_DECODERS = 8
+    parameter int NUM_DECODERS = 4
 ) (
     input  logic                    clk,
     input  logic                    rst_n,

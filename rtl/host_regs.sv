@@ -1,5 +1,5 @@
 module host_regs #(
-    parameter int NUM_DECODERS = 8,
+    parameter int NUM_DECODERS = 4,
     parameter logic [4:0] ADC_CONFIG_RESET = 5'h1E,
     parameter logic [9:0] THRESH_S_RESET = 10'd192,
     parameter logic [9:0] THRESH_T_RESET = 10'd192,

@@ -1,5 +1,5 @@
 module tulear_rx #(
-    parameter int NUM_DECODERS = 8
+    parameter int NUM_DECODERS = 4
 ) (
     input  logic [11:0] adc_data,
     input  logic adc_clk,
