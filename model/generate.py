@@ -16,6 +16,7 @@ START = 32768
 BIST_START = 65536
 DRAIN = 10240
 NOISE = 4.0
+LANE_LEAD = 0.5
 
 PREAMBLE_PAIRS = {"S": 16, "T": 28, "CA": 16, "CB": 16}
 POSTAMBLE_PAIRS = 4
@@ -35,10 +36,11 @@ COEF_VALID = 1 << 3
 
 class Transmission:
     def __init__(self, mode, channel, data, start, amplitude, serial,
-                 offset=0.0, ppm=0.0, timing=0.0, corrupt=False, stored=True):
+                 offset=0.0, ppm=0.0, timing=0.0, corrupt=False, stored=True, run=b""):
         generator = random.Random(serial)
         body = wmbus.link_header(0x44, "TLR", serial, 1, 7)
-        body += bytes([0x7A]) + bytes(generator.randrange(256) for _ in range(data - 1)) if data else b""
+        if data:
+            body += bytes([0x7A]) + run + bytes(generator.randrange(256) for _ in range(data - 1 - len(run)))
         wire = wmbus.frame_b(body) if mode == "CB" else wmbus.frame_a(body)
         self.stored_bytes = wmbus.stored_bytes(mode, wire)
         if corrupt:
@@ -72,18 +74,15 @@ def at(case_start, milliseconds):
 def workload():
     t = lambda ms: at(START, ms)
     items = [
-        Transmission("S", 2, 0, t(0.0), 260, 10000001, offset=8e3, ppm=20, timing=0.1),
-        Transmission("S", 29, 0, t(0.35), 220, 10000002, offset=-10e3, ppm=-30, timing=0.6),
-        Transmission("T", 8, 21, t(0.1), 240, 10000003, offset=-12e3, timing=0.3),
-        Transmission("CA", 14, 11, t(0.5), 200, 10000004, offset=15e3, timing=0.6),
-        Transmission("CB", 20, 10, t(0.8), 220, 10000005, offset=-5e3, timing=0.85),
-        Transmission("T", 26, 3, t(1.2), 180, 10000006, offset=20e3, ppm=-40, timing=0.45),
-        Transmission("CA", 5, 0, t(3.6), 200, 10000007, offset=-18e3, timing=0.2),
-        Transmission("CB", 11, 4, t(3.9), 240, 10000008, offset=10e3, ppm=30, timing=0.7),
-        Transmission("T", 17, 0, t(4.2), 200, 10000009, offset=5e3, timing=0.95),
-        Transmission("CA", 23, 5, t(4.6), 180, 10000010, offset=-8e3, timing=0.4),
-        Transmission("CB", 14, 20, t(4.9), 220, 10000011, offset=12e3, timing=0.15),
-        Transmission("T", 20, 0, t(5.2), 240, 10000012, offset=-20e3, ppm=25, timing=0.55),
+        Transmission("CA", 23, 0, t(0.0), 200, 10000001, offset=-8e3, timing=0.4),
+        Transmission("T", 8, 8, t(0.1), 240, 10000002, offset=-12e3, timing=0.3),
+        Transmission("S", 2, 0, t(0.2), 260, 10000003, offset=8e3, ppm=20, timing=0.1),
+        Transmission("S", 29, 0, t(0.35), 220, 10000004, offset=-10e3, ppm=-30, timing=0.6),
+        Transmission("CA", 14, 21, t(0.5), 200, 10000005, offset=15e3, timing=0.6),
+        Transmission("CB", 20, 10, t(3.0), 220, 10000006, offset=-5e3, timing=0.85, run=b"\xff" * 4),
+        Transmission("CA", 5, 6, t(3.7), 200, 10000007, offset=-18e3, timing=0.2, run=bytes(4)),
+        Transmission("CB", 11, 4, t(5.6), 240, 10000008, offset=10e3, ppm=30, timing=0.7),
+        Transmission("T", 17, 0, t(5.3), 200, 10000009, offset=5e3, ppm=-40, timing=0.95),
     ]
     return Case("workload", START, items)
 
@@ -93,21 +92,27 @@ def r2():
     items = [Transmission("T", 4 + 6 * phase, 0, at(START, 0.25 * phase) + phase * chip // 4,
                           400, 20000001 + phase)
              for phase in range(4)]
-    items.append(Transmission("T", 28, 0, at(START, 1.0), 400, 20000005, offset=50e3))
+    items.append(Transmission("T", 28, 0, at(START, 2.25), 400, 20000005, offset=50e3))
     return Case("r2", START, items)
 
 
 def limits():
-    channels = [1 + 3 * index for index in range(10)]
-    first = [Transmission("CA", channel, 0, at(START, 0.02 * index), 180, 30000001 + index,
-                          stored=index < 8)
-             for index, channel in enumerate(channels)]
-    second = []
-    for index in range(8):
-        begin = first[index].meter.sample_range()[1] + at(0, 0.05)
-        second.append(Transmission("CA", channels[index], 0, begin, 180, 30000101 + index,
-                                   corrupt=index == 2, stored=index < 7))
-    return Case("limits", START, first + second,
+    first = [Transmission("CA", 1 + 3 * index, 0, at(START, 0.02 * index), 180, 30000001 + index,
+                          stored=index < 4)
+             for index in range(6)]
+    lanes = first[:4]
+    later = []
+    rounds = [(19, 22, 25, 28), (1, 4, 7, 10), (13, 16, 19, 22), (25, 28)]
+    serial = 30000101
+    for number, channels in enumerate(rounds):
+        for lane, channel in enumerate(channels):
+            begin = lanes[lane].meter.sample_range()[1] - at(0, LANE_LEAD)
+            item = Transmission("CA", channel, 0, begin, 180, serial,
+                                corrupt=(number, lane) == (0, 2), stored=number < 3)
+            later.append(item)
+            lanes[lane] = item
+            serial += 1
+    return Case("limits", START, first + later,
                 nonzero=("flag_drops", "store_drops", "crc_errors"), read_after=True)
 
 

@@ -4,7 +4,7 @@ from model.decoder import ChipRecord, DecoderPool, SyncFlag
 from model.discriminator import Discriminator
 from model.frontend import CIC_SHIFT_RESET, NCO_WORD_RESET, downconvert
 
-NUM_DECODERS = 8
+NUM_DECODERS = 4
 
 
 class Result:
