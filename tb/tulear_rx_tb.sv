@@ -3,6 +3,10 @@ module tulear_rx_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
+    // the design's NUM_DECODERS, which sets the BUSY bits
+    localparam int DECODERS = 4;
+    localparam logic [15:0] ALL_BUSY = 16'((1 << DECODERS) - 1);
+
     // register map
     localparam logic [7:0] ID = 8'h00;
     localparam logic [7:0] CONTROL = 8'h01;
@@ -1094,7 +1098,7 @@ module tulear_rx_tb;
         cut = 1'b0;
         while (!adc.done()) begin
             read_reg(BUSY, busy);
-            if (busy[7:0] == 8'hFF) begin
+            if (busy == ALL_BUSY) begin
                 all_busy = 1'b1;
             end
             if (all_busy && !cut) begin
@@ -1103,7 +1107,7 @@ module tulear_rx_tb;
             end
         end
         if (!all_busy) begin
-            fail("BUSY never showed eight decoders busy");
+            fail("BUSY never showed every decoder busy");
         end
         expect_reg("FRAME_COUNT after the case", FRAME_COUNT, settings[2][15:0]);
         expect_status("STATUS after the case", FRAME_READY | STORE_FULL,
