@@ -1,7 +1,7 @@
 Decoder pool and frame store
 ============================
 
-``decoder_pool`` holds ``NUM_DECODERS`` frame decoders (4 to 12, default 8). A
+``decoder_pool`` holds ``NUM_DECODERS`` frame decoders (4 to 12; the design sets 4, the count that comes nearest the planned 31,000 cells). A
 decoder is started by a sync flag, follows the chip timing of its frame on one
 channel, decodes the chips into bytes, checks every block CRC and writes the
 frame bytes into a slot of ``frame_store`` while they arrive. A frame whose last
