@@ -9,3 +9,5 @@ synth-01,2026-12-21,e257242,synthesis,-22.73,,,,,,estimate; spi_cs_n into the co
 synth-02,2026-12-21,d445a66,synthesis,-1.427,-87.42,,,,1253501,8 decoders; 43550 cells without buffers and ties; worst in clk_adc (CIC comb); clk_core -1.007
 logic-01,2026-12-21,d445a66,equivalence,,,,,,,placed netlist equal to the RTL with the scan pads taken off a copy; crossings pass only with a multiplexer cell as reset bypass
 logic-02,2026-12-21,1cad797,gatesim,,,,,,,testbench passes on the synthesized and placed netlists from three random starts and all ones
+synth-03,2026-12-21,fa7ed45,synthesis,-1.590,-76.48,,,,2047163,4 decoders; 38967 cells without buffers and ties; estimate before layout
+pnr-07,2026-12-21,fa7ed45,place,0.546,0.00,-0.473,0,,1296088,4 decoders; clean clone; utilization 49.3%; SPI clear removal -26.7 ns open
