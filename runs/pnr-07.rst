@@ -9,21 +9,21 @@ set by hand.
 
 Synthesis (``make synth-units``, buffers and ties aside):
 
-===================  =======  =========  ========
-unit                 cells    registers  plan
-===================  =======  =========  ========
-adc_frontend          7,030      1,011     5,000
-channelizer          15,700      1,836     8,000
-discriminator         3,376        442     3,500
-sync_correlator       2,635        538     4,000
-decoder_pool          5,645      1,021     4,000
-frame_store           1,376        301     1,500
-spi_slave, host_regs  1,246        319     1,500
-mbist                   573         87       800
-memory wrappers       1,235        432         -
-rx_core                 151         15         -
-total                38,967      6,002    31,000
-===================  =======  =========  ========
+====================  ======  =========  ======
+unit                  cells   registers  plan
+====================  ======  =========  ======
+adc_frontend          7,030   1,011      5,000
+channelizer           15,700  1,836      8,000
+discriminator         3,376   442        3,500
+sync_correlator       2,635   538        4,000
+decoder_pool          5,645   1,021      4,000
+frame_store           1,376   301        1,500
+spi_slave, host_regs  1,246   319        1,500
+mbist                 573     87         800
+memory wrappers       1,235   432        -
+rx_core               151     15         -
+total                 38,967  6,002      31,000
+====================  ======  =========  ======
 
 The plan's 8,000 for eight decoders is halved in the table. The channelizer and
 the front end hold most of the 7,967 cells over the plan. The flat netlist has
@@ -41,18 +41,18 @@ derates and the specification's uncertainty, clocks ideal::
     slack clk_spi: setup 4.361 ns, hold 0.483 ns
     overflow: 0
 
-============================  =========  =========
-figure                        pnr-06     pnr-07
-============================  =========  =========
-decoders                      8          4
-cells (flat, with buffers)    45,808     41,163
-utilization at placement      48.1%      49.3%
-clk_core setup slack (ns)     0.438      0.546
-clk_core hold slack (ns)      -0.468     -0.473
-clk_adc setup slack (ns)      4.599      4.535
-clk_spi setup slack (ns)      4.312      4.361
-global-route overflow         0          0
-============================  =========  =========
+==========================  ======  ======
+figure                      pnr-06  pnr-07
+==========================  ======  ======
+decoders                    8       4
+cells (flat, with buffers)  45,808  41,163
+utilization at placement    48.1%   49.3%
+clk_core setup slack (ns)   0.438   0.546
+clk_core hold slack (ns)    -0.468  -0.473
+clk_adc setup slack (ns)    4.599   4.535
+clk_spi setup slack (ns)    4.312   4.361
+global-route overflow       0       0
+==========================  ======  ======
 
 The worst clk_core path now ends in the CORDIC (``u_cordic.x[19]``). Hold is
 read with ideal clocks and is set by the SRAM write data (``A_DIN``), which the
