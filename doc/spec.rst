@@ -120,14 +120,14 @@ Library wrappers
 
 All kit cells in the RTL sit behind these modules.
 
-===============  ===================================================================================
+===============  ================================================================================================================================
 module           contents
-===============  ===================================================================================
+===============  ================================================================================================================================
 ``sync_2ff``     two flops, parameter ``WIDTH``; ``clk``, ``rst_n``, ``d``, ``q``
-``reset_sync``   two flops, asynchronous assert; ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
+``reset_sync``   two flops, asynchronous assert, and a ``sg13g2_mux2_1`` bypass in test mode; ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
 ``clock_gate``   ``sg13g2_slgcp_1``; ``clk``, ``enable``, ``test_mode``, ``gclk``
 ``sram_256x32``  and ``sram_256x16``, ``sram_64x64``, ``sram_256x64``; see `Memories`_
-===============  ===================================================================================
+===============  ================================================================================================================================
 
 Memories
 ========

@@ -18,7 +18,14 @@ module reset_sync (
         end
     end
 
-    // test mode hands the reset pin straight to the domain
-    assign rst_out_n = test_mode ? rst_in_n : stage2;
+    // test mode hands the reset pin straight to the domain; a mux cell keeps
+    // the raw reset on one select arm, where gates would let it reach the
+    // output by a second way
+    sg13g2_mux2_1 u_bypass (
+        .A0(stage2),
+        .A1(rst_in_n),
+        .S(test_mode),
+        .X(rst_out_n)
+    );
 
 endmodule
