@@ -12,6 +12,8 @@ mkdir -p "$build"
 sh tests/bench/run.sh --pads-only >/dev/null || exit 1
 {
     echo build/tb/verilator/pads.v
+    echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     for size in 256x16 256x32 256x64 64x64; do
         echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
