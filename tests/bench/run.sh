@@ -37,6 +37,7 @@ PADS
 [ $pads_only -eq 1 ] && exit 0
 
 models="$build/pads.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+models="$models $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 for size in 256x16 256x32 256x64 64x64; do
     models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
 done
