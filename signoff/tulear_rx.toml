@@ -110,3 +110,9 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 reason = "clk_spi has no reset synchronizer because sclk runs only inside a transaction. A release while sclk runs can only upset a transaction that the armed check then refuses, and the next rise of spi_cs_n clears the domain again."
+
+# power from the workload's traffic, without the idle lead-in while the taps load
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
