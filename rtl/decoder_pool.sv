@@ -3,6 +3,7 @@ module decoder_pool #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    test_mode,
 
     input  logic                    chip_valid,
     input  logic [4:0]              chip_channel,
@@ -120,12 +121,26 @@ module decoder_pool #(
     logic         take_move;
     logic [3:0]   take_slot;
     logic         take_chip;
+    logic [N-1:0] decoder_active;
+    logic [N-1:0] decoder_enable;
 
     assign take_chip = sync_mode == MODE_S ? ~record_s[3] : ~record_tc[3];
 
     for (genvar index = 0; index < N; index++) begin : g_decoder
-        frame_decoder u_decoder (
+        logic decoder_clock;
+
+        // idle decoders get no clock edges
+        assign decoder_enable[index] = take[index] || decoder_active[index];
+
+        clock_gate u_gate (
             .clk(clk),
+            .enable(decoder_enable[index]),
+            .test_mode(test_mode),
+            .gclk(decoder_clock)
+        );
+
+        frame_decoder u_decoder (
+            .clk(decoder_clock),
             .rst_n(rst_n),
             .epoch(epoch),
             .record_valid(record_valid),
@@ -159,7 +174,8 @@ module decoder_pool #(
             .write_offset(write_offset[index]),
             .write_data(write_data[index]),
             .write_grant(grant[index + 1]),
-            .fail(decoder_fail[index])
+            .fail(decoder_fail[index]),
+            .active(decoder_active[index])
         );
     end
 

@@ -38,7 +38,8 @@ module frame_decoder (
     output logic [31:0] write_data,
     input  logic        write_grant,
 
-    output logic        fail
+    output logic        fail,
+    output logic        active
 );
 
     localparam logic [1:0] MODE_S = 2'd0;
@@ -423,5 +424,10 @@ module frame_decoder (
     end
 
     assign write_data = word;
+
+    // the pool gates this module's clock with active, so every register must
+    // hold its value while active is low. new state needs a term here too.
+    assign active = busy || fail || write_valid || crc_count != 4'd0
+                    || chip_event || expire_event || expire_late || byte_event || invalid_event;
 
 endmodule

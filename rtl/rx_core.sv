@@ -328,6 +328,7 @@ module rx_core #(
     ) u_decoder_pool (
         .clk(clk_core),
         .rst_n(dsp_rst_n),
+        .test_mode(test_mode),
         .chip_valid(chip_valid),
         .chip_channel(chip_channel),
         .chip_phase(chip_phase),
