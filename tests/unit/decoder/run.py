@@ -298,15 +298,20 @@ def build(folder, decoders):
     sources = [os.path.join(ROOT, "rtl", name) for name in (
         "decoder_pool.sv", "frame_decoder.sv", "decoder_arbiter.sv", "decoder_crc.sv",
         "decoder_three_of_six.sv",
-        "frame_store.sv", "fstore_queue.sv", "sram_256x32.sv")]
-    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+        "frame_store.sv", "fstore_queue.sv", "sram_256x32.sv", "clock_gate.sv")]
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    sram = os.path.join(kit, "sg13g2_sram", "verilog")
+    cells = os.path.join(kit, "sg13g2_stdcell", "verilog")
     sources += [os.path.join(sram, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
-                os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+                os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+                os.path.join(cells, "sg13g2_udp.v"), os.path.join(cells, "sg13g2_stdcell.v")]
     sources += [os.path.join(HERE, "tb_decoder.sv"), os.path.join(HERE, "tb_decoder.cpp")]
     objects = os.path.join(folder, "obj_%d" % decoders)
     command = ["verilator", "--cc", "--exe", "--build", "-j", "4", "-O2",
                "--top-module", "tb_decoder", "-GNUM_DECODERS=%d" % decoders,
-               "+define+FUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "+define+FUNCTIONAL", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
+               "-CFLAGS", "-DNUM_DECODERS=%d" % decoders,
                "--Mdir", objects, "-o", "tb_decoder"] + sources
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return os.path.join(objects, "tb_decoder")

@@ -13,6 +13,9 @@ namespace {
 Vtb_decoder* top = nullptr;
 long long cycle_count = 0;
 long long conflicts = 0;
+long long mismatches = 0;
+long long first_mismatch = 0;
+long long enabled_clocks = 0;
 unsigned receiving = 0;
 
 struct Reader {
@@ -58,6 +61,13 @@ void tick() {
     if (top->bank_conflict) {
         conflicts++;
     }
+    if (top->gate_mismatch) {
+        if (mismatches == 0) {
+            first_mismatch = cycle_count;
+        }
+        mismatches++;
+    }
+    enabled_clocks += __builtin_popcount(top->clock_enable);
     top->chip_valid = 0;
     top->flag_valid = 0;
     top->rd_req = 0;
@@ -178,8 +188,14 @@ int main(int argc, char** argv) {
         }
     }
     std::fclose(output);
-    std::printf("cycles %lld, host reads held by a write %lld\n", cycle_count, conflicts);
+    std::printf("cycles %lld, host reads held by a write %lld, decoder clocks on %.1f%%\n", cycle_count,
+                conflicts, 100.0 * enabled_clocks / (cycle_count * NUM_DECODERS));
     top->final();
     delete top;
+    if (mismatches) {
+        std::fprintf(stderr, "gated and open pools differ in %lld cycles, first at cycle %lld\n",
+                     mismatches, first_mismatch);
+        return 1;
+    }
     return 0;
 }

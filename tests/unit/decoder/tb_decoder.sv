@@ -30,7 +30,9 @@ module tb_decoder #(
     output logic                    rd_valid,
     output logic                    bank_conflict,
     output logic                    write_next,
-    output logic [1:0]              write_next_bank
+    output logic [1:0]              write_next_bank,
+    output logic [NUM_DECODERS-1:0] clock_enable,
+    output logic                    gate_mismatch
 );
 
     logic        slot_free_any;
@@ -54,6 +56,7 @@ module tb_decoder #(
     ) u_pool (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(1'b0),
         .chip_valid(chip_valid),
         .chip_channel(chip_channel),
         .chip_phase(chip_phase),
@@ -85,6 +88,75 @@ module tb_decoder #(
         .store_offset(store_offset),
         .store_data(store_data)
     );
+
+    // the same pool with every clock gate open, run in lockstep
+    logic [NUM_DECODERS-1:0] open_busy;
+    logic [31:0] open_rx_channels;
+    logic [15:0] open_flag_drops;
+    logic [15:0] open_store_drops;
+    logic [15:0] open_crc_errors;
+    logic        open_slot_reserve;
+    logic [3:0]  open_slot_reserve_index;
+    logic [14:0] open_slot_release;
+    logic        open_store_valid;
+    logic        open_store_commit;
+    logic [3:0]  open_store_slot;
+    logic [6:0]  open_store_offset;
+    logic [31:0] open_store_data;
+
+    decoder_pool #(
+        .NUM_DECODERS(NUM_DECODERS)
+    ) u_open (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(1'b1),
+        .chip_valid(chip_valid),
+        .chip_channel(chip_channel),
+        .chip_phase(chip_phase),
+        .chip_tc(chip_tc),
+        .chip_s_step(chip_s_step),
+        .chip_s_phase(chip_s_phase),
+        .chip_s(chip_s),
+        .flag_valid(flag_valid),
+        .flag_channel(flag_channel),
+        .flag_phase(flag_phase),
+        .flag_mode(flag_mode),
+        .flag_score(flag_score),
+        .flag_rssi(flag_rssi),
+        .flag_time(flag_time),
+        .counters_clear(counters_clear),
+        .busy(open_busy),
+        .rx_channels(open_rx_channels),
+        .flag_drops(open_flag_drops),
+        .store_drops(open_store_drops),
+        .crc_errors(open_crc_errors),
+        .slot_free_any(slot_free_any),
+        .slot_free_index(slot_free_index),
+        .slot_reserve(open_slot_reserve),
+        .slot_reserve_index(open_slot_reserve_index),
+        .slot_release(open_slot_release),
+        .store_valid(open_store_valid),
+        .store_commit(open_store_commit),
+        .store_slot(open_store_slot),
+        .store_offset(open_store_offset),
+        .store_data(open_store_data)
+    );
+
+    assign gate_mismatch = busy != open_busy
+                           || rx_channels != open_rx_channels
+                           || flag_drops != open_flag_drops
+                           || store_drops != open_store_drops
+                           || crc_errors != open_crc_errors
+                           || slot_reserve != open_slot_reserve
+                           || slot_reserve_index != open_slot_reserve_index
+                           || slot_release != open_slot_release
+                           || store_valid != open_store_valid
+                           || store_commit != open_store_commit
+                           || store_slot != open_store_slot
+                           || store_offset != open_store_offset
+                           || store_data != open_store_data;
+
+    assign clock_enable = u_pool.decoder_enable;
 
     frame_store u_store (
         .clk(clk),
