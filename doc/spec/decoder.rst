@@ -216,6 +216,31 @@ decoders in the fourth cycle after it arrives, decided in the fifth and taken
 in the sixth, so every effect of a record is complete before the next one is
 registered.
 
+Clock gating
+------------
+
+Each decoder runs on its own clock, gated by a ``clock_gate`` in
+``decoder_pool``. The gate is enabled in a cycle in which the pool takes a flag
+for that decoder (its ``take`` bit) or the decoder's ``active`` output is high.
+``active`` is high while the decoder is busy, while its ``fail`` pulse or a
+write request is pending, while its CRC is still being updated (``crc_count``
+above zero) and while a chip, byte, invalid code or expiry pulse is passing
+between its stages. In every other cycle no register of the decoder can change,
+so the gating is invisible at the ports of the pool in every cycle. The enable
+is formed from flops alone, and the gate latches it while the clock is low. A
+register added to ``frame_decoder`` must be covered by ``active``, or it can
+miss the edge that should load it.
+
+The decoder reset is asynchronous and needs no clock edge. After reset every
+decoder is idle and its gate is closed. ``test_mode`` high opens every gate
+(the cell's ``SCE`` input), so that scan shift clocks every decoder register.
+The rest of the pool (input registers, claims and decision, timestamp request,
+arbiter, counters and ``rx_channels``) runs on the free clock.
+
+In synthesis of the whole design at 4 decoders, ``decoder_pool`` has 5,699
+cells with the gates and 5,663 without, so the four gates and their enables
+take 36 cells. Every register of a decoder is behind its own gate.
+
 Frame store
 -----------
 
@@ -282,11 +307,34 @@ flag with every slot reserved or queued                 the new frame is dropped
 Interface between the units
 ---------------------------
 
-decoder_pool to frame_store:
+``decoder_pool`` ports (parameter ``NUM_DECODERS``):
 
 ========================  ===  ======================================================================
 signal                    dir  meaning
 ========================  ===  ======================================================================
+clk                       in   clk_core
+rst_n                     in   ``dsp_rst_n``, asynchronous
+test_mode                 in   opens every decoder clock gate
+chip_valid                in   chip record from ``sync_correlator``, one per channel sample
+chip_channel[4:0]         in   channel of the record
+chip_phase[1:0]           in   T/C timing phase
+chip_tc[3:0]              in   T/C soft chip, signed
+chip_s_step               in   the record completes an S step
+chip_s_phase[1:0]         in   S phase of that step
+chip_s[3:0]               in   S soft chip, signed
+flag_valid                in   sync flag, read only with ``chip_valid``
+flag_channel[4:0]         in   channel of the flag
+flag_phase[1:0]           in   timing phase of the flag
+flag_mode[1:0]            in   0 S, 1 T, 2 C format A, 3 C format B
+flag_score[9:0]           in   correlation score
+flag_rssi[7:0]            in   RSSI for header word 0
+flag_time[31:0]           in   ``block_count`` at the flag, for header word 1
+counters_clear            in   one-cycle pulse, clears the three counters
+busy[NUM_DECODERS-1:0]    out  one bit for each decoder that holds a frame
+rx_channels[31:0]         out  channels being received (see `Receiving channels`_)
+flag_drops[15:0]          out  flags dropped with every decoder busy (see `Counters`_)
+store_drops[15:0]         out  flags dropped with no free slot
+crc_errors[15:0]          out  frames that ended as an error
 slot_free_any             in   at least one slot is free
 slot_free_index[3:0]      in   the lowest-numbered free slot
 slot_reserve              out  one-cycle pulse, reserve ``slot_reserve_index``
@@ -299,10 +347,13 @@ store_offset[6:0]         out  word within the slot, 0 to 65
 store_data[31:0]          out  write data
 ========================  ===  ======================================================================
 
+The ``slot_*`` and ``store_*`` signals run between ``decoder_pool`` and
+``frame_store``.
+
 frame_store to the bank wrappers, for ``n`` from 0 to 3: ``fstoren_req``,
 ``fstoren_we``, ``fstoren_addr[7:0]``, ``fstoren_wdata[31:0]`` (all from flops)
-and ``fstoren_rdata[31:0]``. The ports to ``host_regs`` are listed in the
-specification's unit interfaces.
+and ``fstoren_rdata[31:0]``. The host ports of ``frame_store`` are listed in
+the specification's unit interfaces.
 
 Verification
 ------------
@@ -313,8 +364,10 @@ places the flags, runs the model and the RTL in Verilator over the same records
 and compares every frame that the host reads, the halfword after its end
 included, the counters at set points and ``rx_channels`` after every record
 against the model's ``receiving`` mask. The harness aims some host reads at
-the bank of the next write, so that the write-first rule is exercised. It runs
-with ``NUM_DECODERS`` of 4, 8 and 12.
+the bank of the next write, so that the write-first rule is exercised. A second
+pool with ``test_mode`` high, and so with every clock gate open, runs beside the
+gated one on the same inputs, and a case fails if any output of the two pools
+differs in any cycle. It runs with ``NUM_DECODERS`` of 4, 8 and 12.
 
 ============  ===============================================================================
 case          contents
