@@ -7,7 +7,7 @@ PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 EQ_DIR := $(BUILD)/eqcheck
 EQ_NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: synth synth-units equivalence eqcheck sim check-tools
+.PHONY: synth synth-units equivalence eqcheck sim check-tools xcheck test-xcheck
 
 check-tools:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
@@ -55,3 +55,12 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 # top-level testbench in the simulator, four-state
 sim:
 	sh tools/bench.sh
+
+# no control output unknown after reset, in the four-state simulator
+xcheck:
+	sh tools/xcheck.sh
+
+# a toggle without its reset must be caught
+test-xcheck:
+	sh tools/xcheck.sh tests/xcheck/toggle_without_reset.patch > /dev/null; test $$? -eq 1
+	grep -q "cfg_toggle is unknown" $(BUILD)/xcheck/toggle_without_reset.log
