@@ -64,3 +64,22 @@ xcheck:
 test-xcheck:
 	sh tools/xcheck.sh tests/xcheck/toggle_without_reset.patch > /dev/null; test $$? -eq 1
 	grep -q "cfg_toggle is unknown" $(BUILD)/xcheck/toggle_without_reset.log
+
+SCAN_NETLIST ?= $(BUILD)/pnr/place.v
+SCAN_CHAINS := $(BUILD)/pnr/scan_chains.txt
+
+.PHONY: scan-shift test-scan-shift
+
+$(SCAN_CHAINS): $(BUILD)/pnr/scan_stitch.odb
+
+# every chain shifts the project's patterns through the netlist in the simulator
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	sh tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# a chain that skips one flop must be caught, one cycle early
+test-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(BUILD)/scan
+	python3 tests/scan/break_chain.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(BUILD)/scan/broken.v --chain 2 --index 750
+	sh tools/scan_shift.sh $(BUILD)/scan/broken.v $(SCAN_CHAINS) > /dev/null; test $$? -eq 1
+	grep -q "chain 2: the random stream comes out after [0-9]* cycles (offset -1)" $(BUILD)/scan/broken.log
+	test $$(grep -c "chain [013]: latency [0-9]* cycles, [0-9]* bits checked, 0 wrong" $(BUILD)/scan/broken.log) -eq 3
