@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import cases
 import frames
+import gate_hold
 from decoder import ChipRecord, DecoderPool, SyncFlag
 
 
@@ -245,6 +246,13 @@ def main():
     os.makedirs(arguments.build, exist_ok=True)
     failures = 0
     simulator = None if arguments.model_only else build(arguments.build, arguments.decoders)
+    if simulator is not None:
+        reason = gate_hold.prove(os.path.join(arguments.build, "hold"))
+        if reason:
+            print("FAIL gate hold: " + reason)
+            failures += 1
+        else:
+            print("pass gate hold: every decoder register holds while its clock gate is closed")
     for case in build_cases():
         if arguments.cases and case.name not in arguments.cases:
             continue
