@@ -369,6 +369,13 @@ pool with ``test_mode`` high, and so with every clock gate open, runs beside the
 gated one on the same inputs, and a case fails if any output of the two pools
 differs in any cycle. It runs with ``NUM_DECODERS`` of 4, 8 and 12.
 
+Before the cases, ``tests/unit/decoder/gate_hold.py`` proves the gate enable
+with Yosys. It builds a copy of ``frame_decoder`` whose register blocks load only
+while the enable of ``decoder_pool`` is high and proves it equal to the decoder
+as written, register by register. The proof covers every state, including
+states that the cases never reach, and it fails when any term of ``active`` or
+the ``take`` term is left out.
+
 ============  ===============================================================================
 case          contents
 ============  ===============================================================================
