@@ -11,3 +11,4 @@ logic-01,2026-12-21,d445a66,equivalence,,,,,,,placed netlist equal to the RTL wi
 logic-02,2026-12-21,1cad797,gatesim,,,,,,,testbench passes on the synthesized and placed netlists from three random starts and all ones
 synth-03,2026-12-21,fa7ed45,synthesis,-1.590,-76.48,,,,2047163,4 decoders; 38967 cells without buffers and ties; estimate before layout
 pnr-07,2026-12-21,fa7ed45,place,0.546,0.00,-0.473,0,,1296088,4 decoders; clean clone; utilization 49.3%; SPI clear removal -26.7 ns open
+scan-01,2026-12-21,68b92a3,scan shift,,,,,,,every chain fails once a one reaches soft_reset_adc or dsp_hold; passes with the reset requests taken from the pins in test mode
