@@ -45,5 +45,56 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --early $(PLACED_DEF)
 
-signoff:
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES)
+# the layout that sign-off judges, and the project's own checks on it
+LAYOUT_DEF ?= $(shell sed -n 's/^def = "\(.*\)"/\1/p' $(SIGNOFF))
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+TECH_LEF_FLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+PROJECT_CHECKS := xcheck scan-shift em-check utilization pad-list
+LAYOUT_TARGET := gds
+
+.PHONY: em-check utilization pad-list project-checks test-em test-utilization test-pads test-checks
+
+em-check:
+	python3 scripts/em_check.py $(SIGNOFF_DIR) --lef $(TECH_LEF_FLOW) --def $(LAYOUT_DEF)
+
+utilization:
+	@mkdir -p $(BUILD)
+	UTILIZATION_DEF=$(LAYOUT_DEF) openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/utilization.tcl \
+		> $(BUILD)/utilization.log 2>&1; status=$$?; grep '^utilization' $(BUILD)/utilization.log; exit $$status
+
+pad-list:
+	@mkdir -p $(BUILD)
+	PAD_DEF=$(LAYOUT_DEF) PAD_DIR=$(BUILD)/pads openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/pad_list.tcl \
+		> $(BUILD)/pad_list.log 2>&1; status=$$?; grep '^pad_list' $(BUILD)/pad_list.log; exit $$status
+
+# every check runs, and any failure fails the whole
+project-checks:
+	$(MAKE) -k $(PROJECT_CHECKS)
+
+signoff: $(LAYOUT_TARGET)
+	status=0; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
+
+# each check must refuse its bad input
+test-em:
+	@mkdir -p $(BUILD)
+	python3 scripts/em_check.py tests/em/pass --lef $(TECH_LEF_FLOW) --def tests/em/grid.def --nets VDD
+	python3 scripts/em_check.py tests/em/fail --lef $(TECH_LEF_FLOW) --def tests/em/grid.def --nets VDD > $(BUILD)/em_fail.log; test $$? -eq 1
+	grep -q "Metal1 .*EXCEEDS" $(BUILD)/em_fail.log
+	python3 scripts/em_check.py tests/em/garbled --lef $(TECH_LEF_FLOW) --def tests/em/grid.def --nets VDD > $(BUILD)/em_garbled.log; test $$? -eq 2
+	python3 scripts/em_check.py tests/em/missing --lef $(TECH_LEF_FLOW) --def tests/em/grid.def --nets VDD > $(BUILD)/em_missing.log; test $$? -eq 2
+
+test-utilization:
+	@mkdir -p $(BUILD)
+	UTILIZATION_DEF=tests/utilization/crowded.def openroad -exit -no_init -no_splash scripts/utilization.tcl > $(BUILD)/utilization_crowded.log 2>&1; test $$? -eq 1
+	grep -q "utilization: FAIL" $(BUILD)/utilization_crowded.log
+
+test-pads: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/pads_bad
+	PAD_DEF=$(PLACED_DEF) BAD_DEF=$(BUILD)/pads_bad/swapped.def openroad -exit -no_init -no_splash tests/pads/swap_adc_clk.tcl > $(BUILD)/pads_swap.log 2>&1
+	PAD_DEF=$(BUILD)/pads_bad/swapped.def PAD_DIR=$(BUILD)/pads_bad openroad -exit -no_init -no_splash scripts/pad_list.tcl > $(BUILD)/pads_bad.log 2>&1; test $$? -eq 1
+	grep -q "adc_clk is not in the middle" $(BUILD)/pads_bad.log
+
+test-checks: test-xcheck test-scan-shift test-em test-utilization test-pads
