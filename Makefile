@@ -33,8 +33,9 @@ SIGNOFF_CORES ?= 4
 
 all: synth
 
-include tools/tools.mk
+# the flow first, since the tools' rules name its outputs as prerequisites
 include flow/flow.mk
+include tools/tools.mk
 
 ci:
 	.ci/run

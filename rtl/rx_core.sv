@@ -39,8 +39,9 @@ module rx_core #(
         .rst_out_n(core_rst_n)
     );
 
-    // soft_reset_adc stops the front end but not its configuration copies
-    assign adc_rst_request_n = rst_n & ~soft_reset_adc;
+    // soft_reset_adc stops the front end but not its configuration copies;
+    // in test mode the soft resets are scan flops and must not reach a reset
+    assign adc_rst_request_n = rst_n & (~soft_reset_adc | test_mode);
 
     reset_sync u_rst_adc (
         .clk(adc_clk),
@@ -65,7 +66,7 @@ module rx_core #(
         end
     end
 
-    assign dsp_rst_request_n = core_rst_n & ~dsp_hold;
+    assign dsp_rst_request_n = core_rst_n & (~dsp_hold | test_mode);
 
     reset_sync u_rst_dsp (
         .clk(clk_core),
