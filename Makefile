@@ -41,7 +41,7 @@ ci:
 	.ci/run
 
 signoff-function:
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --early $(PLACED_DEF)
