@@ -36,7 +36,7 @@ COEF_VALID = 1 << 3
 
 class Transmission:
     def __init__(self, mode, channel, data, start, amplitude, serial,
-                 offset=0.0, ppm=0.0, timing=0.0, corrupt=False, stored=True, run=b""):
+                 offset=0.0, ppm=0.0, timing=0.0, corrupt=False, invalid_code=False, stored=True, run=b""):
         generator = random.Random(serial)
         body = wmbus.link_header(0x44, "TLR", serial, 1, 7)
         if data:
@@ -46,11 +46,15 @@ class Transmission:
         if corrupt:
             wire = wire[:-1] + bytes([wire[-1] ^ 0x01])
         chips = wmbus.chip_sequence(mode, wire, PREAMBLE_PAIRS[mode], POSTAMBLE_PAIRS)
+
+        # one chip of the first three-out-of-six code flipped, which leaves two or four ones
+        if invalid_code:
+            chips[2 * PREAMBLE_PAIRS[mode] + len(wmbus.SYNC[mode]) + 1] ^= 1
         self.mode = mode
         self.channel = channel
         self.offset = offset
         self.corrupt = corrupt
-        self.stored = stored and not corrupt
+        self.stored = stored and not corrupt and not invalid_code
         self.meter = stimulus.Meter(mode, channel, chips, start, amplitude, offset, ppm, timing,
                                     generator.uniform(0.0, 2.0 * math.pi))
 
@@ -125,8 +129,15 @@ def reset():
 
 
 def bist():
-    items = [Transmission("T", 7, 6, at(BIST_START, 0.0), 250, 50000001, offset=-15e3, timing=0.65)]
-    return Case("bist", BIST_START, items)
+    t = lambda ms: at(BIST_START, ms)
+    items = [
+        Transmission("T", 7, 6, t(0.0), 250, 50000001, offset=-15e3, timing=0.65),
+        Transmission("T", 21, 0, t(0.02), 220, 50000002, offset=9e3, timing=0.4),
+        Transmission("T", 26, 0, t(0.04), 200, 50000003, offset=-6e3, timing=0.15),
+        Transmission("T", 15, 0, t(0.1), 230, 50000004, offset=4e3, timing=0.8, invalid_code=True),
+        Transmission("CA", 11, 0, t(0.4), 210, 50000005, offset=-11e3, timing=0.3),
+    ]
+    return Case("bist", BIST_START, items, nonzero=("flag_drops", "crc_errors"))
 
 
 CASES = {"workload": workload, "r2": r2, "limits": limits, "reset": reset, "bist": bist}
