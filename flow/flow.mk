@@ -1,15 +1,22 @@
 PNR_DIR := $(BUILD)/pnr
-PNR_STAGES := floorplan macros scan_replace power_grid global_place scan_stitch place
+PNR_STAGES := floorplan macros scan_replace power_grid global_place scan_stitch place cts global_route route
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_HOOKS ?= tools/hooks
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
 STITCHED_NETLIST := $(PNR_DIR)/scan_stitch.v
+ROUTED_DEF := $(PNR_DIR)/route.def
+ROUTED_SPEF := $(PNR_DIR)/route.spef
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+FLOW_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef \
+	$(PLATFORM_LEF)/bondpad_70x70.lef $(SRAM_LEF)
 
-export PNR_DIR PNR_THREADS FLOW_NETLIST FLOW_SDC FLOW_HOOKS
+# at most eight threads for a layout run, set before the export so that it is not empty
+PNR_THREADS ?= 8
+export PNR_DIR PNR_THREADS FLOW_NETLIST FLOW_SDC FLOW_HOOKS LIB_SLOW LIB_FAST
 
-.PHONY: $(subst _,-,$(PNR_STAGES)) check-floorplan test-flow pictures FORCE
+.PHONY: $(subst _,-,$(PNR_STAGES)) check-floorplan test-flow pictures clock-report FORCE
 
 # each stage reads the one before it
 floorplan_inputs := $(FLOW_NETLIST)
@@ -19,6 +26,9 @@ power_grid_inputs := $(PNR_DIR)/scan_replace.odb
 global_place_inputs := $(PNR_DIR)/power_grid.odb
 scan_stitch_inputs := $(PNR_DIR)/global_place.odb
 place_inputs := $(PNR_DIR)/scan_stitch.odb
+cts_inputs := $(PNR_DIR)/place.odb
+global_route_inputs := $(PNR_DIR)/cts.odb
+route_inputs := $(PNR_DIR)/global_route.odb
 
 # a stage is redone when the content of its inputs changes, not their dates
 define pnr_stage
@@ -30,7 +40,7 @@ $(PNR_DIR)/$(1).sum: $$($(1)_inputs) flow/$(1).tcl flow/settings.tcl $(FLOW_SDC)
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
 	@echo "stage $(1)"
 	@start=$$$$(date +%s); \
-	$(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; rm -f $$@; exit 1; }; \
+	$$(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; rm -f $$@; exit 1; }; \
 	echo "stage $(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(PNR_DIR)/$(1).time
 
 $(subst _,-,$(1)): $(PNR_DIR)/$(1).odb
@@ -39,15 +49,30 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/place.odb
 $(STITCHED_NETLIST): $(PNR_DIR)/scan_stitch.odb
+$(ROUTED_DEF) $(ROUTED_SPEF): $(PNR_DIR)/route.odb
+
+# skew, insertion delay and hold cells of each clock at both corners
+clock_report = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(3) CLOCK_CORNER=$(4) CLOCK_LIBS="$(5)" CLOCK_LEFS="$(FLOW_LEFS)" \
+	openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/clock_report.tcl
+
+clock-report: $(ROUTED_DEF) $(ROUTED_SPEF)
+	@status=0; \
+	$(call clock_report,$(ROUTED_DEF),$(ROUTED_SPEF),constraints/func.sdc,slow,$(LIB_SLOW)) > $(PNR_DIR)/clock_slow.log 2>&1 || status=1; \
+	$(call clock_report,$(ROUTED_DEF),$(ROUTED_SPEF),constraints/func.sdc,fast,$(LIB_FAST)) > $(PNR_DIR)/clock_fast.log 2>&1 || status=1; \
+	grep -h "^clk_\|^all \|^clock report\|^error" $(PNR_DIR)/clock_slow.log $(PNR_DIR)/clock_fast.log; \
+	exit $$status
 
 check-floorplan: $(PNR_DIR)/place.odb
 	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/check_floorplan.tcl
 
-# a floorplan that breaks the rules must be refused
+# a floorplan that breaks the rules and a clock tree that is skewed must be refused
 test-flow:
 	@mkdir -p $(PNR_DIR)
 	! CHECK_DEF=tests/flow/bad_floorplan.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(PNR_DIR)/bad_floorplan.log 2>&1
 	grep -q "turned to R90" $(PNR_DIR)/bad_floorplan.log
+	! $(call clock_report,tests/flow/skewed_clock.def,,tests/flow/skewed_clock.sdc,slow,$(LIB_SLOW)) > $(PNR_DIR)/skewed_clock.log 2>&1
+	grep -q "^clk_core slow: skew .*FAIL" $(PNR_DIR)/skewed_clock.log
+	grep -q "^all slow: hold cells .*FAIL" $(PNR_DIR)/skewed_clock.log
 
 pictures: $(PNR_DIR)/place.odb
 	for stage in floorplan global_place place; do \

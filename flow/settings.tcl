@@ -14,6 +14,7 @@ foreach size $sram_sizes {
     lappend slow_libs $sram_views/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 
 # floorplan
 set utilization 0.52
@@ -91,6 +92,20 @@ set scan_enable_fanout 8
 set sync_first_pattern {*stage1*}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
+# clock trees
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_buffer_distance 100.0
+set clock_skew_target 0.2
+set hold_margin 0.1
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_buf_2}
+
+# routing
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # a stage's tool-specific additions, where the tools provide them
 proc stage_hook {stage} {
     if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
@@ -115,6 +130,54 @@ proc open_stage {previous stage} {
     read_db $build_dir/$previous.odb
     read_constraints
     stage_hook $stage
+}
+
+# stages from the clock tree on see the slow and the fast corner, and the
+# constraints know whether the tree stands, since port budgets follow it
+proc open_corner_stage {previous stage {tree_built 1}} {
+    global build_dir tech_lef cell_lefs
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach lib $::env(LIB_SLOW) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIB_FAST) {
+        read_liberty -corner fast $lib
+    }
+    read_db $build_dir/$previous.odb
+    set ::clock_tree_built $tree_built
+    read_constraints
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    stage_hook $stage
+}
+
+# worst setup and hold slack and the failing sum of each clock at each corner
+proc report_corner_slacks {} {
+    foreach corner {slow fast} {
+        foreach clock {clk_core clk_adc clk_spi asynchronous} {
+            set line "slack $corner $clock:"
+            foreach {check delay} {setup max hold min} {
+                set ends [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+                set total 0.0
+                foreach end $ends {
+                    set total [expr {$total + [get_property $end slack]}]
+                }
+                set worst [lindex [find_timing_paths -path_group $clock -path_delay $delay -corner $corner] 0]
+                if {$worst eq ""} {
+                    append line " $check none,"
+                } else {
+                    append line [format " %s %.3f ns (%d failing, %.2f ns)," $check [get_property $worst slack] [llength $ends] $total]
+                }
+            }
+            puts [string trimright $line ,]
+        }
+    }
 }
 
 proc close_stage {stage} {

@@ -1,0 +1,43 @@
+source [file dirname [info script]]/settings.tcl
+open_corner_stage global_route route
+
+set_routing_layers -signal Metal2-Metal5
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# plain fillers before the wires, since decap cells break a Metal1 rule of the kit
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+check_antennas
+set markers 0
+if {[file exists $build_dir/route_drc.rpt]} {
+    set report [open $build_dir/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+}
+puts "router markers: $markers"
+
+# timing on extracted wires. A port net only joins a pad to its bond pad by
+# abutment, and the extraction takes the pad's large pin for wire on it (about
+# 1.5 pF), so the port nets are left out.
+extract_parasitics -ext_model_file $rcx_rules
+set inner_nets {}
+foreach net [[block] getNets] {
+    if {[llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+        lappend inner_nets [$net getName]
+    }
+}
+write_spef -nets $inner_nets $build_dir/route.spef
+read_spef $build_dir/route.spef
+
+check_macros
+check_supplies
+report_design_area
+report_corner_slacks
+report_checks -path_delay max -corner slow -format end -group_path_count 3
+report_checks -path_delay min -corner fast -format end -group_path_count 3
+close_stage route
