@@ -426,8 +426,9 @@ module frame_decoder (
     assign write_data = word;
 
     // the pool gates this module's clock with active, so every register must
-    // hold its value while active is low. new state needs a term here too.
+    // hold its value while active is low. a chip stage pulse needs no term,
+    // since busy covers it or, once busy falls, fail or write_valid does.
     assign active = busy || fail || write_valid || crc_count != 4'd0
-                    || chip_event || expire_event || expire_late || byte_event || invalid_event;
+                    || byte_event || invalid_event || expire_late;
 
 endmodule
