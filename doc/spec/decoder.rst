@@ -224,9 +224,12 @@ Each decoder runs on its own clock, gated by a ``clock_gate`` in
 for that decoder (its ``take`` bit) or the decoder's ``active`` output is high.
 ``active`` is high while the decoder is busy, while its ``fail`` pulse or a
 write request is pending, while its CRC is still being updated (``crc_count``
-above zero) and while a chip, byte, invalid code or expiry pulse is passing
-between its stages. In every other cycle no register of the decoder can change,
-so the gating is invisible at the ports of the pool in every cycle. The enable
+above zero) and while a byte, invalid code or expiry pulse passes from the
+symbol stage to the framing stage. A pulse of the chip stage needs no term of
+its own, because it follows a busy cycle, and a decoder that stops being busy
+at that edge raises ``fail`` or a write request. In every other cycle no
+register of the decoder can change, so the gating is invisible at the ports of
+the pool in every cycle. The enable
 is formed from flops alone, and the gate latches it while the clock is low. A
 register added to ``frame_decoder`` must be covered by ``active``, or it can
 miss the edge that should load it.
