@@ -240,9 +240,10 @@ decoder is idle and its gate is closed. ``test_mode`` high opens every gate
 The rest of the pool (input registers, claims and decision, timestamp request,
 arbiter, counters and ``rx_channels``) runs on the free clock.
 
-In synthesis of the whole design at 4 decoders, ``decoder_pool`` has 5,699
-cells with the gates and 5,663 without, so the four gates and their enables
-take 36 cells. Every register of a decoder is behind its own gate.
+In synthesis of the whole design at 4 decoders, ``decoder_pool`` has 5,670
+cells with the gates and 5,668 with every decoder on the free clock, so the
+four gate cells and their enables are lost in the spread of synthesis. The 187
+registers of each decoder are all behind its own gate.
 
 Frame store
 -----------
