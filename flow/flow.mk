@@ -1,5 +1,5 @@
 PNR_DIR := $(BUILD)/pnr
-PNR_STAGES := floorplan macros scan_replace power_grid global_place scan_stitch place cts global_route route
+PNR_STAGES := floorplan macros scan_replace power_grid global_place scan_stitch place cts global_route route finish
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_HOOKS ?= tools/hooks
@@ -7,6 +7,9 @@ PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
 STITCHED_NETLIST := $(PNR_DIR)/scan_stitch.v
 ROUTED_DEF := $(PNR_DIR)/route.def
+FINAL_DEF := $(PNR_DIR)/finish.def
+FINAL_NETLIST := $(PNR_DIR)/finish.v
+GDS := $(PNR_DIR)/$(TOP).gds
 ROUTED_SPEF := $(PNR_DIR)/route.spef
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 FLOW_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef \
@@ -16,7 +19,7 @@ FLOW_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef 
 PNR_THREADS ?= 8
 export PNR_DIR PNR_THREADS FLOW_NETLIST FLOW_SDC FLOW_HOOKS LIB_SLOW LIB_FAST
 
-.PHONY: $(subst _,-,$(PNR_STAGES)) check-floorplan test-flow pictures clock-report FORCE
+.PHONY: $(subst _,-,$(PNR_STAGES)) check-floorplan test-flow pictures clock-report gds FORCE
 
 # each stage reads the one before it
 floorplan_inputs := $(FLOW_NETLIST)
@@ -29,6 +32,7 @@ place_inputs := $(PNR_DIR)/scan_stitch.odb
 cts_inputs := $(PNR_DIR)/place.odb
 global_route_inputs := $(PNR_DIR)/cts.odb
 route_inputs := $(PNR_DIR)/global_route.odb
+finish_inputs := $(PNR_DIR)/route.odb
 
 # a stage is redone when the content of its inputs changes, not their dates
 define pnr_stage
@@ -50,6 +54,22 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/place.odb
 $(STITCHED_NETLIST): $(PNR_DIR)/scan_stitch.odb
 $(ROUTED_DEF) $(ROUTED_SPEF): $(PNR_DIR)/route.odb
+$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/finish.odb
+
+# the layout with the kit's cells, pads, bond pads, memories and seal ring
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+gds: $(GDS)
+
+$(GDS): $(FINAL_DEF) flow/gds.py
+	side=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FINAL_DEF)); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
+		-rd width=$$side -rd height=$$side -rd output=$(abspath $(PNR_DIR))/seal_ring.gds > $(PNR_DIR)/seal_ring.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/seal_ring.log; exit 1; }
+	klayout -zz -r flow/gds.py -rd final_def=$(FINAL_DEF) -rd seal_gds=$(PNR_DIR)/seal_ring.gds -rd output=$(basename $@).new.gds \
+		> $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; rm -f $(basename $@).new.gds; exit 1; }
+	mv $(basename $@).new.gds $@
+	grep "^gds" $(PNR_DIR)/gds.log
 
 # skew, insertion delay and hold cells of each clock at both corners
 clock_report = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(3) CLOCK_CORNER=$(4) CLOCK_LIBS="$(5)" CLOCK_LEFS="$(FLOW_LEFS)" \
@@ -74,8 +94,8 @@ test-flow:
 	grep -q "^clk_core slow: skew .*FAIL" $(PNR_DIR)/skewed_clock.log
 	grep -q "^all slow: hold cells .*FAIL" $(PNR_DIR)/skewed_clock.log
 
-pictures: $(PNR_DIR)/place.odb
-	for stage in floorplan global_place place; do \
+pictures: $(PNR_DIR)/route.odb
+	for stage in floorplan global_place place route; do \
 		PICTURE_DEF=$(PNR_DIR)/$$stage.def PICTURE_PNG=$(abspath $(PNR_DIR))/$$stage.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(PNR_DIR)/picture_$$stage.log 2>&1 || exit 1; \
 	done
