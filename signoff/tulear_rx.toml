@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tulear_rx.v"
-def = "build/pnr/place.def"
+def = "build/pnr/finish.def"
 gds = "build/pnr/tulear_rx.gds"
 
 [[mode]]
