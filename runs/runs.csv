@@ -12,3 +12,6 @@ logic-02,2026-12-21,1cad797,gatesim,,,,,,,testbench passes on the synthesized an
 synth-03,2026-12-21,fa7ed45,synthesis,-1.590,-76.48,,,,2047163,4 decoders; 38967 cells without buffers and ties; estimate before layout
 pnr-07,2026-12-21,fa7ed45,place,0.546,0.00,-0.473,0,,1296088,4 decoders; clean clone; utilization 49.3%; SPI clear removal -26.7 ns open
 scan-01,2026-12-21,68b92a3,scan shift,,,,,,,every chain fails once a one reaches soft_reset_adc or dsp_hold; passes with the reset requests taken from the pins in test mode
+pnr-08,2026-12-21,151578e,cts,0.728,0.00,0.101,,,1324523,three trees and hold repair at slow and fast; SPI clear removal -29.7 ns open
+pnr-08,2026-12-21,151578e,global_route,0.692,0.00,0.101,0,,1328871,derates 0.5 on Metal2 and 0.3 on Metal3; one antenna diode
+pnr-08,2026-12-21,151578e,route,0.633,0.00,0.053,,0,1328876,extracted; clock report passes at slow and fast; GDS with fill and seal ring
