@@ -28,6 +28,12 @@ set_input_delay -clock clk_spi -clock_fall -min -30.0 [get_ports {spi_mosi spi_c
 set_output_delay -clock clk_spi -max 28.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
+# spi_cs_n falls only while spi_sclk idles low, at least half a period after
+# its last falling edge, so the release of the spi clear never meets a falling
+# edge. Without this the minimum above checks the removal at the falling-edge
+# miso flops against the same edge. The testbench's spi host asserts the rule.
+set_false_path -hold -from [get_ports spi_cs_n] -fall_to [get_clocks clk_spi]
+
 # asynchronous inputs, taken by reset and two-flop synchronizers. The zero
 # input delay only makes the timer start their paths, which the maximum delay
 # then bounds.

@@ -30,6 +30,24 @@ module spi_host (
         pause_ns = 0.0;
     end
 
+    // the hold exception on spi_cs_n rests on this: spi_cs_n falls only with
+    // spi_sclk idle, at least half a period after its last falling edge
+    realtime last_fall;
+
+    initial begin
+        last_fall = -1000.0;
+    end
+
+    always @(negedge sclk) begin
+        last_fall = $realtime;
+    end
+
+    always @(negedge cs_n) begin
+        if ($realtime - last_fall < HALF_PERIOD) begin
+            $error("spi_cs_n fell %0.1f ns after a falling spi_sclk edge", $realtime - last_fall);
+        end
+    end
+
     int request_bytes;
     int request_bits;
     logic request;
