@@ -430,6 +430,8 @@ rule with its case.
 
 .. include:: spec/floorplan.rst
 
+.. include:: spec/layout.rst
+
 Derived budgets
 ===============
 
