@@ -85,15 +85,13 @@ for each figure and exits with an error on any miss, and also when a figure
 cannot be read (a missing file, a domain without registers, a clock pin without
 an arrival or a hold cell that leads to no register).
 
-==================  ======================================================  ==========================
-figure              measured as                                             limit
-==================  ======================================================  ==========================
-skew                spread of the arrival of the clock's rising edge at      0.6 ns in each domain
-                    every register and memory clock pin of the domain
-insertion delay     latest of those arrivals, from the clock port            3.5 ns for clk_core
-hold-cell area      area of the cells that hold repair added, over the       8% of the standard-cell
-                    area of all standard cells but fillers                  area
-==================  ======================================================  ==========================
+===============  =====================================================================================================  ============================
+figure           measured as                                                                                            limit
+===============  =====================================================================================================  ============================
+skew             spread of the arrival of the clock's rising edge at every register and memory clock pin of the domain  0.6 ns in each domain
+insertion delay  latest of those arrivals, from the clock port                                                          3.5 ns for clk_core
+hold-cell area   area of the cells that hold repair added, over the area of all standard cells but fillers              8% of the standard-cell area
+===============  =====================================================================================================  ============================
 
 The arrivals are those of the timer with the constraints' 5% derates, late
 values. A register behind an inverter sees the rising edge as a fall, which is
