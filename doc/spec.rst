@@ -193,7 +193,7 @@ testbench loads them over SPI and never preloads a memory model.
 Unit interfaces
 ===============
 
-Names are those of the ``rx_core`` wiring. Every unit has ``clk`` and ``rst_n``.
+Names are those of the ``rx_core`` wiring. Every unit has ``clk`` and ``rst_n``, and ``decoder_pool`` also ``test_mode``, which opens the clock gates of its decoders.
 
 adc_frontend (clk_adc)
 ----------------------
