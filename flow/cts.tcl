@@ -9,10 +9,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
     -max_skew $clock_skew_target
 
-# port budgets count from the built tree
+# port budgets count from the built tree, and shift joins the functional mode
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_modes $timing_modes
+propagate_clocks
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
@@ -21,7 +21,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 
-# hold at both corners
+# hold in both modes at both corners
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
@@ -31,6 +31,7 @@ check_macros
 check_supplies
 report_design_area
 report_corner_slacks
-report_checks -path_delay max -corner slow -format end -group_path_count 3
-report_checks -path_delay min -corner fast -format end -group_path_count 3
+report_checks -path_delay max -scenes func_slow -format end -group_path_count 3
+report_checks -path_delay min -scenes func_fast -format end -group_path_count 3
+report_checks -path_delay min -scenes {shift_slow shift_fast} -format end -group_path_count 3
 close_stage cts

@@ -2,6 +2,7 @@ PNR_DIR := $(BUILD)/pnr
 PNR_STAGES := floorplan macros scan_replace power_grid global_place scan_stitch place cts global_route route finish
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_HOOKS ?= tools/hooks
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
@@ -17,7 +18,7 @@ FLOW_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef 
 
 # at most eight threads for a layout run, set before the export so that it is not empty
 PNR_THREADS ?= 8
-export PNR_DIR PNR_THREADS FLOW_NETLIST FLOW_SDC FLOW_HOOKS LIB_SLOW LIB_FAST
+export PNR_DIR PNR_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_HOOKS LIB_SLOW LIB_FAST
 
 .PHONY: $(subst _,-,$(PNR_STAGES)) check-floorplan test-flow pictures clock-report gds FORCE
 
@@ -36,7 +37,7 @@ finish_inputs := $(PNR_DIR)/route.odb
 
 # a stage is redone when the content of its inputs changes, not their dates
 define pnr_stage
-$(PNR_DIR)/$(1).sum: $$($(1)_inputs) flow/$(1).tcl flow/settings.tcl $(FLOW_SDC) $(SDC) $$(wildcard $(FLOW_HOOKS)/$(1).tcl) FORCE
+$(PNR_DIR)/$(1).sum: $$($(1)_inputs) flow/$(1).tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(SDC) $$(wildcard $(FLOW_HOOKS)/$(1).tcl) FORCE
 	@mkdir -p $(PNR_DIR)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -51,10 +52,11 @@ $(subst _,-,$(1)): $(PNR_DIR)/$(1).odb
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
-$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/place.odb
-$(STITCHED_NETLIST): $(PNR_DIR)/scan_stitch.odb
-$(ROUTED_DEF) $(ROUTED_SPEF): $(PNR_DIR)/route.odb
-$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/finish.odb
+# empty recipes, so that make reads the dates of these files again after their stage
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/place.odb ;
+$(STITCHED_NETLIST): $(PNR_DIR)/scan_stitch.odb ;
+$(ROUTED_DEF) $(ROUTED_SPEF): $(PNR_DIR)/route.odb ;
+$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/finish.odb ;
 
 # the layout with the kit's cells, pads, bond pads, memories and seal ring
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

@@ -43,6 +43,7 @@ check_macros
 check_supplies
 report_design_area
 report_corner_slacks
-report_checks -path_delay max -corner slow -format end -group_path_count 3
-report_checks -path_delay min -corner fast -format end -group_path_count 3
+report_checks -path_delay max -scenes func_slow -format end -group_path_count 3
+report_checks -path_delay min -scenes func_fast -format end -group_path_count 3
+report_checks -path_delay min -scenes {shift_slow shift_fast} -format end -group_path_count 3
 close_stage global_route

@@ -30,6 +30,145 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# instance paths of the wanted modules, from the rtl hierarchy below the top;
+# a scope of a generate loop matches each of its indices
+proc instance_paths {top wanted} {
+    set bodies {}
+    foreach file [glob rtl/*.sv] {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        regsub -all {//[^\n]*} $text {} text
+        regsub -all {/\*.*?\*/} $text {} text
+        if {[regexp {\mmodule\s+(\w+)} $text -> name]} {
+            dict set bodies $name $text
+        }
+    }
+    set found {}
+    set children {}
+    set queue [list [list $top ""]]
+    while {[llength $queue] > 0} {
+        lassign [lindex $queue 0] module path
+        set queue [lrange $queue 1 end]
+        if {$module in $wanted} {
+            lappend found $path
+        } elseif {[dict exists $bodies $module]} {
+            if {![dict exists $children $module]} {
+                dict set children $module [rtl_children [dict get $bodies $module] [dict keys $bodies]]
+            }
+            foreach {type name} [dict get $children $module] {
+                lappend queue [list $type [expr {$path eq "" ? $name : "$path.$name"}]]
+            }
+        }
+    }
+    return $found
+}
+
+# module and scoped instance name of every instance in a module's text
+proc rtl_children {text modules} {
+    set marks {}
+    foreach mark [regexp -all -inline -indices {\m(?:begin|end)\M} $text] {
+        lassign $mark from to
+        set label ""
+        if {[string range $text $from $to] eq "end"} {
+            set label "end"
+        } elseif {[regexp {^begin\s*:\s*(\w+)} [string range $text $from end] -> label]} {
+            if {[regexp {\mfor\s*\(\s*genvar\s+\w+[^;]*;[^;]*;[^;]*\)\s*$} [string range $text [expr {$from - 300}] [expr {$from - 1}]]]} {
+                append label {\[*\]}
+            }
+        }
+        lappend marks $from $label
+    }
+    set children {}
+    foreach module $modules {
+        foreach match [regexp -all -inline -indices "\\m$module\\M\\s*(?:#|\\w)" $text] {
+            set at [expr {[lindex $match 0] + [string length $module]}]
+            regexp -start $at -indices {\S} $text first
+            set at [lindex $first 0]
+            if {[string index $text $at] eq "#"} {
+                set depth 0
+                regexp -start $at -indices {\(} $text open
+                for {set at [lindex $open 0]} {$at < [string length $text]} {incr at} {
+                    set char [string index $text $at]
+                    if {$char eq "("} {
+                        incr depth
+                    } elseif {$char eq ")" && [incr depth -1] == 0} {
+                        incr at
+                        break
+                    }
+                }
+            }
+            if {![regexp {^\s*(\w+)\s*\(} [string range $text $at end] -> name]} {
+                continue
+            }
+            set scopes {}
+            foreach {from label} $marks {
+                if {$from > $at} {
+                    break
+                }
+                if {$label eq "end"} {
+                    set scopes [lrange $scopes 0 end-1]
+                } else {
+                    lappend scopes $label
+                }
+            }
+            set scope [join [lsearch -all -inline -not -exact $scopes ""] .]
+            lappend children $module [expr {$scope eq "" ? $name : "$scope.$name"}]
+        }
+    }
+    return $children
+}
+
+# first and second stage of every synchronizer bit: the register that the
+# wrapper names first, and the flop whose data input that register drives
+proc synchronizer_stages {} {
+    global design synchronizers scan_masters
+    set paths {}
+    foreach {module register} $synchronizers {
+        foreach path [instance_paths $design $module] {
+            lappend paths "$path.$register"
+        }
+    }
+    set stages {}
+    set seen {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $scan_masters} {
+            continue
+        }
+        set name [string map {\\ ""} [$inst getName]]
+        set path ""
+        foreach candidate $paths {
+            if {[string match $candidate $name] || [string match "$candidate\\\[*" $name] || [string match "$candidate\\$*" $name]} {
+                set path $candidate
+                break
+            }
+        }
+        if {$path eq ""} {
+            continue
+        }
+        set seconds {}
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D" && [[$load getMaster] getName] in $scan_masters} {
+                lappend seconds $load
+            }
+        }
+        if {[llength $seconds] != 1} {
+            puts "error: synchronizer stage [$inst getName] drives [llength $seconds] flops, not one"
+            exit 1
+        }
+        lappend stages $inst [lindex $seconds 0]
+        dict set seen $path 1
+    }
+    foreach path $paths {
+        if {![dict exists $seen $path]} {
+            puts "error: no flop for the synchronizer stage $path"
+            exit 1
+        }
+    }
+    return $stages
+}
+
 # scan flops by clock domain, falling-edge ones apart
 array set members {}
 set domains {}
@@ -131,21 +270,30 @@ if {[llength $bulk_falling] > 0} {
     exit 1
 }
 
-# no chain ends on the first stage of a synchronizer
+# each synchronizer's first stage is followed by its own second stage, so that
+# its output feeds that flop alone and never a lockup latch, the scan output
+# or another flop
+set located {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set flops [lindex $segments($chain) end 1]
-    set last [expr {[llength $flops] - 1}]
-    set index $last
-    while {$index >= 0 && [string match $sync_first_pattern [[lindex $flops $index] getName]]} {
-        incr index -1
-    }
-    if {$index != $last} {
-        set keep [lindex $flops $index]
-        set flops [lreplace $flops $index $index]
-        lappend flops $keep
-        lset segments($chain) end 1 $flops
+    for {set index 0} {$index < [llength $segments($chain)]} {incr index} {
+        foreach inst [lindex $segments($chain) $index 1] {
+            dict set located $inst [list $chain $index]
+        }
     }
 }
+set pairs 0
+foreach {first second} [synchronizer_stages] {
+    lassign [dict get $located $second] chain index
+    set flops [lindex $segments($chain) $index 1]
+    lset segments($chain) $index 1 [lsearch -all -inline -not -exact $flops $second]
+    lassign [dict get $located $first] chain index
+    set flops [lindex $segments($chain) $index 1]
+    set at [lsearch -exact $flops $first]
+    lset segments($chain) $index 1 [linsert $flops [expr {$at + 1}] $second]
+    dict set located $second [list $chain $index]
+    incr pairs
+}
+puts "scan: $pairs synchronizer first stages followed by their second stages"
 
 proc output_net {inst} {
     set iterm [$inst findITerm Q]

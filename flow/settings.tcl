@@ -90,6 +90,8 @@ set tie_high_master sg13g2_tiehi
 set scan_strip 40.0
 set scan_enable_fanout 8
 set sync_first_pattern {*stage1*}
+# synchronizer wrappers and the register of their first stage
+set synchronizers {sync_2ff stage1 reset_sync stage1}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # clock trees
@@ -132,43 +134,73 @@ proc open_stage {previous stage} {
     stage_hook $stage
 }
 
-# stages from the clock tree on see the slow and the fast corner, and the
-# constraints know whether the tree stands, since port budgets follow it
+# stages from the clock tree on time the functional and the shift mode, each at
+# the slow and the fast corner, because the functional case analysis hides the
+# scan paths. Each mode comes with the variable that names its constraints,
+# which know whether the tree stands, since port budgets follow it.
+set timing_modes {func FLOW_SDC shift FLOW_SHIFT_SDC}
+set timing_scenes {func_slow func_fast shift_slow shift_fast}
+
+# the tree is built in the functional mode alone, which left 0.3 ns more
+# functional setup after its repair than a tree built with both modes loaded
 proc open_corner_stage {previous stage {tree_built 1}} {
-    global build_dir tech_lef cell_lefs
+    global build_dir tech_lef cell_lefs timing_modes
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
     }
-    define_corners slow fast
-    foreach lib $::env(LIB_SLOW) {
-        read_liberty -corner slow $lib
-    }
-    foreach lib $::env(LIB_FAST) {
-        read_liberty -corner fast $lib
+    foreach lib [concat $::env(LIB_SLOW) $::env(LIB_FAST)] {
+        read_liberty $lib
     }
     read_db $build_dir/$previous.odb
     set ::clock_tree_built $tree_built
-    read_constraints
     if {$tree_built} {
-        set_propagated_clock [all_clocks]
+        read_modes $timing_modes
+        propagate_clocks
+    } else {
+        read_modes [lrange $timing_modes 0 1]
     }
     stage_hook $stage
 }
 
-# worst setup and hold slack and the failing sum of each clock at each corner
+# constraints of each mode, and its two scenes when the mode is new
+proc read_modes {modes} {
+    global rc_script
+    foreach {mode variable} $modes {
+        read_checked_sdc $::env($variable) -mode $mode
+        if {$mode ni $::modes_read} {
+            define_scene ${mode}_slow -mode $mode -liberty $::env(LIB_SLOW)
+            define_scene ${mode}_fast -mode $mode -liberty $::env(LIB_FAST)
+            lappend ::modes_read $mode
+        }
+    }
+    set_mode func
+    source $rc_script
+}
+set modes_read {}
+
+proc propagate_clocks {} {
+    foreach mode $::modes_read {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
+# worst setup and hold slack and the failing sum of each clock in each scene
 proc report_corner_slacks {} {
-    foreach corner {slow fast} {
+    global timing_scenes
+    foreach scene $timing_scenes {
         foreach clock {clk_core clk_adc clk_spi asynchronous} {
-            set line "slack $corner $clock:"
+            set line "slack $scene $clock:"
             foreach {check delay} {setup max hold min} {
-                set ends [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
+                set ends [find_timing_paths -path_group $clock -path_delay $delay -scenes $scene \
                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
                 set total 0.0
                 foreach end $ends {
                     set total [expr {$total + [get_property $end slack]}]
                 }
-                set worst [lindex [find_timing_paths -path_group $clock -path_delay $delay -corner $corner] 0]
+                set worst [lindex [find_timing_paths -path_group $clock -path_delay $delay -scenes $scene] 0]
                 if {$worst eq ""} {
                     append line " $check none,"
                 } else {
@@ -188,16 +220,20 @@ proc close_stage {stage} {
 }
 
 # an object that the constraints name but the design lacks fails the stage
-proc read_constraints {} {
-    global rc_script
+proc read_checked_sdc {sdc args} {
     utl::teeStringBegin
-    read_sdc $::env(FLOW_SDC)
+    read_sdc {*}$args $sdc
     set messages [utl::teeStringEnd]
     set misses [regexp -all -inline -line {^.*not found.*$} $messages]
     if {[llength $misses] > 0} {
-        puts "error: [llength $misses] constraints match nothing"
+        puts "error: [llength $misses] constraints of $sdc match nothing"
         exit 1
     }
+}
+
+proc read_constraints {} {
+    global rc_script
+    read_checked_sdc $::env(FLOW_SDC)
     source $rc_script
 }
 

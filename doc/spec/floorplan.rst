@@ -149,16 +149,27 @@ flop shifts into itself, so that no scan input is left open.
 
 After global placement the flops are sorted by clock domain, which is traced
 from each clock pin through buffers, inverters and clock gates to its port.
-The four chains differ in length by one flop at most. Each smaller domain
-(clk_adc, clk_spi) opens a chain of its own, and clk_core fills every chain to
-its length, so no chain changes domain more than once. Within a domain the flops
+The four chains are cut to lengths that differ by one flop at most. Each
+smaller domain (clk_adc, clk_spi) opens a chain of its own, and clk_core fills
+every chain to its length, so no chain changes domain more than once. Within a domain the flops
 are taken in a serpentine through 40 um wide upright strips that starts at the
 north end, where the scan pads are, and the pieces of
 clk_core go to the chains in the west-to-east order of their other domain.
 Falling-edge flops come first in their domain's piece. A ``sg13g2_dllrq_1``
 latch, with ``GATE_N`` on the clock of the flop before it and ``RESET_B`` tied
-high, stands at each change of domain. No chain ends on a synchronizer's first
-stage (a register named ``stage1``). The order is written to
+high, stands at each change of domain.
+
+Each synchronizer's first stage is followed in its chain by its own second
+stage. Its output then feeds that one flop alone, at the data and the scan
+input, and never a lockup latch, a scan output or another flop, which the
+crossing rules forbid. A chain therefore never ends on a first stage and never
+changes domain after one. The synchronizers are the instances of ``sync_2ff``
+and ``reset_sync``, found by their paths in the RTL hierarchy below
+``tulear_rx``, and the first stage is the ``stage1`` register of each. Its
+second stage is the flop whose data input it drives, and the stitch stops if
+there is not exactly one. Moving a second stage next to its first can carry it
+into another chain, so the finished chains can differ by a few flops, which
+stays within 1% of their length. The order is written to
 ``build/pnr/scan_chains.txt``.
 
 Checks

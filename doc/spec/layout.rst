@@ -3,15 +3,27 @@ Clock trees, routing and finishing
 
 After placement the flow in ``flow/`` builds the clock trees, routes the design
 and finishes it for the mask. These stages read and write checkpoints like the
-earlier ones, and every stage from the clock tree on loads the slow and the fast
-corner together, so that each repair sees both. The Liberty files of each corner
-are the Makefile's ``LIB_SLOW`` and ``LIB_FAST``: the cells, the pads and the four
-memory types.
+earlier ones. Every stage from the clock tree on times two modes, each at the
+slow and the fast corner, so that each repair sees all four scenes:
+
+=============  ==========================  ====================================
+mode           constraints                 scenes
+=============  ==========================  ====================================
+``func``       ``constraints/func.sdc``    ``func_slow``, ``func_fast``
+``shift``      ``constraints/shift.sdc``   ``shift_slow``, ``shift_fast``
+=============  ==========================  ====================================
+
+The Liberty files of each corner are the Makefile's ``LIB_SLOW`` and
+``LIB_FAST``: the cells, the pads and the four memory types. The make variables
+``FLOW_SDC`` and ``FLOW_SHIFT_SDC`` name the two constraint files. Commands that
+name no scene take ``func_slow``. The trees are built with the functional mode
+alone, and shift joins it once they stand. A tree built with both modes loaded
+left 0.3 ns less functional setup after the repair that follows.
 
 ================  ==================================================================
 stage             work
 ================  ==================================================================
-``cts``           three clock trees, constraints read again, setup and hold repair
+``cts``           three clock trees, both modes read, setup and hold repair
 ``global_route``  global routing, repair on the routes, antenna diodes
 ``route``         filler cells, detailed routing, extraction, timing
 ``finish``        metal fill
@@ -34,13 +46,24 @@ to ``sg13g2_buf_16``), drives at most eight sinks from a leaf, because the cells
 Liberty limits every net to a fanout of eight, and aims at a skew of 0.2 ns
 within a tree.
 
-Once the trees stand, the constraints are read again with ``clock_tree_built``
-set, so that port budgets can follow the tree, and the clocks are propagated.
-Setup is then repaired, and hold is repaired at both corners with 0.1 ns kept in
-hand. That margin covers the hold of the memories' write data and address
-(about -0.47 ns with ideal clocks). The memory read paths met setup with the
-trees balanced, so no memory clock is advanced. The ``scan_en`` buffer tree
-built at placement is kept.
+Once the trees stand, the constraints of both modes are read with
+``clock_tree_built`` set, so that port budgets can follow the tree, and the
+clocks are propagated in both. Setup is then repaired, and hold is repaired in
+every scene with 0.1 ns kept in hand. That margin covers the hold of the
+memories' write data and address (about -0.47 ns with ideal clocks). The
+memory read paths met setup with the trees balanced, so no memory clock is
+advanced. The ``scan_en`` buffer tree built at placement is kept.
+
+The functional mode holds ``scan_en`` low and leaves the scan inputs without a
+hold check, so only the shift mode shows the hold of the chains. There the
+scan inputs have a minimum input delay of 0 ns against ``clk_core`` at its
+pad, while the first flop of each chain sees its clock up to 1.9 ns later at
+the slow corner, behind the tree. Shift also times the three clocks together,
+so the crossings into the synchronizers and the hold registers are checked for
+hold as well, because the cell library checks hold at a scan flop's data input
+even while ``scan_en`` selects the scan input. The delay cells for these paths
+go on the scan inputs and on crossing paths, which the functional mode bounds
+only by a maximum delay, so they cost no functional setup.
 
 Routing
 -------
