@@ -15,3 +15,6 @@ scan-01,2026-12-21,68b92a3,scan shift,,,,,,,every chain fails once a one reaches
 pnr-08,2026-12-21,151578e,cts,0.728,0.00,0.101,,,1324523,three trees and hold repair at slow and fast; SPI clear removal -29.7 ns open
 pnr-08,2026-12-21,151578e,global_route,0.692,0.00,0.101,0,,1328871,derates 0.5 on Metal2 and 0.3 on Metal3; one antenna diode
 pnr-08,2026-12-21,151578e,route,0.633,0.00,0.053,,0,1328876,extracted; clock report passes at slow and fast; GDS with fill and seal ring
+pnr-09,2026-12-21,d6ddf2d,cts,0.866,0.00,0.101,,,1327807,functional and shift modes at slow and fast; tree built in the functional mode alone
+pnr-09,2026-12-21,d6ddf2d,global_route,0.908,0.00,0.101,0,,1335268,hold repair in all four scenes
+pnr-09,2026-12-21,d6ddf2d,route,0.921,0.00,0.064,,0,1335274,sign-off crossings and slack pass; shift hold 0.176 slow and 0.059 fast; 1001 hold cells
