@@ -58,20 +58,23 @@ $(STITCHED_NETLIST): $(PNR_DIR)/scan_stitch.odb ;
 $(ROUTED_DEF) $(ROUTED_SPEF): $(PNR_DIR)/route.odb ;
 $(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/finish.odb ;
 
-# the layout with the kit's cells, pads, bond pads, memories and seal ring
+# the layout with the kit's cells, pads, bond pads, memories and seal ring, then
+# the fill of the front end and of the metal that the router leaves short
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 gds: $(GDS)
 
-$(GDS): $(FINAL_DEF) flow/gds.py
+$(GDS): $(FINAL_DEF) flow/gds.py flow/fill_front.py
 	side=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FINAL_DEF)); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
 		-rd width=$$side -rd height=$$side -rd output=$(abspath $(PNR_DIR))/seal_ring.gds > $(PNR_DIR)/seal_ring.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/seal_ring.log; exit 1; }
-	klayout -zz -r flow/gds.py -rd final_def=$(FINAL_DEF) -rd seal_gds=$(PNR_DIR)/seal_ring.gds -rd output=$(basename $@).new.gds \
-		> $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; rm -f $(basename $@).new.gds; exit 1; }
+	klayout -zz -r flow/gds.py -rd final_def=$(FINAL_DEF) -rd seal_gds=$(PNR_DIR)/seal_ring.gds -rd output=$(PNR_DIR)/merged.gds \
+		> $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; rm -f $(PNR_DIR)/merged.gds; exit 1; }
+	klayout -zz -r flow/fill_front.py -rd input=$(PNR_DIR)/merged.gds -rd output=$(basename $@).new.gds \
+		> $(PNR_DIR)/fill_front.log 2>&1 || { tail -20 $(PNR_DIR)/fill_front.log; rm -f $(basename $@).new.gds; exit 1; }
 	mv $(basename $@).new.gds $@
-	grep "^gds" $(PNR_DIR)/gds.log
+	grep -h "^gds\|^fill" $(PNR_DIR)/gds.log $(PNR_DIR)/fill_front.log
 
 # skew, insertion delay and hold cells of each clock at both corners
 clock_report = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(3) CLOCK_CORNER=$(4) CLOCK_LIBS="$(5)" CLOCK_LEFS="$(FLOW_LEFS)" \

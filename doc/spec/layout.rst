@@ -27,7 +27,7 @@ stage             work
 ``global_route``  global routing, repair on the routes, antenna diodes
 ``route``         filler cells, detailed routing, extraction, timing
 ``finish``        metal fill
-``gds``           layout merged with the kit's cells, pads, memories and a seal ring
+``gds``           layout merged with the kit's cells, pads, memories and a seal ring, then fill
 ================  ==================================================================
 
 ``make cts``, ``make global-route``, ``make route`` and ``make finish`` run a
@@ -95,8 +95,61 @@ Metal fill is placed on Metal1 to Metal5 and on TopMetal1 and TopMetal2 from the
 platform's fill rules, clear of wires, pins and obstructions. KLayout then
 builds the GDS from the finished DEF: every standard cell, pad, bond pad and
 memory is taken from the kit's own GDS, read in place from the PDK, and a cell
-without a layout stops the step. The seal ring is made by the kit's
-``sealring.py`` for the whole die and placed at its origin.
+without a layout stops the step. The wires, vias and fill of the DEF are
+written to the kit's GDS layers through the platform's layer map. The seal ring
+is made by the kit's ``sealring.py`` for the whole die and placed at its origin.
+
+Fill
+----
+
+The kit's density rules count the whole die inside the seal ring, while the
+router fills metal in the core only and no step draws Activ or GatPoly. The
+``gds`` stage therefore runs ``flow/fill_front.py`` on the merged GDS, which adds
+fill on the kit's fill datatype (22) in the top cell, so that the database and
+the LVS netlist are unchanged.
+
+Activ and GatPoly fill is placed only where no cell lies, since a device layer
+must never cover a cell. Every cell that contains a front-end layer is kept
+clear by its outline grown by 1.5 um, the largest space that the kit asks of
+this fill from drawn front-end layers (AFil.i), and the seal ring by 4.9 um
+(Seal.b). Because filler cells close every row, the fill lies in the 10 um cut
+around each memory, between the core and the pads, between the bond pads and
+in the band out to the seal ring, 1.30 mm\ :sup:`2` in all. It is drawn in
+tiles of 8.8 by 4.6 um on a raster from the die origin. Each tile holds an
+Activ square of 3.6 um and a GatPoly bar of 3.0 by 3.6 um, 1.1 um apart as
+GFil.d asks of GatPoly fill beside drawn Activ.
+
+Metal fill is cut from the room that is 0.5 um from drawn metal, 0.6 um from
+other fill and 1.0 um from TRANS. A grid of 0.6 um lanes at a 5 um pitch keeps
+every piece within the 5 um maximum width (MFil.a2), and the room is opened to
+the 1.0 um minimum width (MFil.a1). Metal1 is filled outside the core cells
+and memories, over the pad ring too. Metal2 is filled everywhere but over the
+memories, because the router's fill leaves its windows inside the core at
+16% to 24%. Metal3 is filled over the core cells only, since its windows there
+stood at 20% to 24% while the whole die was at 39%. Metal4, Metal5 and the top
+metals keep the router's fill alone.
+
+The densities below are those of the kit's density deck (``run_drc.py
+--density_only``) on ``build/pnr/tulear_rx.gds``, over the whole die of
+5.494 mm\ :sup:`2`. The last two rows are the windowed rules, in windows of
+800 um at a 400 um step. Before fill, 20 windows of Metal2 and 6 of Metal3
+were under 25%, inside the core as well as at its edges.
+
+===========  =============  ============  ===========  =========
+layer        rule           limit         before fill  with fill
+===========  =============  ============  ===========  =========
+Activ        AFil.g, g1     35% to 55%    31.36%       38.08%
+GatPoly      GFil.g         15% or more   11.50%       17.11%
+Metal1       M1.j, k        35% to 60%    29.19%       51.11%
+Metal2       M2.j, k        35% to 60%    20.40%       54.94%
+Metal3       M3.j, k        35% to 60%    39.14%       44.30%
+Metal4       M4.j, k        35% to 60%    41.86%       41.86%
+Metal5       M5.j, k        35% to 60%    44.20%       44.20%
+TopMetal1    TM1.c, d       25% to 70%    44.99%       44.99%
+TopMetal2    TM2.c, d       25% to 70%    43.08%       43.08%
+Activ        AFil.g2, g3    25% to 65%    pass         pass
+Metal1 to 5  MnFil.h, k     25% to 75%    26 windows   pass
+===========  =============  ============  ===========  =========
 
 Clock report
 ------------
