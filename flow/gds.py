@@ -16,7 +16,8 @@ def fail(message):
 # layout from the routed DEF, every macro as an empty cell to be filled from its GDS
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
-lefdef.map_files = [os.path.join(platform, "sg13g2.map")]
+layer_map = os.path.join(platform, "sg13g2.map")
+lefdef.map_file = layer_map
 lefdef.lef_files = [os.path.join(platform, "lef", name) for name in
                     ["sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef"]]
 lefdef.lef_files += [os.path.join(kit, "libs.ref", "sg13g2_sram", "lef", f"RM_IHPSG13_1P_{size}_c2_bm_bist.lef")
@@ -27,6 +28,17 @@ lefdef.dbu = 0.001
 layout = pya.Layout()
 layout.read(final_def, options)
 top = layout.top_cell()
+
+# hold every layer to the map, because the reader numbers a layer that the map lacks and may put it on one of the kit's own
+mapped = set()
+for line in open(layer_map):
+    words = line.split()
+    if len(words) == 4 and not words[0].startswith("#"):
+        mapped.add((int(words[2]), int(words[3])))
+strays = [layout.get_info(index) for index in layout.layer_indexes()
+          if (layout.get_info(index).layer, layout.get_info(index).datatype) not in mapped]
+if strays:
+    fail(f"{len(strays)} layers of {final_def} are not in {layer_map}, such as {strays[0]}")
 print(f"gds: {top.name} from {final_def}")
 
 # cell layouts from the kit

@@ -95,9 +95,13 @@ Metal fill is placed on Metal1 to Metal5 and on TopMetal1 and TopMetal2 from the
 platform's fill rules, clear of wires, pins and obstructions. KLayout then
 builds the GDS from the finished DEF: every standard cell, pad, bond pad and
 memory is taken from the kit's own GDS, read in place from the PDK, and a cell
-without a layout stops the step. The wires, vias and fill of the DEF are
-written to the kit's GDS layers through the platform's layer map. The seal ring
-is made by the kit's ``sealring.py`` for the whole die and placed at its origin.
+without a layout stops the step. The wires, vias, pins and fill of the DEF
+are written to the kit's GDS layers through the platform's layer map
+(``sg13g2.map``). Wires and vias are on datatype 0, pins also on 2 with their
+labels on 25, and metal fill on 22. The reader gives a layer that the map lacks
+a number of its own, which can be that of another of the kit's layers, so a DEF
+layer outside the map also stops the step. The seal ring is made by the kit's
+``sealring.py`` for the whole die and placed at its origin.
 
 Fill
 ----
