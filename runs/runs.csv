@@ -18,3 +18,6 @@ pnr-08,2026-12-21,151578e,route,0.633,0.00,0.053,,0,1328876,extracted; clock rep
 pnr-09,2026-12-21,d6ddf2d,cts,0.866,0.00,0.101,,,1327807,functional and shift modes at slow and fast; tree built in the functional mode alone
 pnr-09,2026-12-21,d6ddf2d,global_route,0.908,0.00,0.101,0,,1335268,hold repair in all four scenes
 pnr-09,2026-12-21,d6ddf2d,route,0.921,0.00,0.064,,0,1335274,sign-off crossings and slack pass; shift hold 0.176 slow and 0.059 fast; 1001 hold cells
+fill-01,2026-12-21,041ea08,gds,,,,,13,,density deck on the GDS as written: 13 rules fail; the DEF's wires were off the kit's layers
+fill-01,2026-12-21,041ea08,gds,,,,,6,,density deck with the layer map applied: AFil.g; GFil.g; M1.j; M2.j and 26 Metal2 and Metal3 windows fail
+fill-01,2026-12-21,be56722,gds,,,,,0,,density deck passes with fill: Activ 38.08%; GatPoly 17.11%; Metal1 51.11%; Metal2 54.94%
