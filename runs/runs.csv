@@ -21,3 +21,4 @@ pnr-09,2026-12-21,d6ddf2d,route,0.921,0.00,0.064,,0,1335274,sign-off crossings a
 fill-01,2026-12-21,041ea08,gds,,,,,13,,density deck on the GDS as written: 13 rules fail; the DEF's wires were off the kit's layers
 fill-01,2026-12-21,041ea08,gds,,,,,6,,density deck with the layer map applied: AFil.g; GFil.g; M1.j; M2.j and 26 Metal2 and Metal3 windows fail
 fill-01,2026-12-21,be56722,gds,,,,,0,,density deck passes with fill: Activ 38.08%; GatPoly 17.11%; Metal1 51.11%; Metal2 54.94%
+signoff-01,2026-12-21,2b6a3eb,signoff,0.709,0.00,-1.243,0,see record,1328660,whole sign-off in three modes at three corners: 22 checks pass; crossings slack routing drc lvs fail; mutants open
