@@ -22,3 +22,4 @@ fill-01,2026-12-21,041ea08,gds,,,,,13,,density deck on the GDS as written: 13 ru
 fill-01,2026-12-21,041ea08,gds,,,,,6,,density deck with the layer map applied: AFil.g; GFil.g; M1.j; M2.j and 26 Metal2 and Metal3 windows fail
 fill-01,2026-12-21,be56722,gds,,,,,0,,density deck passes with fill: Activ 38.08%; GatPoly 17.11%; Metal1 51.11%; Metal2 54.94%
 signoff-01,2026-12-21,2b6a3eb,signoff,0.709,0.00,-1.243,0,see record,1328660,whole sign-off in three modes at three corners: 22 checks pass; crossings slack routing drc lvs fail; mutants open
+gds-01,2026-12-21,ea05d72,lvs,,,,,,,GDS layers through the platform's layer map: every layer and datatype matches the DEF; lvs passes 26 of 26 items
