@@ -2,9 +2,8 @@ gds-01: layers of the merged GDS
 ================================
 
 The first whole sign-off run (signoff-01, a clean clone of commit 2b6a3eb)
-failed LVS on the
-GDS. Its layout check found most of the routed database missing from the
-GDS::
+failed LVS on the GDS. Its layout check found most of the routed database
+missing from the GDS::
 
     lvs gds/wires: 764267 shapes of the database are missing from the GDS:
         Metal5 at (1277.28, 329.70), Metal5 at (1202.40, 508.20), ...
