@@ -430,14 +430,16 @@ if {$widest > $scan_enable_fanout} {
 # signal wires only on the signal layers
 set stray 0
 set wired 0
+set decoder [odb::dbWireDecoder]
 foreach net [[block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
     incr wired
-    foreach shape [[$net getWire] getShapes] {
-        set layer [[$shape getTechLayer] getName]
-        if {$layer ni $signal_layers} {
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] ni $signal_layers} {
             incr stray
             break
         }
