@@ -112,11 +112,12 @@ for position in range(die.left, die.right, microns(5.0)):
     lanes.insert(pya.Box(position, die.bottom, position + microns(0.6), die.top))
 for position in range(die.bottom, die.top, microns(5.0)):
     lanes.insert(pya.Box(die.left, position, die.right, position + microns(0.6)))
-trans = shapes_of(top, [(26, 0)], everywhere).sized(microns(1.0))
+trans = shapes_of(top, [(26, 0)], everywhere.sized(microns(1.0))).sized(microns(1.0))
 
 for number, name, region in [(8, "METAL1", outside_core), (10, "METAL2", everywhere), (30, "METAL3", rows)]:
-    metal = shapes_of(top, [(number, 0), (number, 23), (number, 24), (160, 0)], region)
-    other_fill = shapes_of(top, [(number, 22)], region)
+    reach = region.sized(microns(1.0))
+    metal = shapes_of(top, [(number, 0), (number, 23), (number, 24), (160, 0)], reach)
+    other_fill = shapes_of(top, [(number, 22)], reach)
     room = region - metal.sized(microns(0.5)) - other_fill.sized(microns(0.6)) - trans - lanes
     pieces = room.sized(-microns(0.5)).sized(microns(0.5)) & room
     cell = layout.create_cell(f"{top.name}_{name}_FILL")
