@@ -19,7 +19,9 @@ along the west edge, and the pad ring.*
 ## Status
 
 The design is not signed off. It has been taken from RTL through routing to a
-merged GDS, and one whole sign-off run (signoff-01) has been made on it. The
+merged GDS, one whole sign-off run (signoff-01) has been made on it, and the
+checks that failed there for reasons of the flow were run again on the
+corrected layout (signoff-02). The
 figures come from the commits and runs named in the table; the run records in
 `runs/` give the report lines. The RTL is frozen at commit `f7fd5b3`.
 
@@ -30,7 +32,7 @@ figures come from the commits and runs named in the table; the run records in
 | standard cells (buffers and ties aside) | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 | signoff-01 |
 | clk_core setup slack after placement, slow corner, scan in | -0.36 ns or better | +0.546 ns | pnr-07 |
 | setup slack, every mode and corner, extracted | met | +0.709 ns worst (func, slow) | signoff-01 |
-| hold slack, every mode and corner, extracted | met | -1.243 ns in shift at signoff-01; +0.059 ns worst after pnr-09 | signoff-01, pnr-09 |
+| hold slack, every mode and corner, extracted | met | +0.059 ns worst (shift, fast); -1.243 ns in shift before the fix of pnr-09 | signoff-02, signoff-01 |
 | skew within a domain, SRAM clock pins included | 0.6 ns | 0.180 ns (clk_core, slow) | pnr-09 |
 | clk_core insertion from its pad | 3.5 ns | 1.858 ns (slow) | pnr-09 |
 | hold buffers | under 8% of standard-cell area | 1.82% | pnr-09 |
@@ -43,7 +45,8 @@ figures come from the commits and runs named in the table; the run records in
 | testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator, the four-state simulator and gate-level simulation | signoff-01 |
 | coverage, lines and branches | 90% | 99.1% and 98.6% | signoff-01 |
 | mutants, all modules and control | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 | signoff-01 |
-| DRC and LVS | clean | failed on a GDS with misnumbered layers; fixed after the run, not rerun whole | signoff-01 |
+| LVS | clean | 26 of 26 on the corrected, filled GDS (16 of 26 failed on the misnumbered GDS of signoff-01) | signoff-02 |
+| DRC | clean | 43 of 45 items failed on the misnumbered GDS; not yet run whole on the corrected one, whose density rules pass | signoff-01, fill-01 |
 
 Closed: the specification, interface manual and review table; the reference
 model and its generated cases; the full RTL, frozen; the self-checking
@@ -53,10 +56,9 @@ clock trees, routing, fill and seal ring; the project's own checks (four-state
 reset, scan shift, clock report, current density, utilization, pad list);
 `NUM_DECODERS` from the cell count.
 
-Open, with each item and its figure in `signoff/pending`: DRC and LVS on the
-corrected GDS, the mutants bar on all modules, the routing check's count of the
-bond-pad port pins, utilization below 52%, and the recorded figures of a passing
-run.
+Open, with each item and its figure in `signoff/pending`: DRC on the corrected
+GDS, the mutants bar on all modules, the routing check's count of the bond-pad
+port pins, utilization below 52%, and the recorded figures of a passing run.
 
 ## Outline at RTL freeze
 
