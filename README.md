@@ -21,7 +21,9 @@ along the west edge, and the pad ring.*
 The design is not signed off. It has been taken from RTL through routing to a
 merged GDS, one whole sign-off run (signoff-01) has been made on it, and the
 checks that failed there for reasons of the flow were run again on the
-corrected layout (signoff-02). The
+corrected layout (signoff-02). The runs and their commits: pnr-07 at
+`fa7ed45`, pnr-09 at `d6ddf2d`, signoff-01 at `2b6a3eb`, signoff-02 at
+`a8eea61`; `runs/runs.csv` lists every run. The
 figures come from the commits and runs named in the table; the run records in
 `runs/` give the report lines. The RTL is frozen at commit `f7fd5b3`.
 
