@@ -68,9 +68,10 @@ pad-list:
 	PAD_DEF=$(LAYOUT_DEF) PAD_DIR=$(BUILD)/pads openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/pad_list.tcl \
 		> $(BUILD)/pad_list.log 2>&1; status=$$?; grep '^pad_list' $(BUILD)/pad_list.log; exit $$status
 
-# every check runs, and any failure fails the whole
+# every check runs, and any failure fails the whole; the scan shift runs on
+# the final netlist
 project-checks:
-	$(MAKE) -k $(PROJECT_CHECKS)
+	$(MAKE) -k $(PROJECT_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST)
 
 signoff: $(LAYOUT_TARGET)
 	status=0; \
