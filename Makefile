@@ -50,7 +50,7 @@ signoff-early: $(PLACED_DEF)
 LAYOUT_DEF ?= $(shell sed -n 's/^def = "\(.*\)"/\1/p' $(SIGNOFF))
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 TECH_LEF_FLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-PROJECT_CHECKS := xcheck scan-shift em-check utilization pad-list
+PROJECT_CHECKS := xcheck scan-shift clock-report em-check utilization pad-list
 LAYOUT_TARGET := gds
 
 .PHONY: em-check utilization pad-list project-checks test-em test-utilization test-pads test-checks
