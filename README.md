@@ -34,7 +34,7 @@ figures come from the commits and runs named in the table; the run records in
 | standard cells (buffers and ties aside) | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 | signoff-01 |
 | clk_core setup slack after placement, slow corner, scan in | -0.36 ns or better | +0.546 ns | pnr-07 |
 | setup slack, every mode and corner, extracted | met | +0.709 ns worst (func, slow) | signoff-01 |
-| hold slack, every mode and corner, extracted | met | +0.059 ns worst (shift, fast); -1.243 ns in shift before the fix of pnr-09 | signoff-02, signoff-01 |
+| hold slack, every mode and corner, extracted | met | met in every mode and corner, +0.059 ns worst (shift, fast, pnr-09); -1.243 ns in shift before that fix | signoff-02, pnr-09, signoff-01 |
 | skew within a domain, SRAM clock pins included | 0.6 ns | 0.180 ns (clk_core, slow) | pnr-09 |
 | clk_core insertion from its pad | 3.5 ns | 1.858 ns (slow) | pnr-09 |
 | hold buffers | under 8% of standard-cell area | 1.82% | pnr-09 |
