@@ -97,7 +97,9 @@ for number in [1, 5]:
 # of some 800 um windows there, under the 25% that MFil.h asks. The room
 # 0.5 um from drawn metal, 0.6 um from other fill and 1.0 um from TRANS is
 # cut by a 5 um grid of 0.6 um lanes, so that no piece is wider than 5 um
-# (MFil.a2), and opened to the 1.0 um minimum width (MFil.a1). Metal1 is
+# (MFil.a2), snapped to the 5 nm grid, since some cells draw Metal1 off it,
+# and opened to the 1.0 um minimum width (MFil.a1). Pieces with a slanted
+# edge are left out, because sizing puts their corners off the grid. Metal1 is
 # filled outside the core cells, where it was short globally, Metal2
 # everywhere but the memories, and Metal3 over the core cells only, since
 # it stands at 39% elsewhere and must stay under 60%.
@@ -119,7 +121,8 @@ for number, name, region in [(8, "METAL1", outside_core), (10, "METAL2", everywh
     metal = shapes_of(top, [(number, 0), (number, 23), (number, 24), (160, 0)], reach)
     other_fill = shapes_of(top, [(number, 22)], reach)
     room = region - metal.sized(microns(0.5)) - other_fill.sized(microns(0.6)) - trans - lanes
-    pieces = room.sized(-microns(0.5)).sized(microns(0.5)) & room
+    room = room.snapped(microns(0.005), microns(0.005))
+    pieces = (room.sized(-microns(0.5)).sized(microns(0.5)) & room).rectilinear()
     cell = layout.create_cell(f"{top.name}_{name}_FILL")
     cell.shapes(layer(number, 22)).insert(pieces)
     top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))

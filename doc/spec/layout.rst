@@ -125,8 +125,10 @@ GFil.d asks of GatPoly fill beside drawn Activ.
 
 Metal fill is cut from the room that is 0.5 um from drawn metal, 0.6 um from
 other fill and 1.0 um from TRANS. A grid of 0.6 um lanes at a 5 um pitch keeps
-every piece within the 5 um maximum width (MFil.a2), and the room is opened to
-the 1.0 um minimum width (MFil.a1). Metal1 is filled outside the core cells
+every piece within the 5 um maximum width (MFil.a2). The room is snapped to
+the 5 nm grid, because some cells draw Metal1 off it, and opened to the 1.0 um
+minimum width (MFil.a1). Pieces with a slanted edge are left out, since sizing
+puts their corners off the grid. Metal1 is filled outside the core cells
 and memories, over the pad ring too. Metal2 is filled everywhere but over the
 memories, because the router's fill leaves its windows inside the core at
 16% to 24%. Metal3 is filled over the core cells only, since its windows there
