@@ -62,17 +62,47 @@ fill adds 47 to 77 s to the ``gds`` stage. The density deck took 1,100 s on the
 GDS as written and 1,879 s with fill, on a loaded machine.
 
 The kit's full deck (``run_drc.py --mp=4 --density_thr=1 --no_density``) was
-started on the filled GDS. Its Activ:filler and GatPoly:filler tables ended
-without a marker. The rest had not finished when this record was written, and
-had shown two M1.e markers in the core near x = 1,580 um, on drawn Metal1 that
-no fill touches, and the Pad.fR markers of the bond pads.
+run on the filled GDS of be56722. Its main rules took about 85 minutes on the
+loaded machine, and the extra rules, which run on one core, had not ended after
+95 minutes. The main rules gave these markers:
+
+=====================  =======  ==================================================
+rule                   markers  cause
+=====================  =======  ==================================================
+M1Fil.c                90       fill 0.3 um from wires just outside the room that
+                                it filled, which it had not read
+M2Fil.c                228      as M1Fil.c
+M3Fil.c                12       as M1Fil.c
+metal1_filler_Offgrid  1,328    Metal1 fill cut from cell shapes off the grid
+M1.e                   2        drawn Metal1 in the core near x = 1,580 um
+metal1_pin_Offgrid     6,912    pin shapes of the kit's memories and seal ring
+Pad.fR (M2 to TM2)     829      exit metal of the bond pads, a recommended rule
+=====================  =======  ==================================================
+
+The fill now reads drawn metal and other fill 1 um beyond the room it fills,
+and snaps the room to the 5 nm grid. Pieces with a slanted edge, which sizing
+puts off the grid, are left out (0.4% of the Metal1 fill). The last three rows
+do not come from the fill, which is on datatype 22 only. On the layout of
+commit ea05d72 with the fill of 7ed0051, the kit's Activ:filler,
+GatPoly:filler and Metal:filler tables end without a marker, every fill shape
+is on the 5 nm grid, and the density deck passes in 1,043 s:
+
+.. code-block:: text
+
+   Activ      Density % = 38.10%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 17.08%  [Min = 15.00%]
+   Metal1     Density % = 51.06%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 54.92%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 44.19%  [Min = 35.00%,  Max = 60.00%]
+   KLayout DRC Check Passed: No DRC violations detected in the layout.
 
 What failed or was not checked:
 
 * The runs above applied the layer map by hand in ``gds.py``, as commit
   ea05d72 then did. The fill is only right on a GDS with mapped layers,
   because it keeps its distance from drawn metal by layer number.
-* The routed layout was that of commit 041ea08, not the later routing.
+* The full deck was not run again after the two fixes, and its extra rules
+  (the filler widths and spaces among them) did not finish.
 * The timing does not see the fill. Metal2 and Metal3 fill stands 0.5 um from
   signal wires in the core, and no extraction was made with it.
 * LVS was not run on the filled GDS.

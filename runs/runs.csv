@@ -24,3 +24,4 @@ fill-01,2026-12-21,be56722,gds,,,,,0,,density deck passes with fill: Activ 38.08
 signoff-01,2026-12-21,2b6a3eb,signoff,0.709,0.00,-1.243,0,see record,1328660,whole sign-off in three modes at three corners: 22 checks pass; crossings slack routing drc lvs fail; mutants open
 gds-01,2026-12-21,ea05d72,lvs,,,,,,,GDS layers through the platform's layer map: every layer and datatype matches the DEF; lvs passes 26 of 26 items
 signoff-02,2026-12-21,a8eea61,signoff partial,,,,0,,,crossings 12 of 12, slack 60 of 60 and lvs 26 of 26 pass on the layout with the shift repair, the corrected merge and the front-end fill; routing top_layer as before
+fill-01,2026-12-21,7ed0051,gds,,,,,0,,density deck and the kit's filler tables pass on the layout of ea05d72: Activ 38.10%; GatPoly 17.08%; Metal2 54.92%
