@@ -48,7 +48,7 @@ figures come from the commits and runs named in the table; the run records in
 | coverage, lines and branches | 90% | 99.1% and 98.6% | signoff-01 |
 | mutants, all modules and control | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 | signoff-01 |
 | LVS | clean | 26 of 26 on the corrected, filled GDS (16 of 26 failed on the misnumbered GDS of signoff-01) | signoff-02 |
-| DRC | clean | 43 of 45 items failed on the misnumbered GDS; not yet run whole on the corrected one, whose density rules pass | signoff-01, fill-01 |
+| DRC | clean | 43 of 45 items failed on the misnumbered GDS; on the corrected GDS the density rules pass and fill-rule markers, 2 M1.e and the bond pads' Pad.fR remain, with one extra deck unfinished | signoff-01, signoff-02, fill-01 |
 
 Closed: the specification, interface manual and review table; the reference
 model and its generated cases; the full RTL, frozen; the self-checking
