@@ -6,7 +6,7 @@ link_design $design
 read_constraints
 stage_hook floorplan
 
-# core side from the synthesized area
+# cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -17,28 +17,35 @@ foreach inst [[block] getInsts] {
         BLOCK {set macro_area [expr {$macro_area + $area}]}
     }
 }
-if {$core_side eq ""} {
+
+# macro rows sit flush with the core edges, one gap between neighbours
+set north_row [expr {2 * $macro_gap}]
+foreach name {u_dline u_coef u_fftbuf} {
+    set north_row [expr {$north_row + [microns [[[find_macro $name] getMaster] getWidth]]}]
+}
+set south_row $macro_gap
+foreach name {u_chstate u_hist_lo} {
+    set south_row [expr {$south_row + [microns [[[find_macro $name] getMaster] getWidth]]}]
+}
+if {$core_width eq ""} {
     set needed [expr {sqrt(($cell_area * $cell_growth + $macro_area) / $utilization)}]
-    set north_row $macro_gap
-    foreach name {u_dline u_coef u_fftbuf} {
-        set north_row [expr {$north_row + $macro_gap + [microns [[[find_macro $name] getMaster] getWidth]]}]
-    }
-    set south_row $macro_gap
-    foreach name {u_chstate u_hist_lo} {
-        set south_row [expr {$south_row + $macro_gap + [microns [[[find_macro $name] getMaster] getWidth]]}]
-    }
     set needed [expr {max($needed, $north_row, $south_row)}]
-    set core_side [expr {ceil($needed / $core_step) * $core_step}]
+    set core_width [expr {ceil($needed / $core_step) * $core_step}]
+    set core_height $core_width
+}
+if {$core_width < max($north_row, $south_row)} {
+    puts "error: a core $core_width um wide holds no macro row of [expr {max($north_row, $south_row)}] um"
+    exit 1
 }
 set margin [expr {$seal_space + $bond_pad + $pad_length + $core_ring_space}]
 set core_x [expr {ceil($margin / $site_width) * $site_width}]
 set core_y [expr {ceil($margin / $row_height) * $row_height}]
-set die_side [expr {ceil($core_side + 2 * max($core_x, $core_y))}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f um, die %.2f um" $cell_area $macro_area $core_side $die_side]
+set die_side [expr {ceil(max($core_width + 2 * $core_x, $core_height + 2 * $core_y))}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f by %.2f um, die %.2f um" $cell_area $macro_area $core_width $core_height $die_side]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_side $die_side] \
-    -core_area [list $core_x $core_y [expr {$core_x + $core_side}] [expr {$core_y + $core_side}]]
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -42,7 +42,8 @@ put_macro u_hist_lo $hist_x $core_y0 MX
 set hist_top [expr {$core_y0 + [macro_height u_hist_lo] + $hist_channel + [macro_height u_hist_hi]}]
 put_macro u_hist_hi $hist_x [expr {$hist_top - [macro_height u_hist_hi]}] R0
 
-# east column of two facing frame-store pairs, centred between the history pair and the fft buffer's logic
+# east column of two facing frame-store pairs, on the history pair's margin, so
+# that the room left goes to the fft pass logic that routes round its upper corner
 set height [macro_height u_fstore0]
 set column [expr {4 * $height + 2 * $pin_channel + $macro_gap}]
 set ceiling [expr {$core_y1 - [macro_height u_fftbuf] - $pin_channel}]
@@ -51,7 +52,7 @@ if {$ceiling - $floor < $column} {
     puts "error: the frame-store column needs $column um and has [expr {$ceiling - $floor}]"
     exit 1
 }
-set y [expr {$floor + ($ceiling - $floor - $column) / 2}]
+set y $floor
 set x [expr {$core_x1 - [macro_width u_fstore0]}]
 put_macro u_fstore0 $x $y MX
 put_macro u_fstore1 $x [expr {$y + $height + $pin_channel}] R0

@@ -11,7 +11,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+# no Metal1 wires: along a memory's pin edge they came 0.2 um from its drawn
+# Metal1, nearer than its abstract shows (M1.e)
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
 check_antennas
 set markers 0
 if {[file exists $build_dir/route_drc.rpt]} {

@@ -19,7 +19,10 @@ set rcx_rules $platform/rcx_patterns.rules
 # floorplan
 set utilization 0.52
 set cell_growth 1.30
-set core_side ""
+# outline frozen at rtl freeze: the routed cell area of that run (765,735 um2)
+# and the macros at 52%, on whole sites across and whole rows up
+set core_width 1598.40
+set core_height 1598.94
 set core_ring_space 35.0
 set pad_length 180.0
 set bond_pad 70.0
@@ -103,7 +106,9 @@ set hold_margin 0.1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_buf_2}
 
 # routing
-set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps 60% for the wide fft buses that pass the frame-store column; at
+# 50% one edge beside the column overflowed by a track that the router still had
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
