@@ -92,6 +92,8 @@ test-utilization:
 	@mkdir -p $(BUILD)
 	UTILIZATION_DEF=tests/utilization/crowded.def openroad -exit -no_init -no_splash scripts/utilization.tcl > $(BUILD)/utilization_crowded.log 2>&1; test $$? -eq 1
 	grep -q "utilization: FAIL" $(BUILD)/utilization_crowded.log
+	UTILIZATION_DEF=tests/utilization/sparse.def openroad -exit -no_init -no_splash scripts/utilization.tcl > $(BUILD)/utilization_sparse.log 2>&1; test $$? -eq 1
+	grep -q "utilization: FAIL" $(BUILD)/utilization_sparse.log
 
 test-pads: $(PLACED_DEF)
 	@mkdir -p $(BUILD)/pads_bad

@@ -33,11 +33,13 @@ if {$core_area <= 0.0 || $cell_area <= 0.0} {
 
 set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100.0 * $utilization}]
-set maximum [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : $target}]
+
+# the outline is frozen, and each layout moves the cell area by about 1%
+set tolerance 0.5
 puts [format "utilization: %.2f%% of a core of %.0f um2 (cells %.0f um2, macros %.0f um2), target %.0f%%" \
     $percent $core_area $cell_area $macro_area $target]
-if {$percent > $maximum} {
-    puts [format "utilization: FAIL, above %.2f%%" $maximum]
+if {abs($percent - $target) > $tolerance} {
+    puts [format "utilization: FAIL, outside %.2f%% to %.2f%%" [expr {$target - $tolerance}] [expr {$target + $tolerance}]]
     exit 1
 }
-puts [format "utilization: PASS, at most %.2f%%" $maximum]
+puts [format "utilization: PASS, within %.2f%% to %.2f%%" [expr {$target - $tolerance}] [expr {$target + $tolerance}]]
