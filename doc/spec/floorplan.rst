@@ -29,7 +29,7 @@ Die and core
 The die is square. Its side is the core's plus 355 um on each edge: 35 um for
 the core ring, 180 um for the I/O cells, 70 um for the bond pads and 70 um to the
 seal ring. The core holds the standard cells and the ten macros at 52%
-utilization:
+utilization. Before RTL freeze its side came from the synthesized area:
 
 .. math::
 
@@ -37,21 +37,25 @@ utilization:
 
 where ``A_synth`` is the synthesized standard-cell area and the factor 1.30
 allows for scan flip-flops, the clock tree and repair. ``A_macro`` is
-562,909 um\ :sup:`2`. The side is rounded up to a multiple of 30.24 um, the least
-common multiple of the row height (3.78 um) and the site width (0.48 um), and is
-never less than the south row of macros (``u_chstate`` and ``u_hist_lo``,
-784.48 um each, with three 20 um gaps), which sets a floor of 1,632.96 um. The
-plan's estimate of 800,000 um\ :sup:`2` of cells after scan and repair gives
-1,619 um, so the core is 1,632.96 um square and the die 2,344 um square until the
-first synthesis of the whole design sets it. The outline is frozen at RTL freeze
-by writing the side into ``core_side``.
+562,909 um\ :sup:`2`. The side was rounded up to a multiple of 30.24 um, the least
+common multiple of the row height (3.78 um) and the site width (0.48 um).
+
+At RTL freeze the outline is written into ``core_width`` and ``core_height``.
+The routed run at the freeze had 765,735 um\ :sup:`2` of standard cells, so 52%
+asks for a core of 2,555,085 um\ :sup:`2`. The nearest outline of whole sites
+and rows at or above that area is 3,330 sites by 423 rows, a core of 1,598.40 by
+1,598.94 um (2,555,736 um\ :sup:`2`). The core edges start 355.20 um and
+355.32 um from the die edge, on the site and row grids, so the die is 2,310 um
+square (5,336,100 um\ :sup:`2`). The macros sit flush with the core edges, so the
+widest macro row, ``u_chstate`` and ``u_hist_lo`` (784.48 um each, 20 um apart),
+needs 1,588.96 um and fits.
 
 Pad ring
 --------
 
 Each edge carries 15 pads, spread evenly between the corner cells. A row is
-1,704 um long on a die of 2,344 um, so the pitch is 113.6 um and I/O fillers
-close the 33.6 um between neighbouring pads. No two supply pads abut. Inputs
+1,670 um long on a die of 2,310 um, so the pitch is 111.3 um and I/O fillers
+close the 31 um or so between neighbouring pads. No two supply pads abut. Inputs
 are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, each with a 70 um
 bond pad outside it. West and east rows are listed from south to north, north
 and south rows from west to east.
@@ -96,10 +100,11 @@ u_fstore1, 3   R0      east edge column, 140 um above its partner
 
 The frame-store column is four macros of 118.78 um in two facing pairs, 140 um
 apart across each pair's pin edges and 20 um apart between the pairs, 775.12 um
-in all. It is centred between the top of ``u_hist_hi`` (plus its 40 um margin)
-and a line 140 um below the pin edge of ``u_fftbuf``, which keeps rows for the
-FFT buffer's read registers. On the 1,632.96 um core that leaves about 60 um
-above and below the column.
+in all. It stands 40 um above the top of ``u_hist_hi``, its margin, and leaves
+the rest of the room, about 42 um, below the line 140 um under the pin edge of
+``u_fftbuf``. The FFT pass logic that fills that channel routes its wide buses
+round the column's upper corner, and with the column centred one edge of the
+global routing grid there overflowed.
 
 Every pin edge keeps a 40 um halo free of standard cells, so a 140 um channel
 between facing pin edges keeps 60 um of rows for the read registers, within the

@@ -69,10 +69,14 @@ Routing
 -------
 
 Signals are routed on Metal2 to Metal5; Metal1 is used inside cells and to reach
-pins. The global router derates the capacity of Metal2 by 50%, Metal3 by 30% and
-Metal4 and Metal5 by 15%, to leave the detailed router room at the pins. Higher
-derates on Metal2 and Metal3 left a few tracks of overflow beside the north-west
-corner of ``u_fstore3``, where the FFT pass logic passes the frame-store column.
+pins. The detailed router draws no Metal1 wire, because it kept such wires
+0.2 um from a memory's Metal1 blockage, the spacing of a narrow line, while the
+drawn Metal1 at the memory's edge is wide and needs 0.22 um (M1.e). The global router derates the capacity of Metal2
+by 40%, Metal3 by 30% and Metal4 and Metal5 by 15%, to leave the detailed router
+room at the pins. At 50% on Metal2 the core of the frozen outline left one track
+of overflow beside the west edge of ``u_fstore3``, where the FFT pass logic
+passes the frame-store column, on an edge where the detailed router still had
+free tracks.
 The stage stops on any overflow. On the global routes the design is repaired
 again for slew, setup and hold, and an antenna diode (``sg13g2_antennanp``) goes
 on every net that comes within 10% of the kit's antenna ratio.
