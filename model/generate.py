@@ -97,6 +97,9 @@ def r2():
                           400, 20000001 + phase)
              for phase in range(4)]
     items.append(Transmission("T", 28, 0, at(START, 2.25), 400, 20000005, offset=50e3))
+
+    # weak meter whose best sync score is exactly the T threshold, on one record only
+    items.append(Transmission("T", 13, 0, at(START, 2.45), 3.2, 20000877, offset=-1.1e3, timing=0.087))
     return Case("r2", START, items)
 
 
