@@ -17,6 +17,7 @@ BIST_START = 65536
 DRAIN = 10240
 NOISE = 4.0
 LANE_LEAD = 0.5
+BLOCK_SAMPLES = 128
 
 PREAMBLE_PAIRS = {"S": 16, "T": 28, "CA": 16, "CB": 16}
 POSTAMBLE_PAIRS = 4
@@ -36,7 +37,8 @@ COEF_VALID = 1 << 3
 
 class Transmission:
     def __init__(self, mode, channel, data, start, amplitude, serial,
-                 offset=0.0, ppm=0.0, timing=0.0, corrupt=False, invalid_code=False, stored=True, run=b""):
+                 offset=0.0, ppm=0.0, timing=0.0, corrupt=False, invalid_code=False, stored=True, run=b"",
+                 edge=False):
         generator = random.Random(serial)
         body = wmbus.link_header(0x44, "TLR", serial, 1, 7)
         if data:
@@ -55,6 +57,7 @@ class Transmission:
         self.offset = offset
         self.corrupt = corrupt
         self.stored = stored and not corrupt and not invalid_code
+        self.edge = edge
         self.meter = stimulus.Meter(mode, channel, chips, start, amplitude, offset, ppm, timing,
                                     generator.uniform(0.0, 2.0 * math.pi))
 
@@ -99,7 +102,8 @@ def r2():
     items.append(Transmission("T", 28, 0, at(START, 2.25), 400, 20000005, offset=50e3))
 
     # weak meter whose best sync score is exactly the T threshold, on one record only
-    items.append(Transmission("T", 13, 0, at(START, 2.45), 3.2, 20000877, offset=-1.1e3, timing=0.087))
+    items.append(Transmission("T", 13, 0, at(START, 2.45), 3.2, 20000877, offset=-1.1e3, timing=0.087,
+                              edge=True))
     return Case("r2", START, items)
 
 
@@ -203,6 +207,21 @@ def match(case, frames, transmissions):
     return problems
 
 
+def edge_flags(case, flags):
+    """An edge meter must raise exactly one flag, whose score is the threshold of its mode."""
+    problems = []
+    for item in case.transmissions:
+        if not item.edge:
+            continue
+        begin, end = item.meter.sample_range()
+        scores = [flag["score"] for flag in flags
+                  if flag["channel"] == item.channel and begin // BLOCK_SAMPLES <= flag["time"] <= end // BLOCK_SAMPLES]
+        if scores != [THRESHOLDS[item.mode]]:
+            problems.append("%s: %s meter on channel %d raises flags of scores %s, not one at the threshold %d"
+                            % (case.name, item.mode, item.channel, scores, THRESHOLDS[item.mode]))
+    return problems
+
+
 def write_lines(path, lines):
     with open(path, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
@@ -214,6 +233,7 @@ def generate(name, out, taps, keep_misses=False):
     values, scale = samples(case)
     result = run_chain(case, values, taps)
     problems = match(case, result.frames, case.transmissions)
+    problems.extend(edge_flags(case, result.flags))
     counters = {"flag_drops": result.flag_drops, "store_drops": result.store_drops,
                 "crc_errors": result.crc_errors}
     for counter in sorted(case.nonzero):

@@ -8,11 +8,12 @@ NUM_DECODERS = 4
 
 
 class Result:
-    def __init__(self, frames, flag_drops, store_drops, crc_errors):
+    def __init__(self, frames, flag_drops, store_drops, crc_errors, flags=()):
         self.frames = frames
         self.flag_drops = flag_drops
         self.store_drops = store_drops
         self.crc_errors = crc_errors
+        self.flags = list(flags)
 
 
 def receive(adc, thresholds=None, cic_shift=CIC_SHIFT_RESET, taps=None,
@@ -26,12 +27,15 @@ def receive(adc, thresholds=None, cic_shift=CIC_SHIFT_RESET, taps=None,
     pool = DecoderPool(num_decoders)
 
     frames = []
+    flags = []
     hold = 0
     for block, channels in channelize(samples, taps):
         for record in discriminator.block(block, channels, hold):
             flag = correlator.record(record, block)
+            if flag:
+                flags.append(flag)
             chip = ChipRecord(record["channel"], record["phase"], record["tc"],
                               record["s_step"], record["s_phase"], record["s"])
             frames.extend(pool.step(chip, SyncFlag(**flag) if flag else None))
         hold = pool.receiving
-    return Result(frames, pool.flag_drops, pool.store_drops, pool.crc_errors)
+    return Result(frames, pool.flag_drops, pool.store_drops, pool.crc_errors, flags)
