@@ -93,16 +93,16 @@ for number in [1, 5]:
     print(f"fill: {number}/22 {area / 1e6:.3f} mm2, {100 * area / die_area:.2f}% of the die")
 
 # metal fill
-# the router fills the core only, and leaves Metal2 at 16% and Metal3 at 20%
-# of some 800 um windows there, under the 25% that MFil.h asks. The room
+# the router fills the core only, and leaves Metal2 at 16%, Metal3 at 20% and
+# Metal4 at 23% of some 800 um windows there, under the 25% that MFil.h asks. The room
 # 0.5 um from drawn metal, 0.6 um from other fill and 1.0 um from TRANS is
 # cut by a 5 um grid of 0.6 um lanes, so that no piece is wider than 5 um
 # (MFil.a2), snapped to the 5 nm grid, since some cells draw Metal1 off it,
 # and opened to the 1.0 um minimum width (MFil.a1). Pieces with a slanted
 # edge are left out, because sizing puts their corners off the grid. Metal1 is
 # filled outside the core cells, where it was short globally, Metal2
-# everywhere but the memories, and Metal3 over the core cells only, since
-# it stands at 39% elsewhere and must stay under 60%.
+# everywhere but the memories, and Metal3 and Metal4 over the core cells only,
+# since they stand near 40% elsewhere and must stay under 60%.
 memories = memories.merged().sized(microns(1.0))
 rows = rows.merged() - memories
 outside_core = (inside - seal_keep_out - memories - rows.sized(microns(1.0))).merged()
@@ -116,18 +116,25 @@ for position in range(die.bottom, die.top, microns(5.0)):
     lanes.insert(pya.Box(die.left, position, die.right, position + microns(0.6)))
 trans = shapes_of(top, [(26, 0)], everywhere.sized(microns(1.0))).sized(microns(1.0))
 
-for number, name, region in [(8, "METAL1", outside_core), (10, "METAL2", everywhere), (30, "METAL3", rows)]:
+for number, name, region in [(8, "METAL1", outside_core), (10, "METAL2", everywhere), (30, "METAL3", rows), (50, "METAL4", rows)]:
     reach = region.sized(microns(1.0))
     metal = shapes_of(top, [(number, 0), (number, 23), (number, 24), (160, 0)], reach)
     other_fill = shapes_of(top, [(number, 22)], reach)
     room = region - metal.sized(microns(0.5)) - other_fill.sized(microns(0.6)) - trans - lanes
     room = room.snapped(microns(0.005), microns(0.005))
     pieces = (room.sized(-microns(0.5)).sized(microns(0.5)) & room).rectilinear()
+
+    # two wide bars can still meet corner to corner in a narrow neck, and the
+    # snap leaves 5 nm jogs, so every piece that a width or space check flags
+    # is dropped (MFil.a1, MFil.b)
+    flagged = pieces.width_check(microns(1.0)).polygons(1) + pieces.space_check(microns(0.42)).polygons(1)
+    dropped = pieces.interacting(flagged).count()
+    pieces = pieces.not_interacting(flagged)
     cell = layout.create_cell(f"{top.name}_{name}_FILL")
     cell.shapes(layer(number, 22)).insert(pieces)
     top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
     area = pieces.area() * dbu * dbu
-    print(f"fill: {number}/22 {area / 1e6:.3f} mm2, {100 * area / die_area:.2f}% of the die")
+    print(f"fill: {number}/22 {area / 1e6:.3f} mm2, {100 * area / die_area:.2f}% of the die, {dropped} pieces dropped")
 
 layout.write(output)
 print(f"fill: done in {time.time() - start:.0f} s, written to {output}")
