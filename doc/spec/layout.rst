@@ -132,16 +132,20 @@ other fill and 1.0 um from TRANS. A grid of 0.6 um lanes at a 5 um pitch keeps
 every piece within the 5 um maximum width (MFil.a2). The room is snapped to
 the 5 nm grid, because some cells draw Metal1 off it, and opened to the 1.0 um
 minimum width (MFil.a1). Pieces with a slanted edge are left out, since sizing
-puts their corners off the grid. Metal1 is filled outside the core cells
-and memories, over the pad ring too. Metal2 is filled everywhere but over the
-memories, because the router's fill leaves its windows inside the core at
-16% to 24%. Metal3 is filled over the core cells only, since its windows there
-stood at 20% to 24% while the whole die was at 39%. Metal4, Metal5 and the top
-metals keep the router's fill alone.
+puts their corners off the grid. Two wide bars can still meet corner to corner
+in a narrow neck, and the snap leaves jogs of 5 nm, so every piece that a width
+check at 1.0 um or a space check at 0.42 um flags is dropped (MFil.a1, MFil.b).
+Metal1 is filled outside the core cells and memories, over the pad ring too.
+Metal2 is filled everywhere but over the memories, because the router's fill
+leaves its windows inside the core at 16% to 24%. Metal3 and Metal4 are filled
+over the core cells only, since their windows there stood at 20% to 25% while
+the whole die was near 40%. Metal5 and the top metals keep the router's fill
+alone.
 
 The densities below are those of the kit's density deck (``run_drc.py
---density_only``) on ``build/pnr/tulear_rx.gds``, over the whole die of
-5.494 mm\ :sup:`2`. The last two rows are the windowed rules, in windows of
+--density_only``) on ``build/pnr/tulear_rx.gds`` of the layout before the
+outline was frozen, over its whole die of 5.494 mm\ :sup:`2` (fill-01), when
+Metal4 was not yet filled. The last two rows are the windowed rules, in windows of
 800 um at a 400 um step. Before fill, 20 windows of Metal2 and 6 of Metal3
 were under 25%, inside the core as well as at its edges.
 
