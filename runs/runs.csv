@@ -25,3 +25,6 @@ signoff-01,2026-12-21,2b6a3eb,signoff,0.709,0.00,-1.243,0,see record,1328660,who
 gds-01,2026-12-21,ea05d72,lvs,,,,,,,GDS layers through the platform's layer map: every layer and datatype matches the DEF; lvs passes 26 of 26 items
 signoff-02,2026-12-21,a8eea61,signoff partial,,,,0,,,crossings 12 of 12, slack 60 of 60 and lvs 26 of 26 pass on the layout with the shift repair, the corrected merge and the front-end fill; routing top_layer as before
 fill-01,2026-12-21,7ed0051,gds,,,,,0,,density deck and the kit's filler tables pass on the layout of ea05d72: Activ 38.10%; GatPoly 17.08%; Metal2 54.92%
+pnr-10,2026-12-21,3b37ec8,global_route,0.517,0.00,0.101,0,,1330250,frozen outline 1598.40 x 1598.94 um; first try overflowed by one track beside u_fstore3 with the column centred and again with it on its margin; Metal2 derated by 40%
+pnr-10,2026-12-21,3b37ec8,route,0.554,0.00,0.059,,0,1333708,routing from Metal2; utilization 52.18%; clk_core skew 0.163 ns; hold cells 1.81%
+signoff-03,2026-12-21,4cf54d3,signoff,0.449,0.00,0.052,0,5 rules,1333724,whole run: 25 checks pass; record failed on its stale pending row; drc fill rules; routing top_layer and mutants open
