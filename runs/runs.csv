@@ -28,3 +28,4 @@ fill-01,2026-12-21,7ed0051,gds,,,,,0,,density deck and the kit's filler tables p
 pnr-10,2026-12-21,3b37ec8,global_route,0.517,0.00,0.101,0,,1330250,frozen outline 1598.40 x 1598.94 um; first try overflowed by one track beside u_fstore3 with the column centred and again with it on its margin; Metal2 derated by 40%
 pnr-10,2026-12-21,3b37ec8,route,0.554,0.00,0.059,,0,1333708,routing from Metal2; utilization 52.18%; clk_core skew 0.163 ns; hold cells 1.81%
 signoff-03,2026-12-21,4cf54d3,signoff,0.449,0.00,0.052,0,5 rules,1333724,whole run: 25 checks pass; record failed on its stale pending row; drc fill rules; routing top_layer and mutants open
+signoff-04,2026-12-21,370d1e2,signoff partial,,,,,0,,lock design bench coverage gatesim and drc pass apart from the stale drc pending row; mutants 25 of 30

@@ -10,66 +10,83 @@ that reads them over SPI. The chip is one flat level, `tulear_rx`, with its 60
 pads, about 39,000 standard cells and ten single-port SRAMs, on three
 asynchronous clocks (core 140 MHz, ADC 51.2 MHz, SPI 12.5 MHz).
 
-<img src="runs/pnr-08.png" width="320" alt="tulear_rx routed (pnr-08)">
+<img src="runs/pnr-10.png" width="320" alt="tulear_rx routed (pnr-10)">
 
-*Routed layout of run pnr-08: SRAMs along the north, east and south edges, the
-history pair facing across its channel in the south-east, the front-end region
-along the west edge, and the pad ring.*
+*Routed layout of run pnr-10: SRAMs along the north, east and south edges, the
+history pair facing across its channel in the south-east, the frame-store
+column above it on the east edge, the front-end region along the west edge,
+and the pad ring.*
 
 ## Status
 
-The design is not signed off. It has been taken from RTL through routing to a
-merged GDS, one whole sign-off run (signoff-01) has been made on it, and the
-checks that failed there for reasons of the flow were run again on the
-corrected layout (signoff-02). The runs and their commits: pnr-07 at
-`fa7ed45`, pnr-09 at `d6ddf2d`, signoff-01 at `2b6a3eb`, signoff-02 at
-`a8eea61`; `runs/runs.csv` lists every run. The
-figures come from the commits and runs named in the table; the run records in
-`runs/` give the report lines. The RTL is frozen at commit `f7fd5b3`.
+The design is not signed off. The last whole sign-off run, signoff-03 on
+commit `4cf54d3`, passed 25 checks and left the mutants bar, the routing
+check's top layer (a fault of the check, see below) and five metal-fill DRC
+rules open. The fill was corrected in commit `9e79ceb`, and signoff-04 on
+commit `370d1e2` ran DRC and the function checks again on the corrected fill
+and the test cases that catch two more mutants: DRC is clean. The
+figures below come from the runs named in the table; the run records in
+`runs/` give the report lines, `runs/runs.csv` lists every run, and
+`runs/signoff.csv` holds the figures that the sign-off command recorded in
+signoff-03. The RTL is frozen at commit `f7fd5b3`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-01 (bench `workload`) |
-| channel output to sync flag, cycles | at most 20, constant | 18, spread 0 | signoff-01 (bench `workload`) |
-| standard cells (buffers and ties aside) | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 | signoff-01 |
-| clk_core setup slack after placement, slow corner, scan in | -0.36 ns or better | +0.546 ns | pnr-07 |
-| setup slack, every mode and corner, extracted | met | +0.709 ns worst (func, slow) | signoff-01 |
-| hold slack, every mode and corner, extracted | met | met in every mode and corner, +0.059 ns worst (shift, fast, pnr-09); -1.243 ns in shift before that fix | signoff-02, pnr-09, signoff-01 |
-| skew within a domain, SRAM clock pins included | 0.6 ns | 0.180 ns (clk_core, slow) | pnr-09 |
-| clk_core insertion from its pad | 3.5 ns | 1.858 ns (slow) | pnr-09 |
-| hold buffers | under 8% of standard-cell area | 1.82% | pnr-09 |
-| utilization | 52% | 49.83% | signoff-01 |
-| static IR drop | 3% per rail | 0.67% | signoff-01 |
-| DC current density | within the technology LEF | 0.785 of the limit at worst | signoff-01 (`em_check`) |
-| signals on Metal1 to Metal5 | only | routing wires on Metal1 to Metal5; port pins on the bond pads | signoff-01 |
-| scan chains | four, in placement order, within 1%, lockup latches | 1,499 to 1,502 flops, one lockup latch in two chains; shift simulation passes | pnr-09, signoff-01 |
-| equivalence, final netlist | proved | proved against the synthesized netlist; against the RTL all but 454 of 20,125 points proved, those on 20,000 random cycles | signoff-01 |
-| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator, the four-state simulator and gate-level simulation | signoff-01 |
-| coverage, lines and branches | 90% | 99.1% and 98.6% | signoff-01 |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 | signoff-01 |
-| LVS | clean | 26 of 26 on the corrected, filled GDS (16 of 26 failed on the misnumbered GDS of signoff-01) | signoff-02 |
-| DRC | clean | 43 of 45 items failed on the misnumbered GDS; on the corrected GDS the density rules pass and fill-rule markers, 2 M1.e and the bond pads' Pad.fR remain, with one extra deck unfinished | signoff-01, signoff-02, fill-01 |
+| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-03 (bench `workload`) |
+| channel output to sync flag, cycles | at most 20, constant | 18, spread 0 | signoff-03 (bench `workload`) |
+| standard cells (buffers and ties aside) | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 | signoff-03 |
+| clk_core setup slack after placement, slow corner, scan in | -0.36 ns or better | +0.330 ns | pnr-10 |
+| setup slack, every mode and corner, extracted | met | +0.449 ns worst (func and bist, slow) | signoff-03 |
+| hold slack, every mode and corner, extracted | met | +0.052 ns worst (func and bist, fast) | signoff-03 |
+| skew within a domain, SRAM clock pins included | 0.6 ns | 0.163 ns (clk_core, slow) | signoff-03 (`clock_report`) |
+| clk_core insertion from its pad | 3.5 ns | 1.820 ns (slow) | signoff-03 (`clock_report`) |
+| hold buffers | under 8% of standard-cell area | 1.81% | signoff-03 (`clock_report`) |
+| utilization | 52% | 52.18% | signoff-03 (`utilization`) |
+| power, workload | none set | 66.5 mW | signoff-03 |
+| static IR drop | 3% per rail | 0.47% | signoff-03 |
+| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-03 (`em_check`) |
+| signals on Metal1 to Metal5 | only | routing wires on Metal2 to Metal5; port pins on the bond pads | signoff-03 |
+| scan chains | four, in placement order, within 1%, lockup latches | 1,500 to 1,502 flops, one lockup latch in two chains; shift simulation passes | signoff-03 |
+| equivalence, final netlist | proved | proved against the synthesized netlist; against the RTL all but 455 of 20,125 points proved, those on 20,000 random cycles | signoff-03 |
+| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator, the four-state simulator and gate-level simulation | signoff-04 |
+| coverage, lines and branches | 90% | 99.1% and 98.6% | signoff-04 |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | signoff-04 |
+| LVS | clean | 26 of 26 | signoff-03 |
+| DRC | clean | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-04 |
 
 Closed: the specification, interface manual and review table; the reference
 model and its generated cases; the full RTL, frozen; the self-checking
 testbench with coverage in CI; the constraints of the three modes and the
-sign-off configuration; the flow from synthesis to the merged GDS with scan,
-clock trees, routing, fill and seal ring; the project's own checks (four-state
+sign-off configuration; the flow from synthesis to the filled GDS with scan,
+clock trees, routing, fill and seal ring; timing, LVS, IR drop and the other
+layout checks of the sign-off command; the project's own checks (four-state
 reset, scan shift, clock report, current density, utilization, pad list);
-`NUM_DECODERS` from the cell count.
+`NUM_DECODERS` from the cell count; the outline at 52% utilization.
 
-Open, with each item and its figure in `signoff/pending`: DRC on the corrected
-GDS, the mutants bar on all modules, the routing check's count of the bond-pad
-port pins, utilization below 52%, and the recorded figures of a passing run.
+Open, with each item and its figure in `signoff/pending`: the mutants bar on
+all modules (25 of 30 caught, 26 needed, with five survivors that change
+nothing the pads show) and the routing check's top layer.
+
+The routing check counts the 34 signal ports, whose pins lie on the bond pads
+in TopMetal2 as a pad requires, as routing above Metal5. Its pending row
+starts with `tool:`. The routing-layer count of the project's floorplan check
+(`scripts/check_floorplan.tcl`) stands in for it: on the routed DEF of
+signoff-03 it finds 48,758 routed nets and none with wires off Metal1 to Metal5.
+The same script's chain trace is meant for the placed DEF and fails on the
+routed one, since it does not follow the hold buffers that routing adds on the
+scan inputs; the scan shift simulation of the final netlist covers the chains
+there.
 
 ## Outline at RTL freeze
 
-The core is 1,632.96 um square and the die 2,344 um square (die area
-5,494,336 um2). At 52% the routed standard-cell area (765,735 um2) and the
-macros (562,909 um2) would need a core of 1,598 um, but the south row of macros
-(`u_chstate` and `u_hist_lo`, 784.48 um each with their gaps) holds the core at
-1,632.96 um, so utilization is 49.83%. The derivation is in the specification's
-floorplan section.
+The core is 1,598.40 by 1,598.94 um (3,330 sites by 423 rows) and the die
+2,310 um square (die area 5,336,100 um2). At 52% the routed standard-cell area
+at RTL freeze (765,735 um2) and the macros (562,909 um2) need 2,555,085 um2 of
+core, and this is the nearest outline of whole sites and rows at or above it.
+The outline stands in `flow/settings.tcl`. It was first given as 1,632.96 um
+square, held there by a floor that counted three gaps in the south row of
+macros where one is needed, and was corrected in pnr-10. The derivation is in
+the specification's floorplan section.
 
 ## Layout of the repository
 
