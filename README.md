@@ -119,6 +119,19 @@ and each stage by name, `make equivalence`, `make clock-report`,
 `make test-checks` (each project check refusing its bad input). Build results go
 to `build/`, which may be a link to a cache folder.
 
+The project's own checks cover the targets that the sign-off command does not
+measure:
+
+| check | target | holds |
+|---|---|---|
+| `make xcheck` | no control output unknown after reset | four-state simulation of the RTL |
+| `make scan-shift` | four working chains | shift patterns through every chain of the final netlist at 25 MHz |
+| `make clock-report` | skew 0.6 ns, clk_core insertion 3.5 ns, hold cells under 8% | each domain at slow and fast, SRAM clock pins included |
+| `make em-check` | DC current density | every supply segment and cut against the technology LEF |
+| `make utilization` | 52% | cells and macros over the core, within half a point |
+| `make pad-list` | pad ring as planned | every pad, its edge, order and bond pad |
+| `make check-floorplan` | floorplan and scan targets | the placed DEF, as the specification's floorplan section lists |
+
 The project needs the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`, the
 OpenROAD flow scripts' IHP platform at `$FLOW_HOME`, Verilator, OpenROAD,
 KLayout, the tools listed in `tools/README.rst`, and the installed `signoff`
