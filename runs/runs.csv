@@ -29,3 +29,4 @@ pnr-10,2026-12-21,3b37ec8,global_route,0.517,0.00,0.101,0,,1330250,frozen outlin
 pnr-10,2026-12-21,3b37ec8,route,0.554,0.00,0.059,,0,1333708,routing from Metal2; utilization 52.18%; clk_core skew 0.163 ns; hold cells 1.81%
 signoff-03,2026-12-21,4cf54d3,signoff,0.449,0.00,0.052,0,5 rules,1333724,whole run: 25 checks pass; record failed on its stale pending row; drc fill rules; routing top_layer and mutants open
 signoff-04,2026-12-21,370d1e2,signoff partial,,,,,0,,lock design bench coverage gatesim and drc pass apart from the stale drc pending row; mutants 25 of 30
+signoff-05,2026-12-21,aa2d75c,signoff,0.449,0.00,0.052,0,0,1333724,whole run: 27 checks pass; open only mutants (25 of 30) and routing top_layer (tool); drc clean; project checks pass

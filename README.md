@@ -19,40 +19,39 @@ and the pad ring.*
 
 ## Status
 
-The design is not signed off. The last whole sign-off run, signoff-03 on
-commit `4cf54d3`, passed 25 checks and left the mutants bar, the routing
-check's top layer (a fault of the check, see below) and five metal-fill DRC
-rules open. The fill was corrected in commit `9e79ceb`, and signoff-04 on
-commit `370d1e2` ran DRC and the function checks again on the corrected fill
-and the test cases that catch two more mutants: DRC is clean. The
-figures below come from the runs named in the table; the run records in
-`runs/` give the report lines, `runs/runs.csv` lists every run, and
-`runs/signoff.csv` holds the figures that the sign-off command recorded in
-signoff-03. The RTL is frozen at commit `f7fd5b3`.
+The design is not signed off. The last whole sign-off run, signoff-05 on
+commit `aa2d75c`, ends SIGNOFF OPEN: 27 checks pass, DRC and LVS among them,
+and only the two pending items stay open, the mutants bar and the routing
+check's top layer (a fault of the check, see below). Its figures equal those
+of signoff-03 on commit `4cf54d3`, and the design, constraints and flow have
+not changed since commit `370d1e2`. The figures below come from signoff-05;
+the run records in `runs/` give the report lines, `runs/runs.csv` lists every
+run, and `runs/signoff.csv` holds the figures that the sign-off command
+recorded, unchanged from signoff-03 to signoff-05. The RTL is frozen at commit `f7fd5b3`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-03 (bench `workload`) |
-| channel output to sync flag, cycles | at most 20, constant | 18, spread 0 | signoff-03 (bench `workload`) |
-| standard cells (buffers and ties aside) | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 | signoff-03 |
+| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-05 (bench `workload`) |
+| channel output to sync flag, cycles | at most 20, constant | 18, spread 0 | signoff-05 (bench `workload`) |
+| standard cells (buffers and ties aside) | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 | signoff-05 |
 | clk_core setup slack after placement, slow corner, scan in | -0.36 ns or better | +0.330 ns | pnr-10 |
-| setup slack, every mode and corner, extracted | met | +0.449 ns worst (func and bist, slow) | signoff-03 |
-| hold slack, every mode and corner, extracted | met | +0.052 ns worst (func and bist, fast) | signoff-03 |
-| skew within a domain, SRAM clock pins included | 0.6 ns | 0.163 ns (clk_core, slow) | signoff-03 (`clock_report`) |
-| clk_core insertion from its pad | 3.5 ns | 1.820 ns (slow) | signoff-03 (`clock_report`) |
-| hold buffers | under 8% of standard-cell area | 1.81% | signoff-03 (`clock_report`) |
-| utilization | 52% | 52.18% | signoff-03 (`utilization`) |
-| power, workload | none set | 66.5 mW | signoff-03 |
-| static IR drop | 3% per rail | 0.47% | signoff-03 |
-| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-03 (`em_check`) |
-| signals on Metal1 to Metal5 | only | routing wires on Metal2 to Metal5; port pins on the bond pads | signoff-03 |
-| scan chains | four, in placement order, within 1%, lockup latches | 1,500 to 1,502 flops, one lockup latch in two chains; shift simulation passes | signoff-03 |
-| equivalence, final netlist | proved | proved against the synthesized netlist; against the RTL all but 455 of 20,125 points proved, those on 20,000 random cycles | signoff-03 |
-| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator, the four-state simulator and gate-level simulation | signoff-04 |
-| coverage, lines and branches | 90% | 99.1% and 98.6% | signoff-04 |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | signoff-04 |
-| LVS | clean | 26 of 26 | signoff-03 |
-| DRC | clean | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-04 |
+| setup slack, every mode and corner, extracted | met | +0.449 ns worst (func and bist, slow) | signoff-05 |
+| hold slack, every mode and corner, extracted | met | +0.052 ns worst (func and bist, fast) | signoff-05 |
+| skew within a domain, SRAM clock pins included | 0.6 ns | 0.163 ns (clk_core, slow) | signoff-05 (`clock_report`) |
+| clk_core insertion from its pad | 3.5 ns | 1.820 ns (slow) | signoff-05 (`clock_report`) |
+| hold buffers | under 8% of standard-cell area | 1.81% | signoff-05 (`clock_report`) |
+| utilization | 52% | 52.18% | signoff-05 (`utilization`) |
+| power, workload | none set | 66.5 mW | signoff-05 |
+| static IR drop | 3% per rail | 0.47% | signoff-05 |
+| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-05 (`em_check`) |
+| signals on Metal1 to Metal5 | only | routing wires on Metal2 to Metal5; port pins on the bond pads | signoff-05 |
+| scan chains | four, in placement order, within 1%, lockup latches | 1,500 to 1,502 flops, one lockup latch in two chains; shift simulation passes | signoff-05 |
+| equivalence, final netlist | proved | proved against the synthesized netlist; against the RTL all but 455 of 20,125 points proved, those on 20,000 random cycles | signoff-05 |
+| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator, the four-state simulator and gate-level simulation | signoff-05 |
+| coverage, lines and branches | 90% | 99.1% and 98.6% | signoff-05 |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | signoff-05 |
+| LVS | clean | 26 of 26 | signoff-05 |
+| DRC | clean | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-05 |
 
 Closed: the specification, interface manual and review table; the reference
 model and its generated cases; the full RTL, frozen; the self-checking
@@ -71,7 +70,7 @@ The routing check counts the 34 signal ports, whose pins lie on the bond pads
 in TopMetal2 as a pad requires, as routing above Metal5. Its pending row
 starts with `tool:`. The routing-layer count of the project's floorplan check
 (`scripts/check_floorplan.tcl`) stands in for it: on the routed DEF of
-signoff-03 it finds 48,758 routed nets and none with wires off Metal1 to Metal5.
+signoff-05 it finds 48,758 routed nets and none with wires off Metal1 to Metal5.
 The same script's chain trace is meant for the placed DEF and fails on the
 routed one, since it does not follow the hold buffers that routing adds on the
 scan inputs; the scan shift simulation of the final netlist covers the chains
