@@ -104,3 +104,9 @@ max = 20
 [[goal]]
 figure = "bench_sync_latency_spread_cycles"
 max = 0
+
+# outline fixed at RTL freeze: a die of 2,310 um square around the core at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5336000
+max = 5336200
