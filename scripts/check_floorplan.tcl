@@ -5,6 +5,7 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_def $::env(CHECK_DEF)
+read_liberty [lindex $slow_libs 0]
 
 set faults 0
 proc fault {text} {
@@ -294,28 +295,57 @@ foreach inst $cells {
     }
 }
 
-# the next scan input on a net, through buffers and inverters
+# input, output and inversion of a buffer, delay cell or inverter, from its function in the library
+proc repeater {master} {
+    global repeaters
+    if {![info exists repeaters($master)]} {
+        set repeaters($master) {}
+        set cell [sta::find_liberty_cell $master]
+        if {$cell ne "" && $cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+            set input ""
+            set output ""
+            foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+                if {[$mterm getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                switch [$mterm getIoType] {
+                    INPUT {set input [$mterm getName]}
+                    OUTPUT {set output [$mterm getName]}
+                }
+            }
+            if {$input ne "" && $output ne ""} {
+                set repeaters($master) [list $input $output [$cell is_inverter]]
+            }
+        }
+    }
+    return $repeaters($master)
+}
+
+# the next scan input on a net, through repeaters, with the inverters and all
+# repeaters passed on the way
 proc next_stage {net} {
     global scan_masters lockup_master
     set found {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
+    set queue [list $net 0 0]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net inverters passed]
         foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SCD" && $master in $scan_masters} {
-                lappend found $iterm
-            } elseif {$pin eq "D" && $master eq $lockup_master} {
-                lappend found $iterm
-            } elseif {$pin eq "c2p" && [string match u_pad_scan_out* [$inst getName]]} {
-                lappend found $iterm
-            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $master]} {
-                set out [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            if {($pin eq "SCD" && $master in $scan_masters) || ($pin eq "D" && $master eq $lockup_master)
+                    || ($pin eq "c2p" && [string match u_pad_scan_out* [$inst getName]])} {
+                lappend found [list $iterm $inverters $passed]
+                continue
+            }
+            lassign [repeater $master] input output inverting
+            if {$input ne "" && $pin eq $input} {
+                set out [[$inst findITerm $output] getNet]
                 if {$out ne "NULL"} {
-                    lappend nets $out
+                    lappend queue $out [expr {$inverters + $inverting}] [expr {$passed + 1}]
                 }
             }
         }
@@ -323,63 +353,203 @@ proc next_stage {net} {
     return $found
 }
 
+# a synchronizer's second stage: the flop whose data input the first stage drives
+proc drives_data {first second} {
+    set queue [list [[$first findITerm Q] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $second && [[$iterm getMTerm] getName] eq "D"} {
+                return 1
+            }
+            lassign [repeater [[$inst getMaster] getName]] input output
+            if {$input ne "" && [[$iterm getMTerm] getName] eq $input && [[$inst findITerm $output] getNet] ne "NULL"} {
+                lappend queue [[$inst findITerm $output] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+# whether a flop at b may follow one at a in the serpentine of the stitch, with
+# both allowed to have moved by the slack since then
+proc follows {a b} {
+    global scan_strip order_slack
+    lassign $a ax ay
+    lassign $b bx by
+    set from [expr {int(floor(($ax - $order_slack) / $scan_strip))}]
+    set to [expr {int(floor(($bx + $order_slack) / $scan_strip))}]
+    if {$to != $from} {
+        return [expr {$to > $from}]
+    }
+    if {$from % 2 == 0} {
+        return [expr {$by <= $ay + $order_slack}]
+    }
+    return [expr {$by >= $ay - $order_slack}]
+}
+
+# legalization, the clock tree and repair move flops from the places that the
+# stitch sorted, all but a few by less than 15 um, so a step back within half a
+# strip is not counted
+set order_slack [expr {$scan_strip / 2}]
+
 set lengths {}
+set traced {}
 set seen 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[[pad_instance "scan_in\[$chain\]"] findITerm p2c] getNet]
     set length 0
     set changes 0
     set latches 0
+    set repeaters_passed 0
+    set inverters 0
     set domain ""
-    set latch_pending 0
+    set latch ""
     set last ""
     set end ""
+    set visited {}
+    set flops {}
     while {$net ne "NULL"} {
         set next [next_stage $net]
+        set after [expr {$latch ne "" ? [$latch getName] : $last eq "" ? "its input" : [$last getName]}]
         if {[llength $next] != 1} {
-            fault "chain $chain forks or breaks after [expr {$last eq "" ? "its input" : $last}] ([llength $next] scan loads)"
+            fault "chain $chain forks or breaks after $after ([llength $next] scan loads)"
             break
         }
-        set iterm [lindex $next 0]
+        lassign [lindex $next 0] iterm inverted passed
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        incr repeaters_passed $passed
+        incr inverters $inverted
+        if {$inverted % 2 != 0} {
+            fault "chain $chain arrives inverted at [$inst getName] after $after"
+        }
+        if {[dict exists $visited $inst]} {
+            fault "chain $chain loops back to [$inst getName]"
+            break
+        }
+        dict set visited $inst 1
+        set second [expr {$last ne "" && $latch eq "" && [string match $sync_first_pattern [$last getName]]}]
+        if {$second && ![string match sg13g2_IOPad* $master] && ($master eq $lockup_master || ![drives_data $last $inst])} {
+            fault "chain $chain follows the synchronizer stage [$last getName] with [$inst getName], not its second stage"
+        }
+
         if {$master eq $lockup_master} {
             incr latches
-            set latch_pending 1
-            set net [[$inst findITerm Q] getNet]
-            continue
-        }
-        if {![string match sg13g2_IOPad* $master]} {
-            set this [lindex [clock_source [$inst findITerm CLK]] 0]
-            if {$domain ne "" && $this ne $domain} {
-                incr changes
-                if {!$latch_pending} {
-                    fault "chain $chain changes from $domain to $this at [$inst getName] without a lockup latch"
-                }
-            } elseif {$latch_pending} {
-                fault "chain $chain has a lockup latch before [$inst getName] without a change of domain"
+            if {$latch ne "" || $last eq ""} {
+                fault "chain $chain has a lockup latch [$inst getName] after $after"
+            } elseif {[clock_source [$inst findITerm GATE_N]] ne [clock_source [$last findITerm CLK]]} {
+                fault "lockup latch [$inst getName] is not gated by the clock of [$last getName]"
             }
-            set latch_pending 0
-            set domain $this
-            set last [$inst getName]
-            incr length
+            set reset [[$inst findITerm RESET_B] getNet]
+            set tie [expr {$reset eq "NULL" ? {} : [driver_of $reset]}]
+            if {[lindex $tie 0] ne "pin" || [[[[lindex $tie 1] getInst] getMaster] getName] ne $tie_high_master} {
+                fault "lockup latch [$inst getName] has RESET_B not tied high"
+            }
+            set latch $inst
             set net [[$inst findITerm Q] getNet]
             continue
         }
-        set end [$inst getName]
-        break
+
+        if {[string match sg13g2_IOPad* $master]} {
+            if {$latch ne ""} {
+                fault "chain $chain has the lockup latch [$latch getName] without a change of domain before its scan output"
+            }
+            set end [$inst getName]
+            break
+        }
+
+        lassign [clock_source [$inst findITerm CLK]] this falling
+        if {$domain ne "" && $this ne $domain} {
+            incr changes
+            if {$latch eq ""} {
+                fault "chain $chain changes from $domain to $this at [$inst getName] without a lockup latch"
+            }
+        } elseif {$latch ne ""} {
+            fault "chain $chain has a lockup latch before [$inst getName] without a change of domain"
+        }
+        lappend flops [list $inst $this $falling [expr {$domain ne "" && $this ne $domain}] $second [centre $inst]]
+        set latch ""
+        set domain $this
+        set last $inst
+        incr length
+        set net [[$inst findITerm Q] getNet]
     }
     if {$end ne [[pad_instance "scan_out\[$chain\]"] getName]} {
         fault "chain $chain does not end on scan_out\[$chain\]"
     }
-    if {$changes > 2} {
+    if {$changes > 1} {
         fault "chain $chain changes clock domain $changes times"
     }
-    if {[string match $sync_first_pattern $last]} {
-        fault "chain $chain ends on the synchronizer stage $last"
+    if {$last ne "" && [string match $sync_first_pattern [$last getName]]} {
+        fault "chain $chain ends on the synchronizer stage [$last getName]"
     }
-    puts "chain $chain: $length flops, $changes domain changes, $latches lockup latches"
+
+    # placement order: falling-edge flops lead their domain's piece, and every
+    # run of one domain and edge follows the serpentine of the stitch, except
+    # that the piece after a change of domain may go backward
+    set runs {}
+    set run {}
+    set key ""
+    set rising ""
+    foreach flop $flops {
+        lassign $flop inst this falling changed second place
+        if {$changed} {
+            set rising ""
+        }
+        if {$falling && $rising ne ""} {
+            fault "chain $chain takes the falling-edge flop [$inst getName] after the rising-edge flop $rising"
+        } elseif {!$falling && $rising eq ""} {
+            set rising [$inst getName]
+        }
+        if {"$this $falling" ne $key} {
+            if {[llength $run] > 0} {
+                lappend runs $run
+            }
+            set run [list $changed]
+            set key "$this $falling"
+        }
+        if {!$second} {
+            lappend run [list [$inst getName] $place]
+        }
+    }
+    if {[llength $run] > 0} {
+        lappend runs $run
+    }
+    set back_steps 0
+    foreach run $runs {
+        set steps [lrange $run 1 end]
+        set forward {}
+        set backward {}
+        for {set index 1} {$index < [llength $steps]} {incr index} {
+            lassign [lindex $steps [expr {$index - 1}]] from from_place
+            lassign [lindex $steps $index] to to_place
+            if {![follows $from_place $to_place]} {
+                lappend forward "$to after $from"
+            }
+            if {![follows $to_place $from_place]} {
+                lappend backward "$to after $from"
+            }
+        }
+        set wrong $forward
+        if {[lindex $run 0] && [llength $backward] < [llength $forward]} {
+            set wrong $backward
+        }
+        foreach step [lrange $wrong 0 4] {
+            fault "chain $chain leaves placement order at $step"
+        }
+        incr back_steps [llength $wrong]
+    }
+
+    puts "chain $chain: $length flops, $changes domain changes, $latches lockup latches, $repeaters_passed repeaters\
+        ($inverters inverting), [llength $runs] runs in placement order with $back_steps steps back"
     lappend lengths $length
+    set names {}
+    foreach flop $flops {
+        lappend names [[lindex $flop 0] getName]
+    }
+    lappend traced $names
     incr seen $length
 }
 if {$seen != $scan_total} {
@@ -389,6 +559,48 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 if {$longest == 0 || ($longest - $shortest) > 0.01 * $longest} {
     fault "chains of $shortest to $longest flops are not balanced within 1%"
+}
+
+# the chains against the order that the stitch wrote, where it is given
+if {![info exists ::env(CHECK_SCAN_ORDER)]} {
+    puts "scan order: no stitch order given, placement order only"
+} elseif {![file readable $::env(CHECK_SCAN_ORDER)]} {
+    fault "cannot read the stitch order $::env(CHECK_SCAN_ORDER)"
+} else {
+    set recorded {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        dict set recorded $chain {}
+    }
+    set unparsed 0
+    set channel [open $::env(CHECK_SCAN_ORDER)]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\d+) (\d+) \S+ (\S+)$} $line -> chain index name] || ![dict exists $recorded $chain]
+                || $index != [llength [dict get $recorded $chain]]} {
+            if {$unparsed == 0} {
+                fault "stitch order line not understood: $line"
+            }
+            incr unparsed
+            continue
+        }
+        dict lappend recorded $chain $name
+    }
+    close $channel
+    set differ 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set wanted [dict get $recorded $chain]
+        set names [lindex $traced $chain]
+        set index 0
+        while {$index < [llength $wanted] && $index < [llength $names] && [lindex $wanted $index] eq [lindex $names $index]} {
+            incr index
+        }
+        if {$index < [llength $wanted] || $index < [llength $names]} {
+            fault "chain $chain holds [lindex $names $index] at position $index, where the stitch put [lindex $wanted $index]"
+            incr differ
+        }
+    }
+    if {$unparsed == 0 && $differ == 0} {
+        puts "scan order: every chain as the stitch wrote it"
+    }
 }
 
 # scan_en through a buffer tree to every scan flop
