@@ -20,7 +20,7 @@ FLOW_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef 
 PNR_THREADS ?= 8
 export PNR_DIR PNR_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_HOOKS LIB_SLOW LIB_FAST
 
-.PHONY: $(subst _,-,$(PNR_STAGES)) check-floorplan test-flow pictures clock-report gds FORCE
+.PHONY: $(subst _,-,$(PNR_STAGES)) check-floorplan check-chains test-chains test-flow pictures clock-report gds FORCE
 
 # each stage reads the one before it
 floorplan_inputs := $(FLOW_NETLIST)
@@ -76,28 +76,73 @@ $(GDS): $(FINAL_DEF) flow/gds.py flow/fill_front.py
 	mv $(basename $@).new.gds $@
 	grep -h "^gds\|^fill" $(PNR_DIR)/gds.log $(PNR_DIR)/fill_front.log
 
-# skew, insertion delay and hold cells of each clock at both corners
-clock_report = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(3) CLOCK_CORNER=$(4) CLOCK_LIBS="$(5)" CLOCK_LEFS="$(FLOW_LEFS)" \
+# skew, insertion delay, tree and hold buffers of each clock, in every mode at
+# both corners, one report per domain
+CLOCK_DIR ?= $(BUILD)/clock
+CLOCK_WORK = $(CLOCK_DIR)/work
+CLOCK_DOMAINS := clk_core clk_adc clk_spi
+CLOCK_MODES := func bist shift
+CLOCK_CORNERS := slow fast
+clock_report = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(3) CLOCK_MODE=$(4) CLOCK_CORNER=$(5) \
+	CLOCK_LIBS="$(if $(filter slow,$(5)),$(LIB_SLOW),$(LIB_FAST))" CLOCK_SECTIONS=$(6) CLOCK_LEFS="$(FLOW_LEFS)" \
 	openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/clock_report.tcl
+clock_logs = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_WORK)/$(mode)_$(corner).log))
 
 clock-report: $(ROUTED_DEF) $(ROUTED_SPEF)
-	@status=0; \
-	$(call clock_report,$(ROUTED_DEF),$(ROUTED_SPEF),constraints/func.sdc,slow,$(LIB_SLOW)) > $(PNR_DIR)/clock_slow.log 2>&1 || status=1; \
-	$(call clock_report,$(ROUTED_DEF),$(ROUTED_SPEF),constraints/func.sdc,fast,$(LIB_FAST)) > $(PNR_DIR)/clock_fast.log 2>&1 || status=1; \
-	grep -h "^clk_\|^all \|^clock report\|^error" $(PNR_DIR)/clock_slow.log $(PNR_DIR)/clock_fast.log; \
+	@rm -rf $(CLOCK_WORK); mkdir -p $(CLOCK_WORK) $(CLOCK_DIR); status=0; \
+	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	$(call clock_report,$(ROUTED_DEF),$(ROUTED_SPEF),constraints/$(mode).sdc,$(mode),$(corner),$(CLOCK_WORK)) \
+		> $(CLOCK_WORK)/$(mode)_$(corner).log 2>&1 || status=1;)) \
+	for domain in $(CLOCK_DOMAINS); do \
+		cat $(CLOCK_WORK)/$$domain.layout $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_WORK)/$$domain.$(mode).$(corner))) \
+			> $(CLOCK_DIR)/$$domain.rpt || status=1; \
+	done; \
+	grep -hi "^clk_\|^all\|^clock report\|^error" $(clock_logs) | awk '!seen[$$0]++'; \
 	exit $$status
 
+SCAN_ORDER := $(PNR_DIR)/scan_chains.txt
+CHAINS_DIR := $(BUILD)/chains
+check_floorplan = CHECK_DEF=$(1) CHECK_SCAN_ORDER=$(SCAN_ORDER) \
+	openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/check_floorplan.tcl
+
 check-floorplan: $(PNR_DIR)/place.odb
-	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/check_floorplan.tcl
+	$(call check_floorplan,$(PLACED_DEF))
+
+# the same rules on the final layout, whose chains pass through the hold buffers of routing
+check-chains: $(FINAL_DEF)
+	@mkdir -p $(CHAINS_DIR)
+	$(call check_floorplan,$(FINAL_DEF)) > $(CHAINS_DIR)/final.log 2>&1; status=$$?; \
+	grep "^chain\|^scan order\|^fail\|^floorplan check\|rror" $(CHAINS_DIR)/final.log; exit $$status
+
+# a chain without its lockup latch, two flops swapped in a chain and an inverted
+# scan input, each made from the final layout, must be refused
+test-chains: $(FINAL_DEF)
+	@mkdir -p $(CHAINS_DIR)
+	CHAIN_DEF=$(FINAL_DEF) BAD_DEF=$(CHAINS_DIR)/no_lockup.def \
+		openroad -exit -no_init -no_splash tests/chains/drop_lockup.tcl > $(CHAINS_DIR)/no_lockup_write.log 2>&1
+	$(call check_floorplan,$(CHAINS_DIR)/no_lockup.def) > $(CHAINS_DIR)/no_lockup.log 2>&1; test $$? -eq 1
+	grep -q "^fail: chain 0 changes from adc_clk to clk_core at .* without a lockup latch" $(CHAINS_DIR)/no_lockup.log
+	CHAIN_DEF=$(FINAL_DEF) CHAIN_ORDER=$(SCAN_ORDER) BAD_DEF=$(CHAINS_DIR)/swapped.def \
+		openroad -exit -no_init -no_splash tests/chains/swap_flops.tcl > $(CHAINS_DIR)/swapped_write.log 2>&1
+	$(call check_floorplan,$(CHAINS_DIR)/swapped.def) > $(CHAINS_DIR)/swapped.log 2>&1; test $$? -eq 1
+	grep -q "^fail: chain 2 leaves placement order at " $(CHAINS_DIR)/swapped.log
+	grep -q "^fail: chain 2 holds .* at position 300, where the stitch put " $(CHAINS_DIR)/swapped.log
+	! grep -q "forks or breaks\|the chains hold" $(CHAINS_DIR)/swapped.log
+	CHAIN_DEF=$(FINAL_DEF) CHAIN_ORDER=$(SCAN_ORDER) BAD_DEF=$(CHAINS_DIR)/inverted.def \
+		openroad -exit -no_init -no_splash tests/chains/invert_scan.tcl > $(CHAINS_DIR)/inverted_write.log 2>&1
+	$(call check_floorplan,$(CHAINS_DIR)/inverted.def) > $(CHAINS_DIR)/inverted.log 2>&1; test $$? -eq 1
+	grep -q "^fail: chain 3 arrives inverted at " $(CHAINS_DIR)/inverted.log
 
 # a floorplan that breaks the rules and a clock tree that is skewed must be refused
 test-flow:
 	@mkdir -p $(PNR_DIR)
 	! CHECK_DEF=tests/flow/bad_floorplan.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(PNR_DIR)/bad_floorplan.log 2>&1
 	grep -q "turned to R90" $(PNR_DIR)/bad_floorplan.log
-	! $(call clock_report,tests/flow/skewed_clock.def,,tests/flow/skewed_clock.sdc,slow,$(LIB_SLOW)) > $(PNR_DIR)/skewed_clock.log 2>&1
-	grep -q "^clk_core slow: skew .*FAIL" $(PNR_DIR)/skewed_clock.log
-	grep -q "^all slow: hold cells .*FAIL" $(PNR_DIR)/skewed_clock.log
+	@mkdir -p $(BUILD)/clock/test
+	! $(call clock_report,tests/flow/skewed_clock.def,,tests/flow/skewed_clock.sdc,func,slow,$(BUILD)/clock/test) \
+		> $(BUILD)/clock/test/skewed_clock.log 2>&1
+	grep -q "^clk_core func slow: skew .*FAIL" $(BUILD)/clock/test/skewed_clock.log
+	grep -q "^all: hold buffers .*FAIL" $(BUILD)/clock/test/skewed_clock.log
 
 pictures: $(PNR_DIR)/route.odb
 	for stage in floorplan global_place place route; do \
