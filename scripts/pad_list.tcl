@@ -13,7 +13,13 @@ foreach lef $cell_lefs {
 }
 read_def $def_file
 
-set supply_nets {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+# supply pads by cell, with the net they carry and its type and domain
+set supply_cells {
+    sg13g2_IOPadVdd {VDD supply core}
+    sg13g2_IOPadVss {VSS ground core}
+    sg13g2_IOPadIOVdd {IOVDD supply I/O}
+    sg13g2_IOPadIOVss {IOVSS ground I/O}
+}
 lassign [list [microns [[[block] getDieArea] xMin]] [microns [[[block] getDieArea] yMin]] \
     [microns [[[block] getDieArea] xMax]] [microns [[[block] getDieArea] yMax]]] die_x0 die_y0 die_x1 die_y1
 
@@ -25,16 +31,19 @@ foreach inst [[block] getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[dict exists $supply_nets $master]} {
+    if {[dict exists $supply_cells $master]} {
         set kind supply
-        set signal [dict get $supply_nets $master]
+        lassign [dict get $supply_cells $master] signal type domain
     } else {
         set kind signal
         set signal ""
+        set type ""
+        set domain I/O
         set net [[$inst findITerm pad] getNet]
         if {$net ne "NULL"} {
             foreach bterm [$net getBTerms] {
                 set signal [$bterm getName]
+                set type [string tolower [$bterm getIoType]]
             }
         }
     }
@@ -49,7 +58,7 @@ foreach inst [[block] getInsts] {
         lassign [centre $bond] bond_x bond_y
     }
     set along [expr {$edge in {west east} ? $y : $x}]
-    lappend rows [list $edge $along $name $master $kind $signal $x $y $bond_name $bond_x $bond_y]
+    lappend rows [list $edge $along $name $master $kind $signal $x $y $bond_name $bond_x $bond_y $type $domain]
 }
 
 # west and east rows run northward, north and south rows eastward
@@ -65,6 +74,25 @@ foreach edge $edges {
     }
 }
 
+proc write_table {channel table} {
+    set widths {}
+    foreach column [lindex $table 0] {
+        lappend widths 0
+    }
+    foreach fields $table {
+        set widths [lmap width $widths field $fields {expr {max($width, [string length $field])}}]
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    puts $channel $rule
+    foreach fields $table {
+        puts $channel [string trimright [join [lmap width $widths field $fields {format "%-${width}s" $field}] "  "]]
+        if {$fields eq [lindex $table 0]} {
+            puts $channel $rule
+        }
+    }
+    puts $channel $rule
+}
+
 file mkdir $out_dir
 set csv [open $out_dir/pad_list.csv w]
 puts $csv "edge,position,instance,cell,kind,signal,x_um,y_um,bond_pad,bond_x_um,bond_y_um"
@@ -76,8 +104,8 @@ foreach row $ordered {
 close $csv
 
 set rst [open $out_dir/pad_list.rst w]
-puts $rst "Pad and bonding list"
-puts $rst "===================="
+puts $rst "Pad list"
+puts $rst "========"
 puts $rst ""
 puts $rst "The list is written by ``scripts/pad_list.tcl`` from [file tail $def_file]. Coordinates are"
 puts $rst "the centres of the pad cell and of its bond pad, in um from the lower left corner"
@@ -89,22 +117,64 @@ foreach row $ordered {
     lassign $row edge along position name master kind signal x y bond_name bond_x bond_y
     lappend table [list $edge $position $name $master $kind $signal [format %.2f $x] [format %.2f $y] $bond_name [format %.2f $bond_x] [format %.2f $bond_y]]
 }
-set widths {}
-foreach column [lindex $table 0] {
-    lappend widths 0
-}
-foreach fields $table {
-    set widths [lmap width $widths field $fields {expr {max($width, [string length $field])}}]
-}
-set rule [join [lmap width $widths {string repeat = $width}] "  "]
-puts $rst $rule
-foreach fields $table {
-    puts $rst [string trimright [join [lmap width $widths field $fields {format "%-${width}s" $field}] "  "]]
-    if {$fields eq [lindex $table 0]} {
-        puts $rst $rule
+write_table $rst $table
+close $rst
+
+# package pins, counter-clockwise seen from the top with pin 1 at the top of
+# the west side. Each side bonds its edge's pads in order from its first pin.
+set pins_per_side 16
+set sides {west -decreasing south -increasing east -increasing north -decreasing}
+set bonding {}
+set open_pins {}
+set first 1
+foreach {edge direction} $sides {
+    set pads [lsort -real -index 1 $direction [lsearch -all -inline -index 0 $ordered $edge]]
+    for {set pin $first} {$pin < $first + $pins_per_side} {incr pin} {
+        set row [lindex $pads [expr {$pin - $first}]]
+        if {$row eq ""} {
+            lappend open_pins $pin
+            lappend bonding [list $pin "" "" "" "not bonded" $edge "" "" ""]
+            continue
+        }
+        lassign $row edge along position name master kind signal x y bond_name bond_x bond_y type domain
+        lappend bonding [list $pin $signal $name $master $type $edge $domain $bond_x $bond_y]
     }
+    set first [expr {$first + $pins_per_side}]
 }
-puts $rst $rule
+
+set csv [open $out_dir/bonding_list.csv w]
+puts $csv "pin,pad,instance,cell,type,edge,supply,bond_x_um,bond_y_um"
+foreach row $bonding {
+    lassign $row pin pad name master type edge domain bond_x bond_y
+    if {$bond_x ne ""} {
+        set bond_x [format %.3f $bond_x]
+        set bond_y [format %.3f $bond_y]
+    }
+    puts $csv [join [list $pin $pad $name $master $type $edge $domain $bond_x $bond_y] ,]
+}
+close $csv
+
+set rst [open $out_dir/bonding_list.rst w]
+puts $rst ".. generated by scripts/pad_list.tcl from the routed layout (make bonding-list), not edited by hand"
+puts $rst ""
+puts $rst "The package is a QFN-64. Its pins are numbered counter-clockwise seen from the"
+puts $rst "top, with the die's north edge up and pin 1 at the top of the west side, 16"
+puts $rst "pins a side. Each die edge carries 15 pads, which bond in order to the first 15"
+puts $rst "pins of their side, so the last pin of every side is not bonded (pins"
+puts $rst "[join [lrange $open_pins 0 end-1] ", "] and [lindex $open_pins end]). The four sides are then bonded alike, and pin 1 carries"
+puts $rst "a pad. Signal pads switch at the levels of the I/O supply (IOVDD and IOVSS)."
+puts $rst "Bond-pad centres are given in um from the lower left corner of the die."
+puts $rst ""
+set table [list {pin pad instance cell type edge supply "bond x (um)" "bond y (um)"}]
+foreach row $bonding {
+    lassign $row pin pad name master type edge domain bond_x bond_y
+    if {$bond_x ne ""} {
+        set bond_x [format %.2f $bond_x]
+        set bond_y [format %.2f $bond_y]
+    }
+    lappend table [list $pin $pad $name $master $type $edge $domain $bond_x $bond_y]
+}
+write_table $rst $table
 close $rst
 
 # the specification's pad ring
@@ -194,9 +264,71 @@ foreach row $rows {
     }
 }
 
+# bonding. A bond pad must stand straight out from its own cell, and a signal's
+# port must lie on that bond pad, or the pin order above is not the wiring.
+foreach row $rows {
+    lassign $row edge along name master kind signal x y bond_name bond_x bond_y
+    if {$bond_name eq ""} {
+        continue
+    }
+    set offset [expr {$edge in {west east} ? $bond_y - $y : $bond_x - $x}]
+    switch $edge {
+        west {set outward [expr {$bond_x < $x}]}
+        east {set outward [expr {$bond_x > $x}]}
+        south {set outward [expr {$bond_y < $y}]}
+        north {set outward [expr {$bond_y > $y}]}
+    }
+    if {abs($offset) > 0.5 || !$outward} {
+        fault [format "%s is not in front of %s (%.1f um along the %s edge)" $bond_name $name $offset $edge]
+    }
+    if {$kind ne "signal"} {
+        continue
+    }
+    set port [[block] findBTerm $signal]
+    if {$port eq "NULL"} {
+        continue
+    }
+    set bond [[block] findInst $bond_name]
+    if {[[$bond findITerm pad] getNet] ne [$port getNet]} {
+        fault "$bond_name is not on the net of $signal"
+    }
+    set box [$port getBBox]
+    set port_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set port_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {abs($port_x - $bond_x) > 0.5 || abs($port_y - $bond_y) > 0.5} {
+        fault [format "port %s at (%.1f, %.1f) is not on %s" $signal $port_x $port_y $bond_name]
+    }
+}
+set expected_open {}
+for {set side 1} {$side <= 4} {incr side} {
+    lappend expected_open [expr {$side * $pins_per_side}]
+}
+if {$open_pins ne $expected_open} {
+    fault "package pins {$open_pins} are not bonded, not {$expected_open}"
+}
+
+# the committed copy of the bonding list
+if {[info exists ::env(PAD_BONDING_DOC)] && $::env(PAD_BONDING_DOC) ne ""} {
+    set committed $::env(PAD_BONDING_DOC)
+    if {![file readable $committed]} {
+        fault "no bonding list in $committed"
+    } else {
+        set channel [open $committed]
+        set old [read $channel]
+        close $channel
+        set channel [open $out_dir/bonding_list.rst]
+        set new [read $channel]
+        close $channel
+        if {$old ne $new} {
+            fault "$committed differs from the bonding list of [file tail $def_file] ($out_dir/bonding_list.rst)"
+        }
+    }
+}
+
 puts "pad_list: [llength $rows] pads written to $out_dir/pad_list.csv and pad_list.rst"
+puts "pad_list: [expr {[llength $bonding] - [llength $open_pins]}] of [llength $bonding] package pins bonded, $out_dir/bonding_list.csv and bonding_list.rst"
 if {$faults > 0} {
-    puts "pad_list: FAIL, $faults differences from the specification's pad ring"
+    puts "pad_list: FAIL, $faults faults in the pad ring and its bonding"
     exit 1
 }
 puts "pad_list: PASS"
