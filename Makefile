@@ -50,10 +50,10 @@ signoff-early: $(PLACED_DEF)
 LAYOUT_DEF ?= $(shell sed -n 's/^def = "\(.*\)"/\1/p' $(SIGNOFF))
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 TECH_LEF_FLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-PROJECT_CHECKS := xcheck scan-shift clock-report em-check utilization pad-list
+PROJECT_CHECKS := xcheck scan-shift clock-report em-check utilization pad-list pad-antenna check-chains
 LAYOUT_TARGET := gds
 
-.PHONY: em-check utilization pad-list project-checks test-em test-utilization test-pads test-checks
+.PHONY: em-check utilization pad-list pad-antenna antenna-decks project-checks test-em test-utilization test-pads test-antenna test-checks
 
 em-check:
 	python3 scripts/em_check.py $(SIGNOFF_DIR) --lef $(TECH_LEF_FLOW) --def $(LAYOUT_DEF)
@@ -63,10 +63,21 @@ utilization:
 	UTILIZATION_DEF=$(LAYOUT_DEF) openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/utilization.tcl \
 		> $(BUILD)/utilization.log 2>&1; status=$$?; grep '^utilization' $(BUILD)/utilization.log; exit $$status
 
+# the pad and bonding lists, held to the committed bonding list
+PAD_DIR := $(BUILD)/pads
+pad_list = PAD_DEF=$(1) PAD_DIR=$(2) PAD_BONDING_DOC=$(3) openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/pad_list.tcl
+
 pad-list:
-	@mkdir -p $(BUILD)
-	PAD_DEF=$(LAYOUT_DEF) PAD_DIR=$(BUILD)/pads openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/pad_list.tcl \
-		> $(BUILD)/pad_list.log 2>&1; status=$$?; grep '^pad_list' $(BUILD)/pad_list.log; exit $$status
+	@mkdir -p $(PAD_DIR)
+	$(call pad_list,$(LAYOUT_DEF),$(PAD_DIR),doc/bonding_list.rst) > $(PAD_DIR)/pad_list.log 2>&1; \
+		status=$$?; grep '^pad_list' $(PAD_DIR)/pad_list.log; exit $$status
+
+.PHONY: bonding-list
+bonding-list:
+	@mkdir -p $(PAD_DIR)
+	$(call pad_list,$(LAYOUT_DEF),$(PAD_DIR),) > $(PAD_DIR)/pad_list.log 2>&1; \
+		status=$$?; grep '^pad_list' $(PAD_DIR)/pad_list.log; exit $$status
+	cp $(PAD_DIR)/bonding_list.rst doc/bonding_list.rst
 
 # every check runs, and any failure fails the whole; the scan shift runs on
 # the final netlist
@@ -96,9 +107,17 @@ test-utilization:
 	grep -q "utilization: FAIL" $(BUILD)/utilization_sparse.log
 
 test-pads: $(PLACED_DEF)
-	@mkdir -p $(BUILD)/pads_bad
-	PAD_DEF=$(PLACED_DEF) BAD_DEF=$(BUILD)/pads_bad/swapped.def openroad -exit -no_init -no_splash tests/pads/swap_adc_clk.tcl > $(BUILD)/pads_swap.log 2>&1
-	PAD_DEF=$(BUILD)/pads_bad/swapped.def PAD_DIR=$(BUILD)/pads_bad openroad -exit -no_init -no_splash scripts/pad_list.tcl > $(BUILD)/pads_bad.log 2>&1; test $$? -eq 1
-	grep -q "adc_clk is not in the middle" $(BUILD)/pads_bad.log
+	@mkdir -p $(PAD_DIR)/bad
+	PAD_DEF=$(PLACED_DEF) BAD_DEF=$(PAD_DIR)/bad/swapped.def openroad -exit -no_init -no_splash tests/pads/swap_adc_clk.tcl \
+		> $(PAD_DIR)/bad/swap_adc_clk.log 2>&1
+	$(call pad_list,$(PAD_DIR)/bad/swapped.def,$(PAD_DIR)/bad,) > $(PAD_DIR)/bad/swapped.log 2>&1; test $$? -eq 1
+	grep -q "adc_clk is not in the middle" $(PAD_DIR)/bad/swapped.log
+	PAD_DEF=$(PLACED_DEF) BAD_DEF=$(PAD_DIR)/bad/bond_swapped.def openroad -exit -no_init -no_splash tests/pads/swap_bond_pads.tcl \
+		> $(PAD_DIR)/bad/swap_bond_pads.log 2>&1
+	$(call pad_list,$(PAD_DIR)/bad/bond_swapped.def,$(PAD_DIR)/bad,doc/bonding_list.rst) > $(PAD_DIR)/bad/bond_swapped.log 2>&1; \
+		test $$? -eq 1
+	grep -q "IO_BOND_u_pad_adc_clk is not in front of u_pad_adc_clk" $(PAD_DIR)/bad/bond_swapped.log
+	grep -q "doc/bonding_list.rst differs from" $(PAD_DIR)/bad/bond_swapped.log
 
-test-checks: test-xcheck test-scan-shift test-em test-utilization test-pads
+test-checks: test-xcheck test-scan-shift test-em test-utilization test-pads test-antenna test-chains
+
