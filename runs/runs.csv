@@ -30,3 +30,4 @@ pnr-10,2026-12-21,3b37ec8,route,0.554,0.00,0.059,,0,1333708,routing from Metal2;
 signoff-03,2026-12-21,4cf54d3,signoff,0.449,0.00,0.052,0,5 rules,1333724,whole run: 25 checks pass; record failed on its stale pending row; drc fill rules; routing top_layer and mutants open
 signoff-04,2026-12-21,370d1e2,signoff partial,,,,,0,,lock design bench coverage gatesim and drc pass apart from the stale drc pending row; mutants 25 of 30
 signoff-05,2026-12-21,aa2d75c,signoff,0.449,0.00,0.052,0,0,1333724,whole run: 27 checks pass; open only mutants (25 of 30) and routing top_layer (tool); drc clean; project checks pass
+pnr-11,2026-12-21,70cbc88,route,0.524,0.00,0.069,0,0,1342237,hold margin 0.15 ns in a scratch copy: routed fast hold +0.010 ns for 360 more hold cells; not kept
