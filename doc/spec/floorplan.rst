@@ -199,6 +199,16 @@ unconnected supply     power_grid, global_place, scan_stitch, place (every suppl
 this section: utilization between 42% and 53% before the clock tree, the macro
 places, orientations and channels, no cell in a halo, the pads of every edge in
 order, the capture flops near their pads, the ``adc_frontend`` region, four
-chains traced from pad to pad with their balance, latches and domain changes,
-and signal wires on Metal1 to Metal5 only. ``make test-flow`` shows it refusing
-``tests/flow/bad_floorplan.def``, in which ``u_hist_hi`` is turned by 90 degrees.
+chains traced from pad to pad through buffers, delay cells and inverters with
+their balance, latches, domain changes, polarity and placement order, and signal
+wires on Metal1 to Metal5 only. Placement order means that every run of one
+domain and edge follows the stitch's serpentine within half a strip, and that
+each chain holds its flops in the order that the stitch recorded.
+``make test-flow`` shows it refusing ``tests/flow/bad_floorplan.def``, in which
+``u_hist_hi`` is turned by 90 degrees.
+
+``make check-chains`` runs the same script on the final DEF, whose chains pass
+through the delay cells that hold repair adds on the scan inputs.
+``make test-chains`` shows it refusing three layouts made from the final DEF by
+the scripts in ``tests/chains/``: chain 0 without its lockup latch, two flops of
+chain 2 swapped, and an inverter before a scan input of chain 3.

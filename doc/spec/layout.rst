@@ -86,6 +86,20 @@ Filler cells fill the rows before detailed routing. They are plain fillers
 Metal1 spacing rule M1.b. The detailed router must end without markers and with
 no antenna violation.
 
+The pad abstracts carry no antenna data, so neither the router nor the sign-off
+antenna check counts a gate at an output pad's ``c2p`` input. The input is two
+level-shifting inverters whose thin-oxide gates make 1.95 um2 in the kit's
+netlist. ``make pad-antenna`` gives each output pad's ``c2p`` and ``c2p_en``
+that gate area in a run-time copy of the pad LEF, reads the final DEF and
+reports the router's cumulative area ratio on every net into an output pad,
+against the ratio that the technology LEF requires. The thick-oxide gates on the
+same input are left out, so that the ratio comes out higher. ``make
+antenna-decks`` runs the kit's antenna deck on the GDS, and then a stricter
+reading of it in which a driver's diffusion protects only the metal from the
+layer that joins it upward, and lists the markers that lie on an output pad.
+A ratio over the limit would be met by an ``sg13g2_antennanp`` beside the pad
+input.
+
 The routed wires are extracted with the platform's rules into
 ``build/pnr/route.spef``. A port net only joins a pad to its bond pad by
 abutment and has no wire, yet the extraction takes the pad's large pin for wire
@@ -169,8 +183,13 @@ Clock report
 ------------
 
 ``make clock-report`` runs ``scripts/clock_report.tcl`` on the routed DEF and
-its extracted parasitics, once at the slow and once at the fast corner, each in
-a session with only that corner's Liberty loaded. It prints a PASS or FAIL line
+its extracted parasitics, in the ``func``, ``bist`` and ``shift`` modes at the
+slow and the fast corner, each in a session with only that corner's Liberty
+loaded. It writes one report for each domain (``clk_core.rpt``,
+``clk_adc.rpt`` and ``clk_spi.rpt`` in ``build/clock/``, or in the folder that
+``CLOCK_DIR`` names) with the skew, the lowest and highest insertion delay from
+the pad, the tree's buffers, clock gates and levels, and the domain's hold
+cells. It prints a PASS or FAIL line
 for each figure and exits with an error on any miss, and also when a figure
 cannot be read (a missing file, a domain without registers, a clock pin without
 an arrival or a hold cell that leads to no register).
@@ -189,7 +208,8 @@ the arrival taken for it. The pads rise and fall at different speeds (the fall
 through the ``spi_sclk`` pad is 0.58 ns slower at the slow corner), which
 changes the duty cycle that falling-edge registers see but is not skew of the
 tree, so the falling edge is left out. Hold cells are found by the names that
-timing repair gives them (``hold`` and a number), and each is counted in the
-domain of the first registers it leads to. ``make test-flow`` shows the report
+timing repair gives them (``hold`` and a number) and by the delay-cell
+masters, and each is counted in the domain of the first registers or memories
+it leads to. ``make test-flow`` shows the report
 refusing ``tests/flow/skewed_clock.def``, in which one clk_core register sits
 behind ten small buffers and two delay cells make a tenth of the cell area.
