@@ -28,6 +28,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 SIGNOFF := signoff/$(TOP).toml
 SIGNOFF_CORES ?= 4
+# --record for a run whose figures go into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci signoff signoff-function signoff-early
 
@@ -86,7 +88,7 @@ project-checks:
 
 signoff: $(LAYOUT_TARGET)
 	status=0; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
@@ -121,3 +123,4 @@ test-pads: $(PLACED_DEF)
 
 test-checks: test-xcheck test-scan-shift test-em test-utilization test-pads test-antenna test-chains
 
+include flow/handoff.mk

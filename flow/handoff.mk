@@ -1,0 +1,161 @@
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_MODES := func shift bist
+HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+# jobs side by side, each on one thread
+HANDOFF_JOBS ?= 4
+HANDOFF_THREADS ?= 1
+
+# The views that sign-off times with: the flow platform's cell Liberty and,
+# where the platform has one, its SRAM Liberty, with the kit's pads. The flow
+# reads the kit's newer cell Liberty, with which the signed-off layout reads
+# 0.261 ns of func setup slack at the slow corner instead of 0.449 ns.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+handoff_sram_lib = $(firstword $(wildcard $(PLATFORM_LIB)/RM_IHPSG13_1P_$(1)_c2_bm_bist_$(2).lib) \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(1)_c2_bm_bist_$(2).lib)
+HANDOFF_LIB_slow_1p08V_125C := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach type,$(SRAM_TYPES),$(call handoff_sram_lib,$(type),slow_1p08V_125C))
+HANDOFF_LIB_fast_1p32V_m40C := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach type,$(SRAM_TYPES),$(call handoff_sram_lib,$(type),fast_1p32V_m55C))
+HANDOFF_RC_slow_1p08V_125C := max
+HANDOFF_RC_fast_1p32V_m40C := min
+
+# sign-off's func setup slack at the slow corner and hold slack at the fast
+# one, in ns. Left empty, each is read from the last sign-off report, or else
+# from the recorded figures.
+HANDOFF_SETUP_SLACK ?=
+HANDOFF_HOLD_SLACK ?=
+HANDOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
+HANDOFF_RECORD ?= runs/signoff.csv
+
+# the layout and GDS that sign-off judges
+LAYOUT_GDS ?= $(shell sed -n 's/^gds = "\(.*\)"/\1/p' $(SIGNOFF))
+
+VIEW := $(HANDOFF_DIR)/$(TOP)
+HANDOFF_SPEFS := $(VIEW)_max.spef $(VIEW)_nom.spef $(VIEW)_min.spef
+HANDOFF_CLOCKS := $(foreach domain,clk_core clk_adc clk_spi,$(HANDOFF_DIR)/clock/$(domain).rpt)
+HANDOFF_VIEWS := $(VIEW).gds $(VIEW).v $(VIEW).pg.v $(VIEW).lef $(HANDOFF_SPEFS) \
+	$(foreach mode,$(HANDOFF_MODES),$(VIEW)_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),$(VIEW)_$(corner).lib) \
+	$(HANDOFF_DIR)/bonding_list.csv $(HANDOFF_DIR)/pad_list.csv $(HANDOFF_CLOCKS)
+
+HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
+
+# one step: its command, its log and its time
+handoff_step = @start=$$(date +%s); \
+	$(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }; \
+	echo "handoff $(1): $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_WORK)/$(1).time
+
+.PHONY: handoff handoff-views handoff-check handoff-readback test-handoff
+
+# Every view is built afresh from the final layout, which this target only
+# reads. It names none of the flow's files as a prerequisite, so that it can
+# never start a layout stage, and the clock report is told the same with -o.
+handoff:
+	@for file in $(LAYOUT_DEF) $(LAYOUT_GDS) $(FINAL_NETLIST) $(ROUTED_DEF) $(ROUTED_SPEF); do \
+		test -s $$file || { echo "handoff: error: no $$file, which make gds builds"; exit 2; }; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_WORK)
+	@date +%s > $(HANDOFF_WORK)/start
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
+	@$(MAKE) --no-print-directory handoff-check
+	@echo "handoff: $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s in all"
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(VIEW).gds:
+	cp $(LAYOUT_GDS) $@
+
+$(VIEW).v:
+	cp $(FINAL_NETLIST) $@
+
+$(VIEW).pg.v $(VIEW).lef $(HANDOFF_SPEFS) &:
+	$(call handoff_step,views,HANDOFF_DEF=$(LAYOUT_DEF) HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD) flow/handoff_views.tcl)
+
+$(VIEW)_%.sdc:
+	$(call handoff_step,sdc_$*,HANDOFF_MODE=$* HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUTPUT=$@ \
+		HANDOFF_NETLIST=$(FINAL_NETLIST) HANDOFF_LIBS="$(HANDOFF_LIB_slow_1p08V_125C)" $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(VIEW)_$(corner).lib): $(VIEW)_%.lib: $(VIEW)_func.sdc $(HANDOFF_SPEFS)
+	$(call handoff_step,liberty_$*,HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIB_$*)" \
+		HANDOFF_SPEF=$(VIEW)_$(HANDOFF_RC_$*).spef HANDOFF_SDC=$(VIEW)_func.sdc HANDOFF_NETLIST=$(FINAL_NETLIST) \
+		HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff_liberty.tcl)
+
+$(HANDOFF_DIR)/bonding_list.csv $(HANDOFF_DIR)/pad_list.csv &:
+	$(call handoff_step,pad_list,$(MAKE) --no-print-directory pad-list PNR_THREADS=$(HANDOFF_THREADS))
+	cp $(PAD_DIR)/bonding_list.csv $(PAD_DIR)/pad_list.csv $(HANDOFF_DIR)/
+
+$(HANDOFF_CLOCKS) &:
+	$(call handoff_step,clock_report,$(MAKE) --no-print-directory -o $(ROUTED_DEF) -o $(ROUTED_SPEF) clock-report \
+		CLOCK_DIR=$(HANDOFF_DIR)/clock PNR_THREADS=$(HANDOFF_THREADS))
+
+# each view read back once by the tool that would use it
+HANDOFF_TIMING := func_slow func_fast shift_slow bist_slow $(foreach mode,$(HANDOFF_MODES),$(mode)_view) bare_slow bare_fast
+HANDOFF_SESSIONS := $(HANDOFF_TIMING) $(foreach corner,$(HANDOFF_CORNERS),model_$(corner)) gds netlist
+HANDOFF_SDC_func_slow := constraints/func.sdc
+HANDOFF_SDC_func_fast := constraints/func.sdc
+HANDOFF_SDC_shift_slow := constraints/shift.sdc
+HANDOFF_SDC_bist_slow := constraints/bist.sdc
+HANDOFF_SDC_bare_slow := $(HANDOFF_WORK)/func_bare.sdc
+HANDOFF_SDC_bare_fast := $(HANDOFF_WORK)/func_bare.sdc
+HANDOFF_SDC_func_view := $(VIEW)_func.sdc
+HANDOFF_SDC_shift_view := $(VIEW)_shift.sdc
+HANDOFF_SDC_bist_view := $(VIEW)_bist.sdc
+handoff_corner = $(if $(filter %_fast,$(1)),fast_1p32V_m40C,slow_1p08V_125C)
+
+handoff_checker = HANDOFF_DIR=$(1) HANDOFF_RESULT=$(2) HANDOFF_SETUP_SLACK=$(3) HANDOFF_REPORT=$(4) HANDOFF_HOLD_SLACK=$(HANDOFF_HOLD_SLACK) \
+	HANDOFF_TOP=$(TOP) HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_VIEWS="$(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))" \
+	HANDOFF_RECORD=$(HANDOFF_RECORD) tclsh flow/handoff_check.tcl
+
+handoff-check:
+	@rm -f $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(session).log) $(HANDOFF_DIR)/readback.txt
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-readback
+	@$(call handoff_checker,$(HANDOFF_DIR),$(HANDOFF_DIR)/readback.txt,$(HANDOFF_SETUP_SLACK),$(HANDOFF_REPORT))
+
+handoff-readback: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(session).log)
+
+# the functional constraints without the driving cells and derates, which the
+# timing models leave out
+$(HANDOFF_WORK)/func_bare.sdc: $(VIEW)_func.sdc
+	grep -v -E '^(set_driving_cell|set_timing_derate|current_design) ' $< > $@
+
+$(foreach session,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(session).log): $(HANDOFF_WORK)/%.log: $(HANDOFF_SPEFS) $(HANDOFF_WORK)/func_bare.sdc
+	$(call handoff_step,$*,HANDOFF_LABEL=$* HANDOFF_SDC=$(HANDOFF_SDC_$*) \
+		HANDOFF_LIBS="$(HANDOFF_LIB_$(call handoff_corner,$*))" HANDOFF_SPEF=$(VIEW)_$(HANDOFF_RC_$(call handoff_corner,$*)).spef \
+		HANDOFF_NETLIST=$(VIEW).v HANDOFF_TOP=$(TOP) sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_timing.tcl)
+
+$(HANDOFF_WORK)/model_%.log: $(VIEW)_%.lib $(VIEW).lef $(HANDOFF_WORK)/func_bare.sdc
+	$(call handoff_step,model_$*,HANDOFF_CORNER=$* HANDOFF_MODEL=$(VIEW)_$*.lib HANDOFF_LEF=$(VIEW).lef \
+		HANDOFF_SDC=$(HANDOFF_WORK)/func_bare.sdc HANDOFF_WORK=$(HANDOFF_WORK) $(HANDOFF_OPENROAD) flow/handoff_model.tcl)
+
+$(HANDOFF_WORK)/gds.log: $(VIEW).gds
+	$(call handoff_step,gds,klayout -zz -r flow/handoff_gds.py -rd gds=$<)
+
+$(HANDOFF_WORK)/netlist.log: $(VIEW).pg.v
+	$(call handoff_step,netlist,HANDOFF_NETLIST=$< $(HANDOFF_OPENROAD) flow/handoff_netlist.tcl)
+
+# a wrong sign-off figure, a sign-off report without the figure and an empty
+# view must each fail the check
+HANDOFF_BAD := $(BUILD)/handoff_bad
+
+test-handoff:
+	@test -s $(HANDOFF_DIR)/readback.txt || { echo "test-handoff: error: no hand-off to test; run make handoff"; exit 2; }
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/empty_view/clock $(HANDOFF_BAD)/empty_view/work
+	$(call handoff_checker,$(HANDOFF_DIR),$(HANDOFF_BAD)/wrong_slack.txt,0.400,$(HANDOFF_REPORT)) \
+		> $(HANDOFF_BAD)/wrong_slack.log; test $$? -eq 1
+	grep -q "disagrees with sign-off's 0.4000 ns" $(HANDOFF_BAD)/wrong_slack.log
+	$(call handoff_checker,$(HANDOFF_DIR),$(HANDOFF_BAD)/partial_report.txt,,tests/handoff/partial_report.json) \
+		> $(HANDOFF_BAD)/partial_report.log; test $$? -eq 1
+	grep -q "cannot read setup_slack_func_slow_1p08V_125C_ns" $(HANDOFF_BAD)/partial_report.log
+	for view in $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) $(patsubst $(HANDOFF_DIR)/%,%,$(wildcard $(HANDOFF_WORK)/*.log)); do \
+		ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/empty_view/$$view; \
+	done
+	rm $(HANDOFF_BAD)/empty_view/$(TOP).lef
+	touch $(HANDOFF_BAD)/empty_view/$(TOP).lef
+	$(call handoff_checker,$(HANDOFF_BAD)/empty_view,$(HANDOFF_BAD)/empty_view.txt,,$(HANDOFF_REPORT)) \
+		> $(HANDOFF_BAD)/empty_view.log; test $$? -eq 1
+	grep -q "$(TOP).lef is empty" $(HANDOFF_BAD)/empty_view.log
