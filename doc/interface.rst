@@ -188,10 +188,20 @@ Memory BIST
 BIST is started by raising ``bist_en`` and runs while it stays high. It runs
 March C- twice on all ten memories in parallel, first with an all-zeros
 background and then with a checkerboard one. The test takes 5,125 core cycles
-(36.6 us) from the synchronized ``bist_en``. ``bist_fail`` rises at the first
-mismatch. ``bist_done`` rises when the test has ended and ``bist_fail`` is final.
-Both stay until ``bist_en`` falls. Lowering ``bist_en`` before ``bist_done``
-stops the test.
+(36.6 us) from the synchronized ``bist_en``: one cycle to start, 2,560 for each
+background (256 for each of the two single-operation elements and 512 for each
+of the four read-write ones), and four for the last read to be checked and the
+outputs to be registered. ``bist_done`` rises when the test has ended and
+``bist_fail`` is final. Both stay until ``bist_en`` falls. Lowering ``bist_en``
+before ``bist_done`` stops the test.
+
+A failing memory does not stop the test. ``bist_fail`` rises four core cycles
+after the controller issues the read that finds the first mismatch and stays
+high. ``bist_done`` rises at the same cycle as on good memories, so the pads then
+show both high until ``bist_en`` falls, and ``STATUS.bist_done`` and
+``STATUS.bist_fail`` read the same. Neither tells which memory, address or bit
+failed. After ``bist_en`` falls, the memories are cleared and ``dsp_ready`` rises
+as after a passing test.
 
 The datapath is held in reset from the start of BIST until the memories have been
 cleared after ``bist_en`` falls (256 core cycles). The start of BIST clears
@@ -233,13 +243,21 @@ After ``rst_n`` rises, the parts leave reset in this order.
    * - time after the rise of ``rst_n``
      - event
    * - 2 core cycles
-     - registers, interrupt and BIST controller run, and the clear of the memories starts
+     - registers, interrupt and BIST controller leave reset at the second rising edge of ``clk_core``, and the clear of the memories starts
    * - 2 ADC cycles
      - the front end runs, and ``STATUS.adc_running`` rises two core cycles later
    * - 200 ns
      - the first SPI transaction may start
    * - about 262 core cycles
      - memories cleared (256 cycles), datapath out of reset, ``STATUS.dsp_ready`` rises
+
+Core cycles here are counted in rising edges of ``clk_core`` after the rise of
+``rst_n``, for a rise in the low phase of ``clk_core``, well away from a rising
+edge. A rise close to a rising edge may be taken one cycle later by the reset
+synchronizer. The release shows at the pads when ``bist_en`` is held high through
+the reset. The test then cuts the clear of the memories short, and ``bist_done``
+rises at the 5,129th rising edge: two edges for the core's reset synchronizer,
+two for the ``bist_en`` synchronizer and the 5,125 cycles of the test.
 
 After ``soft_reset_dsp`` is cleared, the memories are cleared in the same way and
 ``dsp_ready`` rises about 262 core cycles later. After ``soft_reset_adc`` is
