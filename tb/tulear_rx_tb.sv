@@ -1140,11 +1140,43 @@ module tulear_rx_tb;
         expect_reg("CRC_ERRORS after clearing", CRC_ERRORS, 16'h0000);
     endtask
 
+    // The core leaves reset at the second rising edge of clk_core after rst_n, and bist_en takes two
+    // more in its synchronizer, so with bist_en high through the reset bist_done rises at the 5,129th
+    // edge. rst_n rises at a falling edge, half a period from either rising edge.
+    localparam int SYNC_TO_BIST_DONE = 5125;
+    localparam int RELEASE_TO_BIST_DONE = 2 + 2 + SYNC_TO_BIST_DONE;
+
+    task automatic check_release_count();
+        int edges;
+        rst_n = 1'b0;
+        bist_en = 1'b1;
+        wait_core(4);
+        @(negedge clk_core);
+        rst_n = 1'b1;
+        edges = 0;
+        while (bist_done !== 1'b1 && edges <= RELEASE_TO_BIST_DONE) begin
+            @(posedge clk_core);
+            @(negedge clk_core);
+            edges++;
+        end
+        if (edges != RELEASE_TO_BIST_DONE) begin
+            fail($sformatf("bist_done at rising edge %0d of clk_core after rst_n, expected %0d", edges,
+                           RELEASE_TO_BIST_DONE));
+        end
+        if (bist_fail !== 1'b0) begin
+            fail("bist_fail raised by the test from rst_n");
+        end
+        bist_en = 1'b0;
+        rst_n = 1'b0;
+        wait_core(4);
+    endtask
+
     // memory BIST at the core clock, then reception with the taps loaded again
     task automatic run_bist();
-        real bist_start_ns;
-        real bist_cycles;
+        longint start_cycle;
+        longint edges;
 
+        check_release_count();
         load_case("bist");
         release_reset();
         wait_dsp_ready();
@@ -1162,11 +1194,11 @@ module tulear_rx_tb;
         end
         wait_dsp_ready();
 
-        // whole test
+        // whole test, counted from the edge before bist_en
         @(posedge clk_core);
         #1;
         bist_en = 1'b1;
-        bist_start_ns = $realtime;
+        start_cycle = core_cycles;
         expect_status("STATUS during BIST", DSP_READY | BIST_DONE | BIST_FAIL, 16'h0000);
         expect_reg("CONTROL after the start of BIST", CONTROL, IRQ_ENABLE);
         write_reg(CONTROL, IRQ_ENABLE | COEF_VALID);
@@ -1176,11 +1208,11 @@ module tulear_rx_tb;
             #(500.0e3);
         join_any
         disable fork;
-        bist_cycles = ($realtime - bist_start_ns) / core_period;
+        edges = core_cycles - start_cycle;
         if (bist_done !== 1'b1) begin
             fail("bist_done not raised within 500 us");
-        end else if (bist_cycles < 5125.0 || bist_cycles > 5130.0) begin
-            fail($sformatf("bist_done after %0.1f core cycles", bist_cycles));
+        end else if (edges != 2 + SYNC_TO_BIST_DONE) begin
+            fail($sformatf("bist_done at core cycle %0d after bist_en, expected %0d", edges, 2 + SYNC_TO_BIST_DONE));
         end
         if (bist_fail !== 1'b0) begin
             fail("bist_fail raised");
