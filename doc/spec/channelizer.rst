@@ -272,9 +272,11 @@ Resets
 ``rst_n`` (``dsp_rst_n``) clears the capture, the MAC, both passes and the outputs.
 While it is low no sample and no tap request is taken, and no ``coef_ack`` comes, so
 a request must be sent again after the reset ends.
-The memories are cleared by the clear sequence while ``rst_n`` is held low, and the
-taps must be loaded again by the host. The free-running counter behind ``ch_tag``
-restarts at 0.
+The delay line and the FFT buffer are cleared by the clear sequence while ``rst_n``
+is held low. The coefficient memory is not, so the taps and ``taps_valid`` survive
+a datapath soft reset. After a chip reset or BIST the host must load the taps
+again, because ``CONTROL.coef_valid`` is cleared then and BIST overwrites the
+memory. The free-running counter behind ``ch_tag`` restarts at 0.
 
 Size
 ----
