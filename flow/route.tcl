@@ -14,6 +14,24 @@ check_placement -verbose
 # no Metal1 wires: along a memory's pin edge they came 0.2 um from its drawn
 # Metal1, nearer than its abstract shows (M1.e)
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+
+# The router's antenna repair refills the rows round its diodes with decap cells
+# too. Their gates sit on the supply grid, which the kit's antenna deck counts as
+# a cumulative ratio of 89,000 against 20,000, so they become plain fillers of
+# the same width.
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_decap_* $master]} {
+        continue
+    }
+    set filler [[ord::get_db] findMaster [string map {decap fill} $master]]
+    if {$filler eq "NULL" || [$filler getWidth] != [[$inst getMaster] getWidth]} {
+        puts "error: no plain filler as wide as [$inst getName] ($master)"
+        exit 1
+    }
+    $inst swapMaster $filler
+    puts "filler [$inst getName]: $master replaced by [$filler getName]"
+}
 check_antennas
 set markers 0
 if {[file exists $build_dir/route_drc.rpt]} {
