@@ -55,7 +55,7 @@ TECH_LEF_FLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 PROJECT_CHECKS := xcheck scan-shift clock-report em-check utilization pad-list pad-antenna check-chains
 LAYOUT_TARGET := gds
 
-.PHONY: em-check utilization pad-list pad-antenna antenna-decks project-checks test-em test-utilization test-pads test-antenna test-checks
+.PHONY: em-check utilization pad-list pad-antenna antenna-decks antenna-kit antenna-strict project-checks test-em test-utilization test-pads test-antenna test-checks
 
 em-check:
 	python3 scripts/em_check.py $(SIGNOFF_DIR) --lef $(TECH_LEF_FLOW) --def $(LAYOUT_DEF)
@@ -80,6 +80,39 @@ bonding-list:
 	$(call pad_list,$(LAYOUT_DEF),$(PAD_DIR),) > $(PAD_DIR)/pad_list.log 2>&1; \
 		status=$$?; grep '^pad_list' $(PAD_DIR)/pad_list.log; exit $$status
 	cp $(PAD_DIR)/bonding_list.rst doc/bonding_list.rst
+
+# output pads' inputs, whose gates the pad abstracts leave out of the router's
+# antenna check
+ANTENNA_DIR := $(BUILD)/antenna
+IO_LEF_FLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef
+
+pad-antenna:
+	@mkdir -p $(ANTENNA_DIR)
+	ANTENNA_DEF=$(LAYOUT_DEF) ANTENNA_DIR=$(ANTENNA_DIR) openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/pad_antenna.tcl \
+		> $(ANTENNA_DIR)/pad_antenna.log 2>&1; status=$$?; grep '^pad_antenna' $(ANTENNA_DIR)/pad_antenna.log; exit $$status
+
+# the kit's antenna deck on the GDS, and the stricter reading of it in which a
+# driver's diffusion protects only the metal from the layer that joins it up;
+# each takes over an hour, so they run side by side under make -j 2
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+antenna-decks: antenna-kit antenna-strict
+	python3 scripts/antenna_markers.py --def $(LAYOUT_DEF) --lef $(IO_LEF_FLOW) $(ANTENNA_DIR)/kit/*.lyrdb $(ANTENNA_DIR)/strict.lyrdb
+
+# the deck's runner exits 1 on markers, which the list above then shows
+antenna-kit: $(GDS)
+	rm -rf $(ANTENNA_DIR)/kit
+	mkdir -p $(ANTENNA_DIR)
+	python3 $(KIT_DRC)/run_drc.py --path=$(GDS) --topcell=$(TOP) --antenna_only --run_dir=$(abspath $(ANTENNA_DIR))/kit \
+		> $(ANTENNA_DIR)/kit.log 2>&1 || grep -q "Violations were detected" $(ANTENNA_DIR)/kit.log || { tail -20 $(ANTENNA_DIR)/kit.log; exit 2; }
+
+antenna-strict: $(GDS)
+	rm -f $(ANTENNA_DIR)/strict.lyrdb
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)/rule_decks'|" $(KIT_DRC)/rule_decks/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(GDS) -rd topcell=$(TOP) -rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb \
+		> $(ANTENNA_DIR)/strict.log 2>&1 || { tail -20 $(ANTENNA_DIR)/strict.log; exit 2; }
 
 # every check runs, and any failure fails the whole; the scan shift runs on
 # the final netlist
@@ -120,6 +153,16 @@ test-pads: $(PLACED_DEF)
 		test $$? -eq 1
 	grep -q "IO_BOND_u_pad_adc_clk is not in front of u_pad_adc_clk" $(PAD_DIR)/bad/bond_swapped.log
 	grep -q "doc/bonding_list.rst differs from" $(PAD_DIR)/bad/bond_swapped.log
+
+# a pad input with almost no gate, and a deck marker on an output pad
+test-antenna: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/antenna_bad
+	ANTENNA_GATE_AREA=0.01 ANTENNA_DEF=$(LAYOUT_DEF) ANTENNA_DIR=$(BUILD)/antenna_bad openroad -exit -no_init -no_splash scripts/pad_antenna.tcl \
+		> $(BUILD)/antenna_bad/pad_antenna.log 2>&1; test $$? -eq 1
+	grep -q "^pad_antenna: FAIL" $(BUILD)/antenna_bad/pad_antenna.log
+	python3 scripts/antenna_markers.py --def $(PLACED_DEF) --lef $(IO_LEF_FLOW) tests/antenna/marker_at_pad.lyrdb \
+		> $(BUILD)/antenna_bad/markers.log; test $$? -eq 1
+	grep -q "Ant.b_Metal4 at output pad u_pad_bist_done" $(BUILD)/antenna_bad/markers.log
 
 test-checks: test-xcheck test-scan-shift test-em test-utilization test-pads test-antenna test-chains
 
