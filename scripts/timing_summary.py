@@ -41,6 +41,22 @@ def read_slacks(path):
     return rows
 
 
+def read_groups(path):
+    if not path.is_file():
+        fail(f"no timing report in {path}")
+    best = {}
+    for chunk in path.read_text().split("Startpoint:")[1:]:
+        group = re.search(r"^Path Group: (.+)$", chunk, re.M)
+        slack = re.search(r"(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", chunk)
+        if not group or not slack:
+            fail(f"a path in {path} without its group or slack")
+        name = group.group(1).strip()
+        best[name] = min(best.get(name, float("inf")), float(slack.group(1)))
+    if not best:
+        fail(f"no paths in {path}")
+    return best
+
+
 def point(pin):
     # an instance pin by its instance, a port by its name
     return pin.rsplit("/", 1)[0] if "/" in pin else pin
@@ -68,6 +84,14 @@ def main():
                     fail(f"no {label} path in {mode} {corner}")
                 print(f"{mode:5} {corner:16} {label:5} {row[2]:8.3f} ns  {row[1]:13} "
                       f"from {point(row[4])} to {row[3]}")
+
+    print("path groups")
+    for mode in MODES:
+        for corner in CORNERS:
+            for report, label in (("setup.rpt", "setup"), ("hold.rpt", "hold")):
+                groups = read_groups(timing / mode / corner / report)
+                shown = "  ".join(f"{name} {slack:.3f}" for name, slack in sorted(groups.items()))
+                print(f"{mode:5} {corner:16} {label:5} {shown}")
 
     print("pin budgets")
     for mode in ("func", "shift"):
