@@ -31,3 +31,7 @@ signoff-03,2026-12-21,4cf54d3,signoff,0.449,0.00,0.052,0,5 rules,1333724,whole r
 signoff-04,2026-12-21,370d1e2,signoff partial,,,,,0,,lock design bench coverage gatesim and drc pass apart from the stale drc pending row; mutants 25 of 30
 signoff-05,2026-12-21,aa2d75c,signoff,0.449,0.00,0.052,0,0,1333724,whole run: 27 checks pass; open only mutants (25 of 30) and routing top_layer (tool); drc clean; project checks pass
 pnr-11,2026-12-21,70cbc88,route,0.524,0.00,0.069,0,0,1342237,hold margin 0.15 ns in a scratch copy: routed fast hold +0.010 ns for 360 more hold cells; not kept
+antenna-01,2026-12-21,70cbc88,gds,,,,,18,,kit antenna deck: 18 markers (Ant.e and Ant.f) on three decap cells of the router's refill round its diodes; stricter reading 0; pad inputs at most 27.45 of 200
+antenna-01,2026-12-21,5bf1d71,gds,,,,,0,,decap refill turned into plain fillers: kit antenna deck and stricter reading 0 markers
+signoff-06,2026-12-21,5bf1d71,signoff,0.449,0.00,0.052,0,0,1333724,whole run from a clean clone: 27 checks pass; open only routing top_layer (tool); mutants 26 of 30; project checks pass; 82 min
+handoff-01,2026-12-21,5bf1d71,handoff,0.449,,0.052,,,,17 views built and read back in 308 s; read-back func setup 0.4493 ns against 0.4493 ns at sign-off
