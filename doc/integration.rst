@@ -1,0 +1,414 @@
+###########################
+Tulear-RX integration notes
+###########################
+
+Tulear-RX is a 32-channel Wireless M-Bus receiver in IHP SG13G2. It takes
+12-bit samples from an external ADC at 51.2 Msps and holds the frames that it
+finds for a host, which reads them over an SPI slave. The die is 2,310 um
+square with seal ring and fill, for a QFN-64 package. It carries 60 pads, 15 on
+each edge at a pitch of 111.3 um, each with a 70 um bond pad outside its pad
+cell. Of these, 34 are signal pads, 8 are core supply pairs and 5 are I/O
+supply pairs. The ports, the SPI protocol and the registers are specified in
+the interface manual.
+
+Clocks
+======
+
+The three clocks are mutually asynchronous. Each enters at its own pad and
+drives its own tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 24 22 18 10
+
+   * - clock
+     - pad
+     - edge and place
+     - source
+     - frequency
+     - setup uncertainty
+   * - clk_core
+     - ``clk_core``
+     - south, 8th of 15
+     - board oscillator
+     - 140 MHz (7.142 ns)
+     - 0.214 ns
+   * - clk_adc
+     - ``adc_clk``
+     - west, 8th of 15, middle of the ADC group
+     - forwarded by the ADC
+     - 51.2 MHz (19.531 ns)
+     - 0.586 ns
+   * - clk_spi
+     - ``spi_sclk``
+     - east, 6th of 15
+     - host, only inside a transaction
+     - 12.5 MHz at most (80 ns)
+     - 2.4 ns
+
+The setup uncertainty is 3% of each period, and the hold uncertainty is 50 ps
+for all three. ``spi_sclk`` idles low, and its high and low times must each be
+at least 40 ns, since ``spi_miso`` is launched on the falling edge. Memory BIST
+runs on clk_core at 140 MHz. In scan shift one tester clock of 25 MHz drives
+all three clock pads.
+
+Each clock has its own tree from its pad. The hand-off clock reports give, for
+each domain in every mode in which it is clocked, the skew over all sinks with
+the SRAM clock pins, the insertion delay from the pad, the tree and the hold
+buffers. The figures below come from the clock report of signoff-06. The
+``func``, ``bist`` and ``shift`` modes give the same tree figures, since no
+multiplexer sits in a clock path.
+
+==========  =====  ===========  ==============  ==============  ===================  ======================
+domain      sinks  skew, slow   insertion,      insertion,      tree                 hold buffers
+                   and fast     slow            fast
+==========  =====  ===========  ==============  ==============  ===================  ======================
+clk_core    4,920  0.163 ns,    1.657 to        0.704 to        774 buffers,         977 cells, 1.79% of
+                   0.087 ns     1.820 ns        0.791 ns        4 gates, 7 levels    the cell area
+clk_adc     1,016  0.100 ns,    1.285 to        0.537 to        176 buffers,         19 cells, 0.04%
+                   0.043 ns     1.385 ns        0.580 ns        6 levels
+clk_spi     78     0.152 ns,    1.239 to        0.529 to        31 buffers and       none
+                   0.064 ns     1.390 ns        0.593 ns        inverters, 6 levels
+==========  =====  ===========  ==============  ==============  ===================  ======================
+
+The specification allows 0.6 ns of skew in each domain, 3.5 ns of insertion for
+clk_core and hold buffers under 8% of the standard-cell area (1.82% for the
+three domains together).
+
+Supplies
+========
+
+The core runs from ``VDD`` and ``VSS``, the pad ring from ``IOVDD`` and
+``IOVSS``. Sign-off times the core at 1.08, 1.20 and 1.32 V and the I/O supply
+at 3.0, 3.3 and 3.6 V, at the slow, typical and fast corners of the kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 8 9 9 9 9
+
+   * - supply
+     - pad cells
+     - pairs
+     - west
+     - north
+     - east
+     - south
+   * - ``VDD``, ``VSS``
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - 8
+     - 1
+     - 1
+     - 3
+     - 3
+   * - ``IOVDD``, ``IOVSS``
+     - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - 5
+     - 0
+     - 1
+     - 2
+     - 2
+
+A supply pad instance is named after its net in lower case, its edge and an
+index (``u_pad_vdd_w0``, ``u_pad_iovss_s1``). The order of every pad along its
+edge is given in the bonding list below. No two supply pads abut. The eight
+core pairs feed a core ring on TopMetal1 and TopMetal2, and the power mesh is
+fed only through that ring. The west edge carries one core pair and no I/O
+pair, so its 13 signal pads take ``IOVDD`` and ``IOVSS`` from the pad ring,
+whose cells join by abutment.
+
+=================================  =========================  =================================  ==========
+figure                             limit                      measured                           run
+=================================  =========================  =================================  ==========
+power on the workload              none set                   66.5 mW                            signoff-06
+static IR drop, worst rail         3% per rail                0.47%                              signoff-06
+DC current density, worst segment  the technology LEF         0.378 of the limit, a ``VDD``      signoff-06
+                                                              rail on Metal1
+=================================  =========================  =================================  ==========
+
+The power is that of the final netlist with its extracted parasitics, over the
+traffic of the workload run of the testbench, without the idle start while the
+taps are loaded.
+
+Reset and start-up
+==================
+
+``rst_n`` resets every domain at once, asynchronously, and must be held low
+until both supplies are stable. While it is low, ``spi_miso``, ``host_irq``,
+``bist_done`` and ``bist_fail`` are driven low. When it rises, the core domain
+leaves reset through its two-flop reset synchronizer after 2 clk_core cycles
+and starts clearing the datapath memories. The ADC domain leaves reset through
+its own synchronizers after 2 ``adc_clk`` cycles, so a front end whose clock
+starts late stays in reset until that clock runs. The SPI domain has no
+synchronizer. Its shift logic is cleared while ``rst_n`` is low or ``spi_cs_n``
+is high, and the first transaction is accepted only if ``spi_cs_n`` was high for
+the 200 ns after ``rst_n`` rose.
+
+About 262 clk_core cycles after ``rst_n`` rises the memories are cleared, the
+datapath leaves reset and ``STATUS.dsp_ready`` rises. The host then writes
+``COEF_ADDR`` and the 256 filter taps to ``COEF_DATA``, which take about
+0.33 ms in one burst at 12.5 MHz, and sets ``CONTROL.coef_valid``. Sync flags
+stay masked, and the channel samples stay zero, until that bit is set. Taps
+written before ``dsp_ready`` are discarded, so the host polls it first.
+
+Each soft reset acts on one part alone. ``CONTROL.soft_reset_adc`` stops the
+front end, so no samples reach the channelizer and the block count, which is
+the frame timestamp, stops. The front end keeps its copy of the NCO word and
+``ADC_CONFIG`` and runs on with it when the bit is cleared.
+``CONTROL.soft_reset_dsp`` empties the frame queue, clears the three counters
+and lowers ``dsp_ready``. When it is cleared the memories are cleared again and
+``dsp_ready`` rises about 262 clk_core cycles later. The taps and ``coef_valid``
+survive it, because the clear sequence does not touch the coefficient memory,
+but a tap still in the write buffer is discarded and ``COEF_ADDR`` does not step
+for it. Raising ``spi_cs_n`` resets the SPI shift logic alone, and a request
+already passed to the registers completes. The Resets section of the interface
+manual gives the outcome of each access made while a part is in reset.
+
+Pin timing
+==========
+
+The budgets below are those of the constraints, at the pads, with 10 pF on
+each output. The other SPI figures (the chip-select lead and lag times and the
+time between transactions) are in the SPI timing section of the interface
+manual.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 10 10 34
+
+   * - pins
+     - reference edge
+     - max delay
+     - min delay
+     - at the pin
+   * - ``adc_data[11:0]``, ``adc_ovr``
+     - ``adc_clk`` rising, at its pad
+     - 12.7 ns
+     - 1.0 ns
+     - valid 6.8 ns before the capturing edge and held 1.0 ns after it
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk`` falling
+     - 28 ns
+     - -30 ns
+     - set up 12 ns before the rising edge and held 10 ns after it
+       (``spi_cs_n`` also has the wider limits of the interface manual)
+   * - ``spi_miso``
+     - ``spi_sclk`` rising
+     - 28 ns
+     - 0 ns
+     - launched on the falling edge and valid within 12 ns of it
+   * - ``scan_en``, ``scan_in[3:0]`` (shift)
+     - ``clk_core`` rising, at its pad
+     - 16 ns
+     - 0 ns
+     - 40% of the 40 ns shift period
+   * - ``scan_out[3:0]`` (shift)
+     - ``clk_core`` rising, at its pad
+     - 16 ns
+     - 0 ns
+     - valid 24 ns after the rising edge
+   * - ``rst_n``, ``bist_en``
+     - none
+     -
+     -
+     - asynchronous, taken by synchronizers
+   * - ``host_irq``, ``bist_done``, ``bist_fail``
+     - none
+     -
+     -
+     - status, within one clk_core period of their flops
+
+The ADC budget is 65% of the ``adc_clk`` period, taken by the ADC's output skew
+and the board. Each ``adc_data`` bit is captured in a flop beside its pad, with
+the hold delay between pad and flop. For ``spi_miso`` the falling-edge launch
+leaves 80/2 - 28 - 2.4 = 9.6 ns for clock insertion, clock to output and the pad
+into 10 pF.
+
+Measured margins
+----------------
+
+The margins below are the worst slack of the paths through each group of pins,
+from the timing reports of the whole sign-off run signoff-06, with extracted
+parasitics and the 5% derates, at the slow (1.08 V, 125 C, maximum RC) and the
+fast (1.32 V, -40 C, minimum RC) corner.
+
+================================  ===========  ==========  ==========  ==========
+pins                              check        slow        fast        mode
+================================  ===========  ==========  ==========  ==========
+``adc_data[11:0]``, ``adc_ovr``   setup        5.316 ns    5.880 ns    func
+``adc_data[11:0]``, ``adc_ovr``   hold         0.664 ns    0.840 ns    func
+``spi_mosi``, ``spi_cs_n``        setup        6.948 ns    8.555 ns    func
+``spi_mosi``, ``spi_cs_n``        hold         9.358 ns    9.711 ns    func
+``spi_miso``                      setup        2.037 ns    6.472 ns    func
+``spi_miso``                      hold         46.439 ns   42.408 ns   func
+``scan_in[3:0]``, ``scan_en``     setup        2.788 ns    2.829 ns    shift
+``scan_in[3:0]``, ``scan_en``     hold         0.226 ns    0.064 ns    shift
+``scan_out[3:0]``                 setup        15.320 ns   19.594 ns   shift
+``scan_out[3:0]``                 hold         6.045 ns    2.346 ns    shift
+================================  ===========  ==========  ==========  ==========
+
+The ADC bus margins are set by the capture flops beside the pads
+(``adc_sample[2]`` for setup and ``adc_sample[3]`` for hold), whose clock comes
+1.3 ns (slow) after the edge at ``adc_clk``. The SPI input margin is set by the
+reset of the slave's state by ``spi_cs_n``, and the ``spi_miso`` margin by the
+falling-edge flop ``miso_shift[15]`` through the output pad into 10 pF. The
+``bist`` mode gives the same figures as ``func``.
+
+Board
+=====
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The
+outputs are timed into a board load of 10 pF, and the inputs with the edge of a
+``sg13g2_buf_4`` of the kit at the pad. The 10 pF is more than the capacitance
+limit in the Liberty of the output pad, though inside its delay tables, and the
+sign-off configuration records this as a written exception for the output
+pads. Each output is driven at all times. ``spi_miso`` is low whenever the
+slave has nothing to send, so it cannot share a line with another slave.
+
+In functional operation ``test_mode``, ``scan_en`` and ``scan_in[3:0]`` must be
+held low, and ``bist_en`` is low except for a memory test. ``host_irq`` is
+active high and follows ``CONTROL.irq_enable`` and ``STATUS.frame_ready``
+within two clk_core cycles.
+
+Test access
+===========
+
+Scan
+----
+
+With ``test_mode`` high every clock gate is open, the reset synchronizers are
+bypassed so that ``rst_n`` drives every reset directly, the soft resets no
+longer reach a reset, and ``spi_cs_n`` no longer clears the SPI shift logic.
+``scan_en`` high selects the scan inputs. During shift ``rst_n`` and
+``spi_cs_n`` are held high and the other functional inputs are held still.
+
+Four chains in placement order run from ``scan_in[n]`` to ``scan_out[n]`` on
+the north edge. Each smaller domain opens a chain of its own, and clk_core
+fills every chain to its length. A ``sg13g2_dllrq_1`` lockup latch, clocked
+by the domain before it, stands at each change of domain.
+
+=====  =====================================  ======  =====================
+chain  domains, in shift order                flops   lockup latches
+=====  =====================================  ======  =====================
+0      clk_adc (1,015), then clk_core (487)   1,502   1
+1      clk_spi (77), then clk_core (1,423)    1,500   1
+2      clk_core                               1,500   0
+3      clk_core                               1,500   0
+=====  =====================================  ======  =====================
+
+The chain lengths are those that the chain trace of signoff-06 read on the
+final layout, through the delay cells that hold repair put on the scan path,
+in the order that the stitch recorded. Chain 1 opens with
+the falling-edge flops of the SPI domain, so its latency is one cycle less than
+its flop count. The shift runs at 25 MHz, with all three clock pads on one
+tester clock, ``scan_in`` changed 16 ns after each rising edge and ``scan_out``
+strobed 24 ns after it. The scan shift simulation shifts the project's patterns
+through all four chains of the final netlist in this way, and passed in
+signoff-06. Capture is not simulated.
+
+Memory BIST
+-----------
+
+BIST is started by raising ``bist_en`` with ``test_mode`` low and runs while it
+stays high. It runs March C- twice on all ten memories in parallel, with an
+all-zeros and then a checkerboard background, in 5,125 clk_core cycles
+(36.6 us) from the synchronized ``bist_en``.
+
+===============  ==================================================================
+pad              meaning
+===============  ==================================================================
+``bist_done``    the test has ended and ``bist_fail`` is final
+``bist_fail``    a read mismatched, on any of the ten memories
+===============  ==================================================================
+
+With ``bist_en`` held high through a reset, ``bist_done`` rises at the 5,129th
+rising edge of ``clk_core`` after ``rst_n`` rises in the low phase of the clock,
+which the testbench checks exactly. On a failing memory ``bist_fail`` rises at the first mismatch and the test runs
+to its end, so ``bist_done`` still rises with ``bist_fail`` high. Neither pad
+nor ``STATUS`` names the failing memory. Both pads hold their value until
+``bist_en`` falls, and ``STATUS.bist_done`` and ``STATUS.bist_fail`` copy them.
+Lowering ``bist_en`` before ``bist_done`` stops the test.
+
+The datapath is held in reset from the start of BIST until the memories have
+been cleared after ``bist_en`` falls (256 clk_core cycles). The test overwrites
+the filter taps and clears ``CONTROL.coef_valid``, so the host must load the
+taps again afterwards. The registers and SPI keep working during the test.
+
+Hand-off views
+==============
+
+``make signoff`` rebuilds the layout from a clean checkout and runs the whole
+sign-off and the project's own checks. ``make handoff`` then writes the views
+below into ``build/handoff/``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - file in ``build/handoff/``
+   * - GDS of the die with seal ring and fill
+     - ``tulear_rx.gds``
+   * - final netlist, and a copy with supply pins for LVS
+     - ``tulear_rx.v``, ``tulear_rx.pg.v``
+   * - SDC of each mode, written by the timer from the committed constraints
+     - ``tulear_rx_func.sdc``, ``tulear_rx_shift.sdc``, ``tulear_rx_bist.sdc``
+   * - SPEF at maximum, nominal and minimum RC
+     - ``tulear_rx_max.spef``, ``tulear_rx_nom.spef``, ``tulear_rx_min.spef``
+   * - LEF abstract of the die, with the bond pads as pins
+     - ``tulear_rx.lef``
+   * - timing models at the slow and fast corners
+     - ``tulear_rx_slow_1p08V_125C.lib``, ``tulear_rx_fast_1p32V_m40C.lib``
+   * - pad and bonding list
+     - ``bonding_list.csv``, ``pad_list.csv``
+   * - clock reports
+     - ``clock/clk_core.rpt``, ``clock/clk_adc.rpt``, ``clock/clk_spi.rpt``
+   * - read-back results
+     - ``readback.txt``
+
+Every view is read back once. The final netlist with the maximum-RC SPEF and
+the ``func`` constraints must give the worst setup slack of sign-off at the
+slow corner within 1%, and the LEF abstract and both timing models are read by
+the timer with the port arcs listed. The maximum and minimum SPEF are the
+extraction with the kit's rules with the capacitance scaled by 1.12 and 0.88,
+as sign-off scales it.
+
+Note that the timing models carry no on-chip-variation derate, because the
+model writer drops it. Against flat timing with the 5% derates they read 0.07
+to 0.13 ns optimistic at the inputs and 0.34 ns at ``spi_miso`` at the slow
+corner, so a chip-level budget must keep that margin. The models leave out the
+board's driving cell. The LEF gives the supply pins as inputs, and the models
+have no supply pins.
+
+Pads and bonding
+================
+
+The pad and bonding list below is generated from the finished layout.
+
+.. include:: bonding_list.rst
+
+Open items
+==========
+
+The design is not signed off. The whole sign-off run signoff-06 ends SIGNOFF
+OPEN with one item open, listed with its figure in the sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - item
+     - figure
+     - state
+   * - routing, top layer
+     - 34 nets above Metal5
+     - A fault of the check. It counts the pin shapes of the 34 signal ports,
+       which lie on the bond pads in TopMetal2, as routing. The routing-layer
+       count of the floorplan check on the final layout finds no routed net
+       with wires off Metal1 to Metal5.
+
+DRC notes 829 Pad.fR markers where the kit's bond pad meets its I/O cell,
+which the sign-off command does not count. The kit's antenna deck and its
+stricter reading find no marker on the final GDS. The final netlist is proved
+equal to the synthesized one, and against the RTL 455 of 20,125 points rest on
+20,000 random cycles instead of a proof. A memory fault seen by BIST is not
+simulated, because no fault can be put into a memory from the pads.
