@@ -35,3 +35,4 @@ antenna-01,2026-12-21,70cbc88,gds,,,,,18,,kit antenna deck: 18 markers (Ant.e an
 antenna-01,2026-12-21,5bf1d71,gds,,,,,0,,decap refill turned into plain fillers: kit antenna deck and stricter reading 0 markers
 signoff-06,2026-12-21,5bf1d71,signoff,0.449,0.00,0.052,0,0,1333724,whole run from a clean clone: 27 checks pass; open only routing top_layer (tool); mutants 26 of 30; project checks pass; 82 min
 handoff-01,2026-12-21,5bf1d71,handoff,0.449,,0.052,,,,17 views built and read back in 308 s; read-back func setup 0.4493 ns against 0.4493 ns at sign-off
+release-1.0,2026-12-21,5bf1d71,signoff release,0.449,0.00,0.052,0,0,1333724,release bars on the build of signoff-06: FAIL on routing top_layer alone (tool row); 29 checks pass with lock and record; 38 min

@@ -10,71 +10,102 @@ that reads them over SPI. The chip is one flat level, `tulear_rx`, with its 60
 pads, about 39,000 standard cells and ten single-port SRAMs, on three
 asynchronous clocks (core 140 MHz, ADC 51.2 MHz, SPI 12.5 MHz).
 
-<img src="runs/pnr-10.png" width="320" alt="tulear_rx routed (pnr-10)">
+<img src="runs/pnr-10.png" width="320" alt="tulear_rx routed">
 
-*Routed layout of run pnr-10: SRAMs along the north, east and south edges, the
-history pair facing across its channel in the south-east, the frame-store
-column above it on the east edge, the front-end region along the west edge,
-and the pad ring.*
+*Routed layout (the picture of pnr-10, whose placement and routing the final
+layout keeps): SRAMs along the north, east and south edges, the history pair
+facing across its channel in the south-east, the frame-store column above it on
+the east edge, the front-end region along the west edge, and the pad ring.*
 
 ## Status
 
-The design is not signed off. The last whole sign-off run, signoff-05 on
-commit `aa2d75c`, ends SIGNOFF OPEN: 27 checks pass, DRC and LVS among them,
-and only the two pending items stay open, the mutants bar and the routing
-check's top layer (a fault of the check, see below). Its figures equal those
-of signoff-03 on commit `4cf54d3`, and the design, constraints and flow have
-not changed since commit `370d1e2`. The figures below come from signoff-05;
-the run records in `runs/` give the report lines, `runs/runs.csv` lists every
-run, and `runs/signoff.csv` holds the figures that the sign-off command
-recorded, unchanged from signoff-03 to signoff-05. The RTL is frozen at commit `f7fd5b3`.
+The design is not signed off. The whole sign-off run signoff-06, on a clean
+clone of commit `5bf1d71`, ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, the
+mutants bar and timing in every mode and corner among them, and only the routing
+check's top layer stays open, a fault of the check (below). Every project check
+passed on the same build, and `make handoff` built and read back every view
+(handoff-01). The release run of the sign-off command on that build,
+release-1.0, ends SIGNOFF FAIL on that one row alone, since a release allows
+nothing open; its other 29 checks pass. The RTL is frozen at `f7fd5b3`; the design,
+constraints, flow and testbench have not changed since `5bf1d71`. The run
+records in `runs/` give the report lines, `runs/runs.csv` lists every run, and
+`runs/signoff.csv` holds the figures that the sign-off command recorded.
 
-| target | specification | measured | run |
+## Targets
+
+Every figure comes from the whole sign-off run signoff-06 on commit `5bf1d71`
+and from the project's checks that `make signoff` ran after it on the same
+build, unless the row names another run.
+
+| target (requirements) | specification | measured | run |
 |---|---|---|---|
-| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-05 (bench `workload`) |
-| channel output to sync flag, cycles | at most 20, constant | 18, spread 0 | signoff-05 (bench `workload`) |
-| standard cells (buffers and ties aside) | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 | signoff-05 |
-| clk_core setup slack after placement, slow corner, scan in | -0.36 ns or better | +0.330 ns | pnr-10 |
-| setup slack, every mode and corner, extracted | met | +0.449 ns worst (func and bist, slow) | signoff-05 |
-| hold slack, every mode and corner, extracted | met | +0.052 ns worst (func and bist, fast) | signoff-05 |
-| skew within a domain, SRAM clock pins included | 0.6 ns | 0.163 ns (clk_core, slow) | signoff-05 (`clock_report`) |
-| clk_core insertion from its pad | 3.5 ns | 1.820 ns (slow) | signoff-05 (`clock_report`) |
-| hold buffers | under 8% of standard-cell area | 1.81% | signoff-05 (`clock_report`) |
-| utilization | 52% | 52.18% | signoff-05 (`utilization`) |
-| power, workload | none set | 66.5 mW | signoff-05 |
-| static IR drop | 3% per rail | 0.47% | signoff-05 |
-| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-05 (`em_check`) |
-| signals on Metal1 to Metal5 | only | routing wires on Metal2 to Metal5; port pins on the bond pads | signoff-05 |
-| scan chains | four, in placement order, within 1%, lockup latches | 1,500 to 1,502 flops, one lockup latch in two chains; shift simulation passes | signoff-05 |
-| equivalence, final netlist | proved | proved against the synthesized netlist; against the RTL all but 455 of 20,125 points proved, those on 20,000 random cycles | signoff-05 |
-| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator, the four-state simulator and gate-level simulation | signoff-05 |
-| coverage, lines and branches | 90% | 99.1% and 98.6% | signoff-05 |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | signoff-05 |
-| LVS | clean | 26 of 26 | signoff-05 |
-| DRC | clean | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-05 |
+| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-06 (bench `workload`) |
+| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-06 (bench `workload`) |
+| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4; the size check counts 41,053 with buffers and ties | rtl-freeze, signoff-06 (`size`) |
+| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-06 |
+| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-06 |
+| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-06 |
+| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-06 |
+| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-06 |
+| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-06 |
+| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-06 |
+| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow) | signoff-06 |
+| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-06 |
+| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.163, clk_adc 0.100, clk_spi 0.152 ns (slow) | signoff-06 (`clock-report`) |
+| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.820, clk_adc 1.385, clk_spi 1.390 ns (slow) | signoff-06 (`clock-report`) |
+| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-06 (`clock-report`) |
+| utilization | 52% | 52.18% | signoff-06 (`utilization`) |
+| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-06 |
+| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-06 (`routing`, `check-chains`) |
+| static IR drop | 3% per rail | 0.47% | signoff-06 |
+| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-06 (`em-check`) |
+| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops, one latch in chains 0 and 1, traced on the final layout | signoff-06 (`check-chains`, `scan-shift`) |
+| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker; pad inputs at most 27.5 of 200 | signoff-06, antenna-01 |
+| power on the workload | none set | 66.5 mW | signoff-06 |
+| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-06 |
+| LVS | clean | 26 of 26 | signoff-06 |
+| equivalence of the final netlist | proved | proved against the synthesized netlist; against the RTL all but 455 of 20,125 points proved, those on 20,000 random cycles | signoff-06 |
+| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator and in gate-level simulation from four starts | signoff-06 |
+| coverage, lines and branches | 90% | 99.07% and 98.61% | signoff-06 |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-06 |
+
+
+## Closed and open
 
 Closed: the specification, interface manual and review table; the reference
-model and its generated cases; the full RTL, frozen; the self-checking
-testbench with coverage in CI; the constraints of the three modes and the
-sign-off configuration; the flow from synthesis to the filled GDS with scan,
-clock trees, routing, fill and seal ring; timing, LVS, IR drop and the other
-layout checks of the sign-off command; the project's own checks (four-state
-reset, scan shift, clock report, current density, utilization, pad list);
-`NUM_DECODERS` from the cell count; the outline at 52% utilization.
+model and its generated cases; the full RTL, frozen at `f7fd5b3`; the
+self-checking testbench with coverage and the mutants bar (26 of 30 and 19 of
+20); the constraints of the three modes and the sign-off configuration; the flow
+from synthesis to the filled GDS with scan, clock trees, routing, fill and seal
+ring; timing in every mode and corner, LVS, DRC, IR drop and the other layout
+checks of the sign-off command; the project's own checks (four-state reset,
+scan shift, the chain trace on the final layout, per-domain clock reports,
+current density, utilization, the pad and bonding list, the antennas at the
+output pads); `NUM_DECODERS` from the cell count; the outline at 52%
+utilization; the hand-off views.
 
-Open, with each item and its figure in `signoff/pending`: the mutants bar on
-all modules (25 of 30 caught, 26 needed, with five survivors that change
-nothing the pads show) and the routing check's top layer.
+Open, in `signoff/pending`: the routing check's top layer, a fault of the
+check. It counts the 34 signal ports, whose pins lie on the bond pads in
+TopMetal2 as a pad requires, as routing above Metal5, and its row starts with
+`tool:`. The routing-layer count of the project's floorplan check
+(`scripts/check_floorplan.tcl`, run on the final layout by `make check-chains`)
+stands in for it and finds no routed net with wires off Metal1 to Metal5.
 
-The routing check counts the 34 signal ports, whose pins lie on the bond pads
-in TopMetal2 as a pad requires, as routing above Metal5. Its pending row
-starts with `tool:`. The routing-layer count of the project's floorplan check
-(`scripts/check_floorplan.tcl`) stands in for it: on the routed DEF of
-signoff-05 it finds 48,758 routed nets and none with wires off Metal1 to Metal5.
-The same script's chain trace is meant for the placed DEF and fails on the
-routed one, since it does not follow the hold buffers that routing adds on the
-scan inputs; the scan shift simulation of the final netlist covers the chains
-there.
+Not checked: a memory fault seen by BIST, since no fault can be put into a
+memory from the pads and the sign-off bench rules keep the testbench outside the
+design; 455 of the 20,125 compare points of the RTL equivalence rest on random
+cycles; the hold slack at the fast corner (+0.052 ns) has no margin beyond the
+50 ps uncertainty, and the hold repair after routing that would add it is not
+written (run record pnr-11).
+
+## Release 1.0
+
+Release 1.0 is cut from commit `5bf1d71`, which signoff-06 judged and from
+which `make handoff` built the views; the later commits change documents and run
+records only. The release run of the sign-off command on the same build ends
+SIGNOFF FAIL on the routing check's top layer alone, the one row that the
+pending list holds open, with 29 checks passing (run record release-1.0). The
+release is not signed off. The release note is `doc/release.rst`.
 
 ## Outline at RTL freeze
 
@@ -82,10 +113,8 @@ The core is 1,598.40 by 1,598.94 um (3,330 sites by 423 rows) and the die
 2,310 um square (die area 5,336,100 um2). At 52% the routed standard-cell area
 at RTL freeze (765,735 um2) and the macros (562,909 um2) need 2,555,085 um2 of
 core, and this is the nearest outline of whole sites and rows at or above it.
-The outline stands in `flow/settings.tcl`. It was first given as 1,632.96 um
-square, held there by a floor that counted three gaps in the south row of
-macros where one is needed, and was corrected in pnr-10. The derivation is in
-the specification's floorplan section.
+The outline stands in `flow/settings.tcl`, and the locked limits hold the die
+area as a goal. The derivation is in the specification's floorplan section.
 
 ## Layout of the repository
 
@@ -96,40 +125,48 @@ the specification's floorplan section.
 | `model/` | the bit-accurate reference model and the case generator |
 | `tests/` | generated cases, unit testbenches, model self-tests, and the project checks' bad inputs |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
-| `flow/` | the layout stages from floorplan to GDS |
-| `scripts/` | the project's own checks |
+| `flow/` | the layout stages from floorplan to GDS, and the hand-off views |
+| `scripts/` | the project's own checks and the timing summary |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
-| `doc/` | the specification, the interface manual and the design review |
+| `doc/` | the specification, the interface manual, the design review, the integration notes and the release note |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 
 ## Building and testing
 
 The test command is `.ci/run`. It runs the sign-off command's lock, design,
 bench, coverage and mutants checks beside synthesis, placement, the equivalence
-proof, the early sign-off on the placed DEF and the floorplan check, and fails if
-any step fails or cannot run.
+proof, the early sign-off on the placed DEF, the floorplan check and the
+refusal of a bad floorplan and a skewed clock tree, and fails if any step fails
+or cannot run.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the
 whole sign-off and then the project's own checks (`make project-checks`), and
-fails if any of them fails. Other targets: `make synth`, `make place`, `make gds`
-and each stage by name, `make equivalence`, `make clock-report`,
-`make scan-shift`, `make xcheck`, `make sim` (four-state testbench runs) and
-`make test-checks` (each project check refusing its bad input). Build results go
-to `build/`, which may be a link to a cache folder.
+fails if any of them fails; `SIGNOFF_FLAGS=--record` writes the run's figures
+to `runs/signoff.csv`. `make handoff` then builds the hand-off views into
+`build/handoff/` and reads each back (the integration notes list them). Other
+targets: `make synth`, `make place`, `make gds` and each stage by name,
+`make equivalence`, `make sim` (four-state testbench runs), `make pictures`,
+`make antenna-decks` (the kit's antenna deck and its stricter reading, over an
+hour each, best with `make -j 2`) and `make test-checks` (each project check
+refusing its bad input). Build results go to `build/`, which may be a link to a
+cache folder.
 
 The project's own checks cover the targets that the sign-off command does not
 measure:
 
-| check | target | holds |
-|---|---|---|
-| `make xcheck` | no control output unknown after reset | four-state simulation of the RTL |
-| `make scan-shift` | four working chains | shift patterns through every chain of the final netlist at 25 MHz |
-| `make clock-report` | skew 0.6 ns, clk_core insertion 3.5 ns, hold cells under 8% | each domain at slow and fast, SRAM clock pins included |
-| `make em-check` | DC current density | every supply segment and cut against the technology LEF |
-| `make utilization` | 52% | cells and macros over the core, within half a point |
-| `make pad-list` | pad ring as planned | every pad, its edge, order and bond pad |
-| `make check-floorplan` | floorplan and scan targets | the placed DEF, as the specification's floorplan section lists |
+| check | target | holds | refuses |
+|---|---|---|---|
+| `make xcheck` | no control output unknown after reset | four-state simulation of the RTL | a toggle register without its reset |
+| `make scan-shift` | four working chains | shift patterns through every chain of the final netlist at 25 MHz | a chain that skips one flop |
+| `make check-chains` | four chains in placement order, within 1%, lockup latches | the final DEF, each chain traced through the buffers and delay cells of routing and held to the stitch's order | a missing lockup latch, two flops swapped, an inverted scan input |
+| `make clock-report` | skew 0.6 ns, clk_core insertion 3.5 ns, hold cells under 8% | each domain in every mode at slow and fast, SRAM clock pins included, one report per domain | a skewed tree with too many hold cells |
+| `make em-check` | DC current density | every supply segment and cut against the technology LEF | a grid over its limit, a garbled or missing report |
+| `make utilization` | 52% | cells and macros over the core, within half a point | a crowded and a sparse core |
+| `make pad-list` | pad ring and bonding as planned | every pad, its edge, order, bond pad and package pin, against `doc/bonding_list.rst` | `adc_clk` out of the middle, two bond pads swapped |
+| `make pad-antenna` | antennas at the output pads | the router's ratio on every net into an output pad, with the pad's input gate | a pad input with almost no gate |
+| `make check-floorplan` | floorplan and scan targets | the placed DEF, as the specification's floorplan section lists | a macro turned by 90 degrees |
+| `make handoff` | every view built and read back | slack of the read-back netlist within 1% of sign-off's | a wrong sign-off figure, a report without it, an empty view |
 
 The project needs the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`, the
 OpenROAD flow scripts' IHP platform at `$FLOW_HOME`, Verilator, OpenROAD,
