@@ -83,3 +83,20 @@ test-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	sh tools/scan_shift.sh $(BUILD)/scan/broken.v $(SCAN_CHAINS) > /dev/null; test $$? -eq 1
 	grep -q "chain 2: the random stream comes out after [0-9]* cycles (offset -1)" $(BUILD)/scan/broken.log
 	test $$(grep -c "chain [013]: latency [0-9]* cycles, [0-9]* bits checked, 0 wrong" $(BUILD)/scan/broken.log) -eq 3
+
+# memory BIST on planted memory faults: the RTL and the netlists
+BIST_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_NETLIST)
+
+.PHONY: bist-fault test-bist-fault
+
+# a stuck bit in six of the ten memories raises bist_fail before bist_done,
+# and good memories pass, on the RTL and on each netlist
+bist-fault: $(BIST_NETLISTS)
+	sh tools/bist_fault.sh rtl
+	@for netlist in $(BIST_NETLISTS); do sh tools/bist_fault.sh $$netlist || exit 1; done
+
+# a BIST whose port never reads must be caught on a faulty memory
+test-bist-fault:
+	BIST_FAULTS="none coef:17:5:0" sh tools/bist_fault.sh rtl tests/bist/write_enable_stuck.patch > /dev/null; test $$? -eq 1
+	grep -q "bist_fail stayed low on a faulty memory" $(BUILD)/bist/write_enable_stuck.coef_17_5_0.log
+	grep -q "BIST FAULT PASS" $(BUILD)/bist/write_enable_stuck.none.log
