@@ -52,7 +52,7 @@ signoff-early: $(PLACED_DEF)
 LAYOUT_DEF ?= $(shell sed -n 's/^def = "\(.*\)"/\1/p' $(SIGNOFF))
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 TECH_LEF_FLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-PROJECT_CHECKS := xcheck scan-shift clock-report em-check utilization pad-list pad-antenna check-chains
+PROJECT_CHECKS := xcheck scan-shift bist-fault clock-report em-check utilization pad-list pad-antenna check-chains
 LAYOUT_TARGET := gds
 
 .PHONY: em-check utilization pad-list pad-antenna antenna-decks antenna-kit antenna-strict project-checks test-em test-utilization test-pads test-antenna test-checks
@@ -164,6 +164,6 @@ test-antenna: $(PLACED_DEF)
 		> $(BUILD)/antenna_bad/markers.log; test $$? -eq 1
 	grep -q "Ant.b_Metal4 at output pad u_pad_bist_done" $(BUILD)/antenna_bad/markers.log
 
-test-checks: test-xcheck test-scan-shift test-em test-utilization test-pads test-antenna test-chains
+test-checks: test-xcheck test-scan-shift test-bist-fault test-em test-utilization test-pads test-antenna test-chains
 
 include flow/handoff.mk

@@ -322,8 +322,13 @@ pad              meaning
 
 With ``bist_en`` held high through a reset, ``bist_done`` rises at the 5,129th
 rising edge of ``clk_core`` after ``rst_n`` rises in the low phase of the clock,
-which the testbench checks exactly. On a failing memory ``bist_fail`` rises at the first mismatch and the test runs
-to its end, so ``bist_done`` still rises with ``bist_fail`` high. Neither pad
+which the testbench checks exactly. On a failing memory ``bist_fail`` rises at
+the first mismatch and the test runs to its end, so ``bist_done`` still rises
+with ``bist_fail`` high. A bit stuck at 1 is found at the first read of zeros
+and one stuck at 0 at the first read of ones: with one planted in a memory model
+(``make bist-fault``), ``bist_fail`` rose at edge 266 + 2 x word or
+778 + 2 x word after ``rst_n``, on the RTL and on both netlists, and
+``bist_done`` at the 5,129th. Neither pad
 nor ``STATUS`` names the failing memory. Both pads hold their value until
 ``bist_en`` falls, and ``STATUS.bist_done`` and ``STATUS.bist_fail`` copy them.
 Lowering ``bist_en`` before ``bist_done`` stops the test.
@@ -410,5 +415,9 @@ DRC notes 829 Pad.fR markers where the kit's bond pad meets its I/O cell,
 which the sign-off command does not count. The kit's antenna deck and its
 stricter reading find no marker on the final GDS. The final netlist is proved
 equal to the synthesized one, and against the RTL 455 of 20,125 points rest on
-20,000 random cycles instead of a proof. A memory fault seen by BIST is not
-simulated, because no fault can be put into a memory from the pads.
+20,000 random cycles instead of a proof. No fault can be put into a memory
+from the pads, so BIST on a failing memory is simulated with a stuck bit
+planted in the memory model (``make bist-fault``): on the RTL and on the
+synthesized and final netlists, a stuck bit in any of the ten memories raised
+``bist_fail`` before ``bist_done``, which rose at the same edge as on good
+memories.

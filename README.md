@@ -79,9 +79,9 @@ self-checking testbench with coverage and the mutants bar (26 of 30 and 19 of
 from synthesis to the filled GDS with scan, clock trees, routing, fill and seal
 ring; timing in every mode and corner, LVS, DRC, IR drop and the other layout
 checks of the sign-off command; the project's own checks (four-state reset,
-scan shift, the chain trace on the final layout, per-domain clock reports,
-current density, utilization, the pad and bonding list, the antennas at the
-output pads); `NUM_DECODERS` from the cell count; the outline at 52%
+scan shift, memory BIST on planted faults, the chain trace on the final layout,
+per-domain clock reports, current density, utilization, the pad and bonding
+list, the antennas at the output pads); `NUM_DECODERS` from the cell count; the outline at 52%
 utilization; the hand-off views.
 
 Open, in `signoff/pending`: the routing check's top layer, a fault of the
@@ -91,9 +91,7 @@ TopMetal2 as a pad requires, as routing above Metal5, and its row starts with
 (`scripts/check_floorplan.tcl`, run on the final layout by `make check-chains`)
 stands in for it and finds no routed net with wires off Metal1 to Metal5.
 
-Not checked: a memory fault seen by BIST, since no fault can be put into a
-memory from the pads and the sign-off bench rules keep the testbench outside the
-design; 455 of the 20,125 compare points of the RTL equivalence rest on random
+Not checked: 455 of the 20,125 compare points of the RTL equivalence rest on random
 cycles; the hold slack at the fast corner (+0.052 ns) has no margin beyond the
 50 ps uncertainty, and the hold repair after routing that would add it is not
 written (run record pnr-11).
@@ -135,7 +133,9 @@ area as a goal. The derivation is in the specification's floorplan section.
 ## Building and testing
 
 The test command is `.ci/run`. It runs the sign-off command's lock, design,
-bench, coverage and mutants checks beside synthesis, placement, the equivalence
+bench, coverage and mutants checks beside synthesis, memory BIST on planted
+faults in the RTL and the synthesized netlist with its refusal of a blind BIST,
+placement, the equivalence
 proof, the early sign-off on the placed DEF, the floorplan check and the
 refusal of a bad floorplan and a skewed clock tree, and fails if any step fails
 or cannot run.
@@ -159,6 +159,7 @@ measure:
 |---|---|---|---|
 | `make xcheck` | no control output unknown after reset | four-state simulation of the RTL | a toggle register without its reset |
 | `make scan-shift` | four working chains | shift patterns through every chain of the final netlist at 25 MHz | a chain that skips one flop |
+| `make bist-fault` | BIST finds a failing memory | a stuck bit in each of the ten memories, and none, on the RTL and the synthesized and final netlists: `bist_fail` before `bist_done` at its 5,129th edge, and low on good memories | a BIST write enable stuck at 1 |
 | `make check-chains` | four chains in placement order, within 1%, lockup latches | the final DEF, each chain traced through the buffers and delay cells of routing and held to the stitch's order | a missing lockup latch, two flops swapped, an inverted scan input |
 | `make clock-report` | skew 0.6 ns, clk_core insertion 3.5 ns, hold cells under 8% | each domain in every mode at slow and fast, SRAM clock pins included, one report per domain | a skewed tree with too many hold cells |
 | `make em-check` | DC current density | every supply segment and cut against the technology LEF | a grid over its limit, a garbled or missing report |
