@@ -116,3 +116,17 @@ reason = "clk_spi has no reset synchronizer because sclk runs only inside a tran
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# faults that only the project's own checks see: each is planted in a copy of
+# the project, whose check must then fail with the line given
+[[fault]]
+name = "bist_blind"
+patch = "tests/bist/write_enable_stuck.patch"
+command = "make bist-fault BIST_NETLISTS="
+says = "bist_fail stayed low on a faulty memory"
+
+[[fault]]
+name = "toggle_without_reset"
+patch = "tests/xcheck/toggle_without_reset.patch"
+command = "make xcheck"
+says = "cfg_toggle is unknown"
