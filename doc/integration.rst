@@ -373,7 +373,12 @@ below into ``build/handoff/``. None of them is committed.
 Every view is read back once. The final netlist with the maximum-RC SPEF and
 the ``func`` constraints must give the worst setup slack of sign-off at the
 slow corner within 1%, and the LEF abstract and both timing models are read by
-the timer with the port arcs listed. The maximum and minimum SPEF are the
+the timer with the port arcs listed. Each timing model is written in a session
+with its own corner alone, since with both corners loaded the fast model would
+take the slow clock-to-output delays and hide hold misses at the chip level, and
+each must give the port slacks of flat timing at its corner within 10 ps: the
+fast model gives 2.806 ns of clock to ``spi_miso`` against the slow model's
+6.841 ns (handoff-01). The maximum and minimum SPEF are the
 extraction with the kit's rules with the capacitance scaled by 1.12 and 0.88,
 as sign-off scales it.
 

@@ -137,8 +137,9 @@ $(HANDOFF_WORK)/gds.log: $(VIEW).gds
 $(HANDOFF_WORK)/netlist.log: $(VIEW).pg.v
 	$(call handoff_step,netlist,HANDOFF_NETLIST=$< $(HANDOFF_OPENROAD) flow/handoff_netlist.tcl)
 
-# a wrong sign-off figure, a sign-off report without the figure and an empty
-# view must each fail the check
+# a wrong sign-off figure, a sign-off report without the figure, an empty view
+# and a fast timing model with the slow corner's delays, as a session with both
+# corners loaded would write it, must each fail the check
 HANDOFF_BAD := $(BUILD)/handoff_bad
 
 test-handoff:
@@ -159,3 +160,14 @@ test-handoff:
 	$(call handoff_checker,$(HANDOFF_BAD)/empty_view,$(HANDOFF_BAD)/empty_view.txt,,$(HANDOFF_REPORT)) \
 		> $(HANDOFF_BAD)/empty_view.log; test $$? -eq 1
 	grep -q "$(TOP).lef is empty" $(HANDOFF_BAD)/empty_view.log
+	mkdir -p $(HANDOFF_BAD)/slow_in_fast/clock $(HANDOFF_BAD)/slow_in_fast/work
+	for view in $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) $(patsubst $(HANDOFF_DIR)/%,%,$(wildcard $(HANDOFF_WORK)/*.log)); do \
+		ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/slow_in_fast/$$view; \
+	done
+	rm $(HANDOFF_BAD)/slow_in_fast/work/model_fast_1p32V_m40C.log
+	HANDOFF_CORNER=fast_1p32V_m40C HANDOFF_MODEL=$(VIEW)_slow_1p08V_125C.lib HANDOFF_LEF=$(VIEW).lef \
+		HANDOFF_SDC=$(HANDOFF_WORK)/func_bare.sdc HANDOFF_WORK=$(HANDOFF_BAD)/slow_in_fast/work \
+		$(HANDOFF_OPENROAD) flow/handoff_model.tcl > $(HANDOFF_BAD)/slow_in_fast/work/model_fast_1p32V_m40C.log 2>&1
+	$(call handoff_checker,$(HANDOFF_BAD)/slow_in_fast,$(HANDOFF_BAD)/slow_in_fast.txt,,$(HANDOFF_REPORT)) \
+		> $(HANDOFF_BAD)/slow_in_fast.log; test $$? -eq 1
+	grep -q "the fast_1p32V_m40C model gives adc_data\[\*\] slack" $(HANDOFF_BAD)/slow_in_fast.log

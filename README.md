@@ -167,7 +167,7 @@ measure:
 | `make pad-list` | pad ring and bonding as planned | every pad, its edge, order, bond pad and package pin, against `doc/bonding_list.rst` | `adc_clk` out of the middle, two bond pads swapped |
 | `make pad-antenna` | antennas at the output pads | the router's ratio on every net into an output pad, with the pad's input gate | a pad input with almost no gate |
 | `make check-floorplan` | floorplan and scan targets | the placed DEF, as the specification's floorplan section lists | a macro turned by 90 degrees |
-| `make handoff` | every view built and read back | slack of the read-back netlist within 1% of sign-off's | a wrong sign-off figure, a report without it, an empty view |
+| `make handoff` | every view built and read back | slack of the read-back netlist within 1% of sign-off's; each timing model within 10 ps of flat timing at its own corner | a wrong sign-off figure, a report without it, an empty view, a fast model with the slow corner's delays |
 
 The project needs the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`, the
 OpenROAD flow scripts' IHP platform at `$FLOW_HOME`, Verilator, OpenROAD,
