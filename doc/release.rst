@@ -47,7 +47,9 @@ Metal5, which is a fault of the check, and the release bars allow nothing open.
 The project's floorplan check finds no routed net with wires off Metal1 to
 Metal5 on the final layout.
 
-Also not covered: a memory fault seen by BIST is not simulated; 455 of the
+Also not covered in 1.0: a memory fault seen by BIST was not simulated (the
+planted-fault check ``make bist-fault``, added after 1.0 without a change to
+the design, runs on the same RTL and netlists; signoff-07); 455 of the
 20,125 compare points of the RTL equivalence rest on random cycles; the fast
 hold slack of 0.052 ns has no repair on the routed parasitics behind it; the
 timing models carry no on-chip-variation derate.

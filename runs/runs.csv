@@ -36,3 +36,7 @@ antenna-01,2026-12-21,5bf1d71,gds,,,,,0,,decap refill turned into plain fillers:
 signoff-06,2026-12-21,5bf1d71,signoff,0.449,0.00,0.052,0,0,1333724,whole run from a clean clone: 27 checks pass; open only routing top_layer (tool); mutants 26 of 30; project checks pass; 82 min
 handoff-01,2026-12-21,5bf1d71,handoff,0.449,,0.052,,,,17 views built and read back in 308 s; read-back func setup 0.4493 ns against 0.4493 ns at sign-off
 release-1.0,2026-12-21,5bf1d71,signoff release,0.449,0.00,0.052,0,0,1333724,release bars on the build of signoff-06: FAIL on routing top_layer alone (tool row); 29 checks pass with lock and record; 38 min
+routing-retry,2026-12-21,5bf1d71,signoff routing,,,,,0,,routing check alone on the working build: top_layer still counts the 34 port pins on the TopMetal2 bond pads; no wire on TopMetal1 or TopMetal2
+bist-fault-01,2026-12-21,b8be293,project check,,,,,,,stuck bit in each of the ten memories: bist_fail at the predicted edge (266 to 1288) and bist_done at 5129 on RTL and synthesized and final netlists; blind BIST refused
+signoff-07,2026-12-21,ffe98f0,signoff,0.449,0.00,0.052,0,0,1333724,whole run from a clean clone: 29 checks pass with lock and faults; open only routing top_layer (tool); figures as signoff-06; project checks with bist-fault pass; 80 min
+handoff-02,2026-12-21,8854d17,handoff,0.449,,0.052,,,,17 views built and read back in 270 s on the build of signoff-07; test-handoff refuses a fast model with slow delays

@@ -19,55 +19,59 @@ the east edge, the front-end region along the west edge, and the pad ring.*
 
 ## Status
 
-The design is not signed off. The whole sign-off run signoff-06, on a clean
-clone of commit `5bf1d71`, ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, the
-mutants bar and timing in every mode and corner among them, and only the routing
-check's top layer stays open, a fault of the check (below). Every project check
-passed on the same build, and `make handoff` built and read back every view
-(handoff-01). The release run of the sign-off command on that build,
-release-1.0, ends SIGNOFF FAIL on that one row alone, since a release allows
-nothing open; its other 29 checks pass. The RTL is frozen at `f7fd5b3`; the design,
-constraints, flow and testbench have not changed since `5bf1d71`. The run
-records in `runs/` give the report lines, `runs/runs.csv` lists every run, and
-`runs/signoff.csv` holds the figures that the sign-off command recorded.
+The design is not signed off. The whole sign-off run signoff-07, on a clean
+clone of commit `ffe98f0`, ends SIGNOFF OPEN: 29 checks pass, the lock, DRC,
+LVS, the mutants bar, the planted faults and timing in every mode and corner
+among them, and only the routing check's top layer stays open, a fault of the
+check (below). Every project check passed on the same build, memory BIST on
+planted faults among them, and `make handoff` built and read back every view
+(handoff-02). Its figures equal those of signoff-06 on commit `5bf1d71`, from
+which release 1.0 was cut; the release run of the sign-off command on that
+build, release-1.0, ends SIGNOFF FAIL on the routing row alone, since a release
+allows nothing open. The RTL is frozen at `f7fd5b3`; the design, constraints
+and flow have not changed since `5bf1d71`, and later commits add checks,
+documents and run records. The run records in `runs/` give the report lines,
+`runs/runs.csv` lists every run, and `runs/signoff.csv` holds the figures that
+the sign-off command recorded.
 
 ## Targets
 
-Every figure comes from the whole sign-off run signoff-06 on commit `5bf1d71`
+Every figure comes from the whole sign-off run signoff-07 on commit `ffe98f0`
 and from the project's checks that `make signoff` ran after it on the same
-build, unless the row names another run.
+build, unless the row names another run. signoff-06 on `5bf1d71`, the build of
+release 1.0, gave the same figures for the same layout.
 
 | target (requirements) | specification | measured | run |
 |---|---|---|---|
-| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-06 (bench `workload`) |
-| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-06 (bench `workload`) |
-| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4; the size check counts 41,053 with buffers and ties | rtl-freeze, signoff-06 (`size`) |
-| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-06 |
-| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-06 |
-| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-06 |
-| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-06 |
-| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-06 |
-| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-06 |
-| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-06 |
-| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow) | signoff-06 |
-| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-06 |
-| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.163, clk_adc 0.100, clk_spi 0.152 ns (slow) | signoff-06 (`clock-report`) |
-| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.820, clk_adc 1.385, clk_spi 1.390 ns (slow) | signoff-06 (`clock-report`) |
-| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-06 (`clock-report`) |
-| utilization | 52% | 52.18% | signoff-06 (`utilization`) |
-| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-06 |
-| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-06 (`routing`, `check-chains`) |
-| static IR drop | 3% per rail | 0.47% | signoff-06 |
-| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-06 (`em-check`) |
-| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops, one latch in chains 0 and 1, traced on the final layout | signoff-06 (`check-chains`, `scan-shift`) |
-| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker; pad inputs at most 27.5 of 200 | signoff-06, antenna-01 |
-| power on the workload | none set | 66.5 mW | signoff-06 |
-| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-06 |
-| LVS | clean | 26 of 26 | signoff-06 |
-| equivalence of the final netlist | proved | proved against the synthesized netlist; against the RTL all but 455 of 20,125 points proved, those on 20,000 random cycles | signoff-06 |
-| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator and in gate-level simulation from four starts | signoff-06 |
-| coverage, lines and branches | 90% | 99.07% and 98.61% | signoff-06 |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-06 |
+| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-07 (bench `workload`) |
+| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-07 (bench `workload`) |
+| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4; the size check counts 41,053 with buffers and ties | rtl-freeze, signoff-07 (`size`) |
+| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-07 |
+| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-07 |
+| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-07 |
+| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-07 |
+| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-07 |
+| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-07 |
+| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-07 |
+| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow) | signoff-07 |
+| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-07 |
+| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.163, clk_adc 0.100, clk_spi 0.152 ns (slow) | signoff-07 (`clock-report`) |
+| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.820, clk_adc 1.385, clk_spi 1.390 ns (slow) | signoff-07 (`clock-report`) |
+| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-07 (`clock-report`) |
+| utilization | 52% | 52.18% | signoff-07 (`utilization`) |
+| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-07 |
+| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-07 (`routing`, `check-chains`) |
+| static IR drop | 3% per rail | 0.47% | signoff-07 |
+| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-07 (`em-check`) |
+| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops, one latch in chains 0 and 1, traced on the final layout | signoff-07 (`check-chains`, `scan-shift`) |
+| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker; pad inputs at most 27.5 of 200 | signoff-07, antenna-01 |
+| power on the workload | none set | 66.5 mW | signoff-07 |
+| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-07 |
+| LVS | clean | 26 of 26 | signoff-07 |
+| equivalence of the final netlist | proved | proved against the synthesized netlist; against the RTL all but 455 of 20,125 points proved, those on 20,000 random cycles | signoff-07 |
+| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator and in gate-level simulation from four starts | signoff-07 |
+| coverage, lines and branches | 90% | 99.07% and 98.61% | signoff-07 |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-07 |
 
 
 ## Closed and open
@@ -91,16 +95,19 @@ TopMetal2 as a pad requires, as routing above Metal5, and its row starts with
 (`scripts/check_floorplan.tcl`, run on the final layout by `make check-chains`)
 stands in for it and finds no routed net with wires off Metal1 to Metal5.
 
-Not checked: 455 of the 20,125 compare points of the RTL equivalence rest on random
-cycles; the hold slack at the fast corner (+0.052 ns) has no margin beyond the
+Not checked: 455 of the 20,125 compare points of the RTL equivalence rest on
+random cycles; the hold slack at the fast corner (+0.052 ns) has no margin beyond the
 50 ps uncertainty, and the hold repair after routing that would add it is not
 written (run record pnr-11).
 
 ## Release 1.0
 
 Release 1.0 is cut from commit `5bf1d71`, which signoff-06 judged and from
-which `make handoff` built the views; the later commits change documents and run
-records only. The release run of the sign-off command on the same build ends
+which `make handoff` built the views. Later commits leave the design,
+constraints and flow alone: they add the memory BIST check on planted faults,
+the two faults of the sign-off configuration, a bad input of the hand-off check,
+documents and run records, and signoff-07 judged the same layout with them. The
+release run of the sign-off command on the same build ends
 SIGNOFF FAIL on the routing check's top layer alone, the one row that the
 pending list holds open, with 29 checks passing (run record release-1.0). The
 release is not signed off. The release note is `doc/release.rst`.
