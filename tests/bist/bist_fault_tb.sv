@@ -1,27 +1,8 @@
 `timescale 1ns/1ps
 
-// Memory BIST on a memory with a planted fault. One bit of one macro's storage
-// is held at a value (a stuck-at fault) by writing it back into the memory
-// model's array at every falling edge of clk_core, so that every read at a
-// rising edge finds it. bist_en is held high through the reset and the pads
-// are watched: bist_done must rise at the 5,129th rising edge of clk_core after
-// rst_n, as on good memories, and bist_fail must have risen before it, stay
-// high while bist_en is high and fall with it. Without a fault, bist_fail must
-// stay low.
-//
-// The memory model is reached by hierarchical reference, which the sign-off
-// command's bench may not do, so this bench stands apart from the main one.
-// NETLIST selects the flat names of a netlist, where each macro instance is
-// one escaped name.
-//
-// +fault=none, or +fault=MEMORY:ADDRESS:BIT:VALUE, for instance coef:17:5:0,
-// with MEMORY one of dline coef fftbuf chstate hist_lo hist_hi fstore0 to
-// fstore3. +period_ns gives clk_core's period (7.142 unless given).
-
 module bist_fault_tb;
 
-    // from the rise of rst_n: two edges of the core reset synchronizer, two of
-    // bist_en's synchronizer and 5,125 of the test (interface manual, Memory BIST)
+    // two edges of the core reset synchronizer, two of bist_en's and 5,125 of the test
     localparam int RELEASE_TO_BIST_DONE = 5129;
     localparam int HOLD_CYCLES = 50;
 
@@ -34,7 +15,7 @@ module bist_fault_tb;
     wire bist_done;
     wire bist_fail;
 
-    // the other clocks stand still: the test runs on clk_core alone
+    // the test runs on clk_core alone
     tulear_rx dut (
         .clk_core(clk_core),
         .adc_clk(1'b0),
@@ -69,7 +50,8 @@ module bist_fault_tb;
         errors++;
     endtask
 
-    // one stuck bit; an address or bit beyond the memory is refused at the start
+    // the stuck bit is written back at every falling edge, so that every read finds it,
+    // and a netlist names each macro instance with one escaped name
     `define STUCK(name, memory) \
         always @(negedge clk_core) begin \
             if (planted && memory_name == name) begin \
