@@ -1,10 +1,4 @@
 #!/bin/sh
-# Memory BIST with planted faults, in the four-state simulator:
-#   bist_fault.sh rtl [PATCH]      the RTL, or a copy of it with PATCH applied
-#   bist_fault.sh NETLIST          a netlist, with the kit's cell models
-# Each fault of BIST_FAULTS runs once, with none first; the log of each is
-# build/bist/NAME.FAULT.log. Exit 0 when every run passes, 1 when one fails,
-# 2 when the simulation can't be set up.
 set -u
 
 design=${1:-rtl}
@@ -43,8 +37,8 @@ else
     name=$(basename "$design" .v)
     defines="$defines +define+NETLIST"
     options=-nospecify
-    # flop and latch outputs get 100 ps, as in the scan shift simulation, so
-    # that a bit can't race through a zero-delay clock tree
+    # flop and latch outputs get 100 ps, as in the scan shift, so that a bit
+    # can't race through a zero-delay clock tree
     cells=$build/cells.$name.v
     sed -e 's/^\(\s*\)buf (\(Q\|Q_N\), int_fwire_\(IQ\|IQN\));/\1buf #0.1 (\2, int_fwire_\3);/' \
         "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" >"$cells"
