@@ -11,7 +11,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/board.sdc
 
-# scan pins at 40% of the shift period
+# scan pins at 40% of the shift period. The interface manual has the tester
+# drive scan_en and scan_in at most 16 ns after a rising edge of its 40 ns
+# clock and change them no earlier than the edge (24 ns setup, 0 ns hold).
+# scan_out is valid 40 - 16 = 24 ns after the edge and holds to the next one.
 set_input_delay -clock clk_core -max 16.0 [get_ports {scan_en scan_in[*]}]
 set_input_delay -clock clk_core -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay -clock clk_core -max 16.0 [get_ports {scan_out[*]}]

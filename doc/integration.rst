@@ -167,9 +167,10 @@ Pin timing
 ==========
 
 The budgets below are those of the constraints, at the pads, with 10 pF on
-each output. The other SPI figures (the chip-select lead and lag times and the
-time between transactions) are in the SPI timing section of the interface
-manual.
+each output, and each is derived from a figure of the interface manual's Pin
+timing or SPI timing section. The rules of the SPI protocol that no constraint
+checks (the chip-select lag and the time between transactions) are given there
+too.
 
 .. list-table::
    :header-rows: 1
@@ -189,13 +190,14 @@ manual.
      - ``spi_sclk`` falling
      - 28 ns
      - -30 ns
-     - set up 12 ns before the rising edge and held 10 ns after it
-       (``spi_cs_n`` also has the wider limits of the interface manual)
+     - set up 12 ns before the rising edge and held 10 ns after it; for
+       ``spi_cs_n`` the setup is the recovery of the SPI clear
    * - ``spi_miso``
-     - ``spi_sclk`` rising
+     - ``spi_sclk`` rising (max), falling (min)
      - 28 ns
-     - 0 ns
-     - launched on the falling edge and valid within 12 ns of it
+     - -1 ns
+     - launched on the falling edge, valid within 12 ns of it and held 1 ns
+       after it
    * - ``scan_en``, ``scan_in[3:0]`` (shift)
      - ``clk_core`` rising, at its pad
      - 16 ns
@@ -208,14 +210,16 @@ manual.
      - valid 24 ns after the rising edge
    * - ``rst_n``, ``bist_en``
      - none
+     - 7.142 ns
      -
-     -
-     - asynchronous, taken by synchronizers
+     - asynchronous, at most one core period from the pad to the first
+       synchronizer stage
    * - ``host_irq``, ``bist_done``, ``bist_fail``
      - none
+     - 7.142 ns
      -
-     -
-     - status, within one clk_core period of their flops
+     - status, at most one core period from the clock pin of their flops, so
+       10.642 ns from the ``clk_core`` edge at its pad with 3.5 ns of insertion
 
 The ADC budget is 65% of the ``adc_clk`` period, taken by the ADC's output skew
 and the board. Each ``adc_data`` bit is captured in a flop beside its pad, with

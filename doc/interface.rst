@@ -33,6 +33,44 @@ port                 dir    edge     function
 Every output is driven at all times. ``spi_miso`` is low whenever the slave has no
 read data to send, so it cannot share a line with another slave.
 
+Pin timing
+----------
+
+The figures hold at the pads, with 10 pF on every output. The constraints of
+each mode are derived from them, and the SPI figures are in the SPI timing
+section below.
+
+=====================================================================  ==========  ==========
+parameter                                                              min         max
+=====================================================================  ==========  ==========
+``clk_core`` period                                                    7.142 ns
+``adc_clk`` period                                                     19.531 ns
+``adc_data``, ``adc_ovr`` setup before the rising edge of ``adc_clk``  6.831 ns
+``adc_data``, ``adc_ovr`` hold after the rising edge of ``adc_clk``    1.0 ns
+``rst_n``, ``bist_en`` from the pad to the first synchronizer stage                7.142 ns
+status outputs after the rising edge of ``clk_core``                               10.642 ns
+=====================================================================  ==========  ==========
+
+``rst_n`` and ``bist_en`` are asynchronous to every clock. A change reaches the
+first stage of its synchronizer within one core period, so it is taken at the
+second or third rising edge of ``clk_core``. The status outputs ``host_irq``,
+``bist_done`` and ``bist_fail`` change only after a rising edge of ``clk_core``
+and are read without a clock. Their bound is one core period from the register
+plus the 3.5 ns limit on the core clock's insertion delay.
+
+In scan shift one tester clock of at most 25 MHz (40 ns) drives all three clock
+pads, and ``test_mode`` is held high.
+
+=====================================================  ==========  ==========
+parameter (scan shift)                                 min         max
+=====================================================  ==========  ==========
+tester clock period                                    40 ns
+``scan_en``, ``scan_in`` setup before the rising edge  24 ns
+``scan_en``, ``scan_in`` hold after the rising edge    0 ns
+``scan_out`` valid after the rising edge                           24 ns
+``scan_out`` hold after the rising edge                0 ns
+=====================================================  ==========  ==========
+
 SPI protocol
 ------------
 
@@ -74,10 +112,10 @@ parameter                                                       min       max
 ``spi_sclk`` period                                             80 ns
 ``spi_sclk`` high time, low time                                40 ns
 ``spi_mosi`` setup before the rising edge of ``spi_sclk``       12 ns
-``spi_mosi`` hold after the rising edge of ``spi_sclk``         10 ns
+``spi_mosi``, ``spi_cs_n`` hold after the rising edge           10 ns
 ``spi_miso`` valid after the falling edge of ``spi_sclk``                 12 ns
 ``spi_miso`` hold after the falling edge of ``spi_sclk``        1 ns
-fall of ``spi_cs_n`` to the first rising edge of ``spi_sclk``   40 ns
+fall of ``spi_cs_n`` to the first rising edge of ``spi_sclk``   12 ns
 last falling edge of ``spi_sclk`` to the rise of ``spi_cs_n``   40 ns
 ``spi_cs_n`` high time between transactions                     200 ns
 rise of ``rst_n`` to the fall of ``spi_cs_n``                   200 ns
@@ -85,8 +123,10 @@ rise of ``rst_n`` to the fall of ``spi_cs_n``                   200 ns
 
 ``spi_sclk`` must be low while ``spi_cs_n`` changes. The time from the fall of
 ``spi_cs_n`` to the first rising edge is a recovery time, because the fall of
-``spi_cs_n`` releases the slave's shift logic. The 200 ns after ``rst_n`` and
-between transactions let the core see ``spi_cs_n`` high.
+``spi_cs_n`` releases the slave's shift logic. The last three rows are rules of
+the protocol rather than timing at the pads, and no timing constraint checks
+them. The 200 ns after ``rst_n`` and between transactions let the core see
+``spi_cs_n`` high.
 
 Registers
 ---------

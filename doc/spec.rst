@@ -454,7 +454,7 @@ path            budget
 SRAM read data  7.142 period, less 0.2143 uncertainty, 5.41 clock to ``A_DOUT`` (5.15 ns at the slow corner with 5% derate) and 0.15 setup, leaves 1.37 ns for the wire into the wrapper's read flop, so the flop is placed along the pin edge
 SRAM inputs     hold up to 1.05 ns on write data and 0.85 ns on the address at the slow corner, which the wrapper's multiplexer covers in part and a delay cell a pin covers the rest
 ADC bus         data 1.0 to 12.7 ns after ``adc_clk`` at its pad, captured in flops beside the pads, so setup has about 5 ns to spare and hold takes delay cells
-SPI             MOSI and ``spi_cs_n`` 28 ns before the rising edge; MISO launched on the falling edge, so clock insertion, clock to output and the pad into 10 pF share 80/2 - 28 - 2.4 = 9.6 ns
+SPI             MOSI and ``spi_cs_n`` 28 ns after the falling edge, 12 ns before the rising one; MISO launched on the falling edge, so clock insertion, clock to output and the pad into 10 pF share 80/2 - 28 - 2.4 = 9.6 ns, and held 1 ns after it
 scan pins       16 ns (40% of the 40 ns shift period) against the clock at its pad, minimum 0
 clock trees     skew within a domain, SRAM clock pins included, 0.6 ns; clk_core insertion from its pad 3.5 ns; hold buffers under 8% of standard-cell area
 ==============  ==============================================================================================================================================================================================================================
