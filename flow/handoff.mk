@@ -93,14 +93,14 @@ $(HANDOFF_CLOCKS) &:
 		CLOCK_DIR=$(HANDOFF_DIR)/clock PNR_THREADS=$(HANDOFF_THREADS))
 
 # each view read back once by the tool that would use it
-HANDOFF_TIMING := func_slow func_fast shift_slow bist_slow $(foreach mode,$(HANDOFF_MODES),$(mode)_view) bare_slow bare_fast
+HANDOFF_TIMING := func_slow func_fast shift_slow bist_slow $(foreach mode,$(HANDOFF_MODES),$(mode)_view) flat_slow flat_fast
 HANDOFF_SESSIONS := $(HANDOFF_TIMING) $(foreach corner,$(HANDOFF_CORNERS),model_$(corner)) gds netlist
 HANDOFF_SDC_func_slow := constraints/func.sdc
 HANDOFF_SDC_func_fast := constraints/func.sdc
 HANDOFF_SDC_shift_slow := constraints/shift.sdc
 HANDOFF_SDC_bist_slow := constraints/bist.sdc
-HANDOFF_SDC_bare_slow := $(HANDOFF_WORK)/func_bare.sdc
-HANDOFF_SDC_bare_fast := $(HANDOFF_WORK)/func_bare.sdc
+HANDOFF_SDC_flat_slow := $(HANDOFF_WORK)/func_flat.sdc
+HANDOFF_SDC_flat_fast := $(HANDOFF_WORK)/func_flat.sdc
 HANDOFF_SDC_func_view := $(VIEW)_func.sdc
 HANDOFF_SDC_shift_view := $(VIEW)_shift.sdc
 HANDOFF_SDC_bist_view := $(VIEW)_bist.sdc
@@ -117,19 +117,22 @@ handoff-check:
 
 handoff-readback: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(session).log)
 
-# the functional constraints without the driving cells and derates, which the
-# timing models leave out
-$(HANDOFF_WORK)/func_bare.sdc: $(VIEW)_func.sdc
+# The timing models leave the board's driving cells out and carry the derates.
+# Flat timing keeps the derates, and the board reads the models without them.
+$(HANDOFF_WORK)/func_flat.sdc: $(VIEW)_func.sdc
+	grep -v -E '^(set_driving_cell|current_design) ' $< > $@
+
+$(HANDOFF_WORK)/func_board.sdc: $(VIEW)_func.sdc
 	grep -v -E '^(set_driving_cell|set_timing_derate|current_design) ' $< > $@
 
-$(foreach session,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(session).log): $(HANDOFF_WORK)/%.log: $(HANDOFF_SPEFS) $(HANDOFF_WORK)/func_bare.sdc
+$(foreach session,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(session).log): $(HANDOFF_WORK)/%.log: $(HANDOFF_SPEFS) $(HANDOFF_WORK)/func_flat.sdc
 	$(call handoff_step,$*,HANDOFF_LABEL=$* HANDOFF_SDC=$(HANDOFF_SDC_$*) \
 		HANDOFF_LIBS="$(HANDOFF_LIB_$(call handoff_corner,$*))" HANDOFF_SPEF=$(VIEW)_$(HANDOFF_RC_$(call handoff_corner,$*)).spef \
 		HANDOFF_NETLIST=$(VIEW).v HANDOFF_TOP=$(TOP) sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_timing.tcl)
 
-$(HANDOFF_WORK)/model_%.log: $(VIEW)_%.lib $(VIEW).lef $(HANDOFF_WORK)/func_bare.sdc
+$(HANDOFF_WORK)/model_%.log: $(VIEW)_%.lib $(VIEW).lef $(HANDOFF_WORK)/func_board.sdc
 	$(call handoff_step,model_$*,HANDOFF_CORNER=$* HANDOFF_MODEL=$(VIEW)_$*.lib HANDOFF_LEF=$(VIEW).lef \
-		HANDOFF_SDC=$(HANDOFF_WORK)/func_bare.sdc HANDOFF_WORK=$(HANDOFF_WORK) $(HANDOFF_OPENROAD) flow/handoff_model.tcl)
+		HANDOFF_SDC=$(HANDOFF_WORK)/func_board.sdc HANDOFF_WORK=$(HANDOFF_WORK) $(HANDOFF_OPENROAD) flow/handoff_model.tcl)
 
 $(HANDOFF_WORK)/gds.log: $(VIEW).gds
 	$(call handoff_step,gds,klayout -zz -r flow/handoff_gds.py -rd gds=$<)
@@ -137,9 +140,10 @@ $(HANDOFF_WORK)/gds.log: $(VIEW).gds
 $(HANDOFF_WORK)/netlist.log: $(VIEW).pg.v
 	$(call handoff_step,netlist,HANDOFF_NETLIST=$< $(HANDOFF_OPENROAD) flow/handoff_netlist.tcl)
 
-# a wrong sign-off figure, a sign-off report without the figure, an empty view
-# and a fast timing model with the slow corner's delays, as a session with both
-# corners loaded would write it, must each fail the check
+# a wrong sign-off figure, a sign-off report without the figure, an empty view,
+# a fast timing model with the slow corner's delays, as a session with both
+# corners loaded would write it, and a slow model written without the derates
+# must each fail the check
 HANDOFF_BAD := $(BUILD)/handoff_bad
 
 test-handoff:
@@ -166,8 +170,26 @@ test-handoff:
 	done
 	rm $(HANDOFF_BAD)/slow_in_fast/work/model_fast_1p32V_m40C.log
 	HANDOFF_CORNER=fast_1p32V_m40C HANDOFF_MODEL=$(VIEW)_slow_1p08V_125C.lib HANDOFF_LEF=$(VIEW).lef \
-		HANDOFF_SDC=$(HANDOFF_WORK)/func_bare.sdc HANDOFF_WORK=$(HANDOFF_BAD)/slow_in_fast/work \
+		HANDOFF_SDC=$(HANDOFF_WORK)/func_board.sdc HANDOFF_WORK=$(HANDOFF_BAD)/slow_in_fast/work \
 		$(HANDOFF_OPENROAD) flow/handoff_model.tcl > $(HANDOFF_BAD)/slow_in_fast/work/model_fast_1p32V_m40C.log 2>&1
 	$(call handoff_checker,$(HANDOFF_BAD)/slow_in_fast,$(HANDOFF_BAD)/slow_in_fast.txt,,$(HANDOFF_REPORT)) \
 		> $(HANDOFF_BAD)/slow_in_fast.log; test $$? -eq 1
-	grep -q "the fast_1p32V_m40C model gives adc_data\[\*\] slack" $(HANDOFF_BAD)/slow_in_fast.log
+	grep -q "the fast_1p32V_m40C model gives adc_data\[[0-9]*\] slack" $(HANDOFF_BAD)/slow_in_fast.log
+	mkdir -p $(HANDOFF_BAD)/no_derate/clock $(HANDOFF_BAD)/no_derate/work
+	for view in $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) $(patsubst $(HANDOFF_DIR)/%,%,$(wildcard $(HANDOFF_WORK)/*.log)); do \
+		ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/no_derate/$$view; \
+	done
+	rm $(HANDOFF_BAD)/no_derate/$(TOP)_slow_1p08V_125C.lib $(HANDOFF_BAD)/no_derate/work/model_slow_1p08V_125C.log \
+		$(HANDOFF_BAD)/no_derate/work/liberty_slow_1p08V_125C.log
+	grep -v '^set_timing_derate ' $(VIEW)_func.sdc > $(HANDOFF_BAD)/no_derate/work/func_no_derate.sdc
+	HANDOFF_CORNER=slow_1p08V_125C HANDOFF_LIBS="$(HANDOFF_LIB_slow_1p08V_125C)" HANDOFF_SPEF=$(VIEW)_max.spef \
+		HANDOFF_SDC=$(HANDOFF_BAD)/no_derate/work/func_no_derate.sdc HANDOFF_NETLIST=$(FINAL_NETLIST) \
+		HANDOFF_WORK=$(HANDOFF_BAD)/no_derate/work HANDOFF_OUTPUT=$(HANDOFF_BAD)/no_derate/$(TOP)_slow_1p08V_125C.lib \
+		$(HANDOFF_OPENROAD) flow/handoff_liberty.tcl > $(HANDOFF_BAD)/no_derate/work/liberty_slow_1p08V_125C.log 2>&1
+	HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODEL=$(HANDOFF_BAD)/no_derate/$(TOP)_slow_1p08V_125C.lib HANDOFF_LEF=$(VIEW).lef \
+		HANDOFF_SDC=$(HANDOFF_WORK)/func_board.sdc HANDOFF_WORK=$(HANDOFF_BAD)/no_derate/work \
+		$(HANDOFF_OPENROAD) flow/handoff_model.tcl > $(HANDOFF_BAD)/no_derate/work/model_slow_1p08V_125C.log 2>&1
+	$(call handoff_checker,$(HANDOFF_BAD)/no_derate,$(HANDOFF_BAD)/no_derate.txt,,$(HANDOFF_REPORT)) \
+		> $(HANDOFF_BAD)/no_derate.log; test $$? -eq 1
+	grep -q "the slow_1p08V_125C model gives .* flat timing with the derates" $(HANDOFF_BAD)/no_derate.log
+

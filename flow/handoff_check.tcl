@@ -208,9 +208,10 @@ if {$cell ne ""} {
     }
 }
 
-# timing models against flat timing under the same constraints, which hold
-# neither driving cells nor derates, since the models leave derates out
-foreach {corner reference} {slow_1p08V_125C bare_slow fast_1p32V_m40C bare_fast} {
+# timing models against flat timing with the derates, both without the
+# board's driving cells, port by port. The models carry the derates, so the
+# board reads them without.
+foreach {corner reference} {slow_1p08V_125C flat_slow fast_1p32V_m40C flat_fast} {
     set label model_$corner
     lassign [result $label "abstract" {^lef NUMBER by NUMBER um, (\d+) signal pins, (\d+) supply pins, (\d+) obstruction shapes$}] \
         lef_width lef_height signals supply shapes
@@ -224,8 +225,20 @@ foreach {corner reference} {slow_1p08V_125C bare_slow fast_1p32V_m40C bare_fast}
             fail "the abstract is $lef_width by $lef_height um and the gds $width by $height um"
         }
     }
-    foreach port {adc_data[*] adc_ovr spi_mosi spi_miso} {
-        set name [string map {[ \\[ ] \\] * \\*} $port]
+    set ports {}
+    if {[dict exists $found $reference]} {
+        foreach text [dict get $found $reference] {
+            if {[regexp {^port (\S+) } $text -> port]} {
+                lappend ports $port
+            }
+        }
+    }
+    if {[llength $ports] == 0} {
+        fail "no port slack read back in session $reference"
+    }
+    set worst 0.0
+    foreach port $ports {
+        set name [string map {[ \\[ ] \\]} $port]
         set kind [expr {$port eq "spi_miso" ? "output" : "time"}]
         lassign [result $label "arcs of $port" "^port $name setup NUMBER setup_$kind NUMBER hold NUMBER hold_$kind NUMBER\$"] \
             setup setup_arc hold hold_arc
@@ -239,12 +252,15 @@ foreach {corner reference} {slow_1p08V_125C bare_slow fast_1p32V_m40C bare_fast}
             set arcs [format "setup %.4f ns, hold %.4f ns" $setup_arc $hold_arc]
         }
         say [format "model %s %s: %s; slack setup %.4f ns, hold %.4f ns; flat %.4f ns and %.4f ns" \
-            $corner $port $arcs $setup $hold $flat_setup $flat_hold]
+            $corner $port $arcs $setup $hold $flat_setup $flat_hold] detail
+        set worst [expr {max($worst, abs($setup - $flat_setup), abs($hold - $flat_hold))}]
         # the output tables are interpolated between loads, a few ps apart
         if {![near $setup $flat_setup 0.01] || ![near $hold $flat_hold 0.01]} {
-            fail "the $corner model gives $port slack $setup and $hold ns, flat timing $flat_setup and $flat_hold ns"
+            fail "the $corner model gives $port slack $setup and $hold ns, flat timing with the derates $flat_setup and $flat_hold ns"
         }
     }
+    say [format "model %s: %d ports against flat timing with the derates, at most %.4f ns apart, limit 0.01 ns" \
+        $corner [llength $ports] $worst]
 }
 
 # results

@@ -85,13 +85,13 @@ link_design board
 read_checked_sdc $::env(HANDOFF_SDC)
 
 # setup and hold at the inputs, and the clock-to-output delay at the load
-proc worst_end {direction pattern delay} {
-    return [lindex [find_timing_paths $direction [get_ports $pattern] -path_delay $delay] 0]
+proc worst_end {direction port delay} {
+    return [lindex [find_timing_paths $direction $port -path_delay $delay -sort_by_slack] 0]
 }
-foreach pattern {adc_data[*] adc_ovr spi_mosi} {
-    set line "readback model_$corner port $pattern"
+foreach port [get_ports {adc_data[*] adc_ovr spi_mosi spi_cs_n}] {
+    set line "readback model_$corner port [get_name $port]"
     foreach {check delay} {setup max hold min} {
-        set end [worst_end -from $pattern $delay]
+        set end [worst_end -from $port $delay]
         if {$end eq ""} {
             append line " $check none"
         } else {
@@ -106,7 +106,7 @@ foreach pattern {adc_data[*] adc_ovr spi_mosi} {
 set clock_pin [get_pins u_die/spi_sclk]
 set line "readback model_$corner port spi_miso"
 foreach {check delay} {setup max hold min} {
-    set end [worst_end -to spi_miso $delay]
+    set end [worst_end -to [get_ports spi_miso] $delay]
     if {$end eq ""} {
         append line " $check none"
     } else {

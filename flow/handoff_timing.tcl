@@ -36,14 +36,16 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 puts "readback $label unannotated $unannotated of [llength [get_nets -hierarchical *]] nets"
 
-# worst slack at the ports whose budgets the timing model carries
-proc port_slack {direction pattern delay} {
-    set path [lindex [find_timing_paths $direction [get_ports $pattern] -path_delay $delay] 0]
+# worst slack at each port whose budget the timing model carries
+proc port_slack {direction port delay} {
+    set path [lindex [find_timing_paths $direction $port -path_delay $delay -sort_by_slack] 0]
     if {$path eq ""} {
         return none
     }
     return [format %.4f [get_property $path slack]]
 }
-foreach {pattern direction} {adc_data[*] -from adc_ovr -from spi_mosi -from spi_miso -to} {
-    puts "readback $label port $pattern setup [port_slack $direction $pattern max] hold [port_slack $direction $pattern min]"
+foreach {pattern direction} {adc_data[*] -from adc_ovr -from spi_mosi -from spi_cs_n -from spi_miso -to} {
+    foreach port [get_ports $pattern] {
+        puts "readback $label port [get_name $port] setup [port_slack $direction $port max] hold [port_slack $direction $port min]"
+    }
 }
