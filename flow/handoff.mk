@@ -193,3 +193,48 @@ test-handoff:
 		> $(HANDOFF_BAD)/no_derate.log; test $$? -eq 1
 	grep -q "the slow_1p08V_125C model gives .* flat timing with the derates" $(HANDOFF_BAD)/no_derate.log
 
+# The worst func setup path of sign-off at the slow corner, timed in sign-off's
+# session, in the flow's, and in sessions that change one view at a time, to
+# show where the two part. It reads the hand-off's parasitics.
+CORRELATE_DIR := $(BUILD)/correlation
+CORRELATE_SESSIONS := signoff flow_liberty no_ranges sram_liberty nominal_rc flow_rc flow_views flow
+correlate_libs_signoff := $(HANDOFF_LIB_slow_1p08V_125C)
+correlate_spef_signoff := $(VIEW)_max.spef
+correlate_libs_flow_liberty := $(LIB_SLOW)
+correlate_spef_flow_liberty := $(VIEW)_max.spef
+# the flow's cell Liberty with its pin capacitance ranges taken out, in a
+# run-time copy
+correlate_libs_no_ranges := $(CORRELATE_DIR)/stdcell_no_ranges.lib $(wordlist 2,$(words $(LIB_SLOW)),$(LIB_SLOW))
+correlate_spef_no_ranges := $(VIEW)_max.spef
+correlate_libs_sram_liberty := $(firstword $(HANDOFF_LIB_slow_1p08V_125C)) $(wordlist 2,$(words $(LIB_SLOW)),$(LIB_SLOW))
+correlate_spef_sram_liberty := $(VIEW)_max.spef
+correlate_libs_nominal_rc := $(HANDOFF_LIB_slow_1p08V_125C)
+correlate_spef_nominal_rc := $(VIEW)_nom.spef
+correlate_libs_flow_rc := $(HANDOFF_LIB_slow_1p08V_125C)
+correlate_spef_flow_rc := $(ROUTED_SPEF)
+correlate_libs_flow_views := $(LIB_SLOW)
+correlate_spef_flow_views := $(ROUTED_SPEF)
+
+.PHONY: correlation
+
+correlation:
+	@test -s $(VIEW)_max.spef || { echo "correlation: error: no hand-off parasitics; run make handoff"; exit 2; }
+	rm -rf $(CORRELATE_DIR)
+	mkdir -p $(CORRELATE_DIR)
+	CORRELATE_LABEL=signoff CORRELATE_LIBS="$(correlate_libs_signoff)" CORRELATE_SPEF=$(correlate_spef_signoff) \
+		CORRELATE_NETLIST=$(FINAL_NETLIST) CORRELATE_TOP=$(TOP) \
+		sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/correlate_sta.tcl > $(CORRELATE_DIR)/signoff.log 2>&1
+	grep -m1 '^correlate signoff worst ' $(CORRELATE_DIR)/signoff.log > $(CORRELATE_DIR)/path.txt
+	sed '/capacitance_range/d' $(firstword $(LIB_SLOW)) > $(CORRELATE_DIR)/stdcell_no_ranges.lib
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach session,$(filter-out signoff,$(CORRELATE_SESSIONS)),$(CORRELATE_DIR)/$(session).log)
+	CORRELATE_SESSIONS="$(foreach session,$(CORRELATE_SESSIONS),$(session) $(CORRELATE_DIR)/$(session).log)" \
+		CORRELATE_OUTPUT=$(CORRELATE_DIR)/correlation.txt tclsh flow/correlate_table.tcl
+
+$(foreach session,$(filter-out signoff flow,$(CORRELATE_SESSIONS)),$(CORRELATE_DIR)/$(session).log): $(CORRELATE_DIR)/%.log:
+	CORRELATE_LABEL=$* CORRELATE_LIBS="$(correlate_libs_$*)" CORRELATE_SPEF=$(correlate_spef_$*) \
+		CORRELATE_NETLIST=$(FINAL_NETLIST) CORRELATE_TOP=$(TOP) CORRELATE_PATH=$(CORRELATE_DIR)/path.txt \
+		sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/correlate_sta.tcl > $@ 2>&1
+
+$(CORRELATE_DIR)/flow.log:
+	CORRELATE_LABEL=flow CORRELATE_PATH=$(CORRELATE_DIR)/path.txt \
+		$(PNR) flow/correlate_flow.tcl > $@ 2>&1
