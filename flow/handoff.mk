@@ -9,8 +9,9 @@ HANDOFF_THREADS ?= 1
 
 # The views that sign-off times with: the flow platform's cell Liberty and,
 # where the platform has one, its SRAM Liberty, with the kit's pads. The flow
-# reads the kit's newer cell Liberty, with which the signed-off layout reads
-# 0.261 ns of func setup slack at the slow corner instead of 0.449 ns.
+# reads the kit's newer cell Liberty, whose pin capacitance ranges load every
+# net more at the late corner, so that the signed-off layout reads 0.261 ns of
+# func setup slack at the slow corner with it instead of 0.449 ns.
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 handoff_sram_lib = $(firstword $(wildcard $(PLATFORM_LIB)/RM_IHPSG13_1P_$(1)_c2_bm_bist_$(2).lib) \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(1)_c2_bm_bist_$(2).lib)
