@@ -10,6 +10,5 @@ foreach file [list $build_dir/finish.odb $build_dir/route.spef] {
 }
 open_corner_stage finish correlate
 read_spef $build_dir/route.spef
-set ::env(CORRELATE_SCENE) func_slow
 
 source [file dirname [info script]]/correlate_report.tcl

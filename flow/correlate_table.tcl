@@ -36,8 +36,8 @@ proc read_session {label log} {
             }
             dict lappend result points [list [dict get $result section] $pin $edge $kind \
                 [lindex $numbers end-1] [lindex $numbers end]]
-        } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(clock uncertainty|clock reconvergence pessimism|library setup time)} $line -> delay time what]} {
-            dict set result [string map {" " _} $what] $delay
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(clock uncertainty|clock reconvergence pessimism|library (setup|hold) time)} $line -> delay time what]} {
+            dict set result [string map {" " _ "library setup time" check "library hold time" check} $what] $delay
         } elseif {[regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> time]} {
             dict set result arrival $time
             dict set result section capture
@@ -45,7 +45,7 @@ proc read_session {label log} {
             dict set result slack $slack
         }
     }
-    foreach key {start end arrival slack library_setup_time clock_uncertainty} {
+    foreach key {start end arrival slack check clock_uncertainty} {
         if {![dict exists $result $key]} {
             fail "the path report of session $label has no $key"
             return {}
@@ -114,11 +114,11 @@ if {$failures > 0} {
 }
 
 set channel [open $output w]
-puts $channel "path from [dict get $data $reference start] to [dict get $data $reference end], func setup at the slow corner"
+puts $channel "path from [dict get $data $reference start] to [dict get $data $reference end], $::env(CORRELATE_TITLE)"
 puts $channel ""
 puts $channel [format "%-22s %s" "session" [join [lmap label $labels {format %10s $label}] " "]]
 foreach {key name} {launch_latency "launch clock" cells "data cells" wires "data wires" capture_latency "capture clock" \
-        clock_reconvergence_pessimism "reconvergence" library_setup_time "setup time" clock_uncertainty "uncertainty" slack "slack" worst "own worst"} {
+        clock_reconvergence_pessimism "reconvergence" check "library check" clock_uncertainty "uncertainty" slack "slack" worst "own worst"} {
     puts $channel [format "%-22s %s" $name [join [lmap label $labels {format %10.4f [dict get $data $label $key]}] " "]]
 }
 puts $channel ""

@@ -194,48 +194,68 @@ test-handoff:
 		> $(HANDOFF_BAD)/no_derate.log; test $$? -eq 1
 	grep -q "the slow_1p08V_125C model gives .* flat timing with the derates" $(HANDOFF_BAD)/no_derate.log
 
-# The worst func setup path of sign-off at the slow corner, timed in sign-off's
-# session, in the flow's, and in sessions that change one view at a time, to
-# show where the two part. It reads the hand-off's parasitics.
+# Sign-off's worst func setup path at the slow corner and its worst func hold
+# path at the fast one, each timed in sign-off's session, in the flow's, and in
+# sessions that change one view at a time, to show where the two part. It reads
+# the hand-off's parasitics.
 CORRELATE_DIR := $(BUILD)/correlation
+CORRELATE_CHECKS := setup hold
 CORRELATE_SESSIONS := signoff flow_liberty no_ranges sram_liberty nominal_rc flow_rc flow_views flow
-correlate_libs_signoff := $(HANDOFF_LIB_slow_1p08V_125C)
-correlate_spef_signoff := $(VIEW)_max.spef
-correlate_libs_flow_liberty := $(LIB_SLOW)
-correlate_spef_flow_liberty := $(VIEW)_max.spef
-# the flow's cell Liberty with its pin capacitance ranges taken out, in a
-# run-time copy
-correlate_libs_no_ranges := $(CORRELATE_DIR)/stdcell_no_ranges.lib $(wordlist 2,$(words $(LIB_SLOW)),$(LIB_SLOW))
-correlate_spef_no_ranges := $(VIEW)_max.spef
-correlate_libs_sram_liberty := $(firstword $(HANDOFF_LIB_slow_1p08V_125C)) $(wordlist 2,$(words $(LIB_SLOW)),$(LIB_SLOW))
-correlate_spef_sram_liberty := $(VIEW)_max.spef
-correlate_libs_nominal_rc := $(HANDOFF_LIB_slow_1p08V_125C)
-correlate_spef_nominal_rc := $(VIEW)_nom.spef
-correlate_libs_flow_rc := $(HANDOFF_LIB_slow_1p08V_125C)
-correlate_spef_flow_rc := $(ROUTED_SPEF)
-correlate_libs_flow_views := $(LIB_SLOW)
-correlate_spef_flow_views := $(ROUTED_SPEF)
+correlate_corner_setup := slow_1p08V_125C
+correlate_corner_hold := fast_1p32V_m40C
+correlate_rc_setup := max
+correlate_rc_hold := min
+correlate_delay_setup := max
+correlate_delay_hold := min
+correlate_flow_libs_setup := $(LIB_SLOW)
+correlate_flow_libs_hold := $(LIB_FAST)
+
+# the views of each session for a check, the flow's cell Liberty without its
+# pin capacitance ranges in a run-time copy
+correlate_signoff_libs = $(HANDOFF_LIB_$(correlate_corner_$(1)))
+correlate_flow_rest = $(wordlist 2,$(words $(correlate_flow_libs_$(1))),$(correlate_flow_libs_$(1)))
+correlate_libs_signoff = $(call correlate_signoff_libs,$(1))
+correlate_spef_signoff = $(VIEW)_$(correlate_rc_$(1)).spef
+correlate_libs_flow_liberty = $(correlate_flow_libs_$(1))
+correlate_spef_flow_liberty = $(VIEW)_$(correlate_rc_$(1)).spef
+correlate_libs_no_ranges = $(CORRELATE_DIR)/$(1)/stdcell_no_ranges.lib $(call correlate_flow_rest,$(1))
+correlate_spef_no_ranges = $(VIEW)_$(correlate_rc_$(1)).spef
+correlate_libs_sram_liberty = $(firstword $(call correlate_signoff_libs,$(1))) $(call correlate_flow_rest,$(1))
+correlate_spef_sram_liberty = $(VIEW)_$(correlate_rc_$(1)).spef
+correlate_libs_nominal_rc = $(call correlate_signoff_libs,$(1))
+correlate_spef_nominal_rc = $(VIEW)_nom.spef
+correlate_libs_flow_rc = $(call correlate_signoff_libs,$(1))
+correlate_spef_flow_rc = $(ROUTED_SPEF)
+correlate_libs_flow_views = $(correlate_flow_libs_$(1))
+correlate_spef_flow_views = $(ROUTED_SPEF)
 
 .PHONY: correlation
 
 correlation:
 	@test -s $(VIEW)_max.spef || { echo "correlation: error: no hand-off parasitics; run make handoff"; exit 2; }
 	rm -rf $(CORRELATE_DIR)
-	mkdir -p $(CORRELATE_DIR)
-	CORRELATE_LABEL=signoff CORRELATE_LIBS="$(correlate_libs_signoff)" CORRELATE_SPEF=$(correlate_spef_signoff) \
-		CORRELATE_NETLIST=$(FINAL_NETLIST) CORRELATE_TOP=$(TOP) \
-		sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/correlate_sta.tcl > $(CORRELATE_DIR)/signoff.log 2>&1
-	grep -m1 '^correlate signoff worst ' $(CORRELATE_DIR)/signoff.log > $(CORRELATE_DIR)/path.txt
-	sed '/capacitance_range/d' $(firstword $(LIB_SLOW)) > $(CORRELATE_DIR)/stdcell_no_ranges.lib
-	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach session,$(filter-out signoff,$(CORRELATE_SESSIONS)),$(CORRELATE_DIR)/$(session).log)
-	CORRELATE_SESSIONS="$(foreach session,$(CORRELATE_SESSIONS),$(session) $(CORRELATE_DIR)/$(session).log)" \
-		CORRELATE_OUTPUT=$(CORRELATE_DIR)/correlation.txt tclsh flow/correlate_table.tcl
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach check,$(CORRELATE_CHECKS),$(CORRELATE_DIR)/$(check).txt)
 
-$(foreach session,$(filter-out signoff flow,$(CORRELATE_SESSIONS)),$(CORRELATE_DIR)/$(session).log): $(CORRELATE_DIR)/%.log:
-	CORRELATE_LABEL=$* CORRELATE_LIBS="$(correlate_libs_$*)" CORRELATE_SPEF=$(correlate_spef_$*) \
-		CORRELATE_NETLIST=$(FINAL_NETLIST) CORRELATE_TOP=$(TOP) CORRELATE_PATH=$(CORRELATE_DIR)/path.txt \
-		sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/correlate_sta.tcl > $@ 2>&1
+define correlate_check
+$(CORRELATE_DIR)/$(1)/path.txt:
+	mkdir -p $$(@D)
+	CORRELATE_LABEL=signoff CORRELATE_DELAY=$(correlate_delay_$(1)) CORRELATE_LIBS="$(call correlate_libs_signoff,$(1))" \
+		CORRELATE_SPEF=$(call correlate_spef_signoff,$(1)) CORRELATE_NETLIST=$(FINAL_NETLIST) CORRELATE_TOP=$(TOP) \
+		sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/correlate_sta.tcl > $(CORRELATE_DIR)/$(1)/signoff.log 2>&1
+	grep -m1 '^correlate signoff worst ' $(CORRELATE_DIR)/$(1)/signoff.log > $$@
+	sed '/capacitance_range/d' $(firstword $(correlate_flow_libs_$(1))) > $(CORRELATE_DIR)/$(1)/stdcell_no_ranges.lib
 
-$(CORRELATE_DIR)/flow.log:
-	CORRELATE_LABEL=flow CORRELATE_PATH=$(CORRELATE_DIR)/path.txt \
-		$(PNR) flow/correlate_flow.tcl > $@ 2>&1
+$(foreach session,$(filter-out signoff flow,$(CORRELATE_SESSIONS)),$(CORRELATE_DIR)/$(1)/$(session).log): $(CORRELATE_DIR)/$(1)/%.log: $(CORRELATE_DIR)/$(1)/path.txt
+	CORRELATE_LABEL=$$* CORRELATE_DELAY=$(correlate_delay_$(1)) CORRELATE_LIBS="$$(call correlate_libs_$$*,$(1))" \
+		CORRELATE_SPEF=$$(call correlate_spef_$$*,$(1)) CORRELATE_NETLIST=$(FINAL_NETLIST) CORRELATE_TOP=$(TOP) \
+		CORRELATE_PATH=$$< sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/correlate_sta.tcl > $$@ 2>&1
+
+$(CORRELATE_DIR)/$(1)/flow.log: $(CORRELATE_DIR)/$(1)/path.txt
+	CORRELATE_LABEL=flow CORRELATE_DELAY=$(correlate_delay_$(1)) CORRELATE_SCENE=func_$(firstword $(subst _, ,$(correlate_corner_$(1)))) \
+		CORRELATE_PATH=$$< $(PNR) flow/correlate_flow.tcl > $$@ 2>&1
+
+$(CORRELATE_DIR)/$(1).txt: $(foreach session,$(filter-out signoff,$(CORRELATE_SESSIONS)),$(CORRELATE_DIR)/$(1)/$(session).log)
+	CORRELATE_SESSIONS="$(foreach session,$(CORRELATE_SESSIONS),$(session) $(CORRELATE_DIR)/$(1)/$(session).log)" \
+		CORRELATE_OUTPUT=$$@ CORRELATE_TITLE="func $(1) at $(correlate_corner_$(1))" tclsh flow/correlate_table.tcl
+endef
+$(foreach check,$(CORRELATE_CHECKS),$(eval $(call correlate_check,$(check))))
