@@ -231,9 +231,11 @@ Measured margins
 ----------------
 
 The margins below are the worst slack of the paths through each group of pins,
-from the timing reports of the whole sign-off run signoff-06, with extracted
+from the timing reports of the whole sign-off run signoff-08, with extracted
 parasitics and the 5% derates, at the slow (1.08 V, 125 C, maximum RC) and the
-fast (1.32 V, -40 C, minimum RC) corner.
+fast (1.32 V, -40 C, minimum RC) corner. They equal those of signoff-06 on the
+same layout, except the ``spi_miso`` hold, which signoff-08 times against the
+falling edge that launches the next bit.
 
 ================================  ===========  ==========  ==========  ==========
 pins                              check        slow        fast        mode
@@ -243,7 +245,7 @@ pins                              check        slow        fast        mode
 ``spi_mosi``, ``spi_cs_n``        setup        6.948 ns    8.555 ns    func
 ``spi_mosi``, ``spi_cs_n``        hold         9.358 ns    9.711 ns    func
 ``spi_miso``                      setup        2.037 ns    6.472 ns    func
-``spi_miso``                      hold         46.439 ns   42.408 ns   func
+``spi_miso``                      hold         5.439 ns    1.408 ns    func
 ``scan_in[3:0]``, ``scan_en``     setup        2.788 ns    2.829 ns    shift
 ``scan_in[3:0]``, ``scan_en``     hold         0.226 ns    0.064 ns    shift
 ``scan_out[3:0]``                 setup        15.320 ns   19.594 ns   shift
@@ -377,21 +379,48 @@ below into ``build/handoff/``. None of them is committed.
 Every view is read back once. The final netlist with the maximum-RC SPEF and
 the ``func`` constraints must give the worst setup slack of sign-off at the
 slow corner within 1%, and the LEF abstract and both timing models are read by
-the timer with the port arcs listed. Each timing model is written in a session
-with its own corner alone, since with both corners loaded the fast model would
-take the slow clock-to-output delays and hide hold misses at the chip level, and
-each must give the port slacks of flat timing at its corner within 10 ps: the
-fast model gives 2.806 ns of clock to ``spi_miso`` against the slow model's
-6.841 ns (handoff-01). The maximum and minimum SPEF are the
+the timer with the port arcs listed. The maximum and minimum SPEF are the
 extraction with the kit's rules with the capacitance scaled by 1.12 and 0.88,
 as sign-off scales it.
 
-Note that the timing models carry no on-chip-variation derate, because the
-model writer drops it. Against flat timing with the 5% derates they read 0.07
-to 0.13 ns optimistic at the inputs and 0.34 ns at ``spi_miso`` at the slow
-corner, so a chip-level budget must keep that margin. The models leave out the
-board's driving cell. The LEF gives the supply pins as inputs, and the models
-have no supply pins.
+Timing models
+-------------
+
+Each timing model is written in a session with its own corner alone, since
+with both corners loaded the fast model would take the slow clock-to-output
+delays and hide hold misses at the chip level. Each carries the 5% derates of
+sign-off. The model writer sets derates aside, so the model step writes the
+die's delays without derate and without the board load, reads them back with
+every cell and net delay scaled by 0.95 on early paths and 1.05 on late ones,
+and writes the model from them. A setup arc then holds late data against an
+early clock, and a hold arc the reverse. The writer takes clock-to-output arcs
+from late paths only, so the early arcs come from a second model written from
+early delays, and stand beside the late ones in the same model, one timing
+group for each output edge. A timer takes the later of the two arcs for setup
+and the earlier for hold. The writer adds the output pad's change with load
+from its Liberty, without derate, so each clock-to-output table is stretched by
+the cell derate about its value at the pin's own load.
+
+The board must read the models without a derate of its own on the die. The
+models leave out the board's driving cell, the LEF gives the supply pins as
+inputs, and the models have no supply pins.
+
+Against flat timing with the derates, each model must give the setup and hold
+slack of every ADC and SPI port, bit by bit, within 10 ps at its own corner. In
+handoff-03 the 16 ports lie at most 3.8 ps apart at the slow corner and 3.2 ps
+at the fast one. The clock to ``spi_miso`` is 7.183 ns late and 6.205 ns early
+at the slow corner, and 2.946 ns and 2.317 ns at the fast one. The hand-off
+check refuses a model written without the derates, which read up to 0.34 ns
+optimistic at ``spi_miso``, and a fast model written with the slow corner's
+delays.
+
+The ports that the constraints bound by a maximum delay without clock latency
+(``rst_n``, ``bist_en``, the scan pins in functional operation, the status
+outputs, and the path from ``spi_cs_n`` into the core's synchronizer) have arcs
+that include the die's clock latency, which the bound leaves out. On a board
+such an arc reads about the latency of the core clock (1.4 to 1.8 ns at the
+slow corner) more slack than flat timing at an input and less at an output.
+None of these ports has a board budget.
 
 Pads and bonding
 ================
@@ -403,7 +432,7 @@ The pad and bonding list below is generated from the finished layout.
 Open items
 ==========
 
-The design is not signed off. The whole sign-off run signoff-06 ends SIGNOFF
+The design is not signed off. The whole sign-off run signoff-08 ends SIGNOFF
 OPEN with one item open, listed with its figure in the sign-off pending list.
 
 .. list-table::
