@@ -1,14 +1,79 @@
-#####################
-Tulear-RX release 1.0
-#####################
+##################
+Tulear-RX releases
+##################
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is cut from commit 56fc84b, whose build the whole sign-off run
+signoff-08 judged and from which the hand-off views were built (handoff-03). It
+keeps the RTL, the flow and the layout of release 1.0, whose routed DEF it
+reproduces byte for byte, and corrects three things that a chip or board
+integrator would not accept in 1.0. Later commits add the hold path to
+``make correlation``, documents and run records.
+
+Corrections
+-----------
+
+=====================================  =======================================  =======================================
+item                                   in 1.0                                   in 1.0.1
+=====================================  =======================================  =======================================
+timing models                          no on-chip-variation derate, up to       the 5% derates of sign-off, carried in
+                                       0.34 ns optimistic at ``spi_miso``       annotated delays; every ADC and SPI
+                                                                                port within 3.8 ps of flat timing with
+                                                                                the derates at both corners
+SPI pin figures                        manual: chip-select lead 40 ns,          one source, the interface manual: lead
+                                       ``spi_miso`` hold 1 ns; constraints:     12 ns, as the locked 28 ns budget
+                                       12 ns, and no hold check at              fixes, and the 1 ns hold timed against
+                                       ``spi_miso``                             the falling edge (+1.408 ns, fast)
+other pin figures                      in the constraints only                  in the interface manual's pin timing
+                                                                                section, each constraint derived from
+                                                                                its row
+flow against sign-off                  one figure, 0.261 against 0.449 ns,      correlation-01: the kit's Liberty costs
+                                       cause not known                          0.188 ns through its pin capacitance
+                                                                                ranges, the flow's nominal parasitics
+                                                                                give back 0.292 ns, the timers agree
+=====================================  =======================================  =======================================
+
+Verdicts
+--------
+
+=========================================  ==================================================  ==========
+run                                        verdict                                             time
+=========================================  ==================================================  ==========
+``make signoff`` (signoff-08)              SIGNOFF OPEN, 29 checks passing, the routing        81 min
+                                           check's top layer open; every project check
+                                           passes
+``make handoff`` (handoff-03)              17 views built and read back; ``test-handoff``      4 min
+                                           refuses its five bad inputs
+``signoff run --release`` (release-1.0.1)  SIGNOFF FAIL on the routing check's top layer       40 min
+                                           alone; 30 checks pass, the record among them
+=========================================  ==================================================  ==========
+
+Open in 1.0.1
+-------------
+
+The design is not signed off. One item stays open, as in 1.0: the routing
+check counts the pin shapes of the 34 signal ports on the TopMetal2 bond pads
+as routing above Metal5, which is a fault of the check, and the release bars
+allow nothing open. Also not covered: 455 of the 20,125 compare points of the
+RTL equivalence rest on random cycles; the fast hold slack of 0.052 ns has no
+repair on the routed parasitics behind it; the model arcs of the ports bound
+by a maximum delay alone are not compared with flat timing; the correlation
+covers the worst setup path at the slow corner and the worst hold path at the
+fast one.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of Tulear-RX to chip integration. It is cut
 from commit 5bf1d71, whose build the whole sign-off run signoff-06 judged and
-from which the hand-off views were built. Later commits change documents and
-run records only.
+from which the hand-off views were built. The commits after it, up to release
+1.0.1, add checks, documents and run records, and then change the constraints
+and the hand-off scripts for 1.0.1.
 
 Contents
-========
+--------
 
 =========================  ==================================================================
 item                       state in 1.0
@@ -25,7 +90,7 @@ documents                  specification, interface manual, design review, integ
 =========================  ==================================================================
 
 Verdicts
-========
+--------
 
 =========================================  ==================================================
 run                                        verdict
@@ -39,7 +104,7 @@ run                                        verdict
 =========================================  ==================================================
 
 Open in 1.0
-===========
+-----------
 
 The design is not signed off. One item stays open: the routing check counts the
 pin shapes of the 34 signal ports on the TopMetal2 bond pads as routing above

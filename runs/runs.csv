@@ -23,7 +23,7 @@ fill-01,2026-12-21,041ea08,gds,,,,,6,,density deck with the layer map applied: A
 fill-01,2026-12-21,be56722,gds,,,,,0,,density deck passes with fill: Activ 38.08%; GatPoly 17.11%; Metal1 51.11%; Metal2 54.94%
 signoff-01,2026-12-21,2b6a3eb,signoff,0.709,0.00,-1.243,0,see record,1328660,whole sign-off in three modes at three corners: 22 checks pass; crossings slack routing drc lvs fail; mutants open
 gds-01,2026-12-21,ea05d72,lvs,,,,,,,GDS layers through the platform's layer map: every layer and datatype matches the DEF; lvs passes 26 of 26 items
-signoff-02,2026-12-21,a8eea61,signoff partial,,,,0,,,crossings 12 of 12, slack 60 of 60 and lvs 26 of 26 pass on the layout with the shift repair, the corrected merge and the front-end fill; routing top_layer as before
+signoff-02,2026-12-21,a8eea61,signoff partial,,,,0,,,"crossings 12 of 12, slack 60 of 60 and lvs 26 of 26 pass on the layout with the shift repair, the corrected merge and the front-end fill; routing top_layer as before"
 fill-01,2026-12-21,7ed0051,gds,,,,,0,,density deck and the kit's filler tables pass on the layout of ea05d72: Activ 38.10%; GatPoly 17.08%; Metal2 54.92%
 pnr-10,2026-12-21,3b37ec8,global_route,0.517,0.00,0.101,0,,1330250,frozen outline 1598.40 x 1598.94 um; first try overflowed by one track beside u_fstore3 with the column centred and again with it on its margin; Metal2 derated by 40%
 pnr-10,2026-12-21,3b37ec8,route,0.554,0.00,0.059,,0,1333708,routing from Metal2; utilization 52.18%; clk_core skew 0.163 ns; hold cells 1.81%
@@ -40,3 +40,7 @@ routing-retry,2026-12-21,5bf1d71,signoff routing,,,,,0,,routing check alone on t
 bist-fault-01,2026-12-21,b8be293,project check,,,,,,,stuck bit in each of the ten memories: bist_fail at the predicted edge (266 to 1288) and bist_done at 5129 on RTL and synthesized and final netlists; blind BIST refused
 signoff-07,2026-12-21,ffe98f0,signoff,0.449,0.00,0.052,0,0,1333724,whole run from a clean clone: 29 checks pass with lock and faults; open only routing top_layer (tool); figures as signoff-06; project checks with bist-fault pass; 80 min
 handoff-02,2026-12-21,8854d17,handoff,0.449,,0.052,,,,17 views built and read back in 270 s on the build of signoff-07; test-handoff refuses a fast model with slow delays
+signoff-08,2026-12-22,56fc84b,signoff,0.449,0.00,0.052,0,0,1333724,whole run from a clean clone: 29 checks pass with lock and faults; open only routing top_layer (tool); constraints from the interface manual; spi_miso hold +1.408 ns (fast) against its falling edge; DEF as signoff-07; project checks pass; 81 min
+handoff-03,2026-12-22,56fc84b,handoff,0.449,,0.052,,,,17 views in 243 s; timing models with the 5% derates within 3.8 ps (slow) and 3.2 ps (fast) of flat timing with the derates at 16 ports; test-handoff refuses a model without derates
+correlation-01,2026-12-22,8fffb60,correlation,0.449,,0.052,,,,on the build of signoff-08: worst setup at slow 0.554 in the flow against 0.449; kit Liberty -0.188 ns (pin capacitance ranges); flow's nominal parasitics +0.292 ns; worst hold at fast 0.059 against 0.052
+release-1.0.1,2026-12-22,56fc84b,signoff release,0.449,0.00,0.052,0,0,1333724,release bars on the build of signoff-08: FAIL on routing top_layer alone (tool row); 30 checks pass with lock and record; 40 min

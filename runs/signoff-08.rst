@@ -20,7 +20,9 @@ has a hold check of 1 ns against the falling edge of ``spi_sclk`` that launches
 it, where the minimum output delay of 0 against the rising edge checked
 nothing. The synthesized netlist and the routed and final DEF are byte for byte
 those of signoff-07, since the new check was met without repair, and the GDS
-has the same size. ``runs/signoff.csv`` was rewritten unchanged.
+has the same size. ``make pictures`` on this build wrote a routed picture equal
+byte for byte to ``pnr-10.png``, which stands in the README.
+``runs/signoff.csv`` was rewritten unchanged.
 
 Results
 -------

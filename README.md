@@ -19,59 +19,61 @@ the east edge, the front-end region along the west edge, and the pad ring.*
 
 ## Status
 
-The design is not signed off. The whole sign-off run signoff-07, on a clean
-clone of commit `ffe98f0`, ends SIGNOFF OPEN: 29 checks pass, the lock, DRC,
-LVS, the mutants bar, the planted faults and timing in every mode and corner
-among them, and only the routing check's top layer stays open, a fault of the
-check (below). Every project check passed on the same build, memory BIST on
-planted faults among them, and `make handoff` built and read back every view
-(handoff-02). Its figures equal those of signoff-06 on commit `5bf1d71`, from
-which release 1.0 was cut; the release run of the sign-off command on that
-build, release-1.0, ends SIGNOFF FAIL on the routing row alone, since a release
-allows nothing open. The RTL is frozen at `f7fd5b3`; the design, constraints
-and flow have not changed since `5bf1d71`, and later commits add checks,
-documents and run records. The run records in `runs/` give the report lines,
-`runs/runs.csv` lists every run, and `runs/signoff.csv` holds the figures that
-the sign-off command recorded.
+The design is not signed off. Release 1.0.1 is cut from commit `56fc84b`. The
+whole sign-off run signoff-08, on a clean clone of that commit, ends SIGNOFF
+OPEN: 29 checks pass, the lock, DRC, LVS, the mutants bar, the planted faults
+and timing in every mode and corner among them, and only the routing check's
+top layer stays open, a fault of the check (below). Every project check passed
+on the same build, and `make handoff` built and read back every view
+(handoff-03), with timing models that now carry the 5% derates. The release
+run of the sign-off command on that build, release-1.0.1, ends SIGNOFF FAIL on
+the routing row alone, since a release allows nothing open. The RTL is frozen
+at `f7fd5b3`; since release 1.0 (`5bf1d71`) the constraints follow the
+interface manual's pin figures, which timed a new hold check at `spi_miso` and
+left the layout byte for byte the same, and the hand-off and correlation
+scripts changed. Later commits add documents and run records. The run records
+in `runs/` give the report lines, `runs/runs.csv` lists every run, and
+`runs/signoff.csv` holds the figures that the sign-off command recorded.
 
 ## Targets
 
-Every figure comes from the whole sign-off run signoff-07 on commit `ffe98f0`
+Every figure comes from the whole sign-off run signoff-08 on commit `56fc84b`
 and from the project's checks that `make signoff` ran after it on the same
-build, unless the row names another run. signoff-06 on `5bf1d71`, the build of
-release 1.0, gave the same figures for the same layout.
+build, unless the row names another run. signoff-06 and signoff-07 gave the
+same figures for the same layout, but for the `spi_miso` hold, which they timed
+against the rising edge.
 
 | target (requirements) | specification | measured | run |
 |---|---|---|---|
-| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-07 (bench `workload`) |
-| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-07 (bench `workload`) |
-| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4; the size check counts 41,053 with buffers and ties | rtl-freeze, signoff-07 (`size`) |
-| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-07 |
-| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-07 |
-| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-07 |
-| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-07 |
-| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-07 |
-| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-07 |
-| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-07 |
-| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow) | signoff-07 |
-| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-07 |
-| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.163, clk_adc 0.100, clk_spi 0.152 ns (slow) | signoff-07 (`clock-report`) |
-| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.820, clk_adc 1.385, clk_spi 1.390 ns (slow) | signoff-07 (`clock-report`) |
-| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-07 (`clock-report`) |
-| utilization | 52% | 52.18% | signoff-07 (`utilization`) |
-| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-07 |
-| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-07 (`routing`, `check-chains`) |
-| static IR drop | 3% per rail | 0.47% | signoff-07 |
-| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-07 (`em-check`) |
-| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops, one latch in chains 0 and 1, traced on the final layout | signoff-07 (`check-chains`, `scan-shift`) |
-| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker; pad inputs at most 27.5 of 200 | signoff-07, antenna-01 |
-| power on the workload | none set | 66.5 mW | signoff-07 |
-| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-07 |
-| LVS | clean | 26 of 26 | signoff-07 |
-| equivalence of the final netlist | proved | proved against the synthesized netlist; against the RTL all but 455 of 20,125 points proved, those on 20,000 random cycles | signoff-07 |
-| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator and in gate-level simulation from four starts | signoff-07 |
-| coverage, lines and branches | 90% | 99.07% and 98.61% | signoff-07 |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-07 |
+| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-08 (bench `workload`) |
+| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-08 (bench `workload`) |
+| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4; the size check counts 41,053 with buffers and ties | rtl-freeze, signoff-08 (`size`) |
+| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-08 |
+| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-08 |
+| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-08 |
+| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-08 |
+| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-08 |
+| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-08 |
+| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-08 |
+| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow); MISO hold 1 ns after the falling edge +1.408 ns (fast) | signoff-08 |
+| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-08 |
+| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.163, clk_adc 0.100, clk_spi 0.152 ns (slow) | signoff-08 (`clock-report`) |
+| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.820, clk_adc 1.385, clk_spi 1.390 ns (slow) | signoff-08 (`clock-report`) |
+| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-08 (`clock-report`) |
+| utilization | 52% | 52.18% | signoff-08 (`utilization`) |
+| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-08 |
+| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-08 (`routing`, `check-chains`) |
+| static IR drop | 3% per rail | 0.47% | signoff-08 |
+| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-08 (`em-check`) |
+| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops, one latch in chains 0 and 1, traced on the final layout | signoff-08 (`check-chains`, `scan-shift`) |
+| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker; pad inputs at most 27.5 of 200 | signoff-08, antenna-01 |
+| power on the workload | none set | 66.5 mW | signoff-08 |
+| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-08 |
+| LVS | clean | 26 of 26 | signoff-08 |
+| equivalence of the final netlist | proved | proved against the synthesized netlist; against the RTL all but 455 of 20,125 points proved, those on 20,000 random cycles | signoff-08 |
+| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator and in gate-level simulation from four starts | signoff-08 |
+| coverage, lines and branches | 90% | 99.07% and 98.61% | signoff-08 |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-08 |
 
 
 ## Closed and open
@@ -86,7 +88,10 @@ checks of the sign-off command; the project's own checks (four-state reset,
 scan shift, memory BIST on planted faults, the chain trace on the final layout,
 per-domain clock reports, current density, utilization, the pad and bonding
 list, the antennas at the output pads); `NUM_DECODERS` from the cell count; the outline at 52%
-utilization; the hand-off views.
+utilization; the hand-off views, with timing models that carry the 5% derates
+and agree with flat timing at every ADC and SPI port within 10 ps; the pin
+figures of the interface manual, from which every port constraint is derived;
+the record of where the flow's timing and sign-off's part (correlation-01).
 
 Open, in `signoff/pending`: the routing check's top layer, a fault of the
 check. It counts the 34 signal ports, whose pins lie on the bond pads in
@@ -98,7 +103,27 @@ stands in for it and finds no routed net with wires off Metal1 to Metal5.
 Not checked: 455 of the 20,125 compare points of the RTL equivalence rest on
 random cycles; the hold slack at the fast corner (+0.052 ns) has no margin beyond the
 50 ps uncertainty, and the hold repair after routing that would add it is not
-written (run record pnr-11).
+written (run record pnr-11); the timing models' arcs of the ports that the
+constraints bound by a maximum delay alone (resets, BIST, scan pins in
+functional operation, status outputs) are not compared with flat timing
+(handoff-03); the correlation covers the worst setup path at the slow corner
+and the worst hold path at the fast one.
+
+## Release 1.0.1
+
+Release 1.0.1 is cut from commit `56fc84b`, which signoff-08 judged and from
+which `make handoff` built the views (handoff-03). It corrects three things of
+release 1.0 on the same RTL, flow and layout: the timing models carry the 5%
+derates of sign-off, where they were up to 0.34 ns optimistic; the interface
+manual and the constraints give the same pin figures, the SPI chip-select lead
+now 12 ns in both and the `spi_miso` hold of 1 ns now timed; and the flow's
+timing is correlated with sign-off's on the final layout (run record
+correlation-01: the kit's cell Liberty costs 0.19 ns through its pin
+capacitance ranges, and the flow's nominal parasitics give back 0.29 ns). The
+release run ends SIGNOFF FAIL on the routing check's top layer alone (run
+record release-1.0.1). The release is not signed off. Later commits add the
+hold path to `make correlation`, documents and run records. The release note is
+`doc/release.rst`.
 
 ## Release 1.0
 
@@ -155,8 +180,10 @@ to `runs/signoff.csv`. `make handoff` then builds the hand-off views into
 targets: `make synth`, `make place`, `make gds` and each stage by name,
 `make equivalence`, `make sim` (four-state testbench runs), `make pictures`,
 `make antenna-decks` (the kit's antenna deck and its stricter reading, over an
-hour each, best with `make -j 2`) and `make test-checks` (each project check
-refusing its bad input). Build results go to `build/`, which may be a link to a
+hour each, best with `make -j 2`), `make correlation` (sign-off's worst path
+timed in the flow's session and in sessions that change one view at a time,
+after `make handoff`) and `make test-checks` (each project check refusing its
+bad input). Build results go to `build/`, which may be a link to a
 cache folder.
 
 The project's own checks cover the targets that the sign-off command does not
@@ -174,7 +201,7 @@ measure:
 | `make pad-list` | pad ring and bonding as planned | every pad, its edge, order, bond pad and package pin, against `doc/bonding_list.rst` | `adc_clk` out of the middle, two bond pads swapped |
 | `make pad-antenna` | antennas at the output pads | the router's ratio on every net into an output pad, with the pad's input gate | a pad input with almost no gate |
 | `make check-floorplan` | floorplan and scan targets | the placed DEF, as the specification's floorplan section lists | a macro turned by 90 degrees |
-| `make handoff` | every view built and read back | slack of the read-back netlist within 1% of sign-off's; each timing model within 10 ps of flat timing at its own corner | a wrong sign-off figure, a report without it, an empty view, a fast model with the slow corner's delays |
+| `make handoff` | every view built and read back | slack of the read-back netlist within 1% of sign-off's; each timing model, with the derates, within 10 ps of flat timing with the derates at every ADC and SPI port at its own corner | a wrong sign-off figure, a report without it, an empty view, a fast model with the slow corner's delays, a slow model without the derates |
 
 The project needs the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`, the
 OpenROAD flow scripts' IHP platform at `$FLOW_HOME`, Verilator, OpenROAD,
