@@ -128,11 +128,11 @@ hold path to `make correlation`, documents and run records. The release note is
 ## Release 1.0
 
 Release 1.0 is cut from commit `5bf1d71`, which signoff-06 judged and from
-which `make handoff` built the views. Later commits leave the design,
-constraints and flow alone: they add the memory BIST check on planted faults,
-the two faults of the sign-off configuration, a bad input of the hand-off check,
-documents and run records, and signoff-07 judged the same layout with them. The
-release run of the sign-off command on the same build ends
+which `make handoff` built the views. The commits up to `ffe98f0` left the
+design, constraints and flow alone: they added the memory BIST check on planted
+faults, the two faults of the sign-off configuration, a bad input of the
+hand-off check, documents and run records, and signoff-07 judged the same layout
+with them. The release run of the sign-off command on the same build ends
 SIGNOFF FAIL on the routing check's top layer alone, the one row that the
 pending list holds open, with 29 checks passing (run record release-1.0). The
 release is not signed off. The release note is `doc/release.rst`.
