@@ -12,7 +12,7 @@ port                 dir    edge     function
 ===================  =====  =======  ==================================================
 ``adc_data[11:0]``   in     west     ADC samples, two's complement, 51.2 Msps
 ``adc_clk``          in     west     ADC forwarded clock, clk_adc
-``adc_ovr``          in     north    ADC overrange
+``adc_ovr``          in     north    ADC overrange, active high
 ``clk_core``         in     south    core clock, 140 MHz
 ``rst_n``            in     south    reset, active low, asynchronous
 ``bist_en``          in     south    memory BIST request, active high
@@ -131,14 +131,15 @@ them. The 200 ns after ``rst_n`` and between transactions let the core see
 Registers
 ---------
 
-Registers are 16 bits wide. Bits not listed read as zero and ignore writes.
-Addresses not listed read as zero and ignore writes.
+Registers are 16 bits wide. Bits not listed read as zero and ignore writes, and
+the host must write them as zero, because a later release may give them a
+meaning. Addresses not listed read as zero and ignore writes.
 
 =========  ================  ======  ===========  ===============================================
 address    name              access  reset        contents
 =========  ================  ======  ===========  ===============================================
 ``0x00``   ``ID``            R       ``0x7152``   design identifier
-``0x01``   ``CONTROL``       RW      ``0x0000``   [0] ``irq_enable``, [1] ``soft_reset_adc``, [2] ``soft_reset_dsp``, [3] ``coef_valid``
+``0x01``   ``CONTROL``       RW      ``0x0000``   [0] ``irq_enable``, [1] ``soft_reset_adc``, [2] ``soft_reset_dsp``, [3] ``coef_valid``, [4] ``ovr_irq_enable``
 ``0x02``   ``STATUS``        R/W1C   ``0x0060``   [0] ``frame_ready``, [1] ``store_full``, [2] ``adc_ovr`` (sticky, W1C), [3] ``bist_done``, [4] ``bist_fail``, [5] ``dsp_ready``, [6] ``adc_running``
 ``0x03``   ``FRAME_COUNT``   R       0            queued frames, 0 to 15
 ``0x04``   ``FLAG_DROPS``    R/W     0            flags dropped with every decoder busy; any write clears the three counters
@@ -164,8 +165,55 @@ The reset values of ``ADC_CONFIG`` and of the three thresholds are parameters of
 ``rx_core``. They follow the front end's and the correlator's sections of the
 specification.
 
-``host_irq`` is high while ``CONTROL.irq_enable`` and ``STATUS.frame_ready`` are
-both set. It follows them within two core cycles.
+Interrupt
+~~~~~~~~~
+
+``host_irq`` is a level with two sources. It is high while ``CONTROL.irq_enable``
+and ``STATUS.frame_ready`` are both set, or while ``CONTROL.ovr_irq_enable`` and
+``STATUS.adc_ovr`` are both set, and low otherwise. It is a register that takes
+this value at every rising edge of ``clk_core``, so it follows a change of any of
+the four bits within two core cycles, and the pad follows that edge within the
+status output delay of the pin timing. The host must sense it as a level. Its
+handler reads ``STATUS`` to tell the sources apart, serves them, and reads
+``STATUS`` again after its writes, until no enabled source is set. The host
+reads ``STATUS`` or samples ``host_irq`` no earlier than 100 ns after
+``spi_cs_n`` has risen at the end of the transaction that wrote, by which time
+the write and ``host_irq`` have followed.
+
+An overrange at the ``adc_ovr`` pad that is captured at a rising edge of
+``adc_clk`` sets ``STATUS.adc_ovr`` at the third or fourth rising edge of
+``clk_core`` after that edge, and ``host_irq`` follows at the next one. A high
+level at a single ``adc_clk`` edge always sets the bit, because one ``adc_clk``
+period is longer than two core periods. Overranges are taken while the front end
+is out of reset, whether ``ADC_CONFIG.adc_enable`` is set or not.
+
+The overrange source is released by a W1C write of ``STATUS.adc_ovr`` or by
+clearing ``CONTROL.ovr_irq_enable``. A W1C write that reaches the register in a
+core cycle in which the synchronized overrange level is high leaves the bit set,
+so ``host_irq`` stays high without a low cycle. While the ADC holds ``adc_ovr``
+high the bit cannot be cleared. The host then clears ``ovr_irq_enable``, writes
+1 to ``STATUS.adc_ovr`` and reads ``STATUS``, repeating both until ``adc_ovr``
+reads zero, and sets ``ovr_irq_enable`` again.
+
+=========================  ==========================  =========================================================
+event                      ``CONTROL.ovr_irq_enable``  ``host_irq``
+=========================  ==========================  =========================================================
+``rst_n`` low              cleared                     low while ``rst_n`` is low, and after it until the host sets an enable, since ``rst_n`` also clears ``irq_enable`` and ``adc_ovr``
+``soft_reset_adc`` set     kept                        kept, since ``STATUS.adc_ovr`` is kept and no new overrange arrives from the front end in reset
+``soft_reset_dsp`` set     kept                        frame source falls within two core cycles, as ``frame_ready`` reads zero; overrange source kept
+``bist_en`` high           kept                        as for ``soft_reset_dsp``, since the test holds the datapath in reset
+=========================  ==========================  =========================================================
+
+``rst_n`` clears the ``host_irq`` register asynchronously, without a clock
+edge. The constraints do not bound that path, so the host must not rely on
+``host_irq`` while ``rst_n`` is low.
+
+``CONTROL.ovr_irq_enable`` is new in release 1.1. In release 1.0.1 the bit reads
+zero and ignores writes, and only the frame source drives ``host_irq``. A host
+written for release 1.0.1 works unchanged with release 1.1 as long as it writes
+``CONTROL[4]`` as zero, as the rule for bits not listed asks. A host tells the
+releases apart by writing 1 to ``CONTROL[4]`` and reading it back, since ``ID``
+is the same in both.
 
 Status bits
 ~~~~~~~~~~~
@@ -177,7 +225,8 @@ the host writes 1 to it. ``bist_done`` and ``bist_fail`` are copies of the pads.
 cleared. ``adc_running`` is set while the front end is out of reset and
 ``ADC_CONFIG.adc_enable`` is set. Every bit but ``adc_ovr`` follows the hardware
 and ignores writes. The reset value of ``STATUS`` is the one read once the
-memories have been cleared and the front end runs. Before that ``dsp_ready`` and
+memories have been cleared and the front end runs, with ``adc_ovr`` low at the
+pad. Before that ``dsp_ready`` and
 ``adc_running`` read zero.
 
 The three counters saturate at ``0xFFFF``. They are held at zero while the
@@ -285,7 +334,7 @@ After ``rst_n`` rises, the parts leave reset in this order.
    * - 2 core cycles
      - registers, interrupt and BIST controller leave reset at the second rising edge of ``clk_core``, and the clear of the memories starts
    * - 2 ADC cycles
-     - the front end runs, and ``STATUS.adc_running`` rises two core cycles later
+     - the front end runs, and ``STATUS.adc_running`` rises two or three core cycles later
    * - 200 ns
      - the first SPI transaction may start
    * - about 262 core cycles
@@ -348,7 +397,7 @@ Requests that meet
    * - host read and decoder write on one frame-store bank in one cycle
      - The write goes first and the read is issued in a later cycle. The host reads only queued frames and a decoder writes only its own reserved slot, so the halfword read is the same either way.
    * - W1C write of ``STATUS.adc_ovr`` in the cycle of a new overrange
-     - The bit stays set.
+     - The bit stays set, and so does the overrange source of ``host_irq``.
    * - counter clear in the cycle of a counted event
      - The counter reads zero and the event is not counted.
    * - ``SYNC_LATENCY`` write in the cycle of a sync flag
