@@ -8,11 +8,12 @@ if [ "${1:-}" = "--pads-only" ]; then
 fi
 runs=${*:-"workload registers reset_core reset_adc reset_dsp phases limits bist"}
 period_ns=${PERIOD_NS:-7.142}
-build=build/tb/verilator
+build=${BENCH_BUILD:-build/tb/verilator}
+source_dir=${BENCH_SOURCES:-.}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 mkdir -p "$build"
-sources="$(ls rtl/*.sv) tb/spi_host.sv tb/adc_source.sv tb/tulear_rx_tb.sv"
+sources="$(ls $source_dir/rtl/*.sv) $source_dir/tb/spi_host.sv $source_dir/tb/adc_source.sv $source_dir/tb/tulear_rx_tb.sv"
 
 # pads as wires, since the kit's pad models drive their inputs through inout pins
 cat >"$build/pads.v" <<'PADS'
