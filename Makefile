@@ -119,10 +119,14 @@ antenna-strict: $(GDS)
 project-checks:
 	$(MAKE) -k $(PROJECT_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST)
 
+# release 1.0.1's layout, then the ECO on it, each with its sign-off and the
+# project's checks
 signoff: $(LAYOUT_TARGET)
 	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) project-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-project-checks || status=1; \
 	exit $$status
 
 # each check must refuse its bad input
@@ -167,3 +171,4 @@ test-antenna: $(PLACED_DEF)
 test-checks: test-xcheck test-scan-shift test-bist-fault test-em test-utilization test-pads test-antenna test-chains
 
 include flow/handoff.mk
+include flow/eco.mk

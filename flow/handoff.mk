@@ -31,6 +31,7 @@ HANDOFF_SETUP_SLACK ?=
 HANDOFF_HOLD_SLACK ?=
 HANDOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
 HANDOFF_RECORD ?= runs/signoff.csv
+HANDOFF_RECORD_NAME ?= $(TOP)
 
 # the layout and GDS that sign-off judges
 LAYOUT_GDS ?= $(shell sed -n 's/^gds = "\(.*\)"/\1/p' $(SIGNOFF))
@@ -49,12 +50,12 @@ handoff_step = @start=$$(date +%s); \
 	$(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }; \
 	echo "handoff $(1): $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_WORK)/$(1).time
 
-.PHONY: handoff handoff-views handoff-check handoff-readback test-handoff
+.PHONY: handoff-release handoff-views handoff-check handoff-readback test-handoff-release
 
 # Every view is built afresh from the final layout, which this target only
 # reads. It names none of the flow's files as a prerequisite, so that it can
 # never start a layout stage, and the clock report is told the same with -o.
-handoff:
+handoff-release:
 	@for file in $(LAYOUT_DEF) $(LAYOUT_GDS) $(FINAL_NETLIST) $(ROUTED_DEF) $(ROUTED_SPEF); do \
 		test -s $$file || { echo "handoff: error: no $$file, which make gds builds"; exit 2; }; \
 	done
@@ -108,7 +109,7 @@ HANDOFF_SDC_bist_view := $(VIEW)_bist.sdc
 handoff_corner = $(if $(filter %_fast,$(1)),fast_1p32V_m40C,slow_1p08V_125C)
 
 handoff_checker = HANDOFF_DIR=$(1) HANDOFF_RESULT=$(2) HANDOFF_SETUP_SLACK=$(3) HANDOFF_REPORT=$(4) HANDOFF_HOLD_SLACK=$(HANDOFF_HOLD_SLACK) \
-	HANDOFF_TOP=$(TOP) HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_VIEWS="$(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))" \
+	HANDOFF_TOP=$(TOP) HANDOFF_RECORD_NAME=$(HANDOFF_RECORD_NAME) HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_VIEWS="$(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))" \
 	HANDOFF_RECORD=$(HANDOFF_RECORD) tclsh flow/handoff_check.tcl
 
 handoff-check:
@@ -147,7 +148,7 @@ $(HANDOFF_WORK)/netlist.log: $(VIEW).pg.v
 # must each fail the check
 HANDOFF_BAD := $(BUILD)/handoff_bad
 
-test-handoff:
+test-handoff-release:
 	@test -s $(HANDOFF_DIR)/readback.txt || { echo "test-handoff: error: no hand-off to test; run make handoff"; exit 2; }
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/empty_view/clock $(HANDOFF_BAD)/empty_view/work

@@ -2,6 +2,7 @@ package require json
 
 set dir $::env(HANDOFF_DIR)
 set top $::env(HANDOFF_TOP)
+set record_name $::env(HANDOFF_RECORD_NAME)
 set work $dir/work
 set failures {}
 set lines {}
@@ -93,7 +94,7 @@ foreach {corner factor} {max 1.12 min 0.88} {
 
 # sign-off's figure: given, from its last report, or else as recorded
 proc signoff_figure {check variable key} {
-    global top
+    global record_name
     if {$::env($variable) ne ""} {
         return [list $::env($variable) $variable]
     }
@@ -120,12 +121,12 @@ proc signoff_figure {check variable key} {
         set rows [split [read $channel] \n]
         close $channel
         foreach row $rows {
-            if {[regexp "^$top,${check}_slack_ns,(\\S+)\$" $row -> value]} {
+            if {[regexp "^$record_name,${check}_slack_ns,(\\S+)\$" $row -> value]} {
                 return [list $value $source]
             }
         }
     }
-    fail "cannot read ${check}_slack_ns of $top from $source; give $variable"
+    fail "cannot read ${check}_slack_ns of $record_name from $source; give $variable"
     return {}
 }
 
