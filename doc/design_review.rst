@@ -143,3 +143,141 @@ change made and the test or run that covers it.
        together, C is taken.
      - bench runs ``workload`` and ``limits`` (mode C frames); decoder unit
        bench case ``takeover``
+
+Release 1.1
+-----------
+
+The overrange interrupt of release 1.1 (``CONTROL.ovr_irq_enable`` and the
+second source of ``host_irq``) was reviewed in the same way before its ECO,
+against the requirements and the plan of the change alone: the interface
+manual and the specification, without the RTL or the testbench. The fixes went
+into the interface manual and the specification's host section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Release 1.0.1 ignores writes to ``CONTROL[4]``, so its host may write
+       ``0x0011``. On release 1.1 the next overrange then raises ``host_irq``,
+       which that host's handler neither expects nor clears.
+     - serious
+     - Bits not listed must be written as zero. The Interrupt section states
+       that a 1.0.1 host works unchanged only under that rule, and how a host
+       tells the releases apart. The release note repeats it.
+     - bench run ``ovr_irq`` (read-back of bit 4); model test
+       ``test_release_1_0_1``
+   * - V2
+     - A W1C that meets a new overrange, or a lasting overrange, leaves
+       ``host_irq`` high with no new edge, so an edge-sensing host stops
+       hearing of frames. The plan said neither that ``host_irq`` is a level
+       nor how a handler ends.
+     - serious
+     - ``host_irq`` is a level. The handler reads ``STATUS`` again after its
+       writes until no enabled source is set, and the manual gives the steps
+       for a lasting overrange.
+     - bench run ``ovr_irq`` (lasting overrange, release by the enable, W1C
+       afterwards); model test ``test_lasting_overrange``
+   * - V3
+     - No delay from the ``adc_ovr`` pad to ``STATUS.adc_ovr`` and
+       ``host_irq`` was given, nor what "the cycle of a new overrange" means
+       at the pins.
+     - moderate
+     - The bit sets at the third or fourth core edge after the ``adc_clk``
+       edge that captures the overrange, ``host_irq`` one edge later, and a
+       level at a single ``adc_clk`` edge always sets it. The meeting case is
+       a W1C in a cycle in which the synchronized level is high.
+     - bench run ``ovr_irq`` (13 overranges around a ``STATUS`` read, 31.6
+       to 38.2 ns from the pad to ``host_irq``)
+   * - V4
+     - "Within two core cycles" (14.3 ns) and the 10.642 ns status output
+       delay together allow 17.8 ns at the pad, and the plan did not say
+       where the bound holds.
+     - moderate
+     - The bound holds at the ``host_irq`` register, and the pad follows the
+       clock edge within the status output delay.
+     - bench run ``ovr_irq`` (bounds from the SPI edges); sign-off timing of
+       ``host_irq``
+   * - V5
+     - A write takes effect "about 5 core cycles" after its last bit, so the
+       host had no point after which ``host_irq`` has followed a write.
+     - moderate
+     - The host reads ``STATUS`` or samples ``host_irq`` no earlier than
+       100 ns after ``spi_cs_n`` rises. The register timing itself was left
+       as it stands.
+     - bench run ``ovr_irq`` (each release within 67.8 ns of the last rising
+       edge of ``spi_sclk``, measured 28.6 to 35.6 ns)
+   * - V6
+     - Whether ``ADC_CONFIG.adc_enable`` low or the front end's reset stops
+       overranges was not said, and one reading made the ``soft_reset_adc``
+       row wrong.
+     - moderate
+     - Overranges are taken while the front end is out of reset, whatever
+       ``adc_enable`` is. The specification's host section names the
+       ``ovr_level`` flop and its reset.
+     - bench run ``ovr_irq`` (a pin held high through ``soft_reset_adc`` sets
+       nothing); the case with ``adc_enable`` clear is not tested
+   * - V7
+     - ``rst_n`` drops ``host_irq`` without a clock edge, which the pin timing
+       did not allow for and no constraint bounds.
+     - moderate
+     - The manual states the asynchronous clear and that the host must not
+       rely on ``host_irq`` while ``rst_n`` is low. No timing bound is given.
+     - bench run ``ovr_irq`` (``rst_n`` inside a write burst); the delay is
+       not checked
+   * - V8
+     - ``STATUS.adc_running`` was said to rise exactly two core cycles after
+       the front end runs, through a synchronizer of two to three cycles.
+     - moderate
+     - Two or three core cycles.
+     - no new test
+   * - V9
+     - The specification's host section had lost its table of SPI request
+       points to a malformed line, and had no description of the status and
+       interrupt logic.
+     - moderate
+     - The table of request points is restored from the RTL, and a
+       ``host_regs`` section gives the next value of ``adc_ovr``,
+       ``ovr_irq_enable`` and ``host_irq`` and the overrange path in core
+       edges.
+     - host unit bench (unchanged runs)
+   * - V10
+     - Every flop is a scan flop in a recorded chain order, but the plan did
+       not say where the ECO's new flop goes.
+     - moderate
+     - The new flop is a scan flop, stitched into the ``clk_core`` chain
+       where the placement order allows, and the ECO writes the new chain
+       order (integration notes, release 1.1 ECO).
+     - ``check-chains`` and ``scan-shift`` on the ECO's layout
+   * - V11
+     - The table of resets had no row for memory BIST, which holds the
+       datapath in reset.
+     - minor
+     - A ``bist_en`` row, as for ``soft_reset_dsp``.
+     - not tested
+   * - V12
+     - The reset value of ``STATUS`` assumes ``adc_ovr`` low at the pad.
+     - minor
+     - Stated.
+     - not tested
+   * - V13
+     - The ports table gave no polarity for ``adc_ovr``.
+     - minor
+     - Active high.
+     - every bench run that drives ``adc_ovr``
+   * - V14
+     - ``ID`` is the same in both releases, so a host cannot tell them apart
+       by it.
+     - minor
+     - The host writes 1 to ``CONTROL[4]`` and reads it back.
+     - bench run ``ovr_irq`` (read-back of bit 4)
+   * - V15
+     - A row of the specification's data path table was one column off.
+     - minor
+     - Realigned.
+     - none needed

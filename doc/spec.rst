@@ -7,8 +7,8 @@ external ADC at 51.2 Msps, splits 3.2 MHz of the 868 MHz band into 32 channels o
 100 kHz, finds mode S, T and C frames on every channel, checks their CRC and holds
 them for a host that reads them over SPI. The chip is one flat level, ``tulear_rx``,
 with its pad ring and the core module ``rx_core``. The ports and registers that a
-host sees are specified in the interface manual (``doc/interface.rst``). This
-document gives the units, their interfaces, their arithmetic and their schedules.
+host sees are specified in the interface manual. This document gives the
+units, their interfaces, their arithmetic and their schedules.
 
 .. contents::
    :local:
@@ -22,7 +22,7 @@ unit                          clock                                             
 ``adc_frontend``              clk_adc                                            pad capture, 32-bit NCO, two mixers, order-4 CIC by 16      none
 ``channelizer``               clk_core                                           sample capture, delay line, polyphase MAC, 32-point FFT     dline, coef, fftbuf
 ``discriminator``             clk_core                                           CORDIC, phase difference, offset removal, RSSI, soft chips  chstate
-``sync_correlator`` clk_core  history update, four correlation trees, sync flag  hist_lo, hist_hi
+``sync_correlator``           clk_core                                           history update, four correlation trees, sync flag           hist_lo, hist_hi
 ``decoder_pool``              clk_core                                           ``NUM_DECODERS`` frame decoders, block CRC, allocation      none
 ``frame_store``               clk_core                                           15 frame slots in four banks, decoder and host ports        fstore0 to fstore3
 ``spi_slave``                 clk_spi                                            SPI mode 0 shifter and command decode                       none

@@ -109,7 +109,88 @@ synchronizer (2 core cycles), ``sync_2ff`` (2 to 3) and the flop.
 The receive side counts bits on the rising edge. A request is issued on the
 rising edge at these points:
 
-==========.. list-table::
+===================  ================================  ==============================================================
+request              rising edge of ``spi_sclk``       captured
+===================  ================================  ==============================================================
+read                 16, the last bit of the           ``req_addr`` from the address byte as it completes,
+                     address byte                      ``req_first`` set, ``req_write`` clear
+burst continuation   25 + 16n, the first bit of each   ``req_addr`` from the held address, ``req_first`` and
+                     read data halfword                ``req_write`` clear
+write                32 + 16n, the last bit of each    ``req_addr`` from the held address, ``req_wdata`` from the
+                     data halfword                     halfword as it completes, ``req_write`` set, ``req_first``
+                                                       clear
+===================  ================================  ==============================================================
+
+Edges are counted from the fall of ``spi_cs_n``, the first rising edge being
+edge 1, and ``n`` counts from 0. Every request flips ``req_toggle``, and
+``req_wdata`` changes only with a write. A write burst therefore issues one
+write for every complete halfword, and a halfword cut short by ``spi_cs_n``
+issues none.
+
+A continuation is issued at the first bit of a halfword and fetches the
+halfword after it, so a read that stops at a halfword boundary has fetched one
+halfword more than it shifted out. ``host_regs`` keeps such a halfword of
+``FRAME_DATA`` and returns it at the next transaction's first frame read. The
+transmit register loads ``ret_data`` on the falling edge after edge 24 and
+after every sixteenth edge from then on (40, 56 and so on). It loads zero when
+``ret_toggle`` has not yet come back level with ``req_toggle``.
+
+host_regs
+---------
+
+The rule that the host sees is given in the interface manual's Interrupt
+section. It is implemented by three registers in the control and status block.
+Only ``core_rst_n`` resets them, and unlike ``coef_valid`` none of them is
+cleared by the soft resets or by BIST. In the table ``adc_ovr`` is the input of
+``host_regs``, the level after ``sync_2ff``, and ``write_status`` is high in the
+execute cycle of a write to ``STATUS``.
+
+====================  ========================================================================
+register              next value at the rising edge of clk_core
+====================  ========================================================================
+``ovr_sticky``        ``adc_ovr | (ovr_sticky & ~(write_status & cmd_wdata[2]))``
+``ovr_irq_enable``    ``cmd_wdata[4]`` in the execute cycle of a write to ``CONTROL``, else held
+``host_irq``          ``(irq_enable & frame_ready) | (ovr_irq_enable & ovr_sticky)``
+====================  ========================================================================
+
+``ovr_sticky`` is read as ``STATUS.adc_ovr``. A new overrange wins over a W1C
+in the same cycle, and the bit cannot be cleared while the level stays high.
+``frame_ready`` is ``frame_count != 0`` with the datapath out of reset.
+``ovr_irq_enable`` and the second term of ``host_irq`` are part of release 1.1.
+In release 1.0.1, ``CONTROL[4]`` reads zero and ``host_irq`` is
+``irq_enable & frame_ready`` alone.
+
+An overrange reaches ``host_irq`` through these stages. The edges are the
+rising edges of clk_core after ``ovr_level`` changes. When the first edge comes
+too close to that change for the synchronizer to take it, every later stage
+follows one edge later.
+
+============================  ========  =================================================  =======
+stage                         clock     reset                                              edge
+============================  ========  =================================================  =======
+``ovr_level``                 clk_adc   front end (``rst_n`` or ``soft_reset_adc``)        start
+``sync_2ff`` (two flops)      clk_core  ``core_rst_n``                                     1 and 2
+``ovr_sticky``                clk_core  ``core_rst_n``                                     3
+``host_irq``                  clk_core  ``core_rst_n``                                     4
+============================  ========  =================================================  =======
+
+``ovr_level`` in ``adc_frontend`` samples the pad on every rising edge of
+clk_adc and is not gated by ``adc_enable``. An overrange is therefore recorded
+even while the ADC is disabled. A single overrange sample holds ``ovr_level``
+for one ADC period (19.531 ns), which spans at least two rising edges of
+clk_core, and the synchronizer always catches it. In ``soft_reset_adc``,
+``ovr_level`` is held low and ``ovr_sticky`` keeps its value. A W1C clears
+``ovr_sticky`` at the edge that ends the execute cycle, and ``host_irq`` falls
+one edge later.
+
+Verification
+------------
+
+The unit testbench (``tests/unit/host/run.sh``) runs ``spi_slave``,
+``host_regs`` and ``mbist`` with the memory wrappers and the kit's SRAM models
+in three cases:
+
+.. list-table::
    :header-rows: 1
    :widths: 10 78 12
 
