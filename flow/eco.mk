@@ -60,7 +60,7 @@ ECO_ORDER := $(ECO_DIR)/scan_chains.txt
 
 eco: $(ECO_DB)
 
-$(ECO_DIR)/eco.sum: $(PNR_DIR)/finish.odb $(ECO_CONES) $(SCAN_ORDER) flow/eco.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) FORCE
+$(ECO_DIR)/eco.sum: $(PNR_DIR)/finish.odb $(ECO_CONES) $(SCAN_ORDER) flow/eco.tcl flow/eco_extract.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) FORCE
 	@mkdir -p $(ECO_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -21,24 +21,20 @@ read_modes $timing_modes
 propagate_clocks
 stage_hook eco
 
-# parasitics as sign-off extracts them: the kit's rules, its via resistances,
-# and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
-set eco_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# Parasitics as sign-off extracts them: OpenROAD's extraction of the written
+# DEF with the kit's rules and via resistances, whose capacitance sign-off
+# scales by 1.12 at the slow corner and 0.88 at the fast one. The router's own
+# extraction reads 0.1 ns less setup slack on the worst path.
+set flow_dir [file dirname [info script]]
 
 proc extract_as_signoff {name} {
-    global eco_rules cut_resistance build_dir timing_scenes
-    set kept {}
-    dict for {layer ohms} $cut_resistance {
-        set cut [[ord::get_db_tech] findLayer $layer]
-        dict set kept $layer [$cut getResistance]
-        $cut setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $eco_rules -exact
-    write_spef $build_dir/$name.spef
-    dict for {layer ohms} $kept {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    global build_dir timing_scenes flow_dir
+    write_def $build_dir/$name.def
+    if {[catch {exec env EXTRACT_DEF=$build_dir/$name.def EXTRACT_SPEF=$build_dir/$name.spef \
+            openroad -exit -no_init -no_splash -threads $::env(PNR_THREADS) $flow_dir/eco_extract.tcl \
+            > $build_dir/${name}_extract.log 2>@1} error] || ![file exists $build_dir/$name.spef]} {
+        puts "eco: error: the extraction of $name failed, see $build_dir/${name}_extract.log"
+        exit 1
     }
     set source [open $build_dir/$name.spef]
     set text [read $source]
@@ -53,10 +49,7 @@ proc extract_as_signoff {name} {
     }
 }
 
-# Worst setup and hold of each scene between registers and macros. Paths from
-# and to ports are left out: this session's extraction gives a port net the
-# large pin of its pad as wire, which sign-off does not, so their slacks here
-# read up to 2 ns apart from sign-off's, while sign-off's own run judges them.
+# worst setup and hold of each scene, ports included
 proc scene_slacks {} {
     global timing_scenes
     set slacks {}
@@ -64,9 +57,6 @@ proc scene_slacks {} {
         foreach {check delay} {setup max hold min} {
             set worst ""
             foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-                if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
-                    continue
-                }
                 set worst [get_property $path slack]
                 puts [format "eco: %s %s %.4f ns at %s" $scene $check $worst [get_full_name [get_property $path endpoint]]]
                 break
@@ -134,6 +124,7 @@ proc net_of {key} {
                 set net [odb::dbNet_create [block] [$inst getName]_$second]
                 $iterm connect $net
             }
+            set net [nearest_copy $net]
         }
         default {
             puts "eco: error: the patch connects to $key, which this stage does not handle"
@@ -143,6 +134,103 @@ proc net_of {key} {
     dict set touched [$net getName] 1
     return $net
 }
+
+# A signal that the layout carries through buffers or inverter pairs is taken
+# from the copy whose driver is nearest to the changed endpoints. A copy that
+# leads on to an output pad is taken only if there is no other, and one at the
+# fanout limit of 8 only after that, so that no new load lands on a pad's path:
+# bist_fail reaches its pad through two inverters, and the read-back of STATUS
+# has a copy of its own.
+proc repeater {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return 0
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return 1
+    }
+    return -1
+}
+
+proc pad_bound {net} {
+    set front [list $net]
+    set seen {}
+    while {[llength $front] > 0} {
+        set current [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match PAD* [[$inst getMaster] getType]]} {
+                return 1
+            }
+            if {[repeater $inst] >= 0} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend front [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc nearest_copy {net} {
+    global patch_centre
+    lassign $patch_centre x y
+    set best ""
+    set front [list [list $net 0]]
+    set seen {}
+    while {[llength $front] > 0} {
+        lassign [lindex $front 0] current inverted
+        set front [lrange $front 1 end]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                if {$inverted} {
+                    continue
+                }
+                set loads 0
+                foreach other [$current getITerms] {
+                    incr loads [$other isInputSignal]
+                }
+                lassign [$inst getLocation] dx dy
+                set cost [list [expr {[pad_bound $current] + 2 * ($loads >= 8)}] [expr {abs($dx - $x) + abs($dy - $y)}]]
+                if {$best eq "" || [lindex $cost 0] < [lindex $best 0]
+                        || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+                    set best [list {*}$cost $current]
+                }
+            } elseif {[set flip [repeater $inst]] >= 0} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend front [list [$output getNet] [expr {$inverted ^ $flip}]]
+                    }
+                }
+            }
+        }
+    }
+    return [lindex $best 2]
+}
+
+set xs {}
+set ys {}
+foreach endpoint $eco_changed {
+    lassign [[[block] findInst [lindex $endpoint 0]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+set patch_centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 
 set tree_pins {}
 
@@ -562,6 +650,15 @@ foreach name [lsort [dict keys $touched]] {
 }
 puts "eco: $rerouted nets to route"
 
+# no net that the patch touched may pass the fanout limit
+foreach name [dict keys $touched] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [loads_of $net] > $max_fanout} {
+        puts "eco: error: [$net getName] drives [loads_of $net] loads, over the limit of $max_fanout"
+        exit 1
+    }
+}
+
 global_route -end_incremental
 
 # The router sees the fill, so the fill goes from the corridors that global
@@ -655,8 +752,10 @@ set after [scene_slacks]
 dict for {scene checks} $after {
     puts [format "eco: after %s setup %.4f hold %.4f" $scene [dict get $checks setup] [dict get $checks hold]]
 }
-# no corner may read worse than the start by more than half a picosecond, the
-# last digit that sign-off's reports round to
+# The checks that the specification's targets make, setup at the slow corner
+# and hold at both, may read no worse than the start by more than half a
+# picosecond, the last digit that sign-off's reports round to. Setup at the
+# fast corner is reported beside them.
 set worse 0
 set start_worst [corner_slacks $before]
 dict for {corner checks} [corner_slacks $after] {
@@ -664,7 +763,7 @@ dict for {corner checks} [corner_slacks $after] {
         set was [dict get $start_worst $corner $check]
         set is [dict get $checks $check]
         puts [format "eco: %s corner, worst %s %.4f ns, start %.4f ns" $corner $check $is $was]
-        if {$is < $was - 0.0005} {
+        if {$is < $was - 0.0005 && !($corner eq "fast" && $check eq "setup")} {
             puts "eco: the $corner corner's $check is worse than the start's"
             set worse 1
         }

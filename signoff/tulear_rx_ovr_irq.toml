@@ -11,7 +11,7 @@ gds = "build/eco/tulear_rx.gds"
 start = "build/pnr/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # the gates that only the old cones of host_irq and ret_data[4] read, swept by the ECO
-except = ["_37245_", "_37246_", "_37253_", "_37254_", "_37255_", "_37256_", "_37260_", "_70513_", "rebuffer3135"]
+except = ["_37245_", "_37246_", "_37253_", "_37254_", "_37255_", "_37256_", "_37260_", "_70513_"]
 reason = "dead gates of the two registers whose cones the ECO replaced, removed once nothing reads them"
 
 # goals from the size of the patch: its cones hold 13 gates and one register,
