@@ -34,12 +34,19 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/patched.sum $(SDC)
 eco-bench: $(ECO_SRC)/patched.sum
 	BENCH_SOURCES=$(ECO_SRC) BENCH_BUILD=$(ECO_DIR)/tb sh tests/bench/run.sh $(ECO_BENCH_RUNS)
 
+# The release's routed database, named by its own paths, since the project
+# checks of the ECO's layout are run with the final layout's names set to the
+# ECO's files.
+ECO_START_DB := $(PNR_DIR)/finish.odb
+ECO_START_NETLIST := $(PNR_DIR)/finish.v
+ECO_START_ORDER := $(PNR_DIR)/scan_chains.txt
+
 # the cones of the changed registers, against the synthesis of the release
 ECO_CONES := $(ECO_DIR)/cones.tcl
 ECO_PREFIX := eco_ovr_irq
 
-$(ECO_CONES): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FINAL_NETLIST) flow/eco_cones.py
-	python3 flow/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --layout $(FINAL_NETLIST) \
+$(ECO_CONES): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_START_NETLIST) flow/eco_cones.py
+	python3 flow/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --layout $(ECO_START_NETLIST) \
 		--liberty $(firstword $(LIB_SLOW)) --prefix $(ECO_PREFIX) --out $@ > $(ECO_DIR)/cones.log 2>&1 \
 		|| { cat $(ECO_DIR)/cones.log; rm -f $@; exit 1; }
 	grep -v "^eco_cones: changed\|^eco_cones: new" $(ECO_DIR)/cones.log
@@ -60,7 +67,7 @@ ECO_ORDER := $(ECO_DIR)/scan_chains.txt
 
 eco: $(ECO_DB)
 
-$(ECO_DIR)/eco.sum: $(PNR_DIR)/finish.odb $(ECO_CONES) $(SCAN_ORDER) flow/eco.tcl flow/eco_extract.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) FORCE
+$(ECO_DIR)/eco.sum: $(ECO_START_DB) $(ECO_CONES) $(ECO_START_ORDER) flow/eco.tcl flow/eco_extract.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) FORCE
 	@mkdir -p $(ECO_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -68,7 +75,7 @@ $(ECO_DIR)/eco.sum: $(PNR_DIR)/finish.odb $(ECO_CONES) $(SCAN_ORDER) flow/eco.tc
 $(ECO_DB): $(ECO_DIR)/eco.sum
 	@echo "stage eco"
 	@start=$$(date +%s); \
-	PNR_DIR=$(ECO_DIR) ECO_START=$(PNR_DIR)/finish.odb ECO_PATCH=$(ECO_CONES) ECO_START_ORDER=$(SCAN_ORDER) \
+	PNR_DIR=$(ECO_DIR) ECO_START=$(ECO_START_DB) ECO_PATCH=$(ECO_CONES) ECO_START_ORDER=$(ECO_START_ORDER) \
 	LIB_SLOW="$(ECO_LIB_SLOW)" LIB_FAST="$(ECO_LIB_FAST)" \
 	$(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { grep "^eco:" $(ECO_DIR)/eco.log; tail -20 $(ECO_DIR)/eco.log; rm -f $@; exit 1; }; \
 	echo "stage eco: $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/eco.time
