@@ -740,11 +740,63 @@ if {[file exists $build_dir/eco_drc.rpt]} {
 }
 puts "eco: router markers: $markers"
 
-# fill again in the corridors that were cleared for routing
-foreach box [lsort -unique $corridors] {
-    lassign $box lx ly ux uy
-    density_fill -rules $platform/fill.json -area [list [microns $lx] [microns $ly] [microns $ux] [microns $uy]]
+# The router keeps only its own spacing to fill, and may leave a guide, while
+# the kit wants 0.42 um from fill to other metal. Fill within the fill rules'
+# 1 um of a new wire or via goes too, on the wire's layers. The corridors are
+# not filled again here: fill made in a box does not see the wires beside it,
+# and gave 25 markers of 0.42 um from fill to metal in the kit's deck. The
+# GDS step fills Metal1 to Metal4 wherever the rules allow, these holes
+# included.
+set near {}
+foreach name [dict keys $touched] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            add_box $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+        }
+    }
 }
+set cleared 0
+foreach fill [[block] getFills] {
+    set box [$fill getRect]
+    set layer [[$fill getTechLayer] getName]
+    set hit 0
+    for {set x [expr {[$box xMin] / $bin}]} {!$hit && $x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {!$hit && $y <= [$box yMax] / $bin} {incr y} {
+            if {![dict exists $near "$layer,$x,$y"]} {
+                continue
+            }
+            foreach rect [dict get $near "$layer,$x,$y"] {
+                if {[$box xMin] < [lindex $rect 2] && [lindex $rect 0] < [$box xMax] && [$box yMin] < [lindex $rect 3] && [lindex $rect 1] < [$box yMax]} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+    }
+    if {$hit} {
+        odb::dbFill_destroy $fill
+        incr cleared
+    }
+}
+puts "eco: $cleared fill shapes taken out beside the new wires"
 
 # timing against the start, at both corners and in both modes
 extract_as_signoff eco
