@@ -422,6 +422,36 @@ such an arc reads about the latency of the core clock (1.4 to 1.8 ns at the
 slow corner) more slack than flat timing at an input and less at an output.
 None of these ports has a board budget.
 
+Release 1.1
+===========
+
+Release 1.1 adds ``CONTROL.ovr_irq_enable`` and the overrange source of
+``host_irq`` (the interface manual's Interrupt section) as an ECO on the routed
+layout of release 1.0.1. Pads, pins, outline, clocks and constraints are those
+of 1.0.1, and so is every number in this manual but those below.
+
+The RTL in ``rtl/`` and the testbench in ``tb/`` stay those of 1.0.1, and the
+flow still rebuilds that layout. The change is the pair of patches in ``eco/``,
+which ``make eco-src`` applies to a copy under ``build/eco/src``. ``make eco``
+synthesizes the copy with the project's synthesis script, finds the
+registers whose next state changed, and copies their input cones into the
+routed database of 1.0.1. Of the cones only what the layout does not already
+compute is new: 13 gates and the register ``ovr_irq_enable``. Eight gates
+that only the old cones of ``host_irq`` and ``ret_data[4]`` read are removed.
+The new cells are placed with every other cell locked, the 49 nets whose pins
+changed are routed again. Metal fill is taken out of their routing corridors
+and from within 1 um of the new wires, and the GDS step fills Metal1 to Metal4
+again wherever the rules allow. ``make eco-gds`` writes the GDS of release 1.1 and ``make handoff``
+its views (``RELEASE=1.0.1`` builds those of 1.0.1).
+
+The new register is a scan flop. It takes its clock from the clk_core tree one
+buffer above the leaf of its chain neighbour, because every leaf near it
+drives the fanout limit of 8, and joins chain 1 before
+``u_host_regs.frame_spare_valid``, where the placement order of the stitch
+holds. Chain 1 therefore holds 1,501 flops in release 1.1 (clk_spi 77, then
+clk_core 1,424), and ``build/eco/scan_chains.txt`` gives the order that the
+scan shift simulation and the chain trace of the ECO's layout use.
+
 Pads and bonding
 ================
 

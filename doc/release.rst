@@ -2,6 +2,67 @@
 Tulear-RX releases
 ##################
 
+Release 1.1
+===========
+
+Release 1.1 is cut from commit 3b97212. It adds the overrange interrupt, made
+as an ECO on the routed layout of release 1.0.1, so that the host hears of an
+ADC overrange without polling ``STATUS``. Pads, pins, outline, clocks,
+constraints and the layout of every other cell are those of 1.0.1.
+
+Changes
+-------
+
+=====================================  =============================================================
+item                                   in 1.1
+=====================================  =============================================================
+``CONTROL[4]`` ``ovr_irq_enable``      read and write, reset 0; 0 and ignoring writes in 1.0.1
+``host_irq``                           a level, high while ``irq_enable`` and ``frame_ready`` or
+                                       ``ovr_irq_enable`` and ``adc_ovr`` are set; the rule, the W1C
+                                       against a new overrange and each reset are in the interface
+                                       manual's Interrupt section
+bits not listed in a register          must be written as zero; a host of 1.0.1 that wrote
+                                       ``CONTROL[4]`` as 1 sees the overrange source
+layout                                 14 cells added (13 gates, 1 scan flop), 8 dead gates removed,
+                                       no cell moved, 66 nets routed again (eco-01)
+scan chain 1                           1,501 flops, the new flop before ``frame_spare_valid``
+=====================================  =============================================================
+
+``rtl/`` and ``tb/`` are those of 1.0.1, and ``make`` still builds 1.0.1's
+layout. The change is the pair of patches in ``eco/``, and the ECO stage
+(``flow/eco.tcl``) puts it into 1.0.1's routed database. ``make handoff``
+builds the views of 1.1, and ``make handoff RELEASE=1.0.1`` those of 1.0.1.
+
+Verdicts
+--------
+
+==========================  ===============================================================
+run                         verdict
+==========================  ===============================================================
+signoff-09, 1.0.1           SIGNOFF OPEN: 29 passed, open routing (tool row); project checks pass
+signoff-09, 1.1             SIGNOFF OPEN: 29 passed, open routing (tool row); frozen and goals
+                            pass; project checks pass on the ECO's layout
+handoff-04                  17 views of 1.1 built and read back in 270 s; test-handoff passes
+release-1.1                 SIGNOFF FAIL on routing alone (tool row): 30 passed, record 20
+                            of 20
+==========================  ===============================================================
+
+Setup +0.449 ns and hold +0.052 ns as in 1.0.1, 66.5 mW, coverage 99.07% of
+lines and 98.61% of branches, mutants 26 of 30 and 19 of 20, 14 cells added,
+none moved, 66 nets routed again (signoff-09).
+
+Open in 1.1
+-----------
+
+The design is not signed off. As in 1.0.1, the routing check counts the pin
+shapes of the 34 signal ports on the TopMetal2 bond pads as routing above
+Metal5, a fault of the check, for the layout of 1.0.1 and for that of 1.1; the
+release bars allow nothing open. Also not covered: the clk_core skew of the ECO's
+layout reads 0.267 ns against 0.163 ns, since the new flop is clocked one
+buffer above the leaves (within the 0.6 ns limit); an overrange with
+``ADC_CONFIG.adc_enable`` clear and the BIST row of the Interrupt section have
+no testbench case; the delay from ``rst_n`` to ``host_irq`` low is not bounded.
+
 Release 1.0.1
 =============
 

@@ -44,3 +44,7 @@ signoff-08,2026-12-22,56fc84b,signoff,0.449,0.00,0.052,0,0,1333724,whole run fro
 handoff-03,2026-12-22,56fc84b,handoff,0.449,,0.052,,,,17 views in 243 s; timing models with the 5% derates within 3.8 ps (slow) and 3.2 ps (fast) of flat timing with the derates at 16 ports; test-handoff refuses a model without derates
 correlation-01,2026-12-22,8fffb60,correlation,0.449,,0.052,,,,on the build of signoff-08: worst setup at slow 0.554 in the flow against 0.449; kit Liberty -0.188 ns (pin capacitance ranges); flow's nominal parasitics +0.292 ns; worst hold at fast 0.059 against 0.052
 release-1.0.1,2026-12-22,56fc84b,signoff release,0.449,0.00,0.052,0,0,1333724,release bars on the build of signoff-08: FAIL on routing top_layer alone (tool row); 30 checks pass with lock and record; 40 min
+eco-01,2026-12-22,3b97212,eco,0.449,,0.052,,0,,overrange interrupt on 1.0.1's routed layout: 14 cells added, 8 swept, none moved, 66 nets routed again, router markers 0; setup and hold at both corners no worse than the start; 72 s
+signoff-09,2026-12-22,3b97212,signoff,0.449,0.00,0.052,0,0,,whole run of 1.0.1 and 1.1 from one clean clone: each 29 checks pass and only routing top_layer (tool) open; 1.1 frozen and goals pass; project checks pass on both layouts; 139 min
+handoff-04,2026-12-22,3b97212,handoff,0.449,,0.052,,,,17 views of 1.1 from the ECO database built and read back in 270 s; test-handoff passes
+release-1.1,2026-12-22,3b97212,signoff release,0.449,0.00,0.052,0,0,,release bars on the ECO's build of signoff-09: FAIL on routing top_layer alone (tool row); 30 checks pass with lock and record; 43 min

@@ -17,3 +17,21 @@ tulear_rx,setup_slack_ns,0.449277
 tulear_rx,synth_cells,41053
 tulear_rx,timed_endpoints,48962
 tulear_rx,wire_length_um,2.59125e+06
+tulear_rx_ovr_irq,bench_block_cycles,350.12
+tulear_rx_ovr_irq,bench_sync_latency_cycles,18
+tulear_rx_ovr_irq,bench_sync_latency_spread_cycles,0
+tulear_rx_ovr_irq,bench_traffic_end_ns,8.83797e+06
+tulear_rx_ovr_irq,bench_traffic_start_ns,640124
+tulear_rx_ovr_irq,cell_area_um2,770928
+tulear_rx_ovr_irq,core_area_um2,2.55575e+06
+tulear_rx_ovr_irq,die_area_um2,5.3361e+06
+tulear_rx_ovr_irq,excepted_endpoints,9134
+tulear_rx_ovr_irq,exceptions,26
+tulear_rx_ovr_irq,hold_slack_ns,0.052045
+tulear_rx_ovr_irq,max_delays_ns,122.284
+tulear_rx_ovr_irq,period_ns,7.142
+tulear_rx_ovr_irq,power_mw,66.5072
+tulear_rx_ovr_irq,setup_slack_ns,0.449276
+tulear_rx_ovr_irq,synth_cells,41205
+tulear_rx_ovr_irq,timed_endpoints,48971
+tulear_rx_ovr_irq,wire_length_um,2.59153e+06

@@ -19,61 +19,61 @@ the east edge, the front-end region along the west edge, and the pad ring.*
 
 ## Status
 
-The design is not signed off. Release 1.0.1 is cut from commit `56fc84b`. The
-whole sign-off run signoff-08, on a clean clone of that commit, ends SIGNOFF
-OPEN: 29 checks pass, the lock, DRC, LVS, the mutants bar, the planted faults
-and timing in every mode and corner among them, and only the routing check's
-top layer stays open, a fault of the check (below). Every project check passed
-on the same build, and `make handoff` built and read back every view
-(handoff-03), with timing models that now carry the 5% derates. The release
-run of the sign-off command on that build, release-1.0.1, ends SIGNOFF FAIL on
-the routing row alone, since a release allows nothing open. The RTL is frozen
-at `f7fd5b3`; since release 1.0 (`5bf1d71`) the constraints follow the
-interface manual's pin figures, which timed a new hold check at `spi_miso` and
-left the layout byte for byte the same, and the hand-off and correlation
-scripts changed. Later commits add documents and run records. The run records
+The design is not signed off. Release 1.1 is cut from commit `3b97212`. It
+adds an overrange interrupt (`CONTROL[4]` `ovr_irq_enable`, a second source of
+`host_irq`) to release 1.0.1 as an ECO on 1.0.1's routed layout: the RTL in
+`rtl/` stays frozen at `f7fd5b3`, the change is a patch in `eco/`, and
+`flow/eco.tcl` puts 13 gates and one scan flop into the routed database,
+removes 8 dead gates, moves no cell and routes 66 nets again (run record
+eco-01). `make signoff` on one clean clone (signoff-09) rebuilt release 1.0.1,
+judged it, ran the ECO and judged its layout with the second sign-off
+configuration `signoff/tulear_rx_ovr_irq.toml`: both end SIGNOFF OPEN with 29 checks passing and only the routing check's top layer open, a fault of the check (below); the ECO's frozen check and its goals pass. The project's checks
+passed on both layouts, and `make handoff` built and read back the views of
+1.1 (handoff-04). The release run of 1.1, release-1.1, ends SIGNOFF FAIL on the routing row alone, since a release allows nothing open; 30 checks pass, the record among them. The run records
 in `runs/` give the report lines, `runs/runs.csv` lists every run, and
-`runs/signoff.csv` holds the figures that the sign-off command recorded.
+`runs/signoff.csv` holds the figures that the sign-off command recorded for
+both configurations.
 
 ## Targets
 
-Every figure comes from the whole sign-off run signoff-08 on commit `56fc84b`
-and from the project's checks that `make signoff` ran after it on the same
-build, unless the row names another run. signoff-06 and signoff-07 gave the
-same figures for the same layout, but for the `spi_miso` hold, which they timed
-against the rising edge.
+Every figure comes from signoff-09, the whole sign-off run of both
+configurations from one clean clone, and from the project's checks that
+`make signoff` ran after each on the same build. The column for 1.1 is that of
+the ECO's layout and `signoff/tulear_rx_ovr_irq.toml`; where it gives one
+figure, release 1.0.1 reads the same.
 
 | target (requirements) | specification | measured | run |
 |---|---|---|---|
-| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-08 (bench `workload`) |
-| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-08 (bench `workload`) |
-| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4; the size check counts 41,053 with buffers and ties | rtl-freeze, signoff-08 (`size`) |
-| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-08 |
-| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-08 |
-| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-08 |
-| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-08 |
-| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-08 |
-| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-08 |
-| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-08 |
-| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow); MISO hold 1 ns after the falling edge +1.408 ns (fast) | signoff-08 |
-| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-08 |
-| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.163, clk_adc 0.100, clk_spi 0.152 ns (slow) | signoff-08 (`clock-report`) |
-| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.820, clk_adc 1.385, clk_spi 1.390 ns (slow) | signoff-08 (`clock-report`) |
-| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-08 (`clock-report`) |
-| utilization | 52% | 52.18% | signoff-08 (`utilization`) |
-| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-08 |
-| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-08 (`routing`, `check-chains`) |
-| static IR drop | 3% per rail | 0.47% | signoff-08 |
-| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-08 (`em-check`) |
-| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops, one latch in chains 0 and 1, traced on the final layout | signoff-08 (`check-chains`, `scan-shift`) |
-| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker; pad inputs at most 27.5 of 200 | signoff-08, antenna-01 |
-| power on the workload | none set | 66.5 mW | signoff-08 |
-| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-08 |
-| LVS | clean | 26 of 26 | signoff-08 |
-| equivalence of the final netlist | proved | proved against the synthesized netlist; against the RTL all but 455 of 20,125 points proved, those on 20,000 random cycles | signoff-08 |
-| testbench, eight runs, RTL and netlists | BENCH PASS | pass in Verilator and in gate-level simulation from four starts | signoff-08 |
-| coverage, lines and branches | 90% | 99.07% and 98.61% | signoff-08 |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-08 |
+| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-09 (bench `workload`) |
+| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-09 (bench `workload`) |
+| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 at RTL freeze; the size check counts 41,053 with buffers and ties for 1.0.1 and 41,205 for the patched synthesis of 1.1 | rtl-freeze, signoff-09 (`size`) |
+| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-09 |
+| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-09 |
+| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-09 |
+| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-09 |
+| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-09 |
+| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-09 |
+| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-09 |
+| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow); MISO hold 1 ns after the falling edge +1.408 ns (fast) | signoff-09 |
+| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-09 |
+| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.163 ns in 1.0.1 and 0.267 ns in 1.1, whose new flop is clocked one buffer above the leaves; clk_adc 0.100, clk_spi 0.152 (1.1: 0.156) ns (slow) | signoff-09 (`clock-report`) |
+| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.820 ns (1.1: 1.849), clk_adc 1.385, clk_spi 1.390 ns (slow) | signoff-09 (`clock-report`) |
+| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-09 (`clock-report`) |
+| utilization | 52% | 52.18% (1.1: 52.19%) | signoff-09 (`utilization`) |
+| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-09 |
+| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-09 (`routing`, `check-chains`) |
+| static IR drop | 3% per rail | 0.47% | signoff-09 |
+| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-09 (`em-check`) |
+| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops (chain 1 holds 1,501 in 1.1), one latch in chains 0 and 1, traced on the final layout of each release | signoff-09 (`check-chains`, `scan-shift`) |
+| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker; pad inputs at most 27.5 of 200 | signoff-09, antenna-01 |
+| power on the workload | none set | 66.5 mW (1.1: 66.5 mW) | signoff-09 |
+| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-09 |
+| LVS | clean | 26 of 26 | signoff-09 |
+| equivalence of the final netlist | proved | proved against the synthesized netlist, and for 1.1 against the patched synthesis; against the RTL all but 455 of 20,125 points proved (1.1: 453 of 20,128), those on 20,000 random cycles | signoff-09 |
+| testbench, RTL and netlists | BENCH PASS | eight runs for 1.0.1 and nine for 1.1 (`ovr_irq`), pass in Verilator and in gate-level simulation from four starts | signoff-09 |
+| coverage, lines and branches | 90% | 99.07% and 98.61% (1.1: 99.07% and 98.61%) | signoff-09 |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20, in both | signoff-09 |
+| ECO of 1.1: cells added, moved, nets rerouted | at most 14, 0, at most 94 (goals set from the patch) | 14, 0, 66; frozen ports, pins, pin order, outline and placement held | signoff-09 (`frozen`, `goals`), eco-01 |
 
 
 ## Closed and open
@@ -91,10 +91,14 @@ list, the antennas at the output pads); `NUM_DECODERS` from the cell count; the 
 utilization; the hand-off views, with timing models that carry the 5% derates
 and agree with flat timing at every ADC and SPI port within 10 ps; the pin
 figures of the interface manual, from which every port constraint is derived;
-the record of where the flow's timing and sign-off's part (correlation-01).
+the record of where the flow's timing and sign-off's part (correlation-01);
+for release 1.1, the overrange interrupt in the interface manual with its
+review (findings V1 to V15), reference model, testbench run and patches, the
+ECO stage on the routed layout of 1.0.1, and its own sign-off configuration
+with the frozen table and goals.
 
 Open, in `signoff/pending`: the routing check's top layer, a fault of the
-check. It counts the 34 signal ports, whose pins lie on the bond pads in
+check, in both configurations. It counts the 34 signal ports, whose pins lie on the bond pads in
 TopMetal2 as a pad requires, as routing above Metal5, and its row starts with
 `tool:`. The routing-layer count of the project's floorplan check
 (`scripts/check_floorplan.tcl`, run on the final layout by `make check-chains`)
@@ -107,7 +111,23 @@ written (run record pnr-11); the timing models' arcs of the ports that the
 constraints bound by a maximum delay alone (resets, BIST, scan pins in
 functional operation, status outputs) are not compared with flat timing
 (handoff-03); the correlation covers the worst setup path at the slow corner
-and the worst hold path at the fast one.
+and the worst hold path at the fast one. For release 1.1: the clk_core skew of
+0.267 ns against 0.163 ns, from the new flop's clock one buffer above the
+leaves (eco-01); an overrange with `ADC_CONFIG.adc_enable` clear and the BIST
+row of the Interrupt section have no testbench case; the delay from `rst_n` to
+`host_irq` low is not bounded (review findings V6, V7, V11).
+
+## Release 1.1
+
+Release 1.1 is cut from commit `3b97212`. It adds `CONTROL[4]`
+`ovr_irq_enable`, with which `host_irq` also follows `STATUS.adc_ovr`, as an
+ECO on the routed layout of release 1.0.1 (run record eco-01): `make eco-src`
+applies the patches in `eco/` to a copy of the frozen sources, `make eco`
+synthesizes the copy and puts the cones of the two changed registers and the
+new one into 1.0.1's database, and `make eco-gds` writes the GDS. The layout
+keeps every pad, pin and start cell in place. `make handoff` builds the views
+of 1.1; `make handoff RELEASE=1.0.1` those of 1.0.1. The release note is
+`doc/release.rst`.
 
 ## Release 1.0.1
 
@@ -169,14 +189,19 @@ bench, coverage and mutants checks beside synthesis, memory BIST on planted
 faults in the RTL and the synthesized netlist with its refusal of a blind BIST,
 placement, the equivalence
 proof, the early sign-off on the placed DEF, the floorplan check and the
-refusal of a bad floorplan and a skewed clock tree, and fails if any step fails
-or cannot run.
+refusal of a bad floorplan and a skewed clock tree, and beside them the
+lock, design and bench checks of release 1.1's patched copy
+(`make eco-signoff-function`), and fails if any step fails or cannot run.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS, runs the
-whole sign-off and then the project's own checks (`make project-checks`), and
-fails if any of them fails; `SIGNOFF_FLAGS=--record` writes the run's figures
-to `runs/signoff.csv`. `make handoff` then builds the hand-off views into
-`build/handoff/` and reads each back (the integration notes list them). Other
+`make signoff` rebuilds everything from a clean checkout to the GDS of release
+1.0.1, runs its whole sign-off and the project's own checks
+(`make project-checks`), then runs the ECO of release 1.1 on that layout, its
+whole sign-off with `signoff/tulear_rx_ovr_irq.toml` and the same checks on the
+ECO's layout (`make eco-project-checks`), and fails if any of them fails;
+`SIGNOFF_FLAGS=--record` writes each run's figures to `runs/signoff.csv`.
+`make handoff` then builds the hand-off views of release 1.1 into
+`build/handoff/` and reads each back (the integration notes list them), and
+`make handoff RELEASE=1.0.1` those of 1.0.1 into `build/handoff_1.0.1/`. Other
 targets: `make synth`, `make place`, `make gds` and each stage by name,
 `make equivalence`, `make sim` (four-state testbench runs), `make pictures`,
 `make antenna-decks` (the kit's antenna deck and its stricter reading, over an
@@ -197,6 +222,7 @@ measure:
 | `make check-chains` | four chains in placement order, within 1%, lockup latches | the final DEF, each chain traced through the buffers and delay cells of routing and held to the stitch's order | a missing lockup latch, two flops swapped, an inverted scan input |
 | `make clock-report` | skew 0.6 ns, clk_core insertion 3.5 ns, hold cells under 8% | each domain in every mode at slow and fast, SRAM clock pins included, one report per domain | a skewed tree with too many hold cells |
 | `make em-check` | DC current density | every supply segment and cut against the technology LEF | a grid over its limit, a garbled or missing report |
+| `make eco` | release 1.1 no worse than 1.0.1 | setup at the slow corner and hold at both, with sign-off's Liberty and extraction, against the start within 0.5 ps; no changed net over the fanout limit | a choice of signal copies that put 9 loads on one net (eco-01) |
 | `make utilization` | 52% | cells and macros over the core, within half a point | a crowded and a sparse core |
 | `make pad-list` | pad ring and bonding as planned | every pad, its edge, order, bond pad and package pin, against `doc/bonding_list.rst` | `adc_clk` out of the middle, two bond pads swapped |
 | `make pad-antenna` | antennas at the output pads | the router's ratio on every net into an output pad, with the pad's input gate | a pad input with almost no gate |
