@@ -127,7 +127,9 @@ synthesizes the copy and puts the cones of the two changed registers and the
 new one into 1.0.1's database, and `make eco-gds` writes the GDS. The layout
 keeps every pad, pin and start cell in place. `make handoff` builds the views
 of 1.1; `make handoff RELEASE=1.0.1` those of 1.0.1. The release note is
-`doc/release.rst`.
+`doc/release.rst`. Later commits add run records and documents only. The bench
+check of the ECO configuration noted that its nine runs took 43 s, over the
+40 s at which it calls gatesim and mutants slow (signoff-09).
 
 ## Release 1.0.1
 
