@@ -52,11 +52,14 @@ $(subst _,-,$(1)): $(PNR_DIR)/$(1).odb
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
-# empty recipes, so that make reads the dates of these files again after their stage
-$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/place.odb ;
-$(STITCHED_NETLIST): $(PNR_DIR)/scan_stitch.odb ;
-$(ROUTED_DEF) $(ROUTED_SPEF): $(PNR_DIR)/route.odb ;
-$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/finish.odb ;
+# Empty recipes, so that make reads the dates of these files again after their
+# stage. They name the files by path rather than by the variables, which the
+# checks of an ECO's layout set to the ECO's files, whose own rules stand in
+# flow/eco.mk.
+$(PNR_DIR)/place.def $(PNR_DIR)/place.v: $(PNR_DIR)/place.odb ;
+$(PNR_DIR)/scan_stitch.v: $(PNR_DIR)/scan_stitch.odb ;
+$(PNR_DIR)/route.def $(PNR_DIR)/route.spef: $(PNR_DIR)/route.odb ;
+$(PNR_DIR)/finish.def $(PNR_DIR)/finish.v: $(PNR_DIR)/finish.odb ;
 
 # the layout with the kit's cells, pads, bond pads, memories and seal ring, then
 # the fill of the front end and of the metal that the router leaves short
@@ -77,7 +80,8 @@ $(GDS): $(FINAL_DEF) flow/gds.py flow/fill_front.py
 	grep -h "^gds\|^fill" $(PNR_DIR)/gds.log $(PNR_DIR)/fill_front.log
 
 # skew, insertion delay, tree and hold buffers of each clock, in every mode at
-# both corners, one report per domain
+# both corners, one report per domain, on the final layout with its fill and
+# sign-off's extraction of it
 CLOCK_DIR ?= $(BUILD)/clock
 CLOCK_WORK = $(CLOCK_DIR)/work
 CLOCK_DOMAINS := clk_core clk_adc clk_spi
@@ -88,10 +92,19 @@ clock_report = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(3) CLOCK_MODE=$(4) CLO
 	openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/clock_report.tcl
 clock_logs = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_WORK)/$(mode)_$(corner).log))
 
-clock-report: $(ROUTED_DEF) $(ROUTED_SPEF)
-	@rm -rf $(CLOCK_WORK); mkdir -p $(CLOCK_WORK) $(CLOCK_DIR); status=0; \
+# The capacitance is scaled 1.12 at the slow corner and 0.88 at the fast one,
+# as sign-off scales it. This extraction, unlike the router's, gives the port
+# nets no parasitics, since they have no wire.
+clock-report: $(FINAL_DEF)
+	@rm -rf $(CLOCK_WORK); mkdir -p $(CLOCK_WORK) $(CLOCK_DIR)
+	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$(CLOCK_WORK)/final.spef \
+		openroad -exit -no_init -no_splash -threads $(PNR_THREADS) flow/eco_extract.tcl > $(CLOCK_WORK)/extract.log 2>&1 \
+		&& grep -q '^\*C_UNIT 1 PF$$' $(CLOCK_WORK)/final.spef || { tail -20 $(CLOCK_WORK)/extract.log; echo "error: no extraction of $(FINAL_DEF)"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(CLOCK_WORK)/final.spef > $(CLOCK_WORK)/final_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(CLOCK_WORK)/final.spef > $(CLOCK_WORK)/final_fast.spef
+	@status=0; \
 	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
-	$(call clock_report,$(ROUTED_DEF),$(ROUTED_SPEF),constraints/$(mode).sdc,$(mode),$(corner),$(CLOCK_WORK)) \
+	$(call clock_report,$(FINAL_DEF),$(CLOCK_WORK)/final_$(corner).spef,constraints/$(mode).sdc,$(mode),$(corner),$(CLOCK_WORK)) \
 		> $(CLOCK_WORK)/$(mode)_$(corner).log 2>&1 || status=1;)) \
 	for domain in $(CLOCK_DOMAINS); do \
 		cat $(CLOCK_WORK)/$$domain.layout $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_WORK)/$$domain.$(mode).$(corner))) \

@@ -56,7 +56,7 @@ handoff_step = @start=$$(date +%s); \
 # reads. It names none of the flow's files as a prerequisite, so that it can
 # never start a layout stage, and the clock report is told the same with -o.
 handoff-release:
-	@for file in $(LAYOUT_DEF) $(LAYOUT_GDS) $(FINAL_NETLIST) $(ROUTED_DEF) $(ROUTED_SPEF); do \
+	@for file in $(LAYOUT_DEF) $(LAYOUT_GDS) $(FINAL_NETLIST) $(FINAL_DEF); do \
 		test -s $$file || { echo "handoff: error: no $$file, which make gds builds"; exit 2; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
@@ -91,7 +91,7 @@ $(HANDOFF_DIR)/bonding_list.csv $(HANDOFF_DIR)/pad_list.csv &:
 	cp $(PAD_DIR)/bonding_list.csv $(PAD_DIR)/pad_list.csv $(HANDOFF_DIR)/
 
 $(HANDOFF_CLOCKS) &:
-	$(call handoff_step,clock_report,$(MAKE) --no-print-directory -o $(ROUTED_DEF) -o $(ROUTED_SPEF) clock-report \
+	$(call handoff_step,clock_report,$(MAKE) --no-print-directory -o $(FINAL_DEF) clock-report \
 		CLOCK_DIR=$(HANDOFF_DIR)/clock PNR_THREADS=$(HANDOFF_THREADS))
 
 # each view read back once by the tool that would use it
