@@ -136,7 +136,17 @@ timing session loads both corners at once, as the flow's route stage does; the
 sign-off command times each corner alone.
 
 .. image:: eco-01.png
-   :width: 400
+   :width: 600
+   :alt: whole die of the ECO's layout with the change highlighted
 
-*The ECO's layout, cells only: the picture does not differ visibly from
-pnr-10's, since 14 cells changed among 144,532.*
+*The whole die with its layout dimmed, a red square on each of the 14 added
+cells, the nets with new or changed wiring in yellow and the area of the close
+view outlined in cyan.*
+
+.. image:: eco-01-detail.png
+   :width: 600
+   :alt: close view of the change with added cells, removed gates and rerouted nets
+
+*The close view from 745 to 1009 um across and 904 to 1167 um up, with the
+added cells in red, the places of the 8 swept gates in magenta and the nets
+with new or changed wiring in yellow over the dimmed cells and wires.*
