@@ -204,9 +204,21 @@ event                      ``CONTROL.ovr_irq_enable``  ``host_irq``
 ``bist_en`` high           kept                        as for ``soft_reset_dsp``, since the test holds the datapath in reset
 =========================  ==========================  =========================================================
 
-``rst_n`` clears the ``host_irq`` register asynchronously, without a clock
-edge. The constraints do not bound that path, so the host must not rely on
-``host_irq`` while ``rst_n`` is low.
+``rst_n`` clears the core's reset synchronizer, whose output clears the
+``host_irq`` register asynchronously, without a clock edge. ``host_irq`` falls
+at its pad within the delays below after ``rst_n`` falls at its pad, and stays
+low while ``rst_n`` is low. The host must not rely on ``host_irq`` until the
+longest delay has passed. The figures assume 10 pF on ``host_irq`` and
+``test_mode`` low. No timing constraint bounds this path, and the figures come
+from the timing report of the final layout of release 1.1 (run
+``irq-delay-01``).
+
+===================================  ==========  ==========
+corner                               min         max
+===================================  ==========  ==========
+slow (1.08 V, pads 3.0 V, 125 C)     8.326 ns    9.264 ns
+fast (1.32 V, pads 3.6 V, -40 C)     3.242 ns    3.613 ns
+===================================  ==========  ==========
 
 ``CONTROL.ovr_irq_enable`` is new in release 1.1. In release 1.0.1 the bit reads
 zero and ignores writes, and only the frame source drives ``host_irq``. A host
