@@ -221,15 +221,19 @@ into the interface manual and the specification's host section.
        ``adc_enable`` is. The specification's host section names the
        ``ovr_level`` flop and its reset.
      - bench run ``ovr_irq`` (a pin held high through ``soft_reset_adc`` sets
-       nothing); the case with ``adc_enable`` clear is not tested
+       nothing, and overranges with ``adc_enable`` clear, then set again, set
+       ``adc_ovr`` and raise ``host_irq`` at the fourth core edge); passes
    * - V7
      - ``rst_n`` drops ``host_irq`` without a clock edge, which the pin timing
        did not allow for and no constraint bounds.
      - moderate
-     - The manual states the asynchronous clear and that the host must not
-       rely on ``host_irq`` while ``rst_n`` is low. No timing bound is given.
-     - bench run ``ovr_irq`` (``rst_n`` inside a write burst); the delay is
-       not checked
+     - The manual states the asynchronous clear, and its Interrupt section
+       gives the delay from the fall of ``rst_n`` to the fall of ``host_irq``
+       at the pads, 3.242 to 9.264 ns over both corners with 10 pF on
+       ``host_irq``. No constraint bounds the path.
+     - bench run ``ovr_irq`` (``rst_n`` inside a write burst); run
+       ``irq-delay-01`` (timing report of release 1.1's final layout at both
+       corners)
    * - V8
      - ``STATUS.adc_running`` was said to rise exactly two core cycles after
        the front end runs, through a synchronizer of two to three cycles.
@@ -259,7 +263,9 @@ into the interface manual and the specification's host section.
        datapath in reset.
      - minor
      - A ``bist_en`` row, as for ``soft_reset_dsp``.
-     - not tested
+     - bench run ``ovr_irq`` (BIST with a frame queued and ``adc_ovr`` set:
+       the frame source falls and stays low after ``bist_en`` falls, and the
+       overrange source is kept across both edges of ``bist_en``); passes
    * - V12
      - The reset value of ``STATUS`` assumes ``adc_ovr`` low at the pad.
      - minor

@@ -8,7 +8,15 @@
  
      localparam logic [15:0] FRAME_READY = 16'h0001;
      localparam logic [15:0] STORE_FULL = 16'h0002;
-@@ -675,7 +676,7 @@
+@@ -254,6 +255,7 @@
+ 
+     // resets
+     localparam logic [15:0] RESET_ADC_CONFIG = 16'h001E;
++    localparam logic [15:0] ADC_ENABLE = 16'h0010;
+     localparam logic [15:0] RESET_THRESHOLD = 16'h00C0;
+ 
+     real release_ns;
+@@ -675,7 +677,7 @@
          write_reg(ADC_CONFIG, RESET_ADC_CONFIG);
          expect_status("STATUS with the front end enabled again", ADC_RUNNING, ADC_RUNNING);
          write_reg(CONTROL, 16'hFFF1);
@@ -17,7 +25,7 @@
          if (host_irq !== 1'b0) begin
              fail("host_irq high with no frame");
          end
-@@ -1274,6 +1275,370 @@
+@@ -1274,6 +1276,453 @@
          end
      endtask
  
@@ -155,6 +163,26 @@
 +        wait_core(20);
 +    endtask
 +
++    // STATUS.adc_ovr sets at the third or fourth rising edge of clk_core after the adc_clk edge that
++    // captures the pin, and host_irq follows at the next one.
++    task automatic overrange_to_irq(input string what);
++        int edges;
++        set_overrange(1'b1);
++        @(posedge adc_clk);
++        edges = 0;
++        while (host_irq !== 1'b1 && edges < 8) begin
++            @(posedge clk_core);
++            @(negedge clk_core);
++            edges++;
++        end
++        set_overrange(1'b0);
++        if (edges < 4 || edges > 5) begin
++            fail($sformatf("host_irq not raised at the 4th or 5th rising edge of clk_core after %s, found %0d", what,
++                           edges));
++        end
++        wait_core(20);
++    endtask
++
 +    // An overrange placed lead_ns before the end of the address byte of a STATUS read. A read that
 +    // misses adc_ovr bounds the rise of host_irq from below, and one that sees it bounds it from
 +    // above, taking the read to sample STATUS no later than a write would land.
@@ -210,8 +238,11 @@
 +        write_reg(CONTROL, OVR_IRQ_ENABLE);
 +        expect_reg("CONTROL with ovr_irq_enable", CONTROL, OVR_IRQ_ENABLE);
 +        hold_irq(1'b0);
-+        write_reg(CONTROL, 16'hFFF9);
-+        expect_reg("CONTROL with every enable", CONTROL, OVR_IRQ_ENABLE | COEF_VALID | IRQ_ENABLE);
++
++        // Leave coef_valid clear until the taps are loaded, since flags from unloaded taps would hold the
++        // decoders unknown in a four-state simulation.
++        write_reg(CONTROL, 16'hFFF1);
++        expect_reg("CONTROL with every enable", CONTROL, OVR_IRQ_ENABLE | IRQ_ENABLE);
 +        write_reg(CONTROL, IRQ_ENABLE);
 +        expect_reg("CONTROL with irq_enable alone", CONTROL, IRQ_ENABLE);
 +        write_reg(CONTROL, 16'h0000);
@@ -340,6 +371,51 @@
 +                  1'b1);
 +        wait_dsp_ready();
 +
++        // memory BIST with the frame after the gap queued and adc_ovr set
++        write_reg(CONTROL, COEF_VALID | IRQ_ENABLE);
++        wait_irq(real'(settings[0] + settings[1]) * ADC_PERIOD / 1000.0, seen);
++        if (!seen) begin
++            fail("no frame after the gap");
++        end
++        expect_reg("FRAME_COUNT with the frame after the gap", FRAME_COUNT, 16'h0001);
++        pulse_overrange();
++        write_reg(CONTROL, COEF_VALID | IRQ_ENABLE | OVR_IRQ_ENABLE);
++        hold_irq(1'b1);
++        @(posedge clk_core);
++        #1;
++        bist_en = 1'b1;
++        expect_status("STATUS during BIST", FRAME_READY | ADC_OVERRANGE | DSP_READY | BIST_DONE, ADC_OVERRANGE);
++        expect_reg("CONTROL during BIST", CONTROL, IRQ_ENABLE | OVR_IRQ_ENABLE);
++        end_hold("into BIST with both sources pending");
++        write_irq("clearing ovr_irq_enable during BIST", CONTROL, IRQ_ENABLE, 1'b0);
++        write_irq("setting ovr_irq_enable during BIST", CONTROL, IRQ_ENABLE | OVR_IRQ_ENABLE, 1'b1);
++        write_irq("a W1C of adc_ovr during BIST", STATUS, ADC_OVERRANGE, 1'b0);
++
++        // bist_done, which is no source
++        hold_irq(1'b0);
++        fork
++            wait (bist_done === 1'b1);
++            #(100.0e3);
++        join_any
++        disable fork;
++        if (bist_done !== 1'b1 || bist_fail !== 1'b0) begin
++            fail("BIST did not pass within 100 us");
++        end
++        expect_status("STATUS after BIST", FRAME_READY | ADC_OVERRANGE | BIST_DONE | BIST_FAIL, BIST_DONE);
++        end_hold("through the end of BIST with adc_ovr clear");
++        overrange_to_irq("an overrange during BIST");
++
++        // bist_en falls with adc_ovr set, and the frame is gone
++        hold_irq(1'b1);
++        bist_en = 1'b0;
++        wait_dsp_ready();
++        expect_status("STATUS after bist_en falls", FRAME_READY | ADC_OVERRANGE | BIST_DONE, ADC_OVERRANGE);
++        expect_reg("FRAME_COUNT after BIST", FRAME_COUNT, 16'h0000);
++        expect_reg("CONTROL after BIST", CONTROL, IRQ_ENABLE | OVR_IRQ_ENABLE);
++        end_hold("out of BIST with adc_ovr set");
++        write_irq("clearing ovr_irq_enable after BIST", CONTROL, IRQ_ENABLE, 1'b0);
++        write_irq("setting ovr_irq_enable after BIST", CONTROL, IRQ_ENABLE | OVR_IRQ_ENABLE, 1'b1);
++
 +        // rst_n inside a write burst that sets ovr_irq_enable
 +        fork
 +            host.write_burst(CONTROL, '{COEF_VALID | OVR_IRQ_ENABLE, COEF_VALID | IRQ_ENABLE | OVR_IRQ_ENABLE,
@@ -383,12 +459,27 @@
 +            fail("host_irq not raised by an overrange after rst_n");
 +        end
 +        write_irq("a W1C of adc_ovr after rst_n", STATUS, ADC_OVERRANGE, 1'b0);
++
++        // overranges with adc_enable clear, then set again
++        write_reg(ADC_CONFIG, RESET_ADC_CONFIG & ~ADC_ENABLE);
++        expect_status("STATUS with adc_enable clear", ADC_RUNNING | ADC_OVERRANGE, 16'h0000);
++        overrange_to_irq("an overrange with adc_enable clear");
++        expect_status("STATUS after an overrange with adc_enable clear", ADC_RUNNING | ADC_OVERRANGE, ADC_OVERRANGE);
++        write_irq("a W1C of adc_ovr with adc_enable clear", STATUS, ADC_OVERRANGE, 1'b0);
++        overrange_to_irq("a second overrange with adc_enable clear");
++        hold_irq(1'b1);
++        write_reg(ADC_CONFIG, RESET_ADC_CONFIG);
++        expect_status("STATUS with adc_enable set again", ADC_RUNNING | ADC_OVERRANGE, ADC_RUNNING | ADC_OVERRANGE);
++        end_hold("while adc_enable is set again with adc_ovr set");
++        write_irq("a W1C of adc_ovr with adc_enable set again", STATUS, ADC_OVERRANGE, 1'b0);
++        overrange_to_irq("an overrange with adc_enable set again");
++        write_irq("the last W1C of adc_ovr", STATUS, ADC_OVERRANGE, 1'b0);
 +    endtask
 +
      // run selection
      initial begin
          rst_n = 1'b0;
-@@ -1295,6 +1660,7 @@
+@@ -1295,6 +1744,7 @@
              "limits": run_limits();
              "bist": run_bist();
              "workload": run_workload();
