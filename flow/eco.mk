@@ -67,7 +67,7 @@ ECO_ORDER := $(ECO_DIR)/scan_chains.txt
 
 eco: $(ECO_DB)
 
-$(ECO_DIR)/eco.sum: $(ECO_START_DB) $(ECO_CONES) $(ECO_START_ORDER) flow/eco.tcl flow/eco_extract.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) FORCE
+$(ECO_DIR)/eco.sum: $(ECO_START_DB) $(ECO_CONES) $(ECO_START_ORDER) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) FORCE
 	@mkdir -p $(ECO_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -124,25 +124,5 @@ eco-project-checks: $(ECO_GDS)
 	$(MAKE) --no-print-directory -k $(filter-out xcheck,$(PROJECT_CHECKS)) $(ECO_LAYOUT) SCAN_NETLIST=$(ECO_NETLIST) \
 		BIST_NETLISTS="$(ECO_SYNTH_NETLIST) $(ECO_NETLIST)" || status=1; \
 	exit $$status
-
-# the views of release 1.1 from the ECO's layout, or with RELEASE=1.0.1 those
-# of the release's own layout
-RELEASE ?= 1.1
-
-ifeq ($(RELEASE),1.0.1)
-RELEASE_VARS := HANDOFF_DIR=$(BUILD)/handoff_1.0.1
-else ifeq ($(RELEASE),1.1)
-RELEASE_VARS := $(ECO_LAYOUT) HANDOFF_RECORD_NAME=$(TOP)_ovr_irq
-else
-$(error no release $(RELEASE), only 1.0.1 and 1.1)
-endif
-
-.PHONY: handoff test-handoff
-
-handoff:
-	@$(MAKE) --no-print-directory handoff-release $(RELEASE_VARS)
-
-test-handoff:
-	@$(MAKE) --no-print-directory test-handoff-release $(RELEASE_VARS)
 
 endif

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/settings.tcl
+set log_prefix eco
+source [file dirname [info script]]/eco_common.tcl
 
 foreach file [list $::env(ECO_START) $::env(ECO_PATCH) $::env(ECO_START_ORDER)] {
     if {![file readable $file]} {
@@ -21,72 +23,9 @@ read_modes $timing_modes
 propagate_clocks
 stage_hook eco
 
-# Parasitics as sign-off extracts them: OpenROAD's extraction of the written
-# DEF with the kit's rules and via resistances, whose capacitance sign-off
-# scales by 1.12 at the slow corner and 0.88 at the fast one. The router's own
-# extraction reads 0.1 ns less setup slack on the worst path.
-set flow_dir [file dirname [info script]]
-
-proc extract_as_signoff {name} {
-    global build_dir timing_scenes flow_dir
-    write_def $build_dir/$name.def
-    if {[catch {exec env EXTRACT_DEF=$build_dir/$name.def EXTRACT_SPEF=$build_dir/$name.spef \
-            openroad -exit -no_init -no_splash -threads $::env(PNR_THREADS) $flow_dir/eco_extract.tcl \
-            > $build_dir/${name}_extract.log 2>@1} error] || ![file exists $build_dir/$name.spef]} {
-        puts "eco: error: the extraction of $name failed, see $build_dir/${name}_extract.log"
-        exit 1
-    }
-    set source [open $build_dir/$name.spef]
-    set text [read $source]
-    close $source
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set scaled [open $build_dir/${name}_$corner.spef w]
-        puts -nonewline $scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-        close $scaled
-    }
-    foreach scene $timing_scenes {
-        read_spef -corner $scene $build_dir/${name}_[lindex [split $scene _] end].spef
-    }
-}
-
-# worst setup and hold of each scene, ports included
-proc scene_slacks {} {
-    global timing_scenes
-    set slacks {}
-    foreach scene $timing_scenes {
-        foreach {check delay} {setup max hold min} {
-            set worst ""
-            foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-                set worst [get_property $path slack]
-                puts [format "eco: %s %s %.4f ns at %s" $scene $check $worst [get_full_name [get_property $path endpoint]]]
-                break
-            }
-            dict set slacks $scene $check $worst
-        }
-    }
-    return $slacks
-}
-
-# the worst of each check at each corner, over the modes
-proc corner_slacks {slacks} {
-    set worst {}
-    dict for {scene checks} $slacks {
-        set corner [lindex [split $scene _] end]
-        foreach check {setup hold} {
-            set slack [dict get $checks $check]
-            if {![dict exists $worst $corner $check] || $slack < [dict get $worst $corner $check]} {
-                dict set worst $corner $check $slack
-            }
-        }
-    }
-    return $worst
-}
-
 extract_as_signoff start
 set before [scene_slacks]
-dict for {scene checks} $before {
-    puts [format "eco: before %s setup %.4f hold %.4f" $scene [dict get $checks setup] [dict get $checks hold]]
-}
+print_slacks before $before
 
 set_routing_layers -signal Metal2-Metal5
 foreach {layer adjustment} $layer_adjustments {
@@ -665,80 +604,21 @@ global_route -end_incremental
 # routing gave the changed nets, layer by layer, and from the new cells' boxes,
 # each with the fill rules' 1 um to other metal. The fill of every other net
 # stays as it was signed off.
-set margin [dbu 1.0]
-set bin [dbu 20.0]
-set near {}
-set corridors {}
-proc add_box {layer lx ly ux uy} {
-    global near bin corridors
-    lappend corridors [list $lx $ly $ux $uy]
-    for {set x [expr {$lx / $bin}]} {$x <= $ux / $bin} {incr x} {
-        for {set y [expr {$ly / $bin}]} {$y <= $uy / $bin} {incr y} {
-            dict lappend near "$layer,$x,$y" [list $lx $ly $ux $uy]
-        }
-    }
-}
 foreach name [dict keys $touched] {
     set net [[block] findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        add_box [[$guide getLayer] getName] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    if {$net ne "NULL"} {
+        keep_fill_off_guides $net
     }
 }
 foreach inst $added {
-    set box [$inst getBBox]
     foreach layer $signal_layers {
-        add_box $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+        keep_fill_off $layer [$inst getBBox]
     }
 }
-set cleared 0
-foreach fill [[block] getFills] {
-    set box [$fill getRect]
-    set layer [[$fill getTechLayer] getName]
-    set hit 0
-    for {set x [expr {[$box xMin] / $bin}]} {!$hit && $x <= [$box xMax] / $bin} {incr x} {
-        for {set y [expr {[$box yMin] / $bin}]} {!$hit && $y <= [$box yMax] / $bin} {incr y} {
-            if {![dict exists $near "$layer,$x,$y"]} {
-                continue
-            }
-            foreach rect [dict get $near "$layer,$x,$y"] {
-                if {[$box xMin] < [lindex $rect 2] && [lindex $rect 0] < [$box xMax] && [$box yMin] < [lindex $rect 3] && [lindex $rect 1] < [$box yMax]} {
-                    set hit 1
-                    break
-                }
-            }
-        }
-    }
-    if {$hit} {
-        odb::dbFill_destroy $fill
-        incr cleared
-    }
-}
-puts "eco: $cleared fill shapes taken out of [llength [lsort -unique $corridors]] corridors"
+set cleared [clear_fill]
+puts "eco: $cleared fill shapes taken out of [llength [lsort -unique $fill_corridors]] corridors"
 
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
-
-# antennas on the new wires, with the router again after each repair
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    puts "eco: antenna round $round: $violations nets"
-    if {$violations == 0} {
-        break
-    }
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
-}
-set markers 0
-if {[file exists $build_dir/eco_drc.rpt]} {
-    set drc [open $build_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
-}
-puts "eco: router markers: $markers"
+set markers [route_changes $build_dir/eco_drc.rpt]
 
 # The router keeps only its own spacing to fill, and may leave a guide, while
 # the kit wants 0.42 um from fill to other metal. Fill within the fill rules'
@@ -747,94 +627,26 @@ puts "eco: router markers: $markers"
 # and gave 25 markers of 0.42 um from fill to metal in the kit's deck. The
 # GDS step fills Metal1 to Metal4 wherever the rules allow, these holes
 # included.
-set near {}
 foreach name [dict keys $touched] {
     set net [[block] findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        set box [$shape getBox]
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        } else {
-            set layers [list [[$shape getTechLayer] getName]]
-        }
-        foreach layer $layers {
-            add_box $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-        }
+    if {$net ne "NULL"} {
+        keep_fill_off_wires $net
     }
 }
-set cleared 0
-foreach fill [[block] getFills] {
-    set box [$fill getRect]
-    set layer [[$fill getTechLayer] getName]
-    set hit 0
-    for {set x [expr {[$box xMin] / $bin}]} {!$hit && $x <= [$box xMax] / $bin} {incr x} {
-        for {set y [expr {[$box yMin] / $bin}]} {!$hit && $y <= [$box yMax] / $bin} {incr y} {
-            if {![dict exists $near "$layer,$x,$y"]} {
-                continue
-            }
-            foreach rect [dict get $near "$layer,$x,$y"] {
-                if {[$box xMin] < [lindex $rect 2] && [lindex $rect 0] < [$box xMax] && [$box yMin] < [lindex $rect 3] && [lindex $rect 1] < [$box yMax]} {
-                    set hit 1
-                    break
-                }
-            }
-        }
-    }
-    if {$hit} {
-        odb::dbFill_destroy $fill
-        incr cleared
-    }
-}
+set cleared [clear_fill]
 puts "eco: $cleared fill shapes taken out beside the new wires"
 
 # timing against the start, at both corners and in both modes
 extract_as_signoff eco
 set after [scene_slacks]
-dict for {scene checks} $after {
-    puts [format "eco: after %s setup %.4f hold %.4f" $scene [dict get $checks setup] [dict get $checks hold]]
-}
-# The checks that the specification's targets make, setup at the slow corner
-# and hold at both, may read no worse than the start by more than half a
-# picosecond, the last digit that sign-off's reports round to. Setup at the
-# fast corner is reported beside them.
-set worse 0
-set start_worst [corner_slacks $before]
-dict for {corner checks} [corner_slacks $after] {
-    foreach check {setup hold} {
-        set was [dict get $start_worst $corner $check]
-        set is [dict get $checks $check]
-        puts [format "eco: %s corner, worst %s %.4f ns, start %.4f ns" $corner $check $is $was]
-        if {$is < $was - 0.0005 && !($corner eq "fast" && $check eq "setup")} {
-            puts "eco: the $corner corner's $check is worse than the start's"
-            set worse 1
-        }
-    }
-}
+print_slacks after $after
+set worse [worse_than_start $before $after]
 report_checks -path_delay min -scenes {func_fast shift_slow} -format end -group_path_count 3
 report_checks -path_delay min -scenes shift_slow
 report_checks -path_delay max -scenes func_slow -through [get_pins -of_objects [get_cells eco_*]] -format end -group_path_count 5
 report_checks -path_delay min -scenes func_fast -through [get_pins -of_objects [get_cells eco_*]] -format end -group_path_count 5
 
-# the route stage's extraction for the clock reports, without the port nets
-extract_parasitics -ext_model_file $rcx_rules
-set inner_nets {}
-foreach net [[block] getNets] {
-    if {[llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
-        lappend inner_nets [$net getName]
-    }
-}
-write_spef -nets $inner_nets $build_dir/route.spef
+write_route_spef
 
 check_placement -verbose
 check_macros
