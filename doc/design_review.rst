@@ -287,3 +287,125 @@ into the interface manual and the specification's host section.
      - minor
      - Realigned.
      - none needed
+
+Release 1.2
+-----------
+
+The spare-cell plan of release 1.2 (the specification's Spare cells section)
+was reviewed before its first sign-off run by working concrete cases through
+it, against the requirements and the plan alone. The fixes went into that
+section, the spare stage and the spare reach check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A grid point inside a memory is moved to a row outside it, which leaves
+       cells on the memory's far side beyond 250 um of every spare. A fixed
+       count of 30 clusters left no remedy.
+     - serious
+     - Gap clusters for every standard cell over 248 um from a spare of some
+       type, at most five, for which the utilization range leaves room. The
+       layout of 1.1 needs five.
+     - spare stage (35 clusters); ``spare-reach`` (worst 243.0 um)
+   * - S2
+     - The stage allowed 30 um around a point where the budget left 25 um,
+       and the plan did not say between which points of two cells the
+       distance is taken.
+     - moderate
+     - Distances are taken between cell centres in the stage and in the
+       check. The gap clusters make the reach hold whatever the spread of a
+       cluster, and the check, not the stage, is the bar.
+     - ``spare-reach``
+   * - S3
+     - The plan did not say how sites are freed in a layout full of fillers,
+       how a spare pin under an existing wire is avoided, whether other nets
+       are held while the ties are routed, nor how fill is made again, and
+       gave the configuration no frozen table or goals.
+     - serious
+     - Fillers are taken out and put back round the placed spares, every
+       other cell locked. A spare goes only on a site that no Metal1 wire
+       crosses and where no Metal2 wire comes near a tied pin. The stage fails
+       if the router changes the wiring of any net but a tie net. The frozen
+       table and the goals are named in the plan.
+     - spare stage (``nets rerouted 105 (tie nets 105, other 0)``); sign-off
+       ``frozen`` and ``goals``
+   * - S4
+     - The spare flops have no clock, and the timing, crossing and
+       equivalence checks may report them.
+     - moderate
+     - Recorded from the first sign-off run of the configuration. No
+       exception was written ahead of it.
+     - sign-off of ``signoff/tulear_rx_spares.toml``
+   * - S5
+     - A later ECO that uses a spare fails the reach and tie rules, and a used
+       flop keeps its spare name.
+     - moderate
+     - A used spare is renamed after its logic and leaves the spare list. The
+       reach check runs on the free spares with no bar after an ECO.
+     - not tested (no ECO on the spares yet)
+   * - S6
+     - The plan gave no way to find the patch against the release's netlist
+       and no rule for gates that the mix lacks, nor what one cluster gives.
+     - moderate
+     - The cones of the changed registers, as in release 1.1, synthesized
+       again with the mix's types alone. The plan states what a cluster
+       gives.
+     - not tested (no ECO on the spares yet)
+   * - S7
+     - A spare flop put into a chain of another domain needs a lockup latch,
+       and a tied ``SCE`` never shifts.
+     - moderate
+     - A spare flop joins a chain only between two flops of its own domain,
+       with ``SCE`` on their scan enable, and the new chain order is written
+       for the chain trace and scan shift. Otherwise it stays unscanned and
+       is listed.
+     - not tested (no ECO on the spares yet)
+   * - S8
+     - The 0.5 ps rule can refuse a correct ECO whose new clock load moves
+       other sinks, and it names no mode, recovery, removal, skew or fallback
+       clock.
+     - moderate
+     - The ECO is accepted on its own sign-off configuration with every limit.
+       The 0.5 ps comparison reports untouched endpoints. The fallback clock
+       is the nearest net above the leaf with room.
+     - not tested (no ECO on the spares yet)
+   * - S9
+     - A metal-only ECO cannot add a diode for a long new net, and cleared
+       fill is not put back.
+     - moderate
+     - The last stretch to the gate goes up a layer. The GDS step fills
+       Metal1 to Metal4 again.
+     - not tested (no ECO on the spares yet)
+   * - S10
+     - The table said that the AND-OR-invert gives an AOI21 with inputs left
+       tied, which gives a NAND2.
+     - minor
+     - AOI21 with B1 and B2 joined.
+     - none needed
+   * - S11
+     - A bit without reset needs a logic 1, which the tie-low cells do not
+       give, and a falling-edge bit needs an inverted clock.
+     - minor
+     - A free inverter, ``nand2`` or ``nor2`` gives a 1, and the cluster's
+       inverter the inverted clock.
+     - none needed
+   * - S12
+     - None of the spares' pins can be tested, which would lower any fault
+       coverage figure.
+     - minor
+     - The spares are left out of fault lists and coverage figures.
+     - none needed
+   * - S13
+     - The area was rounded down and the plan did not say on which area the
+       share is taken.
+     - minor
+     - The share is taken on the 770,900 um2 of standard cells that the
+       utilization check counts.
+     - ``utilization`` (52.49%)

@@ -13,11 +13,11 @@ gds = "build/spares/tulear_rx.gds"
 start = "build/eco/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 
-# goals from the spare plan: 30 clusters of eight spares and three ties, whose
-# 90 tie nets are the only nets routed
+# goals from the spare plan: 35 clusters of eight spares and three ties, whose
+# 105 tie nets are the only nets routed
 [[goal]]
 figure = "cells_added"
-max = 330
+max = 385
 
 [[goal]]
 figure = "cells_moved"
@@ -25,7 +25,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 90
+max = 105
 
 [[mode]]
 name = "func"

@@ -213,3 +213,149 @@ masters, and each is counted in the domain of the first registers or memories
 it leads to. ``make test-flow`` shows the report
 refusing ``tests/flow/skewed_clock.def``, in which one clk_core register sits
 behind ten small buffers and two delay cells make a tenth of the cell area.
+
+Spare cells
+-----------
+
+From release 1.2 the layout carries spare cells, so that a later fix or a
+small feature can be made in the metal and via layers alone. They are added
+to the routed layout of release 1.1 by the spare stage (``make spares``,
+``flow/spares.tcl``), which moves no cell of that layout and routes no net
+but the spares' own, and are judged by their own sign-off configuration,
+``signoff/tulear_rx_spares.toml``. Its frozen table keeps the ports, pins,
+pin order, outline, placement, clock tree and logic of release 1.1, and its
+goals are the plan's figures below: 385 cells added, none moved and the 105
+tie nets the only nets routed.
+
+Mix
+~~~
+
+The spares stand in clusters of one mix. The mix follows the cells that
+synthesis gives this design (the synthesized netlist of release 1.1 holds
+5,974 reset flops, 5,670 ``a22oi``, 5,142 inverters, 3,522 ``nand2`` and 2,343
+``nor2`` among 41,231 cells) and the changes that a receiver of this kind is
+likely to need: a status or enable bit, a select between two sources, a gate
+in a condition, an inverted polarity, and a long net driven again.
+
+======================  =====  ==========  ===========================================
+cell                    count  area, um2   use in a metal-only ECO
+======================  =====  ==========  ===========================================
+``sg13g2_sdfrbpq_1``    2      127.01      register bit, the design's own reset scan flop
+``sg13g2_mux2_1``       1      18.14       two-way select, or XOR with the inverter
+``sg13g2_nand2_1``      1      7.26        two-input gate, AND with the inverter
+``sg13g2_nor2_1``       1      7.26        two-input gate, OR with the inverter
+``sg13g2_a22oi_1``      1      10.89       AND-OR-invert, AOI21 with B1 and B2 joined
+``sg13g2_inv_1``        1      5.44        inverter
+``sg13g2_buf_8``        1      23.59       buffer for a long net
+``sg13g2_tielo``        3      21.77       ties of the spares' inputs
+======================  =====  ==========  ===========================================
+
+A cluster holds 199.58 um2 of spares and 21.77 um2 of ties. One cluster can
+give, for example, two register bits and one of each gate above, or two XOR
+functions (the select with the inverter, and the AND-OR-invert with the
+two-input gates as inverters). No XOR cell is in the mix, since the select
+gives one and a ninth cell type would bring a fourth tie to every cluster. A
+logic 1 comes from a free inverter, ``nand2`` or ``nor2`` of the cluster,
+whose inputs are tied low, or from a ``sg13g2_tiehi`` of the design nearby. A
+falling-edge bit takes its clock through the cluster's inverter.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Each cluster is placed near a point of a diagonal grid with a pitch of 225 um,
+at ``(x0 + 225 i, y0 + 140 + 225 j)`` um with ``i + j`` even, where ``(x0,
+y0)`` is the lower left corner of the box around the centres of the standard
+cells. Only points that are the nearest grid point of at least one standard
+cell are used, which gives 30 points on the layout of release 1.1, and the
+stage fails on another count. On such a grid every point of the plane lies
+within 225 um (Manhattan) of a grid point. A point inside a memory, its
+keep-out or outside the rows is first moved to the middle of the nearest
+free row, and a point in the front end's region along the west edge keeps
+its cluster in that region.
+
+Every cell of a cluster goes to the free site nearest its point on which no
+Metal1 wire crosses the cell and no Metal2 wire comes within 0.25 um of a
+tied pin, so that the tie nets can be routed without moving any other wire.
+Where the cluster does not fit within 30 um of its point so, the point moves
+by one row height at a time, up to 60 um. The rows along the history
+memories' keep-outs are full, and 8 of the 30 points move so.
+
+A point moved out of a memory leaves standard cells on the memory's far side
+beyond its reach. After the grid clusters stand, every standard cell whose
+centre lies more than 248 um from the centre of the nearest spare of some
+type gets a gap cluster: at the far cell, a point up to 150 um from it or the
+midpoint of two far cells, whichever has the most far cells within 218 um
+and room on clear sites. On the layout of release 1.1 this gives five gap
+clusters, beside the frame-store column, beside the history memories and at
+the south edge, and the stage fails if more than five would be needed.
+
+The 35 clusters hold 6,985 um2 of spares and 7,748 um2 with the ties. The
+spares are 0.91% of the 770,900 um2 of standard cells that the utilization
+check counts in release 1.1 (ties, antenna diodes and hold cells included,
+fillers not), and the utilization check reads 52.49%, within its range of
+51.50% to 52.50%, which allows no sixth gap cluster. ``make spare-reach``
+reads the final DEF and reports, for each spare type, the count, the area and
+the farthest standard cell, centre to centre. It fails above 250 um, on a
+spare input that is not on a tie net and on a spare output that drives
+anything.
+
+Tie-off and test
+~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied low by a ``sg13g2_tielo`` of its cluster, each
+tie driving at most eight inputs under the fanout limit, and every output is
+open. The flops therefore have their clock low and their reset asserted, never
+toggle and draw leakage alone. Instances are named ``spare_cNN_ROLE``
+(``NN`` from 00 to 34, ``ROLE`` one of ``dff0``, ``dff1``, ``mux``, ``nand``,
+``nor``, ``aoi``, ``inv``, ``buf``, ``tie0`` to ``tie2``), and the tie nets
+``spare_cNN_lo0`` to ``spare_cNN_lo2``. No spare flop is in a scan chain.
+The chains keep the order of release 1.1. The chain trace on the layout of
+1.2 counts the spare flops apart from the scan flops that the chains must
+hold and prints them, and the scan shift simulation prints how many spare
+flops it leaves out, since their scan inputs are tied. The spares are left
+out of any fault list and test coverage figure, because none of their pins
+can be controlled or observed.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A change made on the spares may alter the wires, vias and fill of Metal1 to
+Metal5 and of Via1 to Via4 only. The cells, their places and orientations,
+and the base layers with their fill stay as signed off, so the ECO's own
+sign-off configuration keeps ``placement`` and ``base_layers`` in its frozen
+table and lists those layers under ``layers``. The spare list of the
+hand-off views (``spare_list.txt``) gives each spare's instance, cell,
+location and the tie net of each input.
+
+The patch is found as for release 1.1: the patched RTL is synthesized, and
+the fan-in cones of the registers whose next state changed are compared with
+the release's netlist. The new gates of the cones are synthesized again with
+the mix's cell types alone and mapped onto spares by type, each from the
+cluster nearest to the loads that it joins that still has one. A spare input
+is taken off its tie net and joined to its new net, and an input that the
+function does not use stays tied. A used spare is renamed after the logic it
+takes over, which changes no mask, and leaves the spare list. The reach check
+is then run on the free spares and its figures reported, with no bar, since
+every ECO uses up spares. The final netlist is proved equal to the patched
+synthesis by the ECO's own sign-off configuration.
+
+A spare flop takes its clock from a leaf of its domain's tree that has room
+under the fanout limit of eight, or else from the nearest net above it in the
+same tree that has room, as the new flop of release 1.1 did. Its reset comes
+from the domain's reset net. It joins a chain only between two flops of its
+own domain, with ``SCE`` on their scan enable net and ``SCD`` and ``Q`` in
+the chain, and the ECO writes the new chain order, which the chain trace and
+the scan shift simulation then read. A flop that cannot join a chain so keeps
+``SCD`` and ``SCE`` tied and stays unscanned, and the run record says so.
+
+The changed nets are routed with every other net held. A metal-only ECO cannot
+add an antenna diode, so a long new net whose ratio the sign-off antenna check
+refuses is mended by taking its last stretch to the gate up a layer. Fill is
+cleared beside the new wires on the metal layers alone, and the GDS step fills
+Metal1 to Metal4 again wherever the rules allow. The ECO is accepted on its
+own sign-off configuration with the specification's limits in every mode and
+at both corners, skew, port budgets and recovery and removal on a newly
+joined reset included. Beside that, its stage times the result as the ECO
+stage of release 1.1 does, with sign-off's Liberty and extraction, and
+reports every endpoint that the change does not touch whose setup at the slow
+corner or hold at either corner reads more than 0.5 ps worse than the start.
