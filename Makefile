@@ -119,14 +119,20 @@ antenna-strict: $(GDS)
 project-checks:
 	$(MAKE) -k $(PROJECT_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST)
 
-# release 1.0.1's layout, then the ECO on it, each with its sign-off and the
-# project's checks
+# Release 1.0.1's layout, the ECO of 1.1 on it and the spares of 1.2 on that,
+# then the sign-off and the project's checks of each. The two ECO layouts are
+# judged side by side, each with ECO_SIGNOFF_CORES, and their project checks
+# follow one after the other, since they share the simulator's build folders.
+ECO_SIGNOFF_CORES ?= 7
+
 signoff: $(LAYOUT_TARGET)
 	status=0; \
+	$(MAKE) eco-gds spares-gds || status=1; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) project-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k -j 2 --output-sync=target eco-signoff spares-signoff SIGNOFF_CORES=$(ECO_SIGNOFF_CORES) || status=1; \
 	$(MAKE) eco-project-checks || status=1; \
+	$(MAKE) spares-project-checks || status=1; \
 	exit $$status
 
 # each check must refuse its bad input
@@ -172,3 +178,8 @@ test-checks: test-xcheck test-scan-shift test-bist-fault test-em test-utilizatio
 
 include flow/handoff.mk
 include flow/eco.mk
+include flow/spares.mk
+include flow/spare_checks.mk
+include flow/releases.mk
+include flow/pictures.mk
+include flow/irq_delay.mk

@@ -55,21 +55,31 @@ all three clock pads.
 Each clock has its own tree from its pad. The hand-off clock reports give, for
 each domain in every mode in which it is clocked, the skew over all sinks with
 the SRAM clock pins, the insertion delay from the pad, the tree and the hold
-buffers. The figures below come from the clock report of signoff-06. The
-``func``, ``bist`` and ``shift`` modes give the same tree figures, since no
-multiplexer sits in a clock path.
+buffers. Each report reads the final layout of its release, with its metal
+fill, and sign-off's extraction of it, the capacitance scaled by 1.12 at the
+slow corner and 0.88 at the fast one. The figures below are those of release
+1.0.1 in signoff-10. The ``func``, ``bist`` and ``shift`` modes give the same
+tree figures, since no multiplexer sits in a clock path.
 
 ==========  =====  ===========  ==============  ==============  ===================  ======================
 domain      sinks  skew, slow   insertion,      insertion,      tree                 hold buffers
                    and fast     slow            fast
 ==========  =====  ===========  ==============  ==============  ===================  ======================
-clk_core    4,920  0.163 ns,    1.657 to        0.704 to        774 buffers,         977 cells, 1.79% of
-                   0.087 ns     1.820 ns        0.791 ns        4 gates, 7 levels    the cell area
-clk_adc     1,016  0.100 ns,    1.285 to        0.537 to        176 buffers,         19 cells, 0.04%
-                   0.043 ns     1.385 ns        0.580 ns        6 levels
-clk_spi     78     0.152 ns,    1.239 to        0.529 to        31 buffers and       none
-                   0.064 ns     1.390 ns        0.593 ns        inverters, 6 levels
+clk_core    4,920  0.177 ns,    1.748 to        0.743 to        774 buffers,         977 cells, 1.79% of
+                   0.093 ns     1.925 ns        0.836 ns        4 gates, 7 levels    the cell area
+clk_adc     1,016  0.097 ns,    1.317 to        0.543 to        176 buffers,         19 cells, 0.04%
+                   0.041 ns     1.414 ns        0.584 ns        6 levels
+clk_spi     78     0.161 ns,    1.282 to        0.540 to        31 buffers and       none
+                   0.062 ns     1.443 ns        0.602 ns        inverters, 6 levels
 ==========  =====  ===========  ==============  ==============  ===================  ======================
+
+In release 1.1 and later clk_core has 4,921 sinks, and its skew is 0.286 ns at
+the slow corner and 0.140 ns at the fast one, with insertion from 1.639 ns and
+0.696 ns. The new flop of the overrange interrupt takes its clock one buffer
+above the leaves, because every leaf near it drives the fanout limit of 8.
+Until signoff-10 the report of 1.0.1 read the route stage's extraction before
+metal fill, unscaled, and gave 0.163 ns, which cannot be set beside the 0.267 ns
+that 1.1's read from its filled layout. The other domains are unchanged.
 
 The specification allows 0.6 ns of skew in each domain, 3.5 ns of insertion for
 clk_core and hold buffers under 8% of the standard-cell area (1.82% for the

@@ -43,6 +43,10 @@ HANDOFF_VIEWS := $(VIEW).gds $(VIEW).v $(VIEW).pg.v $(VIEW).lef $(HANDOFF_SPEFS)
 	$(foreach mode,$(HANDOFF_MODES),$(VIEW)_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),$(VIEW)_$(corner).lib) \
 	$(HANDOFF_DIR)/bonding_list.csv $(HANDOFF_DIR)/pad_list.csv $(HANDOFF_CLOCKS)
 
+# the spare list of a release with spares, for a later metal-only ECO
+HANDOFF_SPARE_LIST ?=
+HANDOFF_VIEWS += $(if $(HANDOFF_SPARE_LIST),$(HANDOFF_DIR)/spare_list.txt)
+
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 
 # one step: its command, its log and its time
@@ -90,13 +94,17 @@ $(HANDOFF_DIR)/bonding_list.csv $(HANDOFF_DIR)/pad_list.csv &:
 	$(call handoff_step,pad_list,$(MAKE) --no-print-directory pad-list PNR_THREADS=$(HANDOFF_THREADS))
 	cp $(PAD_DIR)/bonding_list.csv $(PAD_DIR)/pad_list.csv $(HANDOFF_DIR)/
 
+$(HANDOFF_DIR)/spare_list.txt:
+	cp $(HANDOFF_SPARE_LIST) $@
+
 $(HANDOFF_CLOCKS) &:
 	$(call handoff_step,clock_report,$(MAKE) --no-print-directory -o $(FINAL_DEF) clock-report \
 		CLOCK_DIR=$(HANDOFF_DIR)/clock PNR_THREADS=$(HANDOFF_THREADS))
 
 # each view read back once by the tool that would use it
 HANDOFF_TIMING := func_slow func_fast shift_slow bist_slow $(foreach mode,$(HANDOFF_MODES),$(mode)_view) flat_slow flat_fast
-HANDOFF_SESSIONS := $(HANDOFF_TIMING) $(foreach corner,$(HANDOFF_CORNERS),model_$(corner)) gds netlist
+HANDOFF_SESSIONS := $(HANDOFF_TIMING) $(foreach corner,$(HANDOFF_CORNERS),model_$(corner)) gds netlist \
+	$(if $(HANDOFF_SPARE_LIST),spares)
 HANDOFF_SDC_func_slow := constraints/func.sdc
 HANDOFF_SDC_func_fast := constraints/func.sdc
 HANDOFF_SDC_shift_slow := constraints/shift.sdc
@@ -138,6 +146,9 @@ $(HANDOFF_WORK)/model_%.log: $(VIEW)_%.lib $(VIEW).lef $(HANDOFF_WORK)/func_boar
 
 $(HANDOFF_WORK)/gds.log: $(VIEW).gds
 	$(call handoff_step,gds,klayout -zz -r flow/handoff_gds.py -rd gds=$<)
+
+$(HANDOFF_WORK)/spares.log: $(HANDOFF_DIR)/spare_list.txt $(VIEW).v
+	$(call handoff_step,spares,python3 flow/handoff_spares.py $< $(VIEW).v)
 
 $(HANDOFF_WORK)/netlist.log: $(VIEW).pg.v
 	$(call handoff_step,netlist,HANDOFF_NETLIST=$< $(HANDOFF_OPENROAD) flow/handoff_netlist.tcl)

@@ -288,11 +288,23 @@ foreach {plain scan} $scan_twins {
         }
     }
 }
+# Spare flops are left out of the chains on purpose: their scan inputs are
+# tied low with the rest of their inputs, and a metal-only ECO that uses one
+# decides whether it joins a chain.
+set spare_pattern {spare_c*}
 set scan_total 0
+set spare_flops 0
 foreach inst $cells {
     if {[[$inst getMaster] getName] in $scan_masters} {
-        incr scan_total
+        if {[string match $spare_pattern [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_total
+        }
     }
+}
+if {$spare_flops > 0} {
+    puts "spares: $spare_flops spare flops ($spare_pattern) outside the chains, scan inputs tied"
 }
 
 # input, output and inversion of a buffer, delay cell or inverter, from its function in the library

@@ -136,6 +136,13 @@ def main():
         print(f"chain {chain}: {len(chains[chain])} flops, {falling} on the falling edge, "
               f"{lockups} lockup latches, latency {cycle} cycles")
 
+    # spare flops have their scan inputs tied low and belong to no chain
+    chained = {flop for chain in chains.values() for _domain, flop in chain}
+    spares = [name for name, (cell, _pins) in instances.items()
+              if name.startswith("spare_c") and cell.startswith("sg13g2_sdf") and name not in chained]
+    if spares:
+        print(f"spare flops: {len(spares)} outside the chains and not shifted, their scan inputs tied low")
+
     with open(args.plusargs, "w") as out:
         out.write(f"+chains={len(latencies)}\n")
         for chain, latency in enumerate(latencies):
