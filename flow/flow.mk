@@ -125,7 +125,7 @@ check-floorplan: $(PNR_DIR)/place.odb
 check-chains: $(FINAL_DEF)
 	@mkdir -p $(CHAINS_DIR)
 	$(call check_floorplan,$(FINAL_DEF)) > $(CHAINS_DIR)/final.log 2>&1; status=$$?; \
-	grep "^chain\|^scan order\|^fail\|^floorplan check\|rror" $(CHAINS_DIR)/final.log; exit $$status
+	grep "^chain\|^spares\|^scan order\|^fail\|^floorplan check\|rror" $(CHAINS_DIR)/final.log; exit $$status
 
 # a chain without its lockup latch, two flops swapped in a chain and an inverted
 # scan input, each made from the final layout, must be refused

@@ -23,3 +23,17 @@ eco-pictures: $(ECO_DIR)/eco.png $(ECO_DIR)/eco_detail.png
 $(eval $(call change_pictures,$(PNR_DIR)/finish.def,$(ECO_DEF),$(ECO_DIR)/eco.png,$(ECO_DIR)/eco_detail.png))
 
 endif
+
+# the spares of release 1.2 on the layout of 1.1
+ifdef SPARES_DEF
+
+.PHONY: spares-pictures
+
+spares-pictures: $(SPARES_DIR)/spares.png $(SPARES_DIR)/spares_detail.png
+
+# the close view of one cluster, spare_c18 in the middle of the die
+$(SPARES_DIR)/spares.png: export PICTURE_AREA := 1222 1381 1292 1451
+
+$(eval $(call change_pictures,$(ECO_DEF),$(SPARES_DEF),$(SPARES_DIR)/spares.png,$(SPARES_DIR)/spares_detail.png))
+
+endif
