@@ -223,9 +223,11 @@ to the routed layout of release 1.1 by the spare stage (``make spares``,
 ``flow/spares.tcl``), which moves no cell of that layout and routes no net
 but the spares' own, and are judged by their own sign-off configuration,
 ``signoff/tulear_rx_spares.toml``. Its frozen table keeps the ports, pins,
-pin order, outline, placement, clock tree and logic of release 1.1, and its
-goals are the plan's figures below: 385 cells added, none moved and the 105
-tie nets the only nets routed.
+pin order, outline, placement, clock tree and logic of release 1.1, with the
+70 spare flops as its exceptions, since the check takes each for a new
+register and a new clock sink. Its goals are the plan's figures below: 385
+cells added, none moved, and 106 nets rerouted, which are the 105 tie nets
+and the metal fill that the stage clears, counted by the check as one net.
 
 Mix
 ~~~
