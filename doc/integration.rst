@@ -462,6 +462,28 @@ holds. Chain 1 therefore holds 1,501 flops in release 1.1 (clk_spi 77, then
 clk_core 1,424), and ``build/eco/scan_chains.txt`` gives the order that the
 scan shift simulation and the chain trace of the ECO's layout use.
 
+Release 1.2
+===========
+
+Release 1.2 adds spare cells for later metal-only ECOs to the routed layout of
+release 1.1, and changes nothing else: function, pads, pins, outline, clocks,
+constraints and the place of every cell of 1.1 stay as they were, so every
+number in this manual holds for 1.2 as for 1.1. ``make spares`` places 35
+clusters of two reset scan flops, a two-way select, ``nand2``, ``nor2``, an
+AND-OR-invert, an inverter and a ``buf_8``, with every input tied low by three
+tie cells of the cluster, and routes only their 105 tie nets. Every standard
+cell lies within 250 um of a spare of each type (at most 243.0 um, run record
+spares-01). The specification's Spare cells section gives the plan, and the
+procedure of a metal-only ECO on the spares.
+
+The spare flops draw leakage alone, since their clock and reset are held low,
+and are in no scan chain: the chains, their lengths and their order are those
+of 1.1. The hand-off views of 1.2 (``make handoff``) add ``spare_list.txt``,
+one line for each spare with its instance, cell, location in um, orientation
+and the tie net of each input, which the hand-off reads back against the
+netlist view. ``make handoff RELEASE=1.1`` and ``RELEASE=1.0.1`` still build
+the views of the earlier releases.
+
 Pads and bonding
 ================
 
