@@ -48,5 +48,5 @@ eco-01,2026-12-22,3b97212,eco,0.449,,0.052,,0,,overrange interrupt on 1.0.1's ro
 signoff-09,2026-12-22,3b97212,signoff,0.449,0.00,0.052,0,0,,whole run of 1.0.1 and 1.1 from one clean clone: each 29 checks pass and only routing top_layer (tool) open; 1.1 frozen and goals pass; project checks pass on both layouts; 139 min
 handoff-04,2026-12-22,3b97212,handoff,0.449,,0.052,,,,17 views of 1.1 from the ECO database built and read back in 270 s; test-handoff passes
 release-1.1,2026-12-22,3b97212,signoff release,0.449,0.00,0.052,0,0,,release bars on the ECO's build of signoff-09: FAIL on routing top_layer alone (tool row); 30 checks pass with lock and record; 43 min
-irq-delay-01,2026-12-22,8d2eb6e,timing,,,,,,,rst_n to host_irq low at the pads on 1.1's final layout: 8.326 to 9.264 ns slow and 3.242 to 3.613 ns fast with 10 pF; each corner in its own session
+irq-delay-01,2026-12-22,beece5a,timing,,,,,,,rst_n to host_irq low at the pads on 1.1's final layout: 8.326 to 9.264 ns slow and 3.242 to 3.613 ns fast with 10 pF; each corner in its own session
 spares-01,2026-12-22,6821bf2,spares,0.449,,0.052,,0,778648,35 spare clusters on 1.1's routed layout: 385 cells added (7748 um2) and none moved; only the 105 tie nets routed; router markers 0; reach at most 243.0 um; utilization 52.49%; first try with the grid alone failed reach at 274.7 um and moved 75 other nets; 92 s
