@@ -155,8 +155,9 @@ $(HANDOFF_WORK)/netlist.log: $(VIEW).pg.v
 
 # a wrong sign-off figure, a sign-off report without the figure, an empty view,
 # a fast timing model with the slow corner's delays, as a session with both
-# corners loaded would write it, and a slow model written without the derates
-# must each fail the check
+# corners loaded would write it, a slow model written without the derates and
+# a spare list that names a missing spare and a wrong tie net must each fail
+# the check
 HANDOFF_BAD := $(BUILD)/handoff_bad
 
 test-handoff-release:
@@ -205,6 +206,13 @@ test-handoff-release:
 	$(call handoff_checker,$(HANDOFF_BAD)/no_derate,$(HANDOFF_BAD)/no_derate.txt,,$(HANDOFF_REPORT)) \
 		> $(HANDOFF_BAD)/no_derate.log; test $$? -eq 1
 	grep -q "the slow_1p08V_125C model gives .* flat timing with the derates" $(HANDOFF_BAD)/no_derate.log
+	if [ -n "$(HANDOFF_SPARE_LIST)" ]; then \
+		sed 's/^spare_c00_dff0 /spare_c00_dffx /; s/^\(spare_c01_nand .*\) A=\S*/\1 A=spare_c01_lo2/' $(HANDOFF_DIR)/spare_list.txt \
+			> $(HANDOFF_BAD)/spare_list.txt; \
+		python3 flow/handoff_spares.py $(HANDOFF_BAD)/spare_list.txt $(VIEW).v > $(HANDOFF_BAD)/spares.log; test $$? -eq 1 \
+		&& grep -q "spare_c00_dffx (sg13g2_sdfrbpq_1) is not in" $(HANDOFF_BAD)/spares.log \
+		&& grep -q "spare_c01_nand A is on spare_c01_lo[01] in the netlist, spare_c01_lo2 in the list" $(HANDOFF_BAD)/spares.log; \
+	fi
 
 # Sign-off's worst func setup path at the slow corner and its worst func hold
 # path at the fast one, each timed in sign-off's session, in the flow's, and in

@@ -151,13 +151,24 @@ foreach {check corner variable} {setup slow_1p08V_125C HANDOFF_SETUP_SLACK hold 
     }
 }
 
-# every parasitic file annotates all but the port nets, which extraction leaves out
+# Every parasitic file annotates all but the port nets, which extraction
+# leaves out, and the open output of each spare, which has no wire.
+set spare_outputs 0
+if {"spare_list.txt" in $::env(HANDOFF_VIEWS) && [file exists $dir/spare_list.txt]} {
+    set channel [open $dir/spare_list.txt]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne "" && ![string match "#*" $line]} {
+            incr spare_outputs
+        }
+    }
+    close $channel
+}
 foreach label [dict keys $found] {
-    if {[regexp {^model_} $label] || $label in {gds netlist}} {
+    if {[regexp {^model_} $label] || $label in {gds netlist spares}} {
         continue
     }
     lassign [result $label "parasitic annotation" {^unannotated (\d+) of (\d+) nets$}] missing nets
-    if {$missing ne "" && $missing > 0.001 * $nets} {
+    if {$missing ne "" && $missing - $spare_outputs > 0.001 * $nets} {
         fail "$label leaves $missing of $nets nets without parasitics"
     }
 }
