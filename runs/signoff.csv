@@ -35,3 +35,21 @@ tulear_rx_ovr_irq,setup_slack_ns,0.449276
 tulear_rx_ovr_irq,synth_cells,41205
 tulear_rx_ovr_irq,timed_endpoints,48971
 tulear_rx_ovr_irq,wire_length_um,2.59153e+06
+tulear_rx_spares,bench_block_cycles,350.12
+tulear_rx_spares,bench_sync_latency_cycles,18
+tulear_rx_spares,bench_sync_latency_spread_cycles,0
+tulear_rx_spares,bench_traffic_end_ns,8.83797e+06
+tulear_rx_spares,bench_traffic_start_ns,640124
+tulear_rx_spares,cell_area_um2,778675
+tulear_rx_spares,core_area_um2,2.55575e+06
+tulear_rx_spares,die_area_um2,5.3361e+06
+tulear_rx_spares,excepted_endpoints,9134
+tulear_rx_spares,exceptions,26
+tulear_rx_spares,hold_slack_ns,0.052036
+tulear_rx_spares,max_delays_ns,122.284
+tulear_rx_spares,period_ns,7.142
+tulear_rx_spares,power_mw,66.5095
+tulear_rx_spares,setup_slack_ns,0.4493
+tulear_rx_spares,synth_cells,41205
+tulear_rx_spares,timed_endpoints,48971
+tulear_rx_spares,wire_length_um,2.59615e+06
