@@ -494,8 +494,9 @@ The pad and bonding list below is generated from the finished layout.
 Open items
 ==========
 
-The design is not signed off. The whole sign-off run signoff-08 ends SIGNOFF
-OPEN with one item open, listed with its figure in the sign-off pending list.
+The design is not signed off. The whole sign-off run signoff-10 ends SIGNOFF
+OPEN for each of releases 1.0.1, 1.1 and 1.2, with one item open in each,
+listed with its figure in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1

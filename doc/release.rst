@@ -2,6 +2,81 @@
 Tulear-RX releases
 ##################
 
+Release 1.2
+===========
+
+Release 1.2 is cut from commit a96dc1b. It adds spare cells to the routed
+layout of release 1.1 as a base-layer ECO, so that a later fix or small
+feature costs only metal masks. The function, pads, pins, outline, clocks,
+constraints and the place of every cell of 1.1 are unchanged.
+
+Changes
+-------
+
+=====================================  =============================================================
+item                                   in 1.2
+=====================================  =============================================================
+spare cells                            35 clusters, each of two ``sdfrbpq_1``, ``mux2``, ``nand2``,
+                                       ``nor2``, ``a22oi``, ``inv_1`` and ``buf_8``, inputs on three
+                                       tie-low cells, outputs open: 280 spares (6,985 um2) and 105
+                                       ties; every standard cell within 243.0 um of each type
+layout                                 385 cells added, none moved, only the 105 tie nets routed,
+                                       slacks as 1.1 (spares-01); utilization 52.49%
+scan                                   the chains of 1.1; the 70 spare flops are in no chain
+hand-off                               ``spare_list.txt`` with each spare's instance, cell, place
+                                       and tie nets, read back against the netlist view
+clock reports                          every release's report reads its final, filled layout with
+                                       sign-off's extraction: clk_core skew 0.177 ns in 1.0.1 and
+                                       0.286 ns in 1.1 and 1.2 (0.163 and 0.267 ns as reported
+                                       before, on other extractions)
+interface manual                       the delay from ``rst_n`` to ``host_irq`` low at the pads,
+                                       8.326 to 9.264 ns slow and 3.242 to 3.613 ns fast
+                                       (irq-delay-01)
+testbench patch of 1.1                 cases for review findings V6 and V11, both passing
+=====================================  =============================================================
+
+``make spares`` runs the spare stage (``flow/spares.tcl``) on the database of
+1.1, ``make spares-gds`` writes the GDS, and ``make handoff`` builds the views
+of 1.2. ``make handoff RELEASE=1.1`` and ``RELEASE=1.0.1`` still build the
+views of the earlier releases, and ``make`` still builds their layouts.
+
+Verdicts
+--------
+
+==========================  ===============================================================
+run                         verdict
+==========================  ===============================================================
+signoff-10, 1.0.1           SIGNOFF OPEN: 29 passed, open routing (tool row); project checks pass
+signoff-10, 1.1             SIGNOFF OPEN: 29 passed, open routing (tool row); frozen and goals
+                            pass; project checks pass on the ECO's layout
+signoff-10, 1.2             SIGNOFF OPEN: 29 passed, open routing (tool row); frozen and goals
+                            pass; project checks and the spare reach pass on the spares'
+                            layout
+handoff-05                  18 views of 1.2 built and read back in 166 s; test-handoff passes
+release-1.2                 SIGNOFF FAIL on routing alone (tool row): 30 passed, record 20
+                            of 20
+==========================  ===============================================================
+
+Setup +0.449 ns and hold +0.052 ns as in 1.1, 66.5 mW, coverage 99.07% of
+lines and 98.61% of branches, mutants 26 of 30 and 19 of 20, 385 cells added,
+none moved, 106 nets rerouted (the 105 tie nets and the metal fill), every
+standard cell within 243.0 um of a spare of each type (signoff-10). The goal on
+rerouted nets was raised from 105 to 106 after the configuration's first run,
+which showed that the frozen check counts the cleared metal fill as one net.
+
+Open in 1.2
+-----------
+
+The design is not signed off. The routing check counts the pin shapes of the
+34 signal ports on the TopMetal2 bond pads as routing above Metal5, a fault of
+the check, for the layouts of all three releases; the release bars allow
+nothing open. Also not covered: no metal-only ECO has yet been made on the
+spares, so their procedure is untried; the kit's antenna deck was not run on
+the layouts of 1.1 and 1.2; 453 of the 20,128 compare points of the RTL
+equivalence rest on random cycles. The fast hold slack of +0.052 ns counts the
+50 ps hold uncertainty already, so the path holds 52 ps beyond it, where the
+README had said that it had no margin beyond the uncertainty.
+
 Release 1.1
 ===========
 

@@ -50,3 +50,6 @@ handoff-04,2026-12-22,3b97212,handoff,0.449,,0.052,,,,17 views of 1.1 from the E
 release-1.1,2026-12-22,3b97212,signoff release,0.449,0.00,0.052,0,0,,release bars on the ECO's build of signoff-09: FAIL on routing top_layer alone (tool row); 30 checks pass with lock and record; 43 min
 irq-delay-01,2026-12-22,beece5a,timing,,,,,,,rst_n to host_irq low at the pads on 1.1's final layout: 8.326 to 9.264 ns slow and 3.242 to 3.613 ns fast with 10 pF; each corner in its own session
 spares-01,2026-12-22,6821bf2,spares,0.449,,0.052,,0,778648,35 spare clusters on 1.1's routed layout: 385 cells added (7748 um2) and none moved; only the 105 tie nets routed; router markers 0; reach at most 243.0 um; utilization 52.49%; first try with the grid alone failed reach at 274.7 um and moved 75 other nets; 92 s
+signoff-10,2026-12-22,6821bf2,signoff,0.449,0.00,0.052,0,0,778648,whole run of 1.0.1 and 1.1 and 1.2 from one clean clone: each 29 checks pass and only routing top_layer (tool) open; frozen and goals of 1.1 and 1.2 pass; spare reach at most 243.0 um; project checks pass on all three layouts; 1.1 and 1.2 judged side by side; 89 min
+handoff-05,2026-12-22,a96dc1b,handoff,0.449,,0.052,,,,18 views of 1.2 with the spare list built and read back in 166 s; test-handoff passes
+release-1.2,2026-12-22,a96dc1b,signoff release,0.449,0.00,0.052,0,0,778648,release bars on the spares' build of signoff-10: FAIL on routing top_layer alone (tool row); 30 checks pass with lock and record; 26 min

@@ -19,62 +19,74 @@ the east edge, the front-end region along the west edge, and the pad ring.*
 
 ## Status
 
-The design is not signed off. Release 1.1 is cut from commit `3b97212`. It
-adds an overrange interrupt (`CONTROL[4]` `ovr_irq_enable`, a second source of
-`host_irq`) to release 1.0.1 as an ECO on 1.0.1's routed layout: the RTL in
-`rtl/` stays frozen at `f7fd5b3`, the change is a patch in `eco/`, and
-`flow/eco.tcl` puts 13 gates and one scan flop into the routed database,
-removes 8 dead gates, moves no cell and routes 66 nets again (run record
-eco-01). `make signoff` on one clean clone (signoff-09) rebuilt release 1.0.1,
-judged it, ran the ECO and judged its layout with the second sign-off
-configuration `signoff/tulear_rx_ovr_irq.toml`: both end SIGNOFF OPEN with 29 checks passing and only the routing check's top layer open, a fault of the check (below); the ECO's frozen check and its goals pass. The project's checks
-passed on both layouts, and `make handoff` built and read back the views of
-1.1 (handoff-04). The release run of 1.1, release-1.1, ends SIGNOFF FAIL on the routing row alone, since a release allows nothing open; 30 checks pass, the record among them. The run records
-in `runs/` give the report lines, `runs/runs.csv` lists every run, and
-`runs/signoff.csv` holds the figures that the sign-off command recorded for
-both configurations.
+The design is not signed off. Release 1.2 is cut from commit `a96dc1b`. It
+adds 35 clusters of spare cells (385 cells, 7,748 um2) to the routed layout of
+release 1.1, so that a later fix can be made in the metal and via layers
+alone. The spare stage (`flow/spares.tcl`, run record spares-01) moves no cell
+of 1.1, routes only the 105 tie nets of the spares and leaves every standard
+cell within 243.0 um of a spare of each type, against 250 um. Release 1.1
+added the overrange interrupt as an ECO on the routed layout of release 1.0.1,
+and the RTL in `rtl/` stays frozen at `f7fd5b3`. `make signoff` on one clean
+clone (signoff-10) rebuilt 1.0.1, ran the ECO of 1.1 and the spare stage, and
+judged the three layouts with the configurations `signoff/tulear_rx.toml`,
+`signoff/tulear_rx_ovr_irq.toml` and `signoff/tulear_rx_spares.toml`: all three
+end SIGNOFF OPEN with 29 checks passing and only the routing check's top layer
+open, a fault of the check (below), and the frozen checks and goals of 1.1 and
+1.2 pass.
+The project's checks passed on every layout, the spare reach check among those
+of 1.2. `make handoff` built and read back the 18 views of 1.2, the spare list
+among them (handoff-05), and the release run of 1.2 ends SIGNOFF FAIL on the
+routing row alone, since a release allows nothing open, with 30 checks passing,
+the record among them (release-1.2). signoff-10 built and judged commit
+`6821bf2` and, for 1.2, the pending row of commit `3527844`; the hand-off and
+the release run ran on `a96dc1b`, whose further changes touch only the
+hand-off and documents. Later commits add run records and documents only. The run records in `runs/` give the report lines, `runs/runs.csv`
+lists every run, and `runs/signoff.csv` holds the figures that the sign-off
+command recorded for each configuration.
 
 ## Targets
 
-Every figure comes from signoff-09, the whole sign-off run of both
+Every figure comes from signoff-10, the whole sign-off of the three
 configurations from one clean clone, and from the project's checks that
-`make signoff` ran after each on the same build. The column for 1.1 is that of
-the ECO's layout and `signoff/tulear_rx_ovr_irq.toml`; where it gives one
-figure, release 1.0.1 reads the same.
+`make signoff` ran after each on the same build. Where one figure is given,
+1.0.1, 1.1 and 1.2 read the same. The spares are counted apart from the
+function's cells.
 
 | target (requirements) | specification | measured | run |
 |---|---|---|---|
-| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-09 (bench `workload`) |
-| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-09 (bench `workload`) |
-| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 at RTL freeze; the size check counts 41,053 with buffers and ties for 1.0.1 and 41,205 for the patched synthesis of 1.1 | rtl-freeze, signoff-09 (`size`) |
-| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-09 |
-| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-09 |
-| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-09 |
-| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-09 |
-| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-09 |
-| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-09 |
-| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-09 |
-| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow); MISO hold 1 ns after the falling edge +1.408 ns (fast) | signoff-09 |
-| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-09 |
-| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.163 ns in 1.0.1 and 0.267 ns in 1.1, whose new flop is clocked one buffer above the leaves; clk_adc 0.100, clk_spi 0.152 (1.1: 0.156) ns (slow) | signoff-09 (`clock-report`) |
-| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.820 ns (1.1: 1.849), clk_adc 1.385, clk_spi 1.390 ns (slow) | signoff-09 (`clock-report`) |
-| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-09 (`clock-report`) |
-| utilization | 52% | 52.18% (1.1: 52.19%) | signoff-09 (`utilization`) |
-| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-09 |
-| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-09 (`routing`, `check-chains`) |
-| static IR drop | 3% per rail | 0.47% | signoff-09 |
-| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-09 (`em-check`) |
-| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops (chain 1 holds 1,501 in 1.1), one latch in chains 0 and 1, traced on the final layout of each release | signoff-09 (`check-chains`, `scan-shift`) |
-| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker; pad inputs at most 27.5 of 200 | signoff-09, antenna-01 |
-| power on the workload | none set | 66.5 mW (1.1: 66.5 mW) | signoff-09 |
-| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-09 |
-| LVS | clean | 26 of 26 | signoff-09 |
-| equivalence of the final netlist | proved | proved against the synthesized netlist, and for 1.1 against the patched synthesis; against the RTL all but 455 of 20,125 points proved (1.1: 453 of 20,128), those on 20,000 random cycles | signoff-09 |
-| testbench, RTL and netlists | BENCH PASS | eight runs for 1.0.1 and nine for 1.1 (`ovr_irq`), pass in Verilator and in gate-level simulation from four starts | signoff-09 |
-| coverage, lines and branches | 90% | 99.07% and 98.61% (1.1: 99.07% and 98.61%) | signoff-09 |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20, in both | signoff-09 |
-| ECO of 1.1: cells added, moved, nets rerouted | at most 14, 0, at most 94 (goals set from the patch) | 14, 0, 66; frozen ports, pins, pin order, outline and placement held | signoff-09 (`frozen`, `goals`), eco-01 |
-
+| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-10 (bench `workload`) |
+| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-10 (bench `workload`) |
+| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 at RTL freeze; the size check counts 41,053 with buffers and ties for 1.0.1 and 41,205 for the patched synthesis of 1.1 and 1.2 | rtl-freeze, signoff-10 (`size`) |
+| spare cells (1.2) | about 0.8% of the cell area, every cell within 250 um of each type | 35 clusters, 280 spares (6,985 um2, 0.91%) and 105 ties; at most 243.0 um | signoff-10 (`spare-reach`), spares-01 |
+| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-10 |
+| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-10 |
+| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-10 |
+| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns beyond the uncertainty (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-10 |
+| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-10 |
+| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-10 |
+| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-10 |
+| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow); MISO hold 1 ns after the falling edge +1.408 ns (fast) | signoff-10 |
+| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-10 |
+| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.177 ns in 1.0.1 and 0.286 ns in 1.1 and 1.2, whose overrange flop is clocked one buffer above the leaves; clk_adc 0.097, clk_spi 0.161 ns (slow); each on its final, filled layout with sign-off's extraction | signoff-10 (`clock-report`) |
+| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.925 ns, clk_adc 1.414, clk_spi 1.443 ns (slow) | signoff-10 (`clock-report`) |
+| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-10 (`clock-report`) |
+| utilization | 52% | 52.18% (1.1: 52.19%, 1.2: 52.49% with the spares) | signoff-10 (`utilization`) |
+| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-10 |
+| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-10 (`routing`, `check-chains`) |
+| static IR drop | 3% per rail | 0.47% | signoff-10 |
+| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-10 (`em-check`) |
+| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops (chain 1 holds 1,501 from 1.1), one latch in chains 0 and 1, traced on the final layout of each release; the 70 spare flops of 1.2 are in no chain | signoff-10 (`check-chains`, `scan-shift`) |
+| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker on 1.0.1 (antenna-01, not run on 1.1 or 1.2); pad inputs at most 27.5 of 200 | signoff-10, antenna-01 |
+| power on the workload | none set | 66.5 mW in each release | signoff-10 |
+| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-10 |
+| LVS | clean | 26 of 26 | signoff-10 |
+| equivalence of the final netlist | proved | proved against the synthesized netlist, and for 1.1 and 1.2 against the patched synthesis; against the RTL all but 455 of 20,125 points proved (1.1 and 1.2: 453 of 20,128), those on 20,000 random cycles | signoff-10 |
+| testbench, RTL and netlists | BENCH PASS | eight runs for 1.0.1 and nine for 1.1 and 1.2 (`ovr_irq` with the cases of review findings V6 and V11), pass in Verilator and in gate-level simulation from four starts | signoff-10 |
+| coverage, lines and branches | 90% | 99.07% and 98.61% in each configuration | signoff-10 |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20, in each | signoff-10 |
+| ECO of 1.1: cells added, moved, nets rerouted | at most 14, 0, at most 94 (goals set from the patch) | 14, 0, 66; frozen ports, pins, pin order, outline and placement held | signoff-10 (`frozen`, `goals`), eco-01 |
+| spares of 1.2: cells added, moved, nets rerouted | 385, 0, 106 (goals from the spare plan) | 385, 0, 106 (the 105 tie nets and the metal fill); frozen ports, pins, pin order, outline, placement, clock tree and logic held, the spare flops excepted | signoff-10 (`frozen`, `goals`), spares-01 |
+| `rst_n` to `host_irq` low at the pads | stated in the interface manual | 8.326 to 9.264 ns (slow), 3.242 to 3.613 ns (fast), 10 pF | irq-delay-01 |
 
 ## Closed and open
 
@@ -86,36 +98,60 @@ from synthesis to the filled GDS with scan, clock trees, routing, fill and seal
 ring; timing in every mode and corner, LVS, DRC, IR drop and the other layout
 checks of the sign-off command; the project's own checks (four-state reset,
 scan shift, memory BIST on planted faults, the chain trace on the final layout,
-per-domain clock reports, current density, utilization, the pad and bonding
-list, the antennas at the output pads); `NUM_DECODERS` from the cell count; the outline at 52%
-utilization; the hand-off views, with timing models that carry the 5% derates
-and agree with flat timing at every ADC and SPI port within 10 ps; the pin
-figures of the interface manual, from which every port constraint is derived;
-the record of where the flow's timing and sign-off's part (correlation-01);
-for release 1.1, the overrange interrupt in the interface manual with its
-review (findings V1 to V15), reference model, testbench run and patches, the
-ECO stage on the routed layout of 1.0.1, and its own sign-off configuration
-with the frozen table and goals.
+per-domain clock reports on each final, filled layout, current density,
+utilization, the pad and bonding list, the antennas at the output pads);
+`NUM_DECODERS` from the cell count; the outline at 52% utilization; the
+hand-off views, with timing models that carry the 5% derates and agree with
+flat timing at every ADC and SPI port within 10 ps; the pin figures of the
+interface manual; the correlation of the flow's timing with sign-off's
+(correlation-01). For release 1.1, the overrange interrupt with its review
+(V1 to V15), reference model, testbench run and patches, the ECO stage and its
+configuration, the testbench cases of findings V6 and V11 and the delay of
+finding V7. For release 1.2, the spare plan with its review (S1 to S13), the
+spare stage, its configuration with the frozen table and goals, the spare
+reach check, the spare list view, and the pictures of each ECO that show its
+change.
 
 Open, in `signoff/pending`: the routing check's top layer, a fault of the
-check, in both configurations. It counts the 34 signal ports, whose pins lie on the bond pads in
-TopMetal2 as a pad requires, as routing above Metal5, and its row starts with
-`tool:`. The routing-layer count of the project's floorplan check
-(`scripts/check_floorplan.tcl`, run on the final layout by `make check-chains`)
-stands in for it and finds no routed net with wires off Metal1 to Metal5.
+check, in all three configurations. It counts the 34 signal ports, whose pins
+lie on the bond pads in TopMetal2 as a pad requires, as routing above Metal5,
+and its row starts with `tool:`. It was tried again with the command's version
+1.6d in signoff-10. The routing-layer count of the project's floorplan check
+(`scripts/check_floorplan.tcl`, run on the final layout by `make
+check-chains`) stands in for it and finds no routed net with wires off Metal1
+to Metal5.
 
-Not checked: 455 of the 20,125 compare points of the RTL equivalence rest on
-random cycles; the hold slack at the fast corner (+0.052 ns) has no margin beyond the
-50 ps uncertainty, and the hold repair after routing that would add it is not
-written (run record pnr-11); the timing models' arcs of the ports that the
-constraints bound by a maximum delay alone (resets, BIST, scan pins in
-functional operation, status outputs) are not compared with flat timing
-(handoff-03); the correlation covers the worst setup path at the slow corner
-and the worst hold path at the fast one. For release 1.1: the clk_core skew of
-0.267 ns against 0.163 ns, from the new flop's clock one buffer above the
-leaves (eco-01); an overrange with `ADC_CONFIG.adc_enable` clear and the BIST
-row of the Interrupt section have no testbench case; the delay from `rst_n` to
-`host_irq` low is not bounded (review findings V6, V7, V11).
+Not checked: 455 of the 20,125 compare points of the RTL equivalence (453 in
+1.1 and 1.2) rest on random cycles; the hold slack at the fast corner,
++0.052 ns, already counts the 50 ps hold uncertainty, so the path holds 52 ps
+beyond it, and the hold repair after routing that would widen it is not
+written (run record pnr-11; an earlier README said wrongly that the slack had
+no margin beyond the uncertainty); the timing models' arcs of the ports that
+the constraints bound by a maximum delay alone are not compared with flat
+timing (handoff-03); the correlation covers the worst setup path at the slow
+corner and the worst hold path at the fast one; the kit's antenna deck and its
+stricter reading were not run on the layouts of 1.1 and 1.2; no metal-only ECO
+on the spares has been made, so the procedure of the specification's Spare
+cells section and review findings S5 to S9 are untried; the `rst_n` to
+`host_irq` path is bounded by no constraint, and its figures hold for the
+layout of 1.1 (and 1.2, which adds no cell on it) only.
+
+## Release 1.2
+
+Release 1.2 is cut from commit `a96dc1b`. It adds spare cells to the routed
+layout of release 1.1 (run record spares-01): `make spares` places 30 clusters
+on a diagonal grid of 225 um and 5 gap clusters beside the memories, each of
+two reset scan flops, a two-way select, `nand2`, `nor2`, an AND-OR-invert, an
+inverter and a `buf_8` with three tie-low cells, and routes their tie nets
+alone; `make spares-gds` writes the GDS. The specification's Spare cells
+section gives the plan and the procedure of a later metal-only ECO, and
+`doc/design_review.rst` its review. `make handoff` builds the views of 1.2
+with the spare list; `make handoff RELEASE=1.1` and `RELEASE=1.0.1` those of
+the earlier releases. The release note is `doc/release.rst`. The nets_rerouted
+goal of the configuration was raised from 105 to 106 after its first run, which
+showed that the frozen check counts the metal fill that the stage clears as
+one net; the spare flops became the frozen check's exceptions after the same
+run.
 
 ## Release 1.1
 
@@ -125,11 +161,13 @@ ECO on the routed layout of release 1.0.1 (run record eco-01): `make eco-src`
 applies the patches in `eco/` to a copy of the frozen sources, `make eco`
 synthesizes the copy and puts the cones of the two changed registers and the
 new one into 1.0.1's database, and `make eco-gds` writes the GDS. The layout
-keeps every pad, pin and start cell in place. `make handoff` builds the views
-of 1.1; `make handoff RELEASE=1.0.1` those of 1.0.1. The release note is
-`doc/release.rst`. Later commits add run records and documents only. The bench
-check of the ECO configuration noted that its nine runs took 43 s, over the
-40 s at which it calls gatesim and mutants slow (signoff-09).
+keeps every pad, pin and start cell in place. `make handoff RELEASE=1.1`
+builds the views of 1.1 into `build/handoff_1.1/`. The release note is
+`doc/release.rst`. The bench check of the ECO configuration noted in
+signoff-09 that its nine runs took 43 s, over the 40 s at which it calls
+gatesim and mutants slow; in signoff-10, with the cases of findings V6 and V11
+added to the testbench patch of 1.1 and its early `CONTROL` write corrected,
+it gave no such note. Release 1.2 keeps the RTL and the patches of 1.1.
 
 ## Release 1.0.1
 
@@ -196,14 +234,18 @@ lock, design and bench checks of release 1.1's patched copy
 (`make eco-signoff-function`), and fails if any step fails or cannot run.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS of release
-1.0.1, runs its whole sign-off and the project's own checks
-(`make project-checks`), then runs the ECO of release 1.1 on that layout, its
-whole sign-off with `signoff/tulear_rx_ovr_irq.toml` and the same checks on the
-ECO's layout (`make eco-project-checks`), and fails if any of them fails;
+1.0.1, runs the ECO of release 1.1 on that layout and the spare stage of 1.2
+on the ECO's, then runs the whole sign-off of 1.0.1 and the project's own
+checks on its layout (`make project-checks`), the whole sign-offs of 1.1
+(`signoff/tulear_rx_ovr_irq.toml`) and 1.2 (`signoff/tulear_rx_spares.toml`)
+side by side, each with `ECO_SIGNOFF_CORES`, and the project's checks on the
+two ECO layouts (`make eco-project-checks`, `make spares-project-checks`,
+which adds the spare reach), and fails if any of them fails;
 `SIGNOFF_FLAGS=--record` writes each run's figures to `runs/signoff.csv`.
-`make handoff` then builds the hand-off views of release 1.1 into
+`make handoff` then builds the hand-off views of release 1.2 into
 `build/handoff/` and reads each back (the integration notes list them), and
-`make handoff RELEASE=1.0.1` those of 1.0.1 into `build/handoff_1.0.1/`. Other
+`make handoff RELEASE=1.1` or `RELEASE=1.0.1` those of an earlier release.
+Other
 targets: `make synth`, `make place`, `make gds` and each stage by name,
 `make equivalence`, `make sim` (four-state testbench runs), `make pictures`,
 `make antenna-decks` (the kit's antenna deck and its stricter reading, over an
@@ -225,11 +267,14 @@ measure:
 | `make clock-report` | skew 0.6 ns, clk_core insertion 3.5 ns, hold cells under 8% | each domain in every mode at slow and fast, SRAM clock pins included, one report per domain | a skewed tree with too many hold cells |
 | `make em-check` | DC current density | every supply segment and cut against the technology LEF | a grid over its limit, a garbled or missing report |
 | `make eco` | release 1.1 no worse than 1.0.1 | setup at the slow corner and hold at both, with sign-off's Liberty and extraction, against the start within 0.5 ps; no changed net over the fanout limit | a choice of signal copies that put 9 loads on one net (eco-01) |
+| `make spares` | release 1.2 adds only the spares | no start cell moved, no net but the tie nets rerouted, setup at the slow corner and hold at both within 0.5 ps of the start | a plan of 31 clusters, a spare pushed 40 um from its point, a start cell turned (each seen once in development) |
+| `make spare-reach` | every cell within 250 um of a spare of each type | the final DEF, centre to centre, with the ties of every spare input and the open outputs | a cluster taken out, a spare input off its tie, a missing or cut-short DEF |
+| `make irq-delay` | `rst_n` to `host_irq` low stated | the path at the pads at both corners, each in its own session, with sign-off's Liberty and extraction | a pad path cut, an unwritable report folder, a missing extraction (each seen once in development) |
 | `make utilization` | 52% | cells and macros over the core, within half a point | a crowded and a sparse core |
 | `make pad-list` | pad ring and bonding as planned | every pad, its edge, order, bond pad and package pin, against `doc/bonding_list.rst` | `adc_clk` out of the middle, two bond pads swapped |
 | `make pad-antenna` | antennas at the output pads | the router's ratio on every net into an output pad, with the pad's input gate | a pad input with almost no gate |
 | `make check-floorplan` | floorplan and scan targets | the placed DEF, as the specification's floorplan section lists | a macro turned by 90 degrees |
-| `make handoff` | every view built and read back | slack of the read-back netlist within 1% of sign-off's; each timing model, with the derates, within 10 ps of flat timing with the derates at every ADC and SPI port at its own corner | a wrong sign-off figure, a report without it, an empty view, a fast model with the slow corner's delays, a slow model without the derates |
+| `make handoff` | every view built and read back | slack of the read-back netlist within 1% of sign-off's; each timing model, with the derates, within 10 ps of flat timing with the derates at every ADC and SPI port at its own corner; the spare list against the netlist view | a wrong sign-off figure, a report without it, an empty view, a fast model with the slow corner's delays, a slow model without the derates, a spare list with a missing spare and a wrong tie net |
 
 The project needs the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`, the
 OpenROAD flow scripts' IHP platform at `$FLOW_HOME`, Verilator, OpenROAD,
