@@ -22,7 +22,7 @@ port                 dir    edge     function
 ``spi_cs_n``         in     east     SPI chip select, active low
 ``spi_mosi``         in     east     SPI data in
 ``spi_miso``         out    east     SPI data out
-``host_irq``         out    east     interrupt, active high
+``host_irq``         out    east     interrupt, active high, or active low with ``CONTROL.irq_active_low``
 ``test_mode``        in     north    test mode (clock gates open, reset synchronizers bypassed)
 ``scan_en``          in     north    scan shift enable
 ``scan_in[3:0]``     in     north    scan chain inputs
@@ -139,7 +139,7 @@ meaning. Addresses not listed read as zero and ignore writes.
 address    name              access  reset        contents
 =========  ================  ======  ===========  ===============================================
 ``0x00``   ``ID``            R       ``0x7152``   design identifier
-``0x01``   ``CONTROL``       RW      ``0x0000``   [0] ``irq_enable``, [1] ``soft_reset_adc``, [2] ``soft_reset_dsp``, [3] ``coef_valid``, [4] ``ovr_irq_enable``
+``0x01``   ``CONTROL``       RW      ``0x0000``   [0] ``irq_enable``, [1] ``soft_reset_adc``, [2] ``soft_reset_dsp``, [3] ``coef_valid``, [4] ``ovr_irq_enable``, [5] ``irq_active_low``
 ``0x02``   ``STATUS``        R/W1C   ``0x0060``   [0] ``frame_ready``, [1] ``store_full``, [2] ``adc_ovr`` (sticky, W1C), [3] ``bist_done``, [4] ``bist_fail``, [5] ``dsp_ready``, [6] ``adc_running``
 ``0x03``   ``FRAME_COUNT``   R       0            queued frames, 0 to 15
 ``0x04``   ``FLAG_DROPS``    R/W     0            flags dropped with every decoder busy; any write clears the three counters
@@ -168,17 +168,23 @@ specification.
 Interrupt
 ~~~~~~~~~
 
-``host_irq`` is a level with two sources. It is high while ``CONTROL.irq_enable``
-and ``STATUS.frame_ready`` are both set, or while ``CONTROL.ovr_irq_enable`` and
-``STATUS.adc_ovr`` are both set, and low otherwise. It is a register that takes
-this value at every rising edge of ``clk_core``, so it follows a change of any of
-the four bits within two core cycles, and the pad follows that edge within the
-status output delay of the pin timing. The host must sense it as a level. Its
-handler reads ``STATUS`` to tell the sources apart, serves them, and reads
-``STATUS`` again after its writes, until no enabled source is set. The host
-reads ``STATUS`` or samples ``host_irq`` no earlier than 100 ns after
-``spi_cs_n`` has risen at the end of the transaction that wrote, by which time
-the write and ``host_irq`` have followed.
+``host_irq`` is a level with two sources. The interrupt is requested while
+``CONTROL.irq_enable`` and ``STATUS.frame_ready`` are both set, or while
+``CONTROL.ovr_irq_enable`` and ``STATUS.adc_ovr`` are both set. With
+``CONTROL.irq_active_low`` clear, ``host_irq`` is high while the interrupt is
+requested and low otherwise. With the bit set, the level is inverted, so the
+pad is low while the interrupt is requested and high otherwise, for a host
+whose interrupt input is active low. ``host_irq`` is a register that takes
+this level at every rising edge of ``clk_core``, so it follows a change of any
+of the five bits within two core cycles, and the pad follows that edge within
+the status output delay of the pin timing. A change of ``irq_active_low``
+while a source is set moves the pad to the other level in the same way, with
+no glitch. The host must sense the line as a level. Its handler reads
+``STATUS`` to tell the sources apart, serves them, and reads ``STATUS`` again
+after its writes, until no enabled source is set. The host reads ``STATUS``
+or samples ``host_irq`` no earlier than 100 ns after ``spi_cs_n`` has risen at
+the end of the transaction that wrote, by which time the write and
+``host_irq`` have followed.
 
 An overrange at the ``adc_ovr`` pad that is captured at a rising edge of
 ``adc_clk`` sets ``STATUS.adc_ovr`` at the third or fourth rising edge of
@@ -190,42 +196,63 @@ is out of reset, whether ``ADC_CONFIG.adc_enable`` is set or not.
 The overrange source is released by a W1C write of ``STATUS.adc_ovr`` or by
 clearing ``CONTROL.ovr_irq_enable``. A W1C write that reaches the register in a
 core cycle in which the synchronized overrange level is high leaves the bit set,
-so ``host_irq`` stays high without a low cycle. While the ADC holds ``adc_ovr``
-high the bit cannot be cleared. The host then clears ``ovr_irq_enable``, writes
-1 to ``STATUS.adc_ovr`` and reads ``STATUS``, repeating both until ``adc_ovr``
-reads zero, and sets ``ovr_irq_enable`` again.
+so the interrupt stays requested without a break. While the ADC holds
+``adc_ovr`` high the bit cannot be cleared. The host then clears
+``ovr_irq_enable``, writes 1 to ``STATUS.adc_ovr`` and reads ``STATUS``,
+repeating both until ``adc_ovr`` reads zero, and sets ``ovr_irq_enable`` again.
 
-=========================  ==========================  =========================================================
-event                      ``CONTROL.ovr_irq_enable``  ``host_irq``
-=========================  ==========================  =========================================================
-``rst_n`` low              cleared                     low while ``rst_n`` is low, and after it until the host sets an enable, since ``rst_n`` also clears ``irq_enable`` and ``adc_ovr``
-``soft_reset_adc`` set     kept                        kept, since ``STATUS.adc_ovr`` is kept and no new overrange arrives from the front end in reset
-``soft_reset_dsp`` set     kept                        frame source falls within two core cycles, as ``frame_ready`` reads zero; overrange source kept
-``bist_en`` high           kept                        as for ``soft_reset_dsp``, since the test holds the datapath in reset
-=========================  ==========================  =========================================================
+=========================  ==========================================  ===================================================================
+event                      ``ovr_irq_enable``, ``irq_active_low``      ``host_irq``
+=========================  ==========================================  ===================================================================
+``rst_n`` low              cleared                                     low while ``rst_n`` is low, and after it until the host sets ``irq_active_low`` or an enable, since ``rst_n`` also clears ``irq_enable`` and ``adc_ovr``
+``soft_reset_adc`` set     kept                                        kept, since ``STATUS.adc_ovr`` is kept and no new overrange arrives from the front end in reset
+``soft_reset_dsp`` set     kept                                        frame source falls within two core cycles, as ``frame_ready`` reads zero, and the pad takes the level of the remaining request with the kept polarity
+``bist_en`` high           kept                                        as for ``soft_reset_dsp``, since the test holds the datapath in reset
+=========================  ==========================================  ===================================================================
+
+``rst_n`` clears ``irq_active_low``, so the pad is low while ``rst_n`` is low
+and after it, whichever polarity the host had chosen. A host whose interrupt
+input is active low sees that level as a requested interrupt. It must keep its
+interrupt input masked from power-up and from every ``rst_n`` pulse until it
+has written ``CONTROL`` with ``irq_active_low`` set and waited the 100 ns
+above, and only then unmask it. Its handler never finds a source to serve in
+that time, so an unmasked input would call it again and again. The soft
+resets and the BIST keep the bit.
 
 ``rst_n`` clears the core's reset synchronizer, whose output clears the
 ``host_irq`` register asynchronously, without a clock edge. ``host_irq`` falls
-at its pad within the delays below after ``rst_n`` falls at its pad, and stays
-low while ``rst_n`` is low. The host must not rely on ``host_irq`` until the
-longest delay has passed. The figures assume 10 pF on ``host_irq`` and
-``test_mode`` low. No timing constraint bounds this path, and the figures come
-from the timing report of the final layout of release 1.1 (run
-``irq-delay-01``).
+at its pad within 14.284 ns, two core periods, after ``rst_n`` falls at its
+pad, and stays low while ``rst_n`` is low. A host sees every other change of
+the line within two core cycles, so a reset is held to the same bound. The
+host must not rely on ``host_irq`` until that time has passed. The limit
+assumes 10 pF on ``host_irq`` and ``test_mode`` low. The functional
+constraints of release 1.3 state it as a maximum delay from ``rst_n`` to
+``host_irq``. The timer that checks the constraints does not follow the clear
+arc of a register, so ``make irq-delay`` times the path at each corner with
+those arcs enabled and fails above the limit. The figures below come from the
+final layout of release 1.3 (run ``irq-delay-02``). Releases 1.1 and 1.2 had
+no limit on this path, and their figures were within 5 ps of these.
 
 ===================================  ==========  ==========
 corner                               min         max
 ===================================  ==========  ==========
-slow (1.08 V, pads 3.0 V, 125 C)     8.326 ns    9.264 ns
-fast (1.32 V, pads 3.6 V, -40 C)     3.242 ns    3.613 ns
+slow (1.08 V, pads 3.0 V, 125 C)     8.330 ns    9.268 ns
+typical (1.20 V, pads 3.3 V, 25 C)   4.941 ns    5.501 ns
+fast (1.32 V, pads 3.6 V, -40 C)     3.243 ns    3.614 ns
 ===================================  ==========  ==========
 
-``CONTROL.ovr_irq_enable`` is new in release 1.1. In release 1.0.1 the bit reads
-zero and ignores writes, and only the frame source drives ``host_irq``. A host
-written for release 1.0.1 works unchanged with release 1.1 as long as it writes
-``CONTROL[4]`` as zero, as the rule for bits not listed asks. A host tells the
-releases apart by writing 1 to ``CONTROL[4]`` and reading it back, since ``ID``
-is the same in both.
+``CONTROL.ovr_irq_enable`` is new in release 1.1, and ``CONTROL.irq_active_low``
+in release 1.3. In release 1.0.1 both bits read zero and ignore writes, and in
+releases 1.1 and 1.2 bit 5 does. A host written for an earlier release works
+unchanged with a later one as long as it writes the bits it does not know as
+zero, as the rule for bits not listed asks. ``ID`` is the same in every
+release. A host tells them apart with its interrupt input masked: it reads
+``CONTROL``, writes the value back with bits 4 and 5 set, reads ``CONTROL``
+again and writes the first value back. Bit 5 reads back set only in release
+1.3 and later, and bit 4 in release 1.1 and later. While bit 5 is set, the
+line of a board with an active-high input shows a requested interrupt, which
+is why the input stays masked until the first value is back and 100 ns have
+passed.
 
 Status bits
 ~~~~~~~~~~~
