@@ -348,8 +348,12 @@ section, the spare stage and the spare reach check.
        flop keeps its spare name.
      - moderate
      - A used spare is renamed after its logic and leaves the spare list. The
-       reach check runs on the free spares with no bar after an ECO.
-     - not tested (no ECO on the spares yet)
+       reach check runs on the free spares with no bar after an ECO. Amended
+       for release 1.3: a used spare keeps its name, since the frozen check
+       matches cells by name and takes a renamed one for a removed and an
+       added cell, and the spare list marks it with what it takes.
+     - release 1.3: sign-off ``frozen`` and ``goals`` (0 cells added and
+       removed); ``spare-reach --used`` on the layout of 1.3
    * - S6
      - The plan gave no way to find the patch against the release's netlist
        and no rule for gates that the mix lacks, nor what one cluster gives.
@@ -409,3 +413,81 @@ section, the spare stage and the spare reach check.
      - The share is taken on the 770,900 um2 of standard cells that the
        utilization check counts.
      - ``utilization`` (52.49%)
+
+Release 1.3
+-----------
+
+The metal-only plan of release 1.3 (the specification's Spare cells section,
+Metal-only ECO and Release 1.3) was reviewed before the first sign-off run of
+its configuration, against the requirements, the plan and the interface
+manual, by working the plan's nets through the routed netlist and layout of
+release 1.2. The mapping of the three changed functions onto the five spares,
+the net count and goals, the fanouts, the hold margin of a flop clocked above
+the leaves and the choice to keep a used spare's name were worked through and
+found sound. The faults below were fixed in the plan, the interface manual,
+the stage and the configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan said that ``rst_n`` clears the unscanned bit for a scan test,
+       so that the scan patterns of release 1.2 stay valid. Every scan flop's
+       reset comes from the same synchronizer, so ``rst_n`` must stay high to
+       shift, and a shifted write of ``CONTROL`` loads ``cmd_wdata[5]`` into
+       the bit in a capture cycle, which then changes what ``host_irq`` and
+       ``ret_data[5]`` capture.
+     - serious
+     - The claim is withdrawn. The bit stays a non-scan register, and a scan
+       test program for 1.3 must be generated on its own netlist. Holding
+       the bit in test mode would need a branch of ``test_mode`` from some
+       850 um away and two more spares, and was not taken.
+     - open: the project makes no test program; chain trace and scan shift
+       simulation on the layout of 1.3
+   * - P2
+     - The bit resets to 0, so an active-low board sees a requested
+       interrupt from ``rst_n`` until the host sets the bit, and a handler
+       that finds no source loops. Neither document said so.
+     - moderate
+     - The interface manual gives the pad's level during and after each
+       reset and tells an active-low host to keep its input masked until it
+       has set the bit and waited 100 ns.
+     - testbench run ``irq_polarity`` (each reset alone)
+   * - P3
+     - The interface manual had no word of release 1.3: the ``CONTROL`` row,
+       the port table and the Interrupt section still gave an active-high
+       line, and the reset delay still quoted release 1.1 with no limit.
+     - moderate
+     - All four are written for 1.3, with the figures of its layout.
+     - testbench run ``irq_polarity``; ``irq-delay-02``
+   * - P4
+     - No way was given to tell 1.3 from 1.2, and the probe of 1.1, writing
+       the bit and reading it back, gives an active-high board a spurious
+       interrupt while the bit is set.
+     - minor
+     - The manual gives the probe with the host's input masked and the first
+       value written back.
+     - testbench run ``irq_polarity`` (read-back)
+   * - P5
+     - The bit hung on the clock net above leaves 126 to 130, 104 um away,
+       against the plan's own rule of the nearest net with room, which is the
+       net above leaves 138 to 144, 15 um away and at the same depth.
+     - minor
+     - The bit takes ``clknet_6_22__f__00494_``, which then drives eight
+       sinks, and its reset the nearest leaf of the core reset tree,
+       ``net10220``, so no reset buffer gains load.
+     - metal-only stage (fanout check); sign-off ``electrical``
+   * - P6
+     - The maximum delay from ``rst_n`` to ``host_irq`` in the constraints
+       checks nothing in sign-off, because the timer follows no clear arc,
+       and the stage's check held a second copy of the figure.
+     - minor
+     - The plan names ``make irq-delay`` as the check, and the check reads
+       the figure from the constraints of 1.3, where it is stated once.
+     - ``polarity-irq-delay`` in the project checks of 1.3

@@ -325,21 +325,26 @@ A change made on the spares may alter the wires, vias and fill of Metal1 to
 Metal5 and of Via1 to Via4 only. The cells, their places and orientations,
 and the base layers with their fill stay as signed off, so the ECO's own
 sign-off configuration keeps ``placement`` and ``base_layers`` in its frozen
-table and lists those layers under ``layers``. The spare list of the
+table, and holds the layers above Metal5 by naming them under ``layers``. The spare list of the
 hand-off views (``spare_list.txt``) gives each spare's instance, cell,
 location and the tie net of each input.
 
 The patch is found as for release 1.1: the patched RTL is synthesized, and
 the fan-in cones of the registers whose next state changed are compared with
-the release's netlist. The new gates of the cones are synthesized again with
-the mix's cell types alone and mapped onto spares by type, each from the
-cluster nearest to the loads that it joins that still has one. A spare input
-is taken off its tie net and joined to its new net, and an input that the
-function does not use stays tied. A used spare is renamed after the logic it
-takes over, which changes no mask, and leaves the spare list. The reach check
-is then run on the free spares and its figures reported, with no bar, since
-every ECO uses up spares. The final netlist is proved equal to the patched
-synthesis by the ECO's own sign-off configuration.
+the release's netlist. The difference is then mapped by hand onto the mix's
+cell types, reusing the nets of the layout that already carry a term, and
+each new gate is taken from the cluster nearest to the loads that it joins
+that still has one. A spare input is taken off its tie net and joined to its
+new net, and an input that the function does not use stays tied. The final
+netlist is proved equal to the patched synthesis by the ECO's own sign-off
+configuration.
+
+A used spare keeps its name. The frozen check matches cells by name, so a
+renamed spare would read as one cell removed and one added, and fail the
+placement keep and the goals of none added and none removed. The spare list
+of the ECO marks each used spare with the register or function that it
+takes, and the reach check reports the free spares, with no bar, since every
+ECO uses up spares.
 
 A spare flop takes its clock from a leaf of its domain's tree that has room
 under the fanout limit of eight, or else from the nearest net above it in the
@@ -347,17 +352,100 @@ same tree that has room, as the new flop of release 1.1 did. Its reset comes
 from the domain's reset net. It joins a chain only between two flops of its
 own domain, with ``SCE`` on their scan enable net and ``SCD`` and ``Q`` in
 the chain, and the ECO writes the new chain order, which the chain trace and
-the scan shift simulation then read. A flop that cannot join a chain so keeps
-``SCD`` and ``SCE`` tied and stays unscanned, and the run record says so.
+the scan shift simulation then read. A flop that stays out of the chains
+keeps ``SCD`` and ``SCE`` tied, and the run record says so.
 
-The changed nets are routed with every other net held. A metal-only ECO cannot
-add an antenna diode, so a long new net whose ratio the sign-off antenna check
-refuses is mended by taking its last stretch to the gate up a layer. Fill is
-cleared beside the new wires on the metal layers alone, and the GDS step fills
-Metal1 to Metal4 again wherever the rules allow. The ECO is accepted on its
-own sign-off configuration with the specification's limits in every mode and
-at both corners, skew, port budgets and recovery and removal on a newly
-joined reset included. Beside that, its stage times the result as the ECO
-stage of release 1.1 does, with sign-off's Liberty and extraction, and
-reports every endpoint that the change does not touch whose setup at the slow
-corner or hold at either corner reads more than 0.5 ps worse than the start.
+The changed nets are routed with every other net held, and the stage fails
+if the router changes the wiring of any other net. A metal-only ECO cannot
+add an antenna diode, so a new net that the router's antenna check refuses is
+mended by a jumper, taking its last stretch to the gate up a layer, and the
+stage fails if one remains. Fill is cleared beside the new wires on the metal
+layers alone, and the GDS step fills Metal1 to Metal4 again wherever the
+rules allow. A comparison of the GDS of the two releases, layer by layer,
+fails when any layer below Metal1 differs, contacts included, and lists the
+changed masks.
+
+The ECO is accepted on its own sign-off configuration with the
+specification's limits in every mode and corner. Beside that, its stage times
+the start and the result with sign-off's Liberty and extraction in the
+functional, shift and BIST modes at the slow, typical and fast corners,
+reports every endpoint whose setup or hold slack moved by more than 0.5 ps,
+and fails on a new setup or hold violation and on a changed net over the
+fanout limit.
+
+Release 1.3: interrupt polarity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``CONTROL[5]`` (``irq_active_low``, reset 0), which inverts
+the level of ``host_irq``. The bit is a register of ``host_regs`` loaded by a
+write of ``CONTROL``, and the exclusive OR stands ahead of the ``host_irq``
+register, so the pad stays a register output that cannot glitch and the
+path from ``rst_n`` to the pad keeps its cells. The patched synthesis
+against that of release 1.1 gives two changed endpoints, the ``D`` inputs of
+``u_core.u_host_regs.host_irq`` and of ``u_core.u_host_regs.ret_data[5]``
+(the read-back), and one new register, ``irq_active_low``. The change takes
+five spares from two clusters.
+
+=====================  =====================  ==================================================================
+spare                  takes                  connections
+=====================  =====================  ==================================================================
+``spare_c14_dff0``     ``irq_active_low``     ``CLK`` on ``clknet_6_22__f__00494_``, ``RESET_B`` on ``net10220``,
+                                              ``D`` from the enable select, ``SCD`` and ``SCE`` stay tied
+``spare_c14_mux``      load enable            ``S`` on ``_35051_`` (write of ``CONTROL``), ``A1`` on
+                                              ``cmd_wdata[5]``, ``A0`` on the bit's own output
+``spare_c18_mux``      exclusive OR           ``S`` on the bit, ``A0`` on ``eco_ovr_irq_net_25`` (the request),
+                                              ``A1`` on ``eco_ovr_irq_net_26`` (its complement), output to
+                                              ``host_irq``'s ``D``
+``spare_c14_inv``      read-back              ``A`` on ``_02261_`` (the complement of the other sources of
+                                              read bit 5)
+``spare_c14_aoi``      read-back              ``A1`` on ``_02105_`` (address ``CONTROL``), ``A2`` on the bit,
+                                              ``B1`` and ``B2`` on the inverter, output to the ``A2`` input
+                                              of ``_37274_`` in place of ``_02261_``
+=====================  =====================  ==================================================================
+
+The exclusive OR takes one select, because the layout already carries the
+request and its complement on the two nets of the inverter that release 1.1
+put ahead of ``host_irq``. Every leaf of the core clock's tree near cluster
+14 drives eight sinks, so the bit hangs on the nearest net above the leaves,
+16 um from the flop, which then drives eight. The bit is clocked one leaf
+buffer earlier than the registers that it feeds, which adds to its hold
+margin and takes from the setup margin of its own load path, a single select
+from a register of the same block. Its reset is the nearest leaf of the core
+reset's tree (``net10220``, five read-data flops), so no buffer of the reset
+tree gains load.
+
+The bit stays out of the scan chains, so the chain order and lengths of
+release 1.2 hold, and with them the chain description of its hand-off. It is
+a non-scan flop that ``rst_n`` clears. Its scan inputs stay tied, and it
+loads ``cmd_wdata[5]`` in any capture cycle whose shifted state is a write of
+``CONTROL``, so the captures of ``host_irq`` and ``ret_data[5]`` depend on it.
+A scan test program for release 1.3 must therefore be generated on its own
+netlist, with the bit as a non-scan register, and one made for release 1.2
+does not serve. The project makes no test program. The chain trace and the
+scan shift simulation run on the layout of 1.3 with the chain order of 1.2.
+Holding the bit at 0 in test mode would need ``test_mode``, whose only
+branches lie at the reset synchronizers some 850 um away, and two more
+spares.
+
+The change touches 17 nets: the five new nets (the bit, its ``D``, the
+exclusive OR's output, the inverter's and the AND-OR-invert's outputs), the
+eight nets of the layout that gain or lose a pin (``_35051_``,
+``cmd_wdata[5]``, ``_02105_``, ``_02261_``, ``eco_ovr_irq_net_25``,
+``eco_ovr_irq_net_26``, the clock net and the reset net), and four tie nets
+that lose pins (``spare_c14_lo0`` to ``spare_c14_lo2`` and
+``spare_c18_lo1``). The clock net reaches eight loads, the address decode
+``_02105_`` seven, and no other changed net has more than six. The frozen check counts the cleared metal fill as one more
+net, so the configuration's goals are 0 cells added, removed, resized and
+moved, and at most 18 nets rerouted. Its frozen table keeps the ports, pins,
+pin order, outline, placement, base layers and clock tree of release 1.2,
+with ``spare_c14_dff0`` as the clock tree's one exception, since the check
+takes the bit for a new clock sink.
+
+``host_irq`` falls within 14.284 ns, two core periods, of the fall of
+``rst_n``, with 10 pF on the pad. A host sees every other change of the line
+within two core cycles, so a reset must not be slower. The functional
+constraints of release 1.3 state the figure once, as a maximum delay from
+``rst_n`` to ``host_irq``. The sign-off timer finds no path there, because the
+path crosses the clear arc of the ``host_irq`` register, so the check is
+``make irq-delay``, which reads the figure from those constraints and times
+the path at each corner with the clear arcs enabled.
