@@ -96,22 +96,26 @@ pad-antenna:
 # each takes over an hour, so they run side by side under make -j 2
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 
+ANTENNA_GDS ?= $(GDS)
+
 antenna-decks: antenna-kit antenna-strict
 	python3 scripts/antenna_markers.py --def $(LAYOUT_DEF) --lef $(IO_LEF_FLOW) $(ANTENNA_DIR)/kit/*.lyrdb $(ANTENNA_DIR)/strict.lyrdb
 
 # the deck's runner exits 1 on markers, which the list above then shows
-antenna-kit: $(GDS)
+ANTENNA_THREADS ?= 4
+
+antenna-kit: $(ANTENNA_GDS)
 	rm -rf $(ANTENNA_DIR)/kit
 	mkdir -p $(ANTENNA_DIR)
-	python3 $(KIT_DRC)/run_drc.py --path=$(GDS) --topcell=$(TOP) --antenna_only --run_dir=$(abspath $(ANTENNA_DIR))/kit \
+	python3 $(KIT_DRC)/run_drc.py --path=$(ANTENNA_GDS) --topcell=$(TOP) --antenna_only --density_thr=$(ANTENNA_THREADS) --run_dir=$(abspath $(ANTENNA_DIR))/kit \
 		> $(ANTENNA_DIR)/kit.log 2>&1 || grep -q "Violations were detected" $(ANTENNA_DIR)/kit.log || { tail -20 $(ANTENNA_DIR)/kit.log; exit 2; }
 
-antenna-strict: $(GDS)
+antenna-strict: $(ANTENNA_GDS)
 	rm -f $(ANTENNA_DIR)/strict.lyrdb
 	mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)/rule_decks'|" $(KIT_DRC)/rule_decks/antenna.drc > $(ANTENNA_DIR)/strict.drc
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(GDS) -rd topcell=$(TOP) -rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(TOP) -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb \
 		> $(ANTENNA_DIR)/strict.log 2>&1 || { tail -20 $(ANTENNA_DIR)/strict.log; exit 2; }
 
 # every check runs, and any failure fails the whole; the scan shift runs on
@@ -119,20 +123,44 @@ antenna-strict: $(GDS)
 project-checks:
 	$(MAKE) -k $(PROJECT_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST)
 
-# Release 1.0.1's layout, the ECO of 1.1 on it and the spares of 1.2 on that,
-# then the sign-off and the project's checks of each. The two ECO layouts are
-# judged side by side, each with ECO_SIGNOFF_CORES, and their project checks
-# follow one after the other, since they share the simulator's build folders.
-ECO_SIGNOFF_CORES ?= 7
+# Release 1.0.1's layout, the ECO of 1.1 on it, the spares of 1.2 on that and
+# the metal-only ECO of 1.3 on the spares, then the sign-off and the project's
+# checks of each. Sign-off judges two layouts side by side, each with
+# ECO_SIGNOFF_CORES, while the kit's antenna decks read the GDS of 1.1, 1.2
+# and 1.3. The other project checks follow one layout at a time, since they
+# share the simulator's build folders.
+ECO_SIGNOFF_CORES ?= 6
+ANTENNA_LANE_THREADS ?= 2
+
+.PHONY: signoff-first signoff-second antenna-releases
 
 signoff: $(LAYOUT_TARGET)
 	status=0; \
-	$(MAKE) eco-gds spares-gds || status=1; \
+	$(MAKE) eco-gds spares-gds metal-eco-gds || status=1; \
+	$(MAKE) -k -j 3 -Oline signoff-first signoff-second antenna-releases SIGNOFF_CORES=$(ECO_SIGNOFF_CORES) || status=1; \
+	for checks in project-checks eco-project-checks spares-project-checks polarity-project-checks; do \
+		$(MAKE) $$checks || status=1; \
+	done; \
+	exit $$status
+
+signoff-first:
+	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) project-checks || status=1; \
-	$(MAKE) -k -j 2 --output-sync=target eco-signoff spares-signoff SIGNOFF_CORES=$(ECO_SIGNOFF_CORES) || status=1; \
-	$(MAKE) eco-project-checks || status=1; \
-	$(MAKE) spares-project-checks || status=1; \
+	$(MAKE) spares-signoff || status=1; \
+	exit $$status
+
+signoff-second:
+	status=0; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) polarity-signoff || status=1; \
+	exit $$status
+
+# both decks of a layout side by side, the layouts one after the other
+antenna-releases:
+	status=0; \
+	$(MAKE) -j 2 antenna-decks $(ECO_LAYOUT) ANTENNA_THREADS=$(ANTENNA_LANE_THREADS) || status=1; \
+	$(MAKE) -j 2 antenna-decks $(SPARES_LAYOUT) ANTENNA_THREADS=$(ANTENNA_LANE_THREADS) || status=1; \
+	$(MAKE) -j 2 antenna-decks $(POLARITY_LAYOUT) ANTENNA_THREADS=$(ANTENNA_LANE_THREADS) || status=1; \
 	exit $$status
 
 # each check must refuse its bad input
@@ -179,6 +207,7 @@ test-checks: test-xcheck test-scan-shift test-bist-fault test-em test-utilizatio
 include flow/handoff.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/polarity.mk
 include flow/spare_checks.mk
 include flow/releases.mk
 include flow/pictures.mk

@@ -3,7 +3,7 @@ ifeq ($(SYNTH_DIR),$(BUILD)/synth)
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/ovr_irq_*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
@@ -30,7 +30,9 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_SYNTH_NETLIST): $(ECO_SRC)/patched.sum $(SDC)
 	$(MAKE) --no-print-directory synth RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR)
 
-# the testbench of the patched copy, every run of 1.0.1 and the new ones
+# the testbench of the patched copy, every run of 1.0.1 and the new one
+ECO_BENCH_RUNS ?= workload registers reset_core reset_adc reset_dsp phases limits bist ovr_irq
+
 eco-bench: $(ECO_SRC)/patched.sum
 	BENCH_SOURCES=$(ECO_SRC) BENCH_BUILD=$(ECO_DIR)/tb sh tests/bench/run.sh $(ECO_BENCH_RUNS)
 
@@ -55,6 +57,7 @@ $(ECO_CONES): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_START_NETLIST) flow/ec
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 ECO_LIB_SLOW := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(LIB_SLOW))
 ECO_LIB_FAST := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter-out %/sg13g2_stdcell_fast_1p32V_m40C.lib,$(LIB_FAST))
+ECO_LIB_TYP := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(filter-out %/sg13g2_stdcell_typ_1p20V_25C.lib,$(LIB_TYP))
 
 # the stage on the routed database of the release, redone when its inputs' content changes
 ECO_DB := $(ECO_DIR)/eco.odb
@@ -105,7 +108,8 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_ovr_irq
 ECO_RTL_PATCH := eco/ovr_irq_rtl.patch
 ECO_LAYOUT = SIGNOFF=$(ECO_SIGNOFF) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) FINAL_DEF=$(ECO_DEF) FINAL_NETLIST=$(ECO_NETLIST) \
 	ROUTED_SPEF=$(ECO_DIR)/route.spef SCAN_ORDER=$(ECO_ORDER) SCAN_CHAINS=$(ECO_ORDER) \
-	PAD_DIR=$(ECO_DIR)/pads ANTENNA_DIR=$(ECO_DIR)/antenna CHAINS_DIR=$(ECO_DIR)/chains CLOCK_DIR=$(ECO_DIR)/clock
+	PAD_DIR=$(ECO_DIR)/pads ANTENNA_DIR=$(ECO_DIR)/antenna CHAINS_DIR=$(ECO_DIR)/chains CLOCK_DIR=$(ECO_DIR)/clock \
+	ANTENNA_GDS=$(ECO_GDS)
 
 .PHONY: eco-signoff eco-signoff-function eco-project-checks eco-xcheck
 

@@ -43,9 +43,15 @@ HANDOFF_VIEWS := $(VIEW).gds $(VIEW).v $(VIEW).pg.v $(VIEW).lef $(HANDOFF_SPEFS)
 	$(foreach mode,$(HANDOFF_MODES),$(VIEW)_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),$(VIEW)_$(corner).lib) \
 	$(HANDOFF_DIR)/bonding_list.csv $(HANDOFF_DIR)/pad_list.csv $(HANDOFF_CLOCKS)
 
-# the spare list of a release with spares, for a later metal-only ECO
+# the spare list of a release with spares, for a later metal-only ECO, and the
+# changed masks of a metal-only release
 HANDOFF_SPARE_LIST ?=
 HANDOFF_VIEWS += $(if $(HANDOFF_SPARE_LIST),$(HANDOFF_DIR)/spare_list.txt)
+HANDOFF_MASK_LIST ?=
+HANDOFF_VIEWS += $(if $(HANDOFF_MASK_LIST),$(HANDOFF_DIR)/mask_layers.txt)
+
+# a release whose constraints add to the functional mode's
+HANDOFF_FUNC_SDC ?= constraints/func.sdc
 
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 
@@ -82,7 +88,7 @@ $(VIEW).pg.v $(VIEW).lef $(HANDOFF_SPEFS) &:
 	$(call handoff_step,views,HANDOFF_DEF=$(LAYOUT_DEF) HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD) flow/handoff_views.tcl)
 
 $(VIEW)_%.sdc:
-	$(call handoff_step,sdc_$*,HANDOFF_MODE=$* HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUTPUT=$@ \
+	$(call handoff_step,sdc_$*,HANDOFF_MODE=$* HANDOFF_SDC=$(if $(filter func,$*),$(HANDOFF_FUNC_SDC),constraints/$*.sdc) HANDOFF_OUTPUT=$@ \
 		HANDOFF_NETLIST=$(FINAL_NETLIST) HANDOFF_LIBS="$(HANDOFF_LIB_slow_1p08V_125C)" $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(VIEW)_$(corner).lib): $(VIEW)_%.lib: $(VIEW)_func.sdc $(HANDOFF_SPEFS)
@@ -97,6 +103,10 @@ $(HANDOFF_DIR)/bonding_list.csv $(HANDOFF_DIR)/pad_list.csv &:
 $(HANDOFF_DIR)/spare_list.txt:
 	cp $(HANDOFF_SPARE_LIST) $@
 
+$(HANDOFF_DIR)/mask_layers.txt:
+	test -s $(HANDOFF_MASK_LIST) || { echo "handoff: error: no $(HANDOFF_MASK_LIST), which make mask-layers writes"; exit 2; }
+	cp $(HANDOFF_MASK_LIST) $@
+
 $(HANDOFF_CLOCKS) &:
 	$(call handoff_step,clock_report,$(MAKE) --no-print-directory -o $(FINAL_DEF) clock-report \
 		CLOCK_DIR=$(HANDOFF_DIR)/clock PNR_THREADS=$(HANDOFF_THREADS))
@@ -105,8 +115,8 @@ $(HANDOFF_CLOCKS) &:
 HANDOFF_TIMING := func_slow func_fast shift_slow bist_slow $(foreach mode,$(HANDOFF_MODES),$(mode)_view) flat_slow flat_fast
 HANDOFF_SESSIONS := $(HANDOFF_TIMING) $(foreach corner,$(HANDOFF_CORNERS),model_$(corner)) gds netlist \
 	$(if $(HANDOFF_SPARE_LIST),spares)
-HANDOFF_SDC_func_slow := constraints/func.sdc
-HANDOFF_SDC_func_fast := constraints/func.sdc
+HANDOFF_SDC_func_slow := $(HANDOFF_FUNC_SDC)
+HANDOFF_SDC_func_fast := $(HANDOFF_FUNC_SDC)
 HANDOFF_SDC_shift_slow := constraints/shift.sdc
 HANDOFF_SDC_bist_slow := constraints/bist.sdc
 HANDOFF_SDC_flat_slow := $(HANDOFF_WORK)/func_flat.sdc

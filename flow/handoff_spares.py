@@ -32,9 +32,12 @@ for row in rows:
     found += 1
     for pin in pins:
         pin_name, net = pin.split("=", 1)
+        if pin_name == "used":
+            continue
         ties.add(net)
-        if instances[name][1].get(pin_name) != net:
+        if instances[name][1].get(pin_name, "").lstrip("\\") != net:
             print(f"fail: {name} {pin_name} is on {instances[name][1].get(pin_name)} in the netlist, {net} in the list")
             faults += 1
-print(f"readback spares {len(rows)} listed, {found} in the netlist, {len(ties)} tie nets, {faults} differences")
+used = sum(1 for row in rows if any(word.startswith("used=") for word in row))
+print(f"readback spares {len(rows)} listed, {used} used, {found} in the netlist, {len(ties)} nets, {faults} differences")
 sys.exit(1 if faults else 0)

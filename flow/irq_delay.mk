@@ -1,13 +1,17 @@
 # rst_n to host_irq at the pads, timed as sign-off times a corner
 IRQ_DEF ?= $(ECO_DEF)
 IRQ_DIR ?= $(BUILD)/irq_delay
-IRQ_CORNERS := slow fast
+IRQ_CORNERS ?= slow fast
+IRQ_SDC ?= constraints/func.sdc
+IRQ_LIMIT ?=
 irq_scale_slow := 1.12
+irq_scale_typ := 1
 irq_scale_fast := 0.88
 irq_libs_slow = $(ECO_LIB_SLOW)
+irq_libs_typ = $(ECO_LIB_TYP)
 irq_libs_fast = $(ECO_LIB_FAST)
 
-irq_session = IRQ_CORNER=$(1) IRQ_DEF=$(IRQ_DEF) IRQ_SPEF=$(IRQ_DIR)/$(1).spef IRQ_SDC=constraints/func.sdc IRQ_REPORTS=$(IRQ_DIR) \
+irq_session = IRQ_CORNER=$(1) IRQ_DEF=$(IRQ_DEF) IRQ_SPEF=$(IRQ_DIR)/$(1).spef IRQ_SDC=$(IRQ_SDC) IRQ_LIMIT=$(IRQ_LIMIT) IRQ_REPORTS=$(IRQ_DIR) \
 	IRQ_LEFS="$(FLOW_LEFS)" IRQ_LIBS="$(irq_libs_$(1))" \
 	openroad -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/reset_irq_delay.tcl
 

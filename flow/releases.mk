@@ -8,7 +8,8 @@ SPARES_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_spares
 SPARES_LAYOUT = SIGNOFF=$(SPARES_SIGNOFF) SIGNOFF_DIR=$(SPARES_SIGNOFF_DIR) FINAL_DEF=$(SPARES_DEF) FINAL_NETLIST=$(SPARES_NETLIST) \
 	ROUTED_SPEF=$(SPARES_DIR)/route.spef SCAN_ORDER=$(SPARES_ORDER) SCAN_CHAINS=$(SPARES_ORDER) \
 	PAD_DIR=$(SPARES_DIR)/pads ANTENNA_DIR=$(SPARES_DIR)/antenna CHAINS_DIR=$(SPARES_DIR)/chains CLOCK_DIR=$(SPARES_DIR)/clock \
-	SPARE_REACH_DEF=$(SPARES_DEF)
+	SPARE_REACH_DEF=$(SPARES_DEF) \
+	ANTENNA_GDS=$(SPARES_GDS)
 
 .PHONY: spares-signoff spares-project-checks
 
@@ -20,18 +21,21 @@ spares-project-checks: $(SPARES_GDS)
 	$(MAKE) --no-print-directory -k $(filter-out xcheck,$(PROJECT_CHECKS)) spare-reach $(SPARES_LAYOUT) \
 		SCAN_NETLIST=$(SPARES_NETLIST) BIST_NETLISTS="$(ECO_SYNTH_NETLIST) $(SPARES_NETLIST)"
 
-# the views of release 1.2 from the spares' layout, or those of an earlier
-# release with RELEASE=1.1 or RELEASE=1.0.1
-RELEASE ?= 1.2
+# the views of release 1.3 from the layout of its metal-only ECO, or those of
+# an earlier release with RELEASE=1.2, 1.1 or 1.0.1
+RELEASE ?= 1.3
 
 ifeq ($(RELEASE),1.0.1)
 RELEASE_VARS := HANDOFF_DIR=$(BUILD)/handoff_1.0.1
 else ifeq ($(RELEASE),1.1)
 RELEASE_VARS := $(ECO_LAYOUT) HANDOFF_RECORD_NAME=$(TOP)_ovr_irq HANDOFF_DIR=$(BUILD)/handoff_1.1
 else ifeq ($(RELEASE),1.2)
-RELEASE_VARS := $(SPARES_LAYOUT) HANDOFF_RECORD_NAME=$(TOP)_spares HANDOFF_SPARE_LIST=$(SPARES_LIST)
+RELEASE_VARS := $(SPARES_LAYOUT) HANDOFF_RECORD_NAME=$(TOP)_spares HANDOFF_SPARE_LIST=$(SPARES_LIST) HANDOFF_DIR=$(BUILD)/handoff_1.2
+else ifeq ($(RELEASE),1.3)
+RELEASE_VARS := $(POLARITY_LAYOUT) HANDOFF_RECORD_NAME=$(TOP)_irq_polarity HANDOFF_SPARE_LIST=$(POLARITY_LIST) \
+	HANDOFF_MASK_LIST=$(POLARITY_DIR)/masks/mask_layers.txt HANDOFF_FUNC_SDC=$(POLARITY_SDC)
 else
-$(error no release $(RELEASE), only 1.0.1, 1.1 and 1.2)
+$(error no release $(RELEASE), only 1.0.1, 1.1, 1.2 and 1.3)
 endif
 
 .PHONY: handoff test-handoff

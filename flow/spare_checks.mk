@@ -1,5 +1,6 @@
 SPARE_REACH_DEF ?= $(BUILD)/spares/spares.def
 SPARE_CHECK_DIR := $(BUILD)/spares
+SPARE_REACH_FLAGS ?=
 spare_reach = python3 scripts/spare_reach.py --def $(1) --lef $(filter-out %/sg13g2_tech.lef,$(FLOW_LEFS))
 
 .PHONY: spare-reach test-spares
@@ -7,7 +8,7 @@ spare_reach = python3 scripts/spare_reach.py --def $(1) --lef $(filter-out %/sg1
 # the distance from every standard cell to a spare of each type, and the spares' ties
 spare-reach: $(SPARE_REACH_DEF)
 	@mkdir -p $(SPARE_CHECK_DIR)
-	$(call spare_reach,$(SPARE_REACH_DEF)) > $(SPARE_CHECK_DIR)/reach.log; status=$$?; cat $(SPARE_CHECK_DIR)/reach.log; exit $$status
+	$(call spare_reach,$(SPARE_REACH_DEF)) $(SPARE_REACH_FLAGS) > $(SPARE_CHECK_DIR)/reach.log; status=$$?; cat $(SPARE_CHECK_DIR)/reach.log; exit $$status
 
 # a cluster taken out, a spare input off its tie, and a missing or cut short layout
 test-spares: $(SPARE_REACH_DEF)

@@ -103,3 +103,21 @@ proc path_delay {corner delay} {
 set longest [path_delay $corner max]
 set shortest [path_delay $corner min]
 puts [format "irq_delay: %s rst_n to host_irq low max %.3f ns min %.3f ns" $corner $longest $shortest]
+
+# The interface manual's limit, where the release's constraints state it as a
+# maximum delay from rst_n to host_irq; the timer leaves that path out of its
+# own checks, since it crosses a clear arc.
+if {[info exists ::env(IRQ_LIMIT)] && $::env(IRQ_LIMIT) eq "sdc"} {
+    set constraints [open $::env(IRQ_SDC)]
+    set limits [regexp -all -inline -line {^set_max_delay\s+([0-9.]+)\s+-from \[get_ports rst_n\] -to \[get_ports host_irq\]\s*$} [read $constraints]]
+    close $constraints
+    if {[llength $limits] != 2} {
+        fail "$::env(IRQ_SDC) states no single maximum delay from rst_n to host_irq"
+    }
+    set limit [lindex $limits 1]
+    if {$longest > $limit} {
+        puts [format "irq_delay: FAIL: %s max %.3f ns is over the limit of %s ns" $corner $longest $limit]
+        exit 1
+    }
+    puts [format "irq_delay: %s max within the limit of %s ns" $corner $limit]
+}

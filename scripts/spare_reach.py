@@ -154,6 +154,7 @@ def main():
     parser.add_argument("--lef", nargs="+", action="extend")
     parser.add_argument("--pattern", default="spare_*")
     parser.add_argument("--limit", type=float, default=250.0)
+    parser.add_argument("--used", help="spare list of an ECO; its used spares are left out and the reach has no bar")
     arguments = parser.parse_args()
     lefs = arguments.lef or [os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
 
@@ -165,6 +166,16 @@ def main():
                 raise CheckError(f"{master} of {name} is in no LEF that was read")
             if place and masters[master]["size"] is None:
                 raise CheckError(f"{master} has no SIZE in the LEF")
+        used = set()
+        if arguments.used:
+            with open(arguments.used) as listing:
+                for line in listing:
+                    words = line.split()
+                    if words and not words[0].startswith("#") and any(word.startswith("used=") for word in words):
+                        used.add(words[0])
+            names = {name for name, _, _ in components}
+            for name in sorted(used - names):
+                raise CheckError(f"used spare {name} of {arguments.used} is not in {arguments.def_path}")
     except (CheckError, OSError, UnicodeDecodeError, ValueError, IndexError) as error:
         print(f"spare_reach: error: {error}")
         return 2
@@ -179,6 +190,8 @@ def main():
     for name, master, place in components:
         if fnmatch.fnmatchcase(name, arguments.pattern):
             matched += 1
+            if name in used:
+                continue
             if master in TIE_CELLS:
                 ties.add(name)
             elif place is None:
@@ -196,16 +209,20 @@ def main():
         return 2
 
     # reach of each type
-    print(f"spare_reach: {count} standard cells, limit {arguments.limit:g} um")
+    if arguments.used:
+        print(f"spare_reach: {count} standard cells, {len(used)} spares used by the ECO, free spares reported without a bar")
+    else:
+        print(f"spare_reach: {count} standard cells, limit {arguments.limit:g} um")
     print(f"{'type':<18} {'count':>5} {'area um2':>9} {'worst um':>9}  farthest cell")
     for master in PLAN_TYPES + sorted(set(spares) - set(PLAN_TYPES)):
         if master not in spares:
             print(f"{master:<18} {0:>5}")
-            failures.append(f"fail: no spare {master}")
+            if not arguments.used:
+                failures.append(f"fail: no spare {master}")
             continue
         distance, name, x, y = farthest(cells, [place for _, place in spares[master]])
         print(f"{master:<18} {len(spares[master]):>5} {area[master]:>9.1f} {distance:>9.2f}  {name} at ({x:.2f}, {y:.2f})")
-        if distance > arguments.limit:
+        if distance > arguments.limit and not arguments.used:
             failures.append(f"fail: {name} at ({x:.2f}, {y:.2f}) is {distance:.2f} um from the nearest {master}, over {arguments.limit:g} um")
 
     for line in failures:
