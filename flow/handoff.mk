@@ -104,7 +104,7 @@ $(HANDOFF_DIR)/spare_list.txt:
 	cp $(HANDOFF_SPARE_LIST) $@
 
 $(HANDOFF_DIR)/mask_layers.txt:
-	test -s $(HANDOFF_MASK_LIST) || { echo "handoff: error: no $(HANDOFF_MASK_LIST), which make mask-layers writes"; exit 2; }
+	grep -q "^mask_layers: PASS" $(HANDOFF_MASK_LIST) || { echo "handoff: error: $(HANDOFF_MASK_LIST) holds no passed mask comparison"; exit 2; }
 	cp $(HANDOFF_MASK_LIST) $@
 
 $(HANDOFF_CLOCKS) &:
