@@ -108,8 +108,7 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_ovr_irq
 ECO_RTL_PATCH := eco/ovr_irq_rtl.patch
 ECO_LAYOUT = SIGNOFF=$(ECO_SIGNOFF) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) FINAL_DEF=$(ECO_DEF) FINAL_NETLIST=$(ECO_NETLIST) \
 	ROUTED_SPEF=$(ECO_DIR)/route.spef SCAN_ORDER=$(ECO_ORDER) SCAN_CHAINS=$(ECO_ORDER) \
-	PAD_DIR=$(ECO_DIR)/pads ANTENNA_DIR=$(ECO_DIR)/antenna CHAINS_DIR=$(ECO_DIR)/chains CLOCK_DIR=$(ECO_DIR)/clock \
-	ANTENNA_GDS=$(ECO_GDS)
+	PAD_DIR=$(ECO_DIR)/pads ANTENNA_DIR=$(ECO_DIR)/antenna CHAINS_DIR=$(ECO_DIR)/chains CLOCK_DIR=$(ECO_DIR)/clock ANTENNA_GDS=$(ECO_GDS)
 
 .PHONY: eco-signoff eco-signoff-function eco-project-checks eco-xcheck
 

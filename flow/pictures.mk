@@ -37,3 +37,17 @@ $(SPARES_DIR)/spares.png: export PICTURE_AREA := 1222 1381 1292 1451
 $(eval $(call change_pictures,$(ECO_DEF),$(SPARES_DEF),$(SPARES_DIR)/spares.png,$(SPARES_DIR)/spares_detail.png))
 
 endif
+
+# the metal-only ECO of release 1.3 on the layout of 1.2
+ifdef POLARITY_DEF
+
+.PHONY: polarity-pictures
+
+polarity-pictures: $(POLARITY_DIR)/metal_eco.png $(POLARITY_DIR)/metal_eco_detail.png
+
+# the close view of cluster 14, which gives four of the five spares
+$(POLARITY_DIR)/metal_eco.png: export PICTURE_AREA := 995 1145 1070 1210
+
+$(eval $(call change_pictures,$(SPARES_DEF),$(POLARITY_DEF),$(POLARITY_DIR)/metal_eco.png,$(POLARITY_DIR)/metal_eco_detail.png))
+
+endif

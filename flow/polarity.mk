@@ -106,9 +106,8 @@ POLARITY_RTL_PATCH := $(POLARITY_DIR)/rtl_patches/irq_polarity_rtl.patch
 POLARITY_LAYOUT = SIGNOFF=$(POLARITY_SIGNOFF) SIGNOFF_DIR=$(POLARITY_SIGNOFF_DIR) FINAL_DEF=$(POLARITY_DEF) FINAL_NETLIST=$(POLARITY_NETLIST) \
 	ROUTED_SPEF=$(POLARITY_DIR)/route.spef SCAN_ORDER=$(POLARITY_ORDER) SCAN_CHAINS=$(POLARITY_ORDER) \
 	PAD_DIR=$(POLARITY_DIR)/pads ANTENNA_DIR=$(POLARITY_DIR)/antenna CHAINS_DIR=$(POLARITY_DIR)/chains CLOCK_DIR=$(POLARITY_DIR)/clock \
-	SPARE_REACH_DEF=$(POLARITY_DEF) SPARE_CHECK_DIR=$(POLARITY_DIR)/reach
-POLARITY_IRQ = IRQ_DEF=$(POLARITY_DEF) IRQ_DIR=$(POLARITY_DIR)/irq_delay IRQ_SDC=$(POLARITY_SDC) IRQ_CORNERS="slow typ fast" IRQ_LIMIT=sdc \
-	ANTENNA_GDS=$(POLARITY_GDS)
+	SPARE_REACH_DEF=$(POLARITY_DEF) SPARE_CHECK_DIR=$(POLARITY_DIR)/reach ANTENNA_GDS=$(POLARITY_GDS)
+POLARITY_IRQ = IRQ_DEF=$(POLARITY_DEF) IRQ_DIR=$(POLARITY_DIR)/irq_delay IRQ_SDC=$(POLARITY_SDC) IRQ_CORNERS="slow typ fast" IRQ_LIMIT=sdc
 
 .PHONY: polarity-signoff polarity-signoff-function polarity-project-checks polarity-xcheck polarity-irq-delay
 
@@ -136,4 +135,21 @@ polarity-project-checks: $(POLARITY_GDS)
 	$(MAKE) --no-print-directory mask-layers MASK_OLD=$(SPARES_GDS) MASK_NEW=$(POLARITY_GDS) MASK_DIR=$(POLARITY_DIR)/masks || status=1; \
 	exit $$status
 
+endif
+
+# the limit check must refuse a limit below the path and constraints without one
+ifeq ($(SYNTH_DIR),$(BUILD)/synth)
+.PHONY: test-irq-delay
+
+test-irq-delay: $(POLARITY_DEF) $(POLARITY_SDC)
+	@mkdir -p $(POLARITY_DIR)/irq_bad
+	sed 's/^set_max_delay 14.284 -from/set_max_delay 5.0 -from/' $(POLARITY_SDC) > $(POLARITY_DIR)/irq_bad/tight.sdc
+	grep -q "^set_max_delay 5.0 -from \[get_ports rst_n\]" $(POLARITY_DIR)/irq_bad/tight.sdc
+	$(MAKE) --no-print-directory irq-delay $(POLARITY_IRQ) IRQ_DIR=$(POLARITY_DIR)/irq_bad/tight IRQ_CORNERS=slow \
+		IRQ_SDC=$(POLARITY_DIR)/irq_bad/tight.sdc > $(POLARITY_DIR)/irq_bad/tight.log 2>&1; test $$? -ne 0
+	grep -q "^irq_delay: FAIL: slow max .* is over the limit of 5.0 ns" $(POLARITY_DIR)/irq_bad/tight.log
+	grep -v "host_irq\]$$" $(POLARITY_SDC) > $(POLARITY_DIR)/irq_bad/none.sdc
+	$(MAKE) --no-print-directory irq-delay $(POLARITY_IRQ) IRQ_DIR=$(POLARITY_DIR)/irq_bad/none IRQ_CORNERS=slow \
+		IRQ_SDC=$(POLARITY_DIR)/irq_bad/none.sdc > $(POLARITY_DIR)/irq_bad/none.log 2>&1; test $$? -ne 0
+	grep -q "states no single maximum delay from rst_n to host_irq" $(POLARITY_DIR)/irq_bad/none.log
 endif

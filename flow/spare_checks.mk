@@ -27,3 +27,6 @@ test-spares: $(SPARE_REACH_DEF)
 	head -n 2000 $(SPARE_REACH_DEF) > $(SPARE_CHECK_DIR)/bad/cut_short.def
 	$(call spare_reach,$(SPARE_CHECK_DIR)/bad/cut_short.def) > $(SPARE_CHECK_DIR)/bad/cut_short.log; test $$? -eq 2
 	grep -q "^spare_reach: error: .* no complete COMPONENTS section" $(SPARE_CHECK_DIR)/bad/cut_short.log
+	printf 'spare_c99_mux sg13g2_mux2_1 0 0 N A0=x used=nothing\n' > $(SPARE_CHECK_DIR)/bad/used.txt
+	$(call spare_reach,$(SPARE_REACH_DEF)) --used $(SPARE_CHECK_DIR)/bad/used.txt > $(SPARE_CHECK_DIR)/bad/used.log; test $$? -eq 2
+	grep -q "^spare_reach: error: used spare spare_c99_mux of .* is not in " $(SPARE_CHECK_DIR)/bad/used.log
