@@ -143,24 +143,27 @@ signoff: $(LAYOUT_TARGET)
 	done; \
 	exit $$status
 
+# The layouts stand by now, so the lanes call the sign-off command and the
+# decks without make's prerequisites, which two lanes would otherwise check
+# at the same time.
 signoff-first:
 	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) spares-signoff || status=1; \
+	signoff run $(SPARES_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff-second:
 	status=0; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) polarity-signoff || status=1; \
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(POLARITY_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # both decks of a layout side by side, the layouts one after the other
 antenna-releases:
 	status=0; \
-	$(MAKE) -j 2 antenna-decks $(ECO_LAYOUT) ANTENNA_THREADS=$(ANTENNA_LANE_THREADS) || status=1; \
-	$(MAKE) -j 2 antenna-decks $(SPARES_LAYOUT) ANTENNA_THREADS=$(ANTENNA_LANE_THREADS) || status=1; \
-	$(MAKE) -j 2 antenna-decks $(POLARITY_LAYOUT) ANTENNA_THREADS=$(ANTENNA_LANE_THREADS) || status=1; \
+	$(MAKE) -j 2 -o $(ECO_GDS) antenna-decks $(ECO_LAYOUT) ANTENNA_THREADS=$(ANTENNA_LANE_THREADS) || status=1; \
+	$(MAKE) -j 2 -o $(SPARES_GDS) antenna-decks $(SPARES_LAYOUT) ANTENNA_THREADS=$(ANTENNA_LANE_THREADS) || status=1; \
+	$(MAKE) -j 2 -o $(POLARITY_GDS) antenna-decks $(POLARITY_LAYOUT) ANTENNA_THREADS=$(ANTENNA_LANE_THREADS) || status=1; \
 	exit $$status
 
 # each check must refuse its bad input
