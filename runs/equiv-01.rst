@@ -170,6 +170,25 @@ Not checked
 
 The miter's outputs were matched to registers by index range, count and
 support alone. The synthesized netlists were not proved on their own, since
-the final netlists were. Whether the sign-off's ABC step finishes with a
-longer time-out (``patience``) was not tried, because a sign-off run empties
-the build folder of its configuration, which other runs use.
+the final netlists were.
+
+A longer time-out
+-----------------
+
+The rtl check of the first whole run of release 1.3's configuration left 456
+of 20,131 points, and its ABC log was empty again. A copy of that
+configuration with ``patience = 3`` at its top, run with ``--only rtl`` on
+three cores into a folder of its own on the same build, let the solver step
+finish in under three minutes:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 284 s
+           note: not a full proof: 241 of 20131 compare points rest on 20000 random cycles
+           (u_core.u_adc_frontend.mixed_i[10], u_core.u_adc_frontend.mixed_i[11], ... and 238 more)
+
+``scripts/equiv_classes.py`` sorts the 241 into the four product classes
+alone (mixers 34, tap products 70, the product with 11585 35, twiddle
+products 102). The sine table, the accumulator and the correlator's trees are
+proved. All four sign-off configurations now set ``patience = 3``, so that
+the whole runs prove them too, and the copy was deleted.

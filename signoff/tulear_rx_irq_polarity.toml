@@ -1,6 +1,11 @@
 include = "signoff/tulear_rx.limits.toml"
 design = "build/polarity/src/design.json"
 
+# The rtl check's solver step runs out of its own time on this design, which
+# left the sine table, accumulator and correlator points to random cycles;
+# with three times the time it decides them (equiv-01).
+patience = 3
+
 # release 1.3 adds CONTROL[5], irq_active_low, on the spares of release 1.2
 [files]
 synth = "build/polarity/synth/tulear_rx.v"

@@ -1,6 +1,11 @@
 include = "signoff/tulear_rx.limits.toml"
 design = "build/eco/src/design.json"
 
+# The rtl check's solver step runs out of its own time on this design, which
+# left the sine table, accumulator and correlator points to random cycles;
+# with three times the time it decides them (equiv-01).
+patience = 3
+
 [files]
 synth = "build/eco/synth/tulear_rx.v"
 def = "build/eco/eco.def"
