@@ -277,10 +277,10 @@ foreach {corner reference} {slow_1p08V_125C flat_slow fast_1p32V_m40C flat_fast}
 
 # the spare list against the netlist view
 if {"spare_list.txt" in $::env(HANDOFF_VIEWS)} {
-    lassign [result spares "spare list" {^NUMBER listed, NUMBER in the netlist, NUMBER tie nets, NUMBER differences$}] \
-        listed found nets differences
+    lassign [result spares "spare list" {^NUMBER listed, NUMBER used, NUMBER in the netlist, NUMBER nets, NUMBER differences$}] \
+        listed used found nets differences
     if {$listed ne ""} {
-        say "spares: $listed listed, $found in the netlist view on $nets tie nets, $differences differences"
+        say "spares: $listed listed, $used used, $found in the netlist view on $nets nets, $differences differences"
         if {$listed == 0 || $found != $listed || $differences != 0} {
             fail "the spare list and the netlist view differ"
         }
