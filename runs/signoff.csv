@@ -17,6 +17,24 @@ tulear_rx,setup_slack_ns,0.449277
 tulear_rx,synth_cells,41053
 tulear_rx,timed_endpoints,48962
 tulear_rx,wire_length_um,2.59125e+06
+tulear_rx_irq_polarity,bench_block_cycles,350.12
+tulear_rx_irq_polarity,bench_sync_latency_cycles,18
+tulear_rx_irq_polarity,bench_sync_latency_spread_cycles,0
+tulear_rx_irq_polarity,bench_traffic_end_ns,8.83797e+06
+tulear_rx_irq_polarity,bench_traffic_start_ns,640124
+tulear_rx_irq_polarity,cell_area_um2,778675
+tulear_rx_irq_polarity,core_area_um2,2.55575e+06
+tulear_rx_irq_polarity,die_area_um2,5.3361e+06
+tulear_rx_irq_polarity,excepted_endpoints,9136
+tulear_rx_irq_polarity,exceptions,29
+tulear_rx_irq_polarity,hold_slack_ns,0.052036
+tulear_rx_irq_polarity,max_delays_ns,136.568
+tulear_rx_irq_polarity,period_ns,7.142
+tulear_rx_irq_polarity,power_mw,66.5177
+tulear_rx_irq_polarity,setup_slack_ns,0.4493
+tulear_rx_irq_polarity,synth_cells,41094
+tulear_rx_irq_polarity,timed_endpoints,48977
+tulear_rx_irq_polarity,wire_length_um,2.59835e+06
 tulear_rx_ovr_irq,bench_block_cycles,350.12
 tulear_rx_ovr_irq,bench_sync_latency_cycles,18
 tulear_rx_ovr_irq,bench_sync_latency_spread_cycles,0
