@@ -484,6 +484,40 @@ and the tie net of each input, which the hand-off reads back against the
 netlist view. ``make handoff RELEASE=1.1`` and ``RELEASE=1.0.1`` still build
 the views of the earlier releases.
 
+Release 1.3
+===========
+
+Release 1.3 adds ``CONTROL[5]`` (``irq_active_low``), with which ``host_irq``
+is active low, for hosts whose interrupt input is. It is made from five
+spares of release 1.2 in the metal and via layers alone: every cell, filler,
+pad and base-layer shape of 1.2 stays where it was, and pads, pins, outline,
+clocks and the chains are those of 1.2 (run record metal-eco-01). The
+interface manual's Interrupt section gives both polarities, the pad's level
+under each reset and the probe that tells the releases apart. A board with an
+active-low interrupt input must hold it masked from power-up and after every
+``rst_n`` pulse until the host has set the bit, since the pad is low until
+then. ``make metal-eco`` runs the stage (``flow/metal_eco.tcl``) with the
+plan in ``eco/irq_polarity_spares.tcl``, and ``make metal-eco-gds`` writes
+the GDS.
+
+The masks that a metal-only revision of 1.2 orders for 1.3 are those that the
+mask comparison (``make mask-layers``) lists as changed: Via1, Metal2, Via2,
+Metal3, Via3, Metal4, Via4 and Metal5, drawing and fill. Metal1 and every
+layer below it, contacts included, and the two top metals are unchanged.
+
+The new bit is a non-scan flop that ``rst_n`` clears, clocked from the core
+tree one buffer above the leaves. A scan test program for 1.3 must be
+generated on the netlist view of 1.3, because the bit can change what
+``host_irq`` and ``ret_data[5]`` capture. The functional constraints of 1.3
+add a maximum delay of 14.284 ns from ``rst_n`` to ``host_irq``, the
+interface manual's limit. A timer that follows no clear arc finds no path
+there, and ``make irq-delay`` times it with the arcs enabled. The hand-off
+views of 1.3 (``make handoff``) add ``mask_layers.txt``, the comparison with
+1.2 layer by layer, and mark each used spare in ``spare_list.txt`` with
+``used=`` and the function that it takes, with its pins on their new nets.
+``make handoff RELEASE=1.2``, ``1.1`` and ``1.0.1`` still build the views of
+the earlier releases.
+
 Pads and bonding
 ================
 
@@ -494,9 +528,9 @@ The pad and bonding list below is generated from the finished layout.
 Open items
 ==========
 
-The design is not signed off. The whole sign-off run signoff-10 ends SIGNOFF
-OPEN for each of releases 1.0.1, 1.1 and 1.2, with one item open in each,
-listed with its figure in the sign-off pending list.
+The design is not signed off. The whole sign-off run signoff-11 ends SIGNOFF
+OPEN for each of releases 1.0.1, 1.1, 1.2 and 1.3, with the items below open,
+each listed with its figure in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -505,18 +539,26 @@ listed with its figure in the sign-off pending list.
    * - item
      - figure
      - state
-   * - routing, top layer
+   * - routing, top layer (every release)
      - 34 nets above Metal5
      - A fault of the check. It counts the pin shapes of the 34 signal ports,
        which lie on the bond pads in TopMetal2, as routing. The routing-layer
        count of the floorplan check on the final layout finds no routed net
        with wires off Metal1 to Metal5.
+   * - exceptions, paths (1.3)
+     - 1 of 29 exceptions matches no path
+     - The bound of 14.284 ns from ``rst_n`` to ``host_irq`` crosses two
+       asynchronous clears, which the sign-off timer does not follow.
+       ``make irq-delay`` times the path with the clear arcs enabled: 9.268 ns
+       at worst, slow.
 
 DRC notes 829 Pad.fR markers where the kit's bond pad meets its I/O cell,
 which the sign-off command does not count. The kit's antenna deck and its
-stricter reading find no marker on the final GDS. The final netlist is proved
-equal to the synthesized one, and against the RTL 455 of 20,125 points rest on
-20,000 random cycles instead of a proof. No fault can be put into a memory
+stricter reading find no marker on the final GDS of 1.0.1 (antenna-01), 1.1,
+1.2 and 1.3 (signoff-11). The final netlist is proved equal to the synthesized
+one, and against the RTL 246 of 20,125 points (241 of 20,131 in 1.3), all
+bits of multiplier products, rest on 20,000 random cycles instead of a
+proof. No fault can be put into a memory
 from the pads, so BIST on a failing memory is simulated with a stuck bit
 planted in the memory model (``make bist-fault``): on the RTL and on the
 synthesized and final netlists, a stuck bit in any of the ten memories raised

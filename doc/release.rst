@@ -2,6 +2,92 @@
 Tulear-RX releases
 ##################
 
+Release 1.3
+===========
+
+Release 1.3 is cut from commit 68258ac. It adds an active-low option for
+``host_irq``, made on the spare cells of release 1.2 in the metal and via
+layers alone, so that a metal-only revision of the masks of 1.2 builds it.
+Every cell, filler, pad and base-layer shape of 1.2, the outline, the pins,
+the clocks and the scan chains are unchanged.
+
+Changes
+-------
+
+=====================================  =============================================================
+item                                   in 1.3
+=====================================  =============================================================
+``CONTROL[5]`` ``irq_active_low``      read and write, reset 0 by ``rst_n``, kept by the soft resets
+                                       and BIST; 0 and ignoring writes in earlier releases
+``host_irq``                           the request of 1.1, inverted while the bit is set, still a
+                                       register output; low during and after ``rst_n`` until the host
+                                       sets the bit, so an active-low host keeps its input masked
+                                       until then (interface manual, Interrupt)
+``rst_n`` to ``host_irq``              at most 14.284 ns, two core periods, with 10 pF: 9.268 ns at
+                                       worst (slow), bounded in 1.3's functional constraints and
+                                       checked by ``make irq-delay``
+layout                                 five spares of clusters 14 and 18 used (the bit, its load
+                                       enable, the exclusive OR, two read-back gates), 17 nets routed
+                                       again, no cell added, removed, resized or moved (metal-eco-01)
+masks                                  Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5
+                                       changed, drawing and fill; Metal1, every layer below it and
+                                       the two top metals as in 1.2
+scan                                   the chains of 1.2; the new bit is a non-scan flop cleared by
+                                       ``rst_n``, and a scan test program must be generated on the
+                                       netlist of 1.3
+hand-off                               ``mask_layers.txt``, and ``spare_list.txt`` with each used
+                                       spare marked by what it takes
+=====================================  =============================================================
+
+``make metal-eco`` runs the stage (``flow/metal_eco.tcl``) on the database of
+1.2 with the plan in ``eco/irq_polarity_spares.tcl``, ``make metal-eco-gds``
+writes the GDS, and ``make handoff`` builds the views of 1.3. ``make handoff
+RELEASE=1.2``, ``1.1`` and ``1.0.1`` still build the views of the earlier
+releases, and ``make`` still builds their layouts.
+
+Verdicts
+--------
+
+==========================  ===============================================================
+run                         verdict
+==========================  ===============================================================
+signoff-11, 1.0.1           SIGNOFF OPEN: 29 passed, open routing (tool row); project checks pass
+signoff-11, 1.1             SIGNOFF OPEN: 29 passed, open routing (tool row); frozen and goals
+                            pass; project checks and antenna decks pass
+signoff-11, 1.2             SIGNOFF OPEN: 29 passed, open routing (tool row); frozen and goals
+                            pass; project checks, spare reach and antenna decks pass
+signoff-11, 1.3             SIGNOFF OPEN: 28 passed, open routing and exceptions (tool rows);
+                            frozen with base layers and goals pass; project checks, the
+                            limit from ``rst_n`` to ``host_irq``, the mask comparison and the
+                            antenna decks pass
+handoff-06                  19 views of 1.3 built and read back in 154 s; test-handoff passes
+release-1.3                 SIGNOFF FAIL on routing and exceptions alone (tool rows): 29
+                            passed, record 20 of 20
+==========================  ===============================================================
+
+Setup +0.449 ns and hold +0.052 ns as in 1.2, 66.5 mW, coverage 99.07% of
+lines and 98.61% of branches, mutants 26 of 30 and 19 of 20, no cell added,
+removed, resized or moved, 18 nets rerouted (the plan's 17 and the metal
+fill), ``rst_n`` to ``host_irq`` at most 9.268 ns against 14.284 ns, no
+antenna marker from the kit's deck or its stricter reading (signoff-11). The
+goals were written from the plan before the configuration's first run and
+were not changed after it. signoff-11 ran on commit 2fce117 from start to
+end.
+
+Open in 1.3
+-----------
+
+The design is not signed off. The routing check counts the pin shapes of the
+34 signal ports on the TopMetal2 bond pads as routing above Metal5, a fault of
+the check, for the layouts of all four releases. In 1.3 the exceptions check
+also finds that the bound from ``rst_n`` to ``host_irq`` matches no path,
+since the sign-off timer follows no asynchronous clear; ``make irq-delay``
+times it instead. The release bars allow nothing open. Also not covered: the
+new bit is in no scan chain, so a scan test program for 1.3 must be generated
+on its own netlist, and the project makes none; 241 of the 20,131 compare
+points of the RTL equivalence, all bits of multiplier products, rest on random
+cycles; the bench's ten runs take over 40 s together.
+
 Release 1.2
 ===========
 

@@ -53,3 +53,10 @@ spares-01,2026-12-22,6821bf2,spares,0.449,,0.052,,0,778648,35 spare clusters on 
 signoff-10,2026-12-22,6821bf2,signoff,0.449,0.00,0.052,0,0,778648,whole run of 1.0.1 and 1.1 and 1.2 from one clean clone: each 29 checks pass and only routing top_layer (tool) open; frozen and goals of 1.1 and 1.2 pass; spare reach at most 243.0 um; project checks pass on all three layouts; 1.1 and 1.2 judged side by side; 89 min
 handoff-05,2026-12-22,a96dc1b,handoff,0.449,,0.052,,,,18 views of 1.2 with the spare list built and read back in 166 s; test-handoff passes
 release-1.2,2026-12-22,a96dc1b,signoff release,0.449,0.00,0.052,0,0,778648,release bars on the spares' build of signoff-10: FAIL on routing top_layer alone (tool row); 30 checks pass with lock and record; 26 min
+review-01,2026-12-22,b3be9fd,review,,,,,,,review of the metal-only plan of 1.3 against the requirements and the plan: six faults P1 to P6 (one serious: the unscanned bit and 1.2's scan patterns); mapping net count goals and fanouts found sound
+metal-eco-01,2026-12-22,f642d73,metal_eco,0.449,,0.052,,0,778648,metal-only ECO of 1.3 on 1.2's routed layout: 5 spares used; 17 nets rerouted and no other; no cell changed; antennas 0; router markers 0; worst slacks as the start at every corner and mode; 2869 endpoints moved over 0.5 ps; first try with clknet_6_20 and net5519 moved reset pins beyond rebuffer5520; 60 s
+equiv-01,2026-12-22,2fce117,equivalence,,,,,,,RTL points on random cycles classed: 283 multiplier product bits and 172 of sine table accumulator and correlator in signoff-10; the check's solver step ran out of time; with patience 3 it leaves 241 product bits of 20131 in 1.3; final netlists of 1.0.1 1.1 1.2 proved at outputs and memory pins
+signoff-11,2026-12-22,2fce117,signoff,0.449,0.00,0.052,0,0,778675,whole run of 1.0.1 1.1 1.2 and 1.3 from one clean clone at one commit: 1.0.1 1.1 1.2 each 29 pass with only routing top_layer (tool) open; 1.3 28 pass with routing and exceptions (tool rows) open; frozen and goals of 1.1 1.2 1.3 pass (1.3: 0 added removed resized moved and 18 rerouted); antenna decks 0 markers on 1.1 1.2 1.3; masks Via1 to Metal5 changed and no base layer; project checks pass on all four layouts; 142 min
+irq-delay-02,2026-12-23,2fce117,timing,,,,,,,rst_n to host_irq low at the pads on 1.3's final layout against the 14.284 ns limit: 8.330 to 9.268 ns slow 4.941 to 5.501 ns typical 3.243 to 3.614 ns fast with 10 pF; each corner in its own session
+handoff-06,2026-12-23,68258ac,handoff,0.449,,0.052,,,,19 views of 1.3 with the marked spare list and the mask list built and read back in 154 s; test-handoff passes; first try at 2fce117 failed on the read-back pattern of the spare list
+release-1.3,2026-12-23,68258ac,signoff release,0.449,0.00,0.052,0,0,778675,release bars on the metal-only build of signoff-11: FAIL on routing top_layer and exceptions alone (tool rows); 29 checks pass with lock and record; 34 min

@@ -19,74 +19,87 @@ the east edge, the front-end region along the west edge, and the pad ring.*
 
 ## Status
 
-The design is not signed off. Release 1.2 is cut from commit `a96dc1b`. It
-adds 35 clusters of spare cells (385 cells, 7,748 um2) to the routed layout of
-release 1.1, so that a later fix can be made in the metal and via layers
-alone. The spare stage (`flow/spares.tcl`, run record spares-01) moves no cell
-of 1.1, routes only the 105 tie nets of the spares and leaves every standard
-cell within 243.0 um of a spare of each type, against 250 um. Release 1.1
-added the overrange interrupt as an ECO on the routed layout of release 1.0.1,
-and the RTL in `rtl/` stays frozen at `f7fd5b3`. `make signoff` on one clean
-clone (signoff-10) rebuilt 1.0.1, ran the ECO of 1.1 and the spare stage, and
-judged the three layouts with the configurations `signoff/tulear_rx.toml`,
-`signoff/tulear_rx_ovr_irq.toml` and `signoff/tulear_rx_spares.toml`: all three
-end SIGNOFF OPEN with 29 checks passing and only the routing check's top layer
-open, a fault of the check (below), and the frozen checks and goals of 1.1 and
-1.2 pass.
-The project's checks passed on every layout, the spare reach check among those
-of 1.2. `make handoff` built and read back the 18 views of 1.2, the spare list
-among them (handoff-05), and the release run of 1.2 ends SIGNOFF FAIL on the
-routing row alone, since a release allows nothing open, with 30 checks passing,
-the record among them (release-1.2). signoff-10 built and judged commit
-`6821bf2` and, for 1.2, the pending row of commit `3527844`; the hand-off and
-the release run ran on `a96dc1b`, whose further changes touch only the
-hand-off and documents. Later commits add run records and documents only. The run records in `runs/` give the report lines, `runs/runs.csv`
-lists every run, and `runs/signoff.csv` holds the figures that the sign-off
-command recorded for each configuration.
+The design is not signed off. Release 1.3 is cut from commit `68258ac`. It
+adds `CONTROL[5]` `irq_active_low`, with which `host_irq` is active low, as
+the first metal-only ECO on the spare cells of release 1.2: five spares of two
+clusters take the new bit, its load enable, an exclusive OR ahead of the
+`host_irq` register and the read-back, 17 nets are routed again, and no
+cell, filler or base-layer shape of 1.2 moves (`flow/metal_eco.tcl`, run record
+metal-eco-01). The mask comparison finds Via1 to Metal5 changed and nothing
+below Metal1. Release 1.2 added 35 clusters of spare cells to release 1.1,
+which added the overrange interrupt as an ECO on release 1.0.1, and the RTL in
+`rtl/` stays frozen at `f7fd5b3`; each later function is a patch in `eco/`.
+
+`make signoff` on one clean clone at commit `2fce117` (signoff-11) rebuilt
+1.0.1, ran the ECO of 1.1, the spare stage of 1.2 and the metal-only stage of
+1.3, and judged the four layouts with `signoff/tulear_rx.toml`,
+`signoff/tulear_rx_ovr_irq.toml`, `signoff/tulear_rx_spares.toml` and
+`signoff/tulear_rx_irq_polarity.toml`. 1.0.1, 1.1 and 1.2 end SIGNOFF OPEN
+with 29 checks passing and only the routing check's top layer open, a fault of
+the check (below). 1.3 ends SIGNOFF OPEN with 28 passing and two rows open,
+both faults or limits of the command: the routing row, and the exceptions
+check on the bound from `rst_n` to `host_irq`, which the sign-off timer cannot
+match since it follows no clear arc (below). The frozen checks and goals of
+1.1, 1.2 and 1.3 pass, and the project's checks, the kit's antenna decks and
+the mask comparison pass on every layout that they read. The run took 142
+minutes.
+`make handoff` built and read back the 19 views of 1.3, with the spare list
+and the mask list, and `make test-handoff` passed (handoff-06). The release
+run of 1.3 ends SIGNOFF FAIL on the two tool rows alone, since a release allows
+nothing open, with 29 checks passing, the record among them (release-1.3).
+signoff-11 built and judged commit `2fce117`, and the release run started
+there on the same build; the hand-off ran at `68258ac`, whose two further
+commits change only the tools' notes and the hand-off check. Later commits add run records and
+documents only. The run records in `runs/` give the report lines,
+`runs/runs.csv` lists every run, and `runs/signoff.csv` holds the figures that
+the sign-off command recorded for each configuration.
 
 ## Targets
 
-Every figure comes from signoff-10, the whole sign-off of the three
-configurations from one clean clone, and from the project's checks that
-`make signoff` ran after each on the same build. Where one figure is given,
-1.0.1, 1.1 and 1.2 read the same. The spares are counted apart from the
-function's cells.
+Every figure comes from signoff-11, the whole sign-off of the four
+configurations from one clean clone at one commit, and from the project's
+checks that `make signoff` ran on each layout of the same build. Where one
+figure is given, 1.0.1, 1.1, 1.2 and 1.3 read the same. The spares are counted
+apart from the function's cells.
 
 | target (requirements) | specification | measured | run |
 |---|---|---|---|
-| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-10 (bench `workload`) |
-| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-10 (bench `workload`) |
-| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 at RTL freeze; the size check counts 41,053 with buffers and ties for 1.0.1 and 41,205 for the patched synthesis of 1.1 and 1.2 | rtl-freeze, signoff-10 (`size`) |
-| spare cells (1.2) | about 0.8% of the cell area, every cell within 250 um of each type | 35 clusters, 280 spares (6,985 um2, 0.91%) and 105 ties; at most 243.0 um | signoff-10 (`spare-reach`), spares-01 |
-| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-10 |
-| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-10 |
-| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-10 |
-| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns beyond the uncertainty (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-10 |
-| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-10 |
-| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-10 |
-| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-10 |
-| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow); MISO hold 1 ns after the falling edge +1.408 ns (fast) | signoff-10 |
-| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-10 |
-| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.177 ns in 1.0.1 and 0.286 ns in 1.1 and 1.2, whose overrange flop is clocked one buffer above the leaves; clk_adc 0.097, clk_spi 0.161 ns (slow); each on its final, filled layout with sign-off's extraction | signoff-10 (`clock-report`) |
-| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.925 ns, clk_adc 1.414, clk_spi 1.443 ns (slow) | signoff-10 (`clock-report`) |
-| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-10 (`clock-report`) |
-| utilization | 52% | 52.18% (1.1: 52.19%, 1.2: 52.49% with the spares) | signoff-10 (`utilization`) |
-| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-10 |
-| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-10 (`routing`, `check-chains`) |
-| static IR drop | 3% per rail | 0.47% | signoff-10 |
-| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-10 (`em-check`) |
-| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops (chain 1 holds 1,501 from 1.1), one latch in chains 0 and 1, traced on the final layout of each release; the 70 spare flops of 1.2 are in no chain | signoff-10 (`check-chains`, `scan-shift`) |
-| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker on 1.0.1 (antenna-01, not run on 1.1 or 1.2); pad inputs at most 27.5 of 200 | signoff-10, antenna-01 |
-| power on the workload | none set | 66.5 mW in each release | signoff-10 |
-| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-10 |
-| LVS | clean | 26 of 26 | signoff-10 |
-| equivalence of the final netlist | proved | proved against the synthesized netlist, and for 1.1 and 1.2 against the patched synthesis; against the RTL all but 455 of 20,125 points proved (1.1 and 1.2: 453 of 20,128), those on 20,000 random cycles | signoff-10 |
-| testbench, RTL and netlists | BENCH PASS | eight runs for 1.0.1 and nine for 1.1 and 1.2 (`ovr_irq` with the cases of review findings V6 and V11), pass in Verilator and in gate-level simulation from four starts | signoff-10 |
-| coverage, lines and branches | 90% | 99.07% and 98.61% in each configuration | signoff-10 |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20, in each | signoff-10 |
-| ECO of 1.1: cells added, moved, nets rerouted | at most 14, 0, at most 94 (goals set from the patch) | 14, 0, 66; frozen ports, pins, pin order, outline and placement held | signoff-10 (`frozen`, `goals`), eco-01 |
-| spares of 1.2: cells added, moved, nets rerouted | 385, 0, 106 (goals from the spare plan) | 385, 0, 106 (the 105 tie nets and the metal fill); frozen ports, pins, pin order, outline, placement, clock tree and logic held, the spare flops excepted | signoff-10 (`frozen`, `goals`), spares-01 |
-| `rst_n` to `host_irq` low at the pads | stated in the interface manual | 8.326 to 9.264 ns (slow), 3.242 to 3.613 ns (fast), 10 pF | irq-delay-01 |
+| block period, mean core cycles | 349.5 to 350.5 | 350.12 | signoff-11 (bench `workload`) |
+| channelizer output to sync flag | at most 20 cycles, constant | 18, spread 0 | signoff-11 (bench `workload`) |
+| standard cells, buffers and ties aside | about 31,000 (limit 62,000) | 38,923 with `NUM_DECODERS` = 4 at RTL freeze; the size check counts 41,053 with buffers and ties for 1.0.1, 41,205 for the patched synthesis of 1.1 and 1.2 and 41,094 for that of 1.3 | rtl-freeze, signoff-11 (`size`) |
+| spare cells (1.2) | about 0.8% of the cell area, every cell within 250 um of each type | 35 clusters, 280 spares (6,985 um2, 0.91%) and 105 ties; at most 243.0 um | signoff-11 (`spare-reach`), spares-01 |
+| free spares (1.3) | reported, no bar | 275 free; a free `mux2`, `a22oi` and inverter within 451 um of every cell, the other types within 246 um | signoff-11 (`spare-reach --used`) |
+| clk_core 140 MHz, setup, every mode and corner | met | +0.449 ns (func and bist, slow) | signoff-11 |
+| clk_adc 51.2 MHz, setup | met | +4.835 ns (func, slow) | signoff-11 |
+| clk_spi 12.5 MHz, setup | met | +2.037 ns (func, slow) | signoff-11 |
+| hold, every mode and corner, 50 ps uncertainty | met | +0.052 ns beyond the uncertainty (clk_core, fast); clk_adc +0.132, clk_spi +0.169 | signoff-11 |
+| scan shift at 25 MHz on the three clock pads | met | setup +2.788 ns, hold +0.052 ns | signoff-11 |
+| memory BIST at 140 MHz | met | as func (+0.449 ns, +0.052 ns) | signoff-11 |
+| ADC bus, 12.7 ns max and 1.0 ns min at the pin | met | setup +5.316 ns, hold +0.664 ns (slow); +5.880 and +0.840 (fast) | signoff-11 |
+| SPI, MOSI and MISO 28 ns at the pin | met | MOSI and CS setup +6.948 ns, MISO setup +2.037 ns (slow); MISO hold 1 ns after the falling edge +1.408 ns (fast) | signoff-11 |
+| scan pins, 40% of the shift period | met | scan inputs hold +0.064 ns (fast), outputs setup +15.320 ns | signoff-11 |
+| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.177 ns in 1.0.1, 0.286 ns in 1.1 and 1.2 and 0.285 ns in 1.3, whose overrange and polarity flops are clocked one buffer above the leaves; clk_adc 0.097, clk_spi 0.161 ns (slow); each on its final, filled layout with sign-off's extraction | signoff-11 (`clock-report`) |
+| clock insertion from the pad | clk_core 3.5 ns | clk_core 1.925 ns, clk_adc 1.414, clk_spi 1.443 ns (slow) | signoff-11 (`clock-report`) |
+| hold buffers | under 8% of cell area | 1.82% (clk_core 1.79%, clk_adc 0.04%, clk_spi none) | signoff-11 (`clock-report`) |
+| utilization | 52% | 52.18% (1.1: 52.19%, 1.2 and 1.3: 52.49% with the spares) | signoff-11 (`utilization`) |
+| die, square, seal ring and fill | fixed at RTL freeze | 2,310 um (5,336,100 um2), goal `die_area_um2` met | signoff-11 |
+| signals on Metal1 to Metal5 | only | wires on Metal2 to Metal5; the check's fault on the bond-pad pins stays open | signoff-11 (`routing`, `check-chains`) |
+| static IR drop | 3% per rail | 0.47% | signoff-11 |
+| DC current density | within the technology LEF | 0.378 of the limit at worst | signoff-11 (`em-check`) |
+| scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops (chain 1 holds 1,501 from 1.1), one latch in chains 0 and 1, traced on the final layout of each release; the 70 spare flops of 1.2 are in no chain, nor is the spare flop that takes the polarity bit in 1.3 | signoff-11 (`check-chains`, `scan-shift`) |
+| antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker on 1.1, 1.2 and 1.3 (signoff-11) nor on 1.0.1 (antenna-01); pad inputs at most 27.5 of 200 | signoff-11 (`antenna-decks`), antenna-01 |
+| power on the workload | none set | 66.5 mW in each release | signoff-11 |
+| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-11 |
+| LVS | clean | 26 of 26 | signoff-11 |
+| equivalence of the final netlist | proved | proved against the synthesized netlist, and for 1.1, 1.2 and 1.3 against their patched synthesis; against the RTL all but 246 of 20,125 points (1.1 and 1.2: 242 of 20,128; 1.3: 241 of 20,131), all of them bits of multiplier products, on 20,000 random cycles | signoff-11, equiv-01 |
+| testbench, RTL and netlists | BENCH PASS | eight runs for 1.0.1, nine for 1.1 and 1.2 (`ovr_irq` with the cases of review findings V6 and V11) and ten for 1.3 (`irq_polarity`), pass in Verilator and in gate-level simulation from four starts | signoff-11 |
+| coverage, lines and branches | 90% | 99.07% and 98.61% in each configuration | signoff-11 |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20, in each | signoff-11 |
+| ECO of 1.1: cells added, moved, nets rerouted | at most 14, 0, at most 94 (goals set from the patch) | 14, 0, 66; frozen ports, pins, pin order, outline and placement held | signoff-11 (`frozen`, `goals`), eco-01 |
+| spares of 1.2: cells added, moved, nets rerouted | 385, 0, 106 (goals from the spare plan) | 385, 0, 106 (the 105 tie nets and the metal fill); frozen ports, pins, pin order, outline, placement, clock tree and logic held, the spare flops excepted | signoff-11 (`frozen`, `goals`), spares-01 |
+| metal-only ECO of 1.3: cells added, removed, resized, moved, nets rerouted | 0, 0, 0, 0, at most 18 (goals from the plan, before its first run) | 0, 0, 0, 0, 18 (the plan's 17 nets and the metal fill); frozen ports, pins, pin order, outline, placement, base layers, the two top metals and the clock tree held, the polarity flop excepted | signoff-11 (`frozen`, `goals`), metal-eco-01 |
+| masks of 1.3 against 1.2 | metal and via layers only | changed: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5; no layer below Metal1 and no top metal | signoff-11 (`mask-layers`) |
+| `rst_n` to `host_irq` low at the pads | 14.284 ns (1.3, interface manual) | 1.3: 8.330 to 9.268 ns (slow), 4.941 to 5.501 ns (typical), 3.243 to 3.614 ns (fast), 10 pF; 1.1: 8.326 to 9.264 ns (slow), 3.242 to 3.613 ns (fast) | signoff-11 (`polarity-irq-delay`), irq-delay-01 |
 
 ## Closed and open
 
@@ -110,31 +123,72 @@ configuration, the testbench cases of findings V6 and V11 and the delay of
 finding V7. For release 1.2, the spare plan with its review (S1 to S13), the
 spare stage, its configuration with the frozen table and goals, the spare
 reach check, the spare list view, and the pictures of each ECO that show its
-change.
+change. For release 1.3, the polarity bit with its patches, testbench run and
+reference model, the metal-only plan with its review (P1 to P6), the
+metal-only stage and its configuration with base layers frozen and goals set
+before its first run, the mask comparison, the limit on the delay from
+`rst_n` to `host_irq` and its check, and the antenna decks on the layouts of
+1.1, 1.2 and 1.3.
 
-Open, in `signoff/pending`: the routing check's top layer, a fault of the
-check, in all three configurations. It counts the 34 signal ports, whose pins
-lie on the bond pads in TopMetal2 as a pad requires, as routing above Metal5,
-and its row starts with `tool:`. It was tried again with the command's version
-1.6d in signoff-10. The routing-layer count of the project's floorplan check
-(`scripts/check_floorplan.tcl`, run on the final layout by `make
-check-chains`) stands in for it and finds no routed net with wires off Metal1
-to Metal5.
+Open, in `signoff/pending`, each with a row that starts with `tool:`:
 
-Not checked: 455 of the 20,125 compare points of the RTL equivalence (453 in
-1.1 and 1.2) rest on random cycles; the hold slack at the fast corner,
-+0.052 ns, already counts the 50 ps hold uncertainty, so the path holds 52 ps
-beyond it, and the hold repair after routing that would widen it is not
-written (run record pnr-11; an earlier README said wrongly that the slack had
-no margin beyond the uncertainty); the timing models' arcs of the ports that
-the constraints bound by a maximum delay alone are not compared with flat
-timing (handoff-03); the correlation covers the worst setup path at the slow
-corner and the worst hold path at the fast one; the kit's antenna deck and its
-stricter reading were not run on the layouts of 1.1 and 1.2; no metal-only ECO
-on the spares has been made, so the procedure of the specification's Spare
-cells section and review findings S5 to S9 are untried; the `rst_n` to
-`host_irq` path is bounded by no constraint, and its figures hold for the
-layout of 1.1 (and 1.2, which adds no cell on it) only.
+- The routing check's top layer, in all four configurations. It counts the 34
+  signal ports, whose pins lie on the bond pads in TopMetal2 as a pad
+  requires, as routing above Metal5. It was tried again with the command's
+  version 1.6d in signoff-11. The routing-layer count of the project's
+  floorplan check (`scripts/check_floorplan.tcl`, run on the final layout by
+  `make check-chains`) stands in for it and finds no routed net with wires off
+  Metal1 to Metal5.
+- The exceptions check of 1.3. The functional constraints of 1.3 bound the
+  delay from `rst_n` to `host_irq` at the interface manual's 14.284 ns, but
+  the path runs through the asynchronous clears of the reset synchronizer and
+  of the `host_irq` register, and the sign-off timer follows no clear arc, so
+  the bound matches no path. `make irq-delay` times the path with the clear
+  arcs enabled at every corner against the figure in those constraints and
+  stands in (9.268 ns at worst, slow). This row keeps 1.3 from ending OPEN on
+  the routing row alone.
+
+Not checked: the compare points of the RTL equivalence that rest on random
+cycles, 246 in 1.0.1, 242 in 1.1 and 1.2 and 241 in 1.3, are all bits of
+multiplier products: the front end's mixers, the channelizer's tap products,
+the FFT pass's product with 11585 and the FFT output's twiddle products. The
+sine table, the accumulator and the correlator's adder trees, which signoff-10
+also left to random cycles, are proved since the configurations give the
+check three times its time (equiv-01); the hold slack at the fast corner, +0.052 ns,
+already counts the 50 ps hold uncertainty, so the path holds 52 ps beyond it,
+and the hold repair after routing that would widen it is not written (run
+record pnr-11); the timing models' arcs of the ports that the constraints
+bound by a maximum delay alone are not compared with flat timing
+(handoff-03); the correlation covers the worst setup path at the slow corner
+and the worst hold path at the fast one; the new bit of 1.3 is not in a scan
+chain, so a scan test program for 1.3 must be generated on its own netlist,
+and the project makes none (review finding P1); the kit's antenna decks were
+not run on the layout of 1.0.1 in signoff-11 (antenna-01 ran them on the
+same layout as signoff-05's); the bench's ten runs of 1.3 take about 42 s
+together, over the 40 s at which the bench check calls gatesim and mutants
+slow.
+
+## Release 1.3
+
+Release 1.3 is cut from commit `68258ac`. It adds `CONTROL[5]`
+`irq_active_low` (reset 0), which inverts the level of `host_irq` ahead of
+its register, for hosts with an active-low interrupt input, as a metal-only
+ECO on the routed layout of release 1.2 (run record metal-eco-01):
+`make polarity-src` applies the patches of 1.1 and 1.3 in `eco/` to a copy of
+the frozen sources, `make metal-eco` synthesizes the copy, holds the plan in
+`eco/irq_polarity_spares.tcl` to the cones of the changed registers, joins
+five spares and routes the 17 changed nets with every other net held, and
+`make metal-eco-gds` writes the GDS. The configuration
+`signoff/tulear_rx_irq_polarity.toml` freezes the base layers and the top
+metals of 1.2, and its goals of no cell added, removed, resized or moved and
+18 nets rerouted were written from the plan before its first run. The
+specification's Spare cells section gives the plan, `doc/design_review.rst`
+its review (P1 to P6, run record review-01), and the interface manual the
+function, the pad's level under each reset and the probe that tells 1.3 from
+1.2. The masks that change are Via1 to Metal5; nothing below Metal1 changes.
+`make handoff` builds the views of 1.3 with the spare list, whose used spares
+are marked, and the mask list; `make handoff RELEASE=1.2`, `1.1` and `1.0.1`
+those of the earlier releases. The release note is `doc/release.rst`.
 
 ## Release 1.2
 
@@ -230,26 +284,29 @@ faults in the RTL and the synthesized netlist with its refusal of a blind BIST,
 placement, the equivalence
 proof, the early sign-off on the placed DEF, the floorplan check and the
 refusal of a bad floorplan and a skewed clock tree, and beside them the
-lock, design and bench checks of release 1.1's patched copy
-(`make eco-signoff-function`), and fails if any step fails or cannot run.
+lock, design and bench checks of the patched copies of releases 1.1
+(`make eco-signoff-function`) and 1.3 (`make polarity-signoff-function`), and
+fails if any step fails or cannot run.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS of release
-1.0.1, runs the ECO of release 1.1 on that layout and the spare stage of 1.2
-on the ECO's, then runs the whole sign-off of 1.0.1 and the project's own
-checks on its layout (`make project-checks`), the whole sign-offs of 1.1
-(`signoff/tulear_rx_ovr_irq.toml`) and 1.2 (`signoff/tulear_rx_spares.toml`)
-side by side, each with `ECO_SIGNOFF_CORES`, and the project's checks on the
-two ECO layouts (`make eco-project-checks`, `make spares-project-checks`,
-which adds the spare reach), and fails if any of them fails;
+1.0.1, runs the ECO of release 1.1 on that layout, the spare stage of 1.2 on
+the ECO's and the metal-only stage of 1.3 on the spares', then judges the four
+layouts two side by side, each with `ECO_SIGNOFF_CORES` (1.0.1 then 1.2 beside
+1.1 then 1.3), while the kit's antenna deck and its stricter reading run on
+the GDS of 1.1, 1.2 and 1.3, and then runs the project's checks on each
+layout (`make project-checks`, `eco-project-checks`, `spares-project-checks`,
+which adds the spare reach, and `polarity-project-checks`, which adds the
+reach of the free spares, the delay from `rst_n` to `host_irq` against its
+limit and the mask comparison with 1.2), and fails if any of them fails;
 `SIGNOFF_FLAGS=--record` writes each run's figures to `runs/signoff.csv`.
-`make handoff` then builds the hand-off views of release 1.2 into
+`make handoff` then builds the hand-off views of release 1.3 into
 `build/handoff/` and reads each back (the integration notes list them), and
-`make handoff RELEASE=1.1` or `RELEASE=1.0.1` those of an earlier release.
+`make handoff RELEASE=1.2`, `1.1` or `1.0.1` those of an earlier release.
 Other
 targets: `make synth`, `make place`, `make gds` and each stage by name,
 `make equivalence`, `make sim` (four-state testbench runs), `make pictures`,
-`make antenna-decks` (the kit's antenna deck and its stricter reading, over an
-hour each, best with `make -j 2`), `make correlation` (sign-off's worst path
+`make antenna-decks` (the kit's antenna deck and its stricter reading, each
+about 40 minutes on `ANTENNA_THREADS` of 2 to 4, best with `make -j 2`), `make correlation` (sign-off's worst path
 timed in the flow's session and in sessions that change one view at a time,
 after `make handoff`) and `make test-checks` (each project check refusing its
 bad input). Build results go to `build/`, which may be a link to a
@@ -268,8 +325,10 @@ measure:
 | `make em-check` | DC current density | every supply segment and cut against the technology LEF | a grid over its limit, a garbled or missing report |
 | `make eco` | release 1.1 no worse than 1.0.1 | setup at the slow corner and hold at both, with sign-off's Liberty and extraction, against the start within 0.5 ps; no changed net over the fanout limit | a choice of signal copies that put 9 loads on one net (eco-01) |
 | `make spares` | release 1.2 adds only the spares | no start cell moved, no net but the tie nets rerouted, setup at the slow corner and hold at both within 0.5 ps of the start | a plan of 31 clusters, a spare pushed 40 um from its point, a start cell turned (each seen once in development) |
-| `make spare-reach` | every cell within 250 um of a spare of each type | the final DEF, centre to centre, with the ties of every spare input and the open outputs | a cluster taken out, a spare input off its tie, a missing or cut-short DEF |
-| `make irq-delay` | `rst_n` to `host_irq` low stated | the path at the pads at both corners, each in its own session, with sign-off's Liberty and extraction | a pad path cut, an unwritable report folder, a missing extraction (each seen once in development) |
+| `make spare-reach` | every cell within 250 um of a spare of each type | the final DEF, centre to centre, with the ties of every spare input and the open outputs; after an ECO (`--used`) the free spares, without a bar | a cluster taken out, a spare input off its tie, a missing or cut-short DEF, a used spare that the layout lacks |
+| `make metal-eco` | release 1.3 changes metal and vias only | the plan against the cones of the patched synthesis, no cell changed, no net but the plan's rerouted, no antenna left, every mode and corner timed against the start with each endpoint that moved by over 0.5 ps listed, no new violation, no changed net over the fanout limit | a plan whose clock and reset moved 2,400 reset pins (seen in development, metal-eco-01) |
+| `make mask-layers` | a metal-only revision | the XOR of every layer of the GDS of 1.2 and 1.3, the changed masks, nothing below Metal1 changed | one Activ shape moved, a missing GDS |
+| `make irq-delay` | `rst_n` to `host_irq` low within 14.284 ns (1.3) | the path at the pads at each corner, each in its own session, with sign-off's Liberty and extraction and the clear arcs enabled, against the limit read from 1.3's constraints | a 5 ns limit, constraints without the limit, a pad path cut, an unwritable report folder, a missing extraction (the last three seen once in development) |
 | `make utilization` | 52% | cells and macros over the core, within half a point | a crowded and a sparse core |
 | `make pad-list` | pad ring and bonding as planned | every pad, its edge, order, bond pad and package pin, against `doc/bonding_list.rst` | `adc_clk` out of the middle, two bond pads swapped |
 | `make pad-antenna` | antennas at the output pads | the router's ratio on every net into an output pad, with the pad's input gate | a pad input with almost no gate |
