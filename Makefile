@@ -205,7 +205,7 @@ test-antenna: $(PLACED_DEF)
 		> $(BUILD)/antenna_bad/markers.log; test $$? -eq 1
 	grep -q "Ant.b_Metal4 at output pad u_pad_bist_done" $(BUILD)/antenna_bad/markers.log
 
-test-checks: test-xcheck test-scan-shift test-bist-fault test-em test-utilization test-pads test-antenna test-chains test-spares test-irq-delay test-mask-layers
+test-checks: test-xcheck test-scan-shift test-bist-fault test-em test-utilization test-pads test-antenna test-chains test-spares test-irq-delay test-mask-layers test-metal-eco
 
 include flow/handoff.mk
 include flow/eco.mk

@@ -153,3 +153,25 @@ test-irq-delay: $(POLARITY_DEF) $(POLARITY_SDC)
 		IRQ_SDC=$(POLARITY_DIR)/irq_bad/none.sdc > $(POLARITY_DIR)/irq_bad/none.log 2>&1; test $$? -ne 0
 	grep -q "states no single maximum delay from rst_n to host_irq" $(POLARITY_DIR)/irq_bad/none.log
 endif
+
+# the stage must refuse a plan that misses a changed endpoint, and one that
+# puts a ninth sink on a clock leaf
+ifeq ($(SYNTH_DIR),$(BUILD)/synth)
+.PHONY: test-metal-eco
+
+metal_eco_trial = PNR_DIR=$(POLARITY_DIR)/bad/$(1) METAL_ECO_START=$(SPARES_DB) METAL_ECO_PLAN=$(POLARITY_DIR)/bad/$(1).tcl \
+	METAL_ECO_CONES=$(POLARITY_CONES_LOG) METAL_ECO_SPARES=$(SPARES_LIST) METAL_ECO_START_ORDER=$(SPARES_ORDER) \
+	FLOW_SDC=$(POLARITY_SDC) METAL_ECO_BIST_SDC=constraints/bist.sdc \
+	LIB_SLOW="$(ECO_LIB_SLOW)" LIB_TYP="$(ECO_LIB_TYP)" LIB_FAST="$(ECO_LIB_FAST)" \
+	$(PNR) flow/metal_eco.tcl > $(POLARITY_DIR)/bad/$(1).log 2>&1
+
+test-metal-eco: $(SPARES_DB) $(POLARITY_CONES_LOG) $(POLARITY_PLAN)
+	@mkdir -p $(POLARITY_DIR)/bad/endpoint $(POLARITY_DIR)/bad/fanout
+	grep -v '^    {u_core.u_host_regs.ret_data\[5\]' $(POLARITY_PLAN) > $(POLARITY_DIR)/bad/endpoint.tcl
+	$(call metal_eco_trial,endpoint); test $$? -eq 1
+	grep -q "^metal_eco: error: the cones change .*, the plan " $(POLARITY_DIR)/bad/endpoint.log
+	sed 's/spare_c14_dff0 CLK clknet_6_22__f__00494_/spare_c14_dff0 CLK clknet_leaf_180__00494_/' $(POLARITY_PLAN) > $(POLARITY_DIR)/bad/fanout.tcl
+	grep -q "CLK clknet_leaf_180__00494_" $(POLARITY_DIR)/bad/fanout.tcl
+	$(call metal_eco_trial,fanout); test $$? -eq 1
+	grep -q "^metal_eco: error: clknet_leaf_180__00494_ drives 9 loads, over the limit of 8" $(POLARITY_DIR)/bad/fanout.log
+endif

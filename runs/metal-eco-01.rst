@@ -147,7 +147,15 @@ spare list of 1.3 marks the five spares with what each takes, the hand-off's
 read-back found it equal to the netlist, and the reach check on the free
 spares reports the nearest free ``mux2``, ``a22oi`` and inverter up to 451 um
 from the cells round cluster 14, with no bar. ``make test-irq-delay`` refused
-constraints with a 5 ns limit and constraints without one.
+constraints with a 5 ns limit and constraints without one, and ``make
+test-metal-eco``, run after signoff-11, saw the stage refuse a plan without
+the endpoint of ``ret_data[5]`` and a plan that hangs the bit on
+``clknet_leaf_180__00494_``:
+
+.. code-block:: text
+
+   metal_eco: error: the cones change {u_core.u_host_regs.host_irq$_DFF_PN0_/D} {u_core.u_host_regs.ret_data[5]$_DFFE_PN0P_/D}, the plan {u_core.u_host_regs.host_irq$_DFF_PN0_/D}
+   metal_eco: error: clknet_leaf_180__00494_ drives 9 loads, over the limit of 8
 
 Not done here: the kit's antenna decks and the mask comparison, which run
 among the project checks of the whole sign-off.

@@ -326,7 +326,7 @@ measure:
 | `make eco` | release 1.1 no worse than 1.0.1 | setup at the slow corner and hold at both, with sign-off's Liberty and extraction, against the start within 0.5 ps; no changed net over the fanout limit | a choice of signal copies that put 9 loads on one net (eco-01) |
 | `make spares` | release 1.2 adds only the spares | no start cell moved, no net but the tie nets rerouted, setup at the slow corner and hold at both within 0.5 ps of the start | a plan of 31 clusters, a spare pushed 40 um from its point, a start cell turned (each seen once in development) |
 | `make spare-reach` | every cell within 250 um of a spare of each type | the final DEF, centre to centre, with the ties of every spare input and the open outputs; after an ECO (`--used`) the free spares, without a bar | a cluster taken out, a spare input off its tie, a missing or cut-short DEF, a used spare that the layout lacks |
-| `make metal-eco` | release 1.3 changes metal and vias only | the plan against the cones of the patched synthesis, no cell changed, no net but the plan's rerouted, no antenna left, every mode and corner timed against the start with each endpoint that moved by over 0.5 ps listed, no new violation, no changed net over the fanout limit | a plan whose clock and reset moved 2,400 reset pins (seen in development, metal-eco-01) |
+| `make metal-eco` | release 1.3 changes metal and vias only | the plan against the cones of the patched synthesis, no cell changed, no net but the plan's rerouted, no antenna left, every mode and corner timed against the start with each endpoint that moved by over 0.5 ps listed, no new violation, no changed net over the fanout limit | a plan that misses a changed endpoint, a plan that puts a ninth sink on a clock leaf (`make test-metal-eco`) |
 | `make mask-layers` | a metal-only revision | the XOR of every layer of the GDS of 1.2 and 1.3, the changed masks, nothing below Metal1 changed | one Activ shape moved, a missing GDS |
 | `make irq-delay` | `rst_n` to `host_irq` low within 14.284 ns (1.3) | the path at the pads at each corner, each in its own session, with sign-off's Liberty and extraction and the clear arcs enabled, against the limit read from 1.3's constraints | a 5 ns limit, constraints without the limit, a pad path cut, an unwritable report folder, a missing extraction (the last three seen once in development) |
 | `make utilization` | 52% | cells and macros over the core, within half a point | a crowded and a sparse core |
