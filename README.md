@@ -99,7 +99,7 @@ apart from the function's cells.
 | spares of 1.2: cells added, moved, nets rerouted | 385, 0, 106 (goals from the spare plan) | 385, 0, 106 (the 105 tie nets and the metal fill); frozen ports, pins, pin order, outline, placement, clock tree and logic held, the spare flops excepted | signoff-11 (`frozen`, `goals`), spares-01 |
 | metal-only ECO of 1.3: cells added, removed, resized, moved, nets rerouted | 0, 0, 0, 0, at most 18 (goals from the plan, before its first run) | 0, 0, 0, 0, 18 (the plan's 17 nets and the metal fill); frozen ports, pins, pin order, outline, placement, base layers, the two top metals and the clock tree held, the polarity flop excepted | signoff-11 (`frozen`, `goals`), metal-eco-01 |
 | masks of 1.3 against 1.2 | metal and via layers only | changed: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5; no layer below Metal1 and no top metal | signoff-11 (`mask-layers`) |
-| `rst_n` to `host_irq` low at the pads | 14.284 ns (1.3, interface manual) | 1.3: 8.330 to 9.268 ns (slow), 4.941 to 5.501 ns (typical), 3.243 to 3.614 ns (fast), 10 pF; 1.1: 8.326 to 9.264 ns (slow), 3.242 to 3.613 ns (fast) | signoff-11 (`polarity-irq-delay`), irq-delay-01 |
+| `rst_n` to `host_irq` low at the pads | 14.284 ns (1.3, interface manual) | 1.3: 8.330 to 9.268 ns (slow), 4.941 to 5.501 ns (typical), 3.243 to 3.614 ns (fast), 10 pF; 1.1: 8.326 to 9.264 ns (slow), 3.242 to 3.613 ns (fast) | signoff-11 (`polarity-irq-delay`), irq-delay-02, irq-delay-01 |
 
 ## Closed and open
 
@@ -164,9 +164,9 @@ and the worst hold path at the fast one; the new bit of 1.3 is not in a scan
 chain, so a scan test program for 1.3 must be generated on its own netlist,
 and the project makes none (review finding P1); the kit's antenna decks were
 not run on the layout of 1.0.1 in signoff-11 (antenna-01 ran them on the
-same layout as signoff-05's); the bench's ten runs of 1.3 take about 42 s
-together, over the 40 s at which the bench check calls gatesim and mutants
-slow.
+same layout as signoff-05's); the bench runs of the patched copies took 44 s
+(1.1), 47 s (1.2) and 49 s (1.3) together under the load of signoff-11, over
+the 40 s at which the bench check calls gatesim and mutants slow.
 
 ## Release 1.3
 
