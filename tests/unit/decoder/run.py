@@ -240,12 +240,13 @@ def main():
     parser.add_argument("--model-only", action="store_true")
     parser.add_argument("--decoders", type=int, default=8)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "dec", "unit"))
+    parser.add_argument("--rtl", default="rtl2", help="RTL folder: rtl2 for release 2.0, rtl for 1.x")
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.build, exist_ok=True)
     failures = 0
-    simulator = None if arguments.model_only else build(arguments.build, arguments.decoders)
+    simulator = None if arguments.model_only else build(arguments.build, arguments.decoders, arguments.rtl)
     if simulator is not None:
         reason = gate_hold.prove(os.path.join(arguments.build, "hold"))
         if reason:
@@ -302,8 +303,8 @@ def main():
     return 0
 
 
-def build(folder, decoders):
-    sources = [os.path.join(ROOT, "rtl", name) for name in (
+def build(folder, decoders, rtl):
+    sources = [os.path.join(ROOT, rtl, name) for name in (
         "decoder_pool.sv", "frame_decoder.sv", "decoder_arbiter.sv", "decoder_crc.sv",
         "decoder_three_of_six.sv",
         "frame_store.sv", "fstore_queue.sv", "sram_256x32.sv", "clock_gate.sv")]
@@ -314,7 +315,7 @@ def build(folder, decoders):
                 os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                 os.path.join(cells, "sg13g2_udp.v"), os.path.join(cells, "sg13g2_stdcell.v")]
     sources += [os.path.join(HERE, "tb_decoder.sv"), os.path.join(HERE, "tb_decoder.cpp")]
-    objects = os.path.join(folder, "obj_%d" % decoders)
+    objects = os.path.join(folder, "obj_%s_%d" % (rtl, decoders))
     command = ["verilator", "--cc", "--exe", "--build", "-j", "4", "-O2",
                "--top-module", "tb_decoder", "-GNUM_DECODERS=%d" % decoders,
                "+define+FUNCTIONAL", "--timescale", "1ns/1ps",
