@@ -46,6 +46,7 @@ section below.
 parameter                                                              min         max
 =====================================================================  ==========  ==========
 ``clk_core`` period                                                    7.142 ns
+``clk_core`` high time, low time                                       3.571 ns
 ``adc_clk`` period                                                     19.531 ns
 ``adc_data``, ``adc_ovr`` setup before the rising edge of ``adc_clk``  6.831 ns
 ``adc_data``, ``adc_ovr`` hold after the rising edge of ``adc_clk``    1.0 ns
@@ -96,8 +97,9 @@ Every halfword of a read burst is a new read of the same address, so a burst on
 ``FRAME_DATA`` reads a frame. The value is fetched while the byte before it is
 shifted in, and the halfword counts as read when the host clocks its first bit. A
 halfword that was fetched but not started, because ``spi_cs_n`` rose first, is not
-lost, and on ``FRAME_DATA`` the next read returns it. A read halfword cut short
-after its first bit is lost.
+lost, and on ``FRAME_DATA`` the next read returns it. A zero fetched while no
+frame was queued is not kept. A read halfword cut short after its first bit is
+lost.
 
 Any command other than ``0x01`` and ``0x02`` is ignored until ``spi_cs_n`` rises.
 Raising ``spi_cs_n`` inside a transaction ends it at once and leaves no request
@@ -135,7 +137,8 @@ Registers
 
 Registers are 16 bits wide. Bits not listed read as zero and ignore writes, and
 the host must write them as zero, because a later release may give them a
-meaning. Addresses not listed read as zero and ignore writes.
+meaning. Addresses not listed read as zero and ignore writes. Write-only
+registers read as zero.
 
 =========  ================  ======  ===========  ===============================================
 address    name              access  reset        contents
@@ -359,7 +362,7 @@ Resets
      - the channelizer takes no samples, ``STATUS.adc_running`` falls, the block count stops
    * - ``CONTROL.soft_reset_dsp`` set
      - channelizer, discriminator, correlator, decoders, frame store
-     - the queue is emptied, the counters read zero, ``STATUS.dsp_ready`` falls, registers and SPI keep their state
+     - the queue is emptied, the counters and ``SYNC_LATENCY`` read zero, ``block_count`` (``TIME_HI``) reads zero until the first block after the reset leaves the channelizer, ``STATUS.dsp_ready`` falls, registers and SPI keep their state
    * - ``spi_cs_n`` high
      - SPI shift register, bit counter and command state
      - a request already passed to the registers completes

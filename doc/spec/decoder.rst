@@ -126,9 +126,10 @@ after the flag's own record has been processed:
 * the flag's channel is the decoder's channel or the channel of the flag that
   started it (its home), or a neighbour of either (channels 0 and 31 are not
   neighbours),
-* either fewer than 4 samples of the decoder's channel (13 in mode S) have
-  passed since it took its last flag, the flag's own record counted, or the flag
-  is C and the decoder is a T decoder that holds (see below).
+* either fewer than 4 samples of the decoder's channel (13 channel samples, not
+  S steps, in mode S) have passed since it took its last flag, the flag's own
+  record counted, or the flag is C and the decoder is a T decoder that holds
+  (see below).
 
 When several decoders claim a flag, the lowest-numbered one decides it:
 
@@ -142,8 +143,9 @@ any other                                          the flag is dropped
 ================================================  ==========================================
 
 A restart takes the flag's phase, channel, mode, score, RSSI and timestamp,
-keeps the slot, rewrites header word 1 and begins a new ownership period. A move
-keeps the home channel and a takeover sets it to the flag's channel. A dropped
+keeps the slot, rewrites header word 1, begins a new ownership period and
+starts its timing, chip count and frame again as at a new flag (see `Start`_). A
+move keeps the home channel and a takeover sets it to the flag's channel. A dropped
 claimed flag is a copy of a frame that is already being received, so it is not
 counted.
 
@@ -303,7 +305,7 @@ host read and write on different banks                  both in the same cycle
 two decoders complete on one record                     both are queued, the lower-numbered first
 a frame fails while others are queued                   its slot is freed, the queue is unchanged
 flag with every slot reserved or queued                 the new frame is dropped and counted in ``store_drops``
-``pop`` and a commit in one cycle                       both are done, ``frame_count`` is unchanged
+``pop`` and a commit in one cycle                       with a frame queued, both are done and ``frame_count`` is unchanged; with the queue empty the pop is ignored and the frame is queued
 ``pop`` with the queue empty                            ignored
 ``rd_req`` with the queue empty                         ``rd_data`` zero
 =====================================================  ==============================================================
