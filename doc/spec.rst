@@ -112,6 +112,7 @@ configuration to ADC domain           hold register (NCO word, ADC_CONFIG) and t
 ``adc_ovr`` and ADC-running status    level from a clk_adc flop through ``sync_2ff``
 SPI request to ``host_regs``          command, address, write data in clk_spi hold registers and a toggle; ``sync_2ff`` in clk_core
 read data to SPI                      16-bit hold register and toggle in clk_core; ``sync_2ff`` in clk_spi, loaded by the dummy byte
+``CONTROL.soft_reset_adc``            ``sync_2ff`` in clk_adc, cleared by ``cfg_rst_n``, whose output joins ``rst_n`` to assert ``adc_rst_n``
 ``bist_en``                           ``sync_2ff`` in clk_core
 ====================================  ========================================================================================================
 

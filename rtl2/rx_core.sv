@@ -26,6 +26,7 @@ module rx_core #(
     logic cfg_rst_n;
     logic dsp_rst_n;
     logic soft_reset_adc;
+    logic soft_reset_adc_sync;
     logic soft_reset_dsp;
     logic hold_dsp;
     logic dsp_hold;
@@ -39,9 +40,19 @@ module rx_core #(
         .rst_out_n(core_rst_n)
     );
 
-    // soft_reset_adc stops the front end but not its configuration copies;
-    // in test mode the soft resets are scan flops and must not reach a reset
-    assign adc_rst_request_n = rst_n & (~soft_reset_adc | test_mode);
+    // soft_reset_adc stops the front end but not its configuration copies.
+    // It is taken into clk_adc first, so that the front end's clear starts
+    // just after a clk_adc edge and never meets the hold register's load edge;
+    // rst_n, which clears the hold register too, asserts at once.
+    // In test mode the soft resets are scan flops and must not reach a reset.
+    sync_2ff u_sync_soft_reset_adc (
+        .clk(adc_clk),
+        .rst_n(cfg_rst_n),
+        .d(soft_reset_adc),
+        .q(soft_reset_adc_sync)
+    );
+
+    assign adc_rst_request_n = rst_n & (~soft_reset_adc_sync | test_mode);
 
     reset_sync u_rst_adc (
         .clk(adc_clk),

@@ -106,10 +106,16 @@ to = ["u_core.u_spi_slave.state"]
 reason = "set only after spi_cs_n has been high for 200 ns, while sclk is stopped, and cleared only with core_rst_n"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_regs.soft_reset_adc"]
+to = ["u_core.u_sync_soft_reset_adc.stage1"]
+reason = "CONTROL.soft_reset_adc into a sync_2ff of clk_adc, whose output alone takes part in the front end's reset request, so the clear starts at a clk_adc edge"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_host_regs.soft_reset_adc"]
+from = ["rst_n"]
 to = ["u_core.u_rst_core.stage*", "u_core.u_rst_adc.stage*", "u_core.u_rst_cfg.stage*"]
-reason = "both assert at once and are released through the two-flop reset synchronizers"
+reason = "asserts at once and is released through the two-flop reset synchronizers"
 
 [[crossing]]
 scheme = "other"
