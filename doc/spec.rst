@@ -411,11 +411,12 @@ Every mode C frame passes the T tree first, on its first ``0x543D``, 16 chips
 before the C tree passes. The T decoder that starts there meets an invalid
 three-out-of-six code within 12 chips and then holds for up to 20 chips instead
 of ending. A C flag on its channel or a neighbour in that time takes it over as a
-C decoder, whatever the ownership period, so a mode C frame never needs a second
-decoder. When the T and C trees pass on one sample, C is taken; when C-A and C-B
-both pass, the higher score wins, and C-B on a tie. A flag with every decoder busy
-is dropped and counted in ``flag_drops``. The decoder section below gives each
-rule with its case.
+C decoder, whatever the ownership period, unless the flag falls in another
+decoder's ownership period, which makes it a copy of that decoder's frame. So a
+mode C frame never needs a second decoder. When the T and C trees pass on one
+sample, C is taken; when C-A and C-B both pass, the higher score wins, and C-B on
+a tie. A flag with every decoder busy is dropped and counted in ``flag_drops``.
+The decoder section below gives each rule with its case.
 
 .. include:: spec/frontend.rst
 

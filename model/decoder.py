@@ -84,14 +84,17 @@ class Decoder:
         self.crc_high_ok = False
         self.word = 0
 
-    def claims(self, flag):
+    def near(self, flag):
         if not self.busy or not same_group(self.mode, flag.mode):
             return False
-        if abs(flag.channel - self.channel) > 1 and abs(flag.channel - self.home) > 1:
-            return False
-        if self.own_count < ownership_samples(self.mode):
-            return True
-        return self.takeover(flag)
+        return abs(flag.channel - self.channel) <= 1 or abs(flag.channel - self.home) <= 1
+
+    def owns(self, flag):
+        """The flag falls in the decoder's ownership period, as a copy of its frame."""
+        return self.near(flag) and self.own_count < ownership_samples(self.mode)
+
+    def claims(self, flag):
+        return self.owns(flag) or (self.near(flag) and self.takeover(flag))
 
     def takeover(self, flag):
         return flag.mode in (MODE_CA, MODE_CB) and self.mode == MODE_T and self.hold
@@ -280,9 +283,12 @@ class FrameStore:
 
 
 class DecoderPool:
-    def __init__(self, num_decoders=8):
+    def __init__(self, num_decoders=8, owner_first=True):
+        """owner_first: a decoder that owns a flag decides it before any takeover (2.0);
+        False lets the lowest-numbered claimant decide, as release 1.x does."""
         if not 4 <= num_decoders <= 12:
             raise ValueError("NUM_DECODERS is 4 to 12")
+        self.owner_first = owner_first
         self.decoders = [Decoder() for _ in range(num_decoders)]
         self.store = FrameStore()
         self.flag_drops = 0
@@ -340,12 +346,16 @@ class DecoderPool:
         return committed
 
     def flag(self, flag, record):
-        for decoder in self.decoders:
-            if decoder.claims(flag):
-                if decoder.moves_for(flag):
-                    decoder.take(flag, record, decoder.slot, not decoder.takeover(flag))
-                    self.store.write(decoder.slot, 1, flag.time, False)
-                return
+        claimants = [decoder for decoder in self.decoders if decoder.claims(flag)]
+        owners = [decoder for decoder in claimants if decoder.owns(flag)]
+        if self.owner_first and owners:
+            claimants = owners
+        if claimants:
+            decoder = claimants[0]
+            if decoder.moves_for(flag):
+                decoder.take(flag, record, decoder.slot, not decoder.takeover(flag))
+                self.store.write(decoder.slot, 1, flag.time, False)
+            return
         free = [decoder for decoder in self.decoders if not decoder.busy]
         if not free:
             self.flag_drops = min(self.flag_drops + 1, COUNTER_MAX)

@@ -193,7 +193,10 @@ module decoder_pool #(
         );
     end
 
-    // claims of busy decoders
+    // claims of busy decoders. a decoder that claims within its ownership
+    // period owns the flag, a copy of its frame, and decides it before any
+    // takeover; the lowest number decides among claims of one kind
+    logic [N-1:0] own;
     logic [N-1:0] claim;
     logic [N-1:0] moves;
     logic [N-1:0] takeover;
@@ -215,7 +218,8 @@ module decoder_pool #(
                       || {1'b0, sync_channel} + 6'd1 == {1'b0, decoder_home[index]};
         assign takeover[index] = sync_mode[1] && decoder_mode[index] == MODE_T && decoder_hold[index];
         assign flag_t_on_c = sync_mode == MODE_T && decoder_mode[index][1];
-        assign claim[index] = busy[index] && group && near && (decoder_window[index] || takeover[index]);
+        assign own[index] = busy[index] && group && near && decoder_window[index];
+        assign claim[index] = own[index] || (busy[index] && group && near && takeover[index]);
         assign moves[index] = takeover[index] || (!flag_t_on_c && sync_score > decoder_score[index]);
     end
 
@@ -225,7 +229,7 @@ module decoder_pool #(
             moves_q <= '0;
             takeover_q <= '0;
         end else if (sync_stage[3]) begin
-            claim_q <= claim;
+            claim_q <= (|own) ? own : claim;
             moves_q <= moves;
             takeover_q <= takeover;
         end

@@ -131,7 +131,13 @@ after the flag's own record has been processed:
   record counted, or the flag is C and the decoder is a T decoder that holds
   (see below).
 
-When several decoders claim a flag, the lowest-numbered one decides it:
+When several decoders claim a flag, one of them decides it: the lowest-numbered
+of those that claim it within their ownership period (the first case of the last
+item), or, when there is none, the lowest-numbered T decoder that holds. A flag
+within a decoder's ownership period is a copy of that decoder's frame, so it goes
+to that decoder whatever the numbers, and a T decoder that holds never takes over
+a copy of a frame that another decoder receives. The claim that decides has this
+outcome:
 
 ================================================  ==========================================
 claim                                              outcome
