@@ -407,9 +407,11 @@ dropped, unless its score is higher, in which case it moves the owner to its
 phase, channel and mode. A T flag never moves a decoder in mode C, because the T
 tree can pass on the second half of a format B sync word.
 
-Every mode C frame passes the T tree first, on its first ``0x543D``, 16 chips
-before the C tree passes. The T decoder that starts there meets an invalid
-three-out-of-six code within 12 chips and then holds for up to 20 chips instead
+A mode C frame normally passes the T tree first, on its first ``0x543D``, 16
+chips before the C tree passes (all 29 C frames of the test cases do). One that
+does not, because its soft chips are still biased or it is weak, is started by
+its C flag as a new flag. The T decoder that starts on the T flag meets an
+invalid three-out-of-six code within 12 chips and then holds for up to 20 chips instead
 of ending. A C flag on its channel or a neighbour in that time takes it over as a
 C decoder, whatever the ownership period, unless the flag falls in another
 decoder's ownership period, which makes it a copy of that decoder's frame. So a

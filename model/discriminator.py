@@ -1,5 +1,6 @@
 CORDIC_ANGLES = (512, 302, 160, 81, 41, 20, 10)
 S_STEPS_PER_BLOCK = 1024
+ONSET_STEPS = 5
 S_STEP_PERIOD = 3125
 
 
@@ -45,7 +46,7 @@ def s_remainder(m):
 
 
 class ChannelState:
-    __slots__ = ("phase", "offset", "quarter", "q1", "q2", "q3", "g1", "g2", "g3")
+    __slots__ = ("phase", "offset", "quarter", "q1", "q2", "q3", "g1", "g2", "g3", "level")
 
     def __init__(self):
         self.phase = 0
@@ -57,6 +58,7 @@ class ChannelState:
         self.g1 = 0
         self.g2 = 0
         self.g3 = 0
+        self.level = 0
 
     def words(self):
         mask12 = 0xFFF
@@ -64,7 +66,8 @@ class ChannelState:
         word0 = (self.phase
                  | (self.offset & 0x3FFFF) << 12
                  | (self.quarter & mask14) << 30
-                 | (self.q1 & mask14) << 44)
+                 | (self.q1 & mask14) << 44
+                 | (self.level & 0x3F) << 58)
         word1 = (self.g1 & mask12
                  | (self.g2 & mask12) << 12
                  | (self.g3 & mask12) << 24
@@ -74,7 +77,8 @@ class ChannelState:
 
 
 class Discriminator:
-    def __init__(self):
+    def __init__(self, onset=True):
+        self.onset = onset
         self.states = [ChannelState() for _ in range(32)]
         self.expected = 0
         self.remainder = 0
@@ -115,8 +119,16 @@ class Discriminator:
             s = 0
             state.quarter = quarter
 
+        strength = rssi(magnitude)
+        level = strength >> 2
+        start = self.onset and level >= state.level + ONSET_STEPS
+        if self.onset:
+            state.level += (level > state.level) - (level < state.level)
+
         state.phase = z
-        if not held:
+        if start and not held:
+            state.offset = 0
+        elif not held:
             state.offset = wrap(state.offset + g, 18)
         state.g3 = state.g2
         state.g2 = state.g1
@@ -129,5 +141,5 @@ class Discriminator:
             "s_step": int(step),
             "s_phase": s_phase,
             "s": s,
-            "rssi": rssi(magnitude),
+            "rssi": strength,
         }

@@ -179,6 +179,7 @@ module discriminator (
     logic signed [13:0] quarter;
     logic signed [13:0] q1;
     logic signed [16:0] s_partial;
+    logic        [5:0]  track;
     logic               word0_clock;
 
     clock_gate u_gate_word0 (
@@ -194,6 +195,7 @@ module discriminator (
         quarter <= word0_quarter;
         q1 <= word0_q1;
         s_partial <= 17'(word0_quarter) + 17'(word0_q1) + 17'sd256;
+        track <= chstate_rdata[63:58];
     end
 
     // cycle 8, word 1 and cordic result
@@ -290,17 +292,44 @@ module discriminator (
         end
     end
 
+    // level track and onset: a rise of 15 dB or more drops the offset estimate,
+    // which an idle channel may have taken from a neighbour or the noise
+    logic [5:0] sample_level;
+    logic       onset;
+    logic [5:0] new_track;
+    assign sample_level = out_rssi[7:2];
+    assign onset = {1'b0, sample_level} >= {1'b0, track} + 7'd5;
+    always_comb begin
+        if (sample_level > track) begin
+            new_track = track + 6'd1;
+        end else if (sample_level < track) begin
+            new_track = track - 6'd1;
+        end else begin
+            new_track = track;
+        end
+    end
+
     // new state
     logic signed [13:0] quarter_sum;
+    logic signed [17:0] new_offset;
     logic [63:0] new_word0;
     logic [63:0] new_word1;
 
     assign quarter_sum = quarter + 14'(frequency);
     assign new_word0[11:0] = new_phase;
-    assign new_word0[29:12] = out_hold ? offset : offset + 18'(frequency);
+    always_comb begin
+        if (out_hold) begin
+            new_offset = offset;
+        end else if (onset) begin
+            new_offset = 18'sd0;
+        end else begin
+            new_offset = offset + 18'(frequency);
+        end
+    end
+    assign new_word0[29:12] = new_offset;
     assign new_word0[43:30] = out_s_step ? 14'd0 : quarter_sum;
     assign new_word0[57:44] = out_s_step ? quarter_sum : q1;
-    assign new_word0[63:58] = 6'd0;
+    assign new_word0[63:58] = new_track;
     assign new_word1[11:0] = frequency;
     assign new_word1[23:12] = word1_g1;
     assign new_word1[35:24] = word1_g2;

@@ -156,8 +156,8 @@ claimed flag is a copy of a frame that is already being received, so it is not
 counted.
 
 A mode C frame starts with the preamble and ``0x543D``, which is exactly the T
-pattern, so the T tree passes 16 chips before the C tree. The T decoder that
-takes that flag meets an invalid three-out-of-six code at its sixth chip
+pattern, so the T tree normally passes 16 chips before the C tree. The T decoder
+that takes that flag meets an invalid three-out-of-six code at its sixth chip
 (``010101`` in both sync words). A T decoder that meets an invalid code within
 its first 20 data chips therefore holds. It stops decoding but stays busy,
 keeps its slot and counts chips, and it ends as an error at its 21st chip unless

@@ -97,7 +97,7 @@ word   bits      name   contents
 0      [29:12]   o      carrier offset, in 1/64 frequency units, two's complement
 0      [43:30]   a      S quarter being summed, w14
 0      [57:44]   q1     last completed S quarter, w14
-0      [63:58]          zero
+0      [63:58]   v      level track, in steps of 4 RSSI units (3 dB)
 1      [11:0]    g1     corrected frequency of the previous sample, w12
 1      [23:12]   g2     the one before
 1      [35:24]   g3     the one before that
@@ -141,16 +141,34 @@ The state written back is
 
 .. code-block:: text
 
-   p' = z,  o' = w18(o + g) or o on a held channel,  g1' = g, g2' = g1, g3' = g2
+   l = rssi >> 2,  onset = (l >= v + 5)
+   p' = z,  g1' = g, g2' = g1, g3' = g2
+   o' = o on a held channel, else 0 at an onset, else w18(o + g)
+   v' = v + 1 if l > v,  v - 1 if l < v,  else v
    at an S step:  a' = 0,  q1' = w14(a + g),  q2' = q1,  q3' = q2
    otherwise:     a' = w14(a + g), q1, q2, q3 unchanged
 
 The offset estimate is a first-order average of the frequency with a time
 constant of 64 samples (16 T/C chips). A meter 50 kHz off its channel centre is
-seen at +512 units on one channel and at -512 on the next, and each estimate
-settles within 3 time constants, well inside a T or C preamble. The correlation
-patterns hold as many ones as zeros, so a residual offset biases the soft chips
-but not the correlation scores.
+seen at +512 units on one channel and at -512 on the next. The correlation
+patterns hold as many ones as zeros, so a small residual offset biases the soft
+chips but not the correlation scores. A large one saturates them at -7 or 7 and
+lowers the scores.
+
+The estimate runs on every channel, so an idle channel follows whatever its
+samples hold: a meter on a neighbour channel, which is about 20 dB down at
+200 kHz, or the slope of the noise near the edge of the band. Next to a T meter
+200 kHz away it sits near -1,180 units (-115 kHz), and from there it needs about
+three time constants (48 chips) to settle, which is longer than the 19 chip
+pairs and sync word of the shortest T preamble. The level track ``v`` follows
+the channel's level by one step of 3 dB a sample. A sample 15 dB or more above
+it is an onset, the start of a signal far stronger than what the channel held,
+and the estimate restarts from zero there, as after a reset. A meter's ramp
+raises several samples in a row to an onset, so the estimate restarts near the
+top of the ramp and settles on the meter alone. For Gaussian noise the chance
+that a sample lies 15 dB above the median level is about 3 x 10^-10, and a meter
+that rises less than 15 dB above its channel's level does not restart the
+estimate. A held channel keeps its estimate through an onset.
 
 Offset hold
 ~~~~~~~~~~~
@@ -224,9 +242,9 @@ cycle  action
 2-7    iterations 1 to 6, one a cycle, in one iterative stage
 5      read word 0
 6      read word 1
-7      word 0 arrives: ``p + (o >> 6)``, ``a + q1 + 256`` and ``o``, ``a``, ``q1`` are registered
+7      word 0 arrives: ``p + (o >> 6)``, ``a + q1 + 256`` and ``o``, ``a``, ``q1``, ``v`` are registered
 8      CORDIC result and word 1: ``g``, RSSI, ``g1 + g2 + g3 + 128`` and the S sum less ``g``
-9      ``tc``, ``s``, new word 0
+9      ``tc``, ``s``, the onset test and new word 0
 10     ``sc_valid``, write word 0; new word 1
 11     write word 1
 =====  ==============================================================================

@@ -17,14 +17,16 @@ CHANNEL_RATE = 400e3
 RECORD_LATENCY = 10
 FLAG_LATENCY = 18
 SOURCES = [
-    "rtl/discriminator.sv",
-    "rtl/disc_cordic.sv",
-    "rtl/disc_s_timing.sv",
-    "rtl/sync_correlator.sv",
-    "rtl/corr_tree.sv",
-    "rtl/sram_64x64.sv",
-    "rtl/sram_256x64.sv",
+    "discriminator.sv",
+    "disc_cordic.sv",
+    "disc_s_timing.sv",
+    "sync_correlator.sv",
+    "corr_tree.sv",
+    "sram_64x64.sv",
+    "sram_256x64.sv",
+    "clock_gate.sv",
 ]
+RTL = "rtl2"
 MACROS = [
     "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
     "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
@@ -112,7 +114,7 @@ def stimulus(rng, blocks, first_block, meters, noise, full_scale_channels, jump_
 
 
 def expected(lines, thresholds):
-    discriminator = Discriminator()
+    discriminator = Discriminator(onset=RTL != "rtl")
     correlator = Correlator(thresholds)
     records = []
     flags = []
@@ -129,12 +131,15 @@ def expected(lines, thresholds):
 def build(build_dir):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "--top-module", "tb_sync",
-               "+define+FUNCTIONAL", "-Mdir", os.path.join(build_dir, "obj"),
+               "+define+FUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
+               "-Mdir", os.path.join(build_dir, "obj_" + RTL),
                os.path.join(ROOT, "tests", "unit", "sync", "tb_sync.sv")]
-    command += [os.path.join(ROOT, source) for source in SOURCES]
+    command += [os.path.join(ROOT, RTL, source) for source in SOURCES]
     command += [os.path.join(kit, macro) for macro in MACROS]
+    cells = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
+    command += [os.path.join(cells, "sg13g2_udp.v"), os.path.join(cells, "sg13g2_stdcell.v")]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    return os.path.join(build_dir, "obj", "Vtb_sync")
+    return os.path.join(build_dir, "obj_" + RTL, "Vtb_sync")
 
 
 def write_stimulus(build_dir, name, lines):
@@ -220,7 +225,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "sync"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rtl", default="rtl2", help="RTL folder: rtl2 for release 2.0, rtl for 1.x")
     args = parser.parse_args()
+    global RTL
+    RTL = args.rtl
     os.makedirs(args.build, exist_ok=True)
     rng = random.Random(args.seed)
     binary = build(args.build)
