@@ -146,7 +146,18 @@ ANTENNA_LANE_THREADS ?= 2
 
 .PHONY: signoff-1x signoff-first signoff-second antenna-releases
 
-signoff-1x: $(LAYOUT_TARGET)
+# The bench of 1.x compares with the expected outputs of the reference model of
+# 1.x, and the test cases hold those of 2.0, so the chain runs in a clone at
+# d360098 and stops here when the two differ.
+CASES_1X := $(BUILD)/cases_1x
+
+.PHONY: cases-1x
+cases-1x:
+	rm -rf $(CASES_1X) && python3 -m model.generate --release 1.x --out $(CASES_1X) > /dev/null
+	for file in $(CASES_1X)/*/*.hex; do cmp -s $$file tests/cases/$${file#$(CASES_1X)/} || \
+		{ echo "error: tests/cases hold the expected outputs of release 2.0, not those of 1.x; run the 1.x chain at d360098"; exit 1; }; done
+
+signoff-1x: cases-1x $(LAYOUT_TARGET)
 	status=0; \
 	$(MAKE) eco-gds spares-gds metal-eco-gds || status=1; \
 	$(MAKE) -k -j 3 -Oline signoff-first signoff-second antenna-releases SIGNOFF_CORES=$(ECO_SIGNOFF_CORES) || status=1; \

@@ -182,13 +182,16 @@ def config_writes(case):
     ]
 
 
+RELEASE = "2.0"
+
+
 def run_chain(case, values, taps, zero_before=None):
     from model import top
 
     adc = [0] * case.start + values
     if zero_before is not None:
         adc[:zero_before] = [0] * zero_before
-    return top.receive(adc, thresholds(), case.cic_shift, taps)
+    return top.receive(adc, thresholds(), case.cic_shift, taps, release=RELEASE)
 
 
 def match(case, frames, transmissions):
@@ -243,7 +246,7 @@ def low_bit_errors(case, values, taps, result):
     problems = []
     for part, forced in (("I", [(count, i | 2, q) for count, i, q in samples]),
                          ("Q", [(count, i, q | 2) for count, i, q in samples])):
-        other = top.receive_samples(forced, thresholds(), taps)
+        other = top.receive_samples(forced, thresholds(), taps, release=RELEASE)
         if (other.frames, other.flag_drops, other.store_drops, other.crc_errors) == seen:
             problems.append("%s: bit 1 of %s held high leaves the frames and counters unchanged" % (case.name, part))
     return problems
@@ -254,7 +257,9 @@ def write_lines(path, lines):
         handle.write("".join(line + "\n" for line in lines))
 
 
-def generate(name, out, taps, keep_misses=False):
+def generate(name, out, taps, keep_misses=False, release="2.0"):
+    global RELEASE
+    RELEASE = release
     started = time.time()
     case = CASES[name]()
     values, scale = samples(case)
@@ -312,6 +317,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--keep-misses", action="store_true",
                         help="write a case even where the model misses or adds a frame")
+    parser.add_argument("--release", default="2.0", choices=("2.0", "1.x"),
+                        help="1.x writes the outputs of releases 1.0.1 to 1.3, which lack the onset restart "
+                             "and the owner-first decision")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     options = parser.parse_args()
 
@@ -322,7 +330,7 @@ def main():
     write_lines(os.path.join(options.out, "taps.hex"), [format(tap & 0xFFFF, "04x") for tap in taps])
 
     with Pool(min(options.jobs, len(options.cases))) as pool:
-        results = pool.starmap(generate, [(name, options.out, taps, options.keep_misses)
+        results = pool.starmap(generate, [(name, options.out, taps, options.keep_misses, options.release)
                                           for name in options.cases])
     failed = False
     for name, problems, summary in results:

@@ -5,6 +5,7 @@ from model.discriminator import Discriminator
 from model.frontend import CIC_SHIFT_RESET, NCO_WORD_RESET, downconvert
 
 NUM_DECODERS = 4
+RELEASES = ("2.0", "1.x")
 
 
 class Result:
@@ -17,19 +18,25 @@ class Result:
 
 
 def receive(adc, thresholds=None, cic_shift=CIC_SHIFT_RESET, taps=None,
-            nco_word=NCO_WORD_RESET, num_decoders=NUM_DECODERS):
+            nco_word=NCO_WORD_RESET, num_decoders=NUM_DECODERS, release="2.0"):
     """Frames as the host reads them, in queue order, from ADC samples that start at front-end count 0."""
     samples = downconvert(adc, nco_word, cic_shift)
-    return receive_samples(samples, thresholds, taps, num_decoders)
+    return receive_samples(samples, thresholds, taps, num_decoders, release)
 
 
-def receive_samples(samples, thresholds=None, taps=None, num_decoders=NUM_DECODERS):
-    """As receive, from the front end's output samples (count, i, q)."""
+def receive_samples(samples, thresholds=None, taps=None, num_decoders=NUM_DECODERS, release="2.0"):
+    """As receive, from the front end's output samples (count, i, q).
+
+    release "1.x" leaves out the discriminator's onset restart and the decoder
+    pool's owner-first decision, as releases 1.0.1 to 1.3 do."""
+    if release not in RELEASES:
+        raise ValueError("release is one of " + ", ".join(RELEASES))
     if taps is None:
         taps = prototype_taps()
-    discriminator = Discriminator()
+    current = release == "2.0"
+    discriminator = Discriminator(onset=current)
     correlator = Correlator(thresholds)
-    pool = DecoderPool(num_decoders)
+    pool = DecoderPool(num_decoders, owner_first=current)
 
     frames = []
     flags = []
