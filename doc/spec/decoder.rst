@@ -402,7 +402,12 @@ long_s        S frames of 100 bytes and T frames of 256 bytes at +1% and -1%
 same_record   a T and an S frame on one channel that complete on the same record
 reset         reset in mid-frame with a frame queued, a flag in the first cycle after it, a host read in the first cycle after a second one
 random        24 frames of random mode, channel, start, length and rate, with noise, copies of flags and pops
+double_c      a C-B frame taken over from a holding T decoder, its copy on the neighbour channel and a second flag, with a holding T decoder numbered lower on the far side
 ============  ===============================================================================
+
+Besides the comparison with the model, every case fails when the host reads a
+frame more often than it was sent, and ``double_c`` when its C-B frame is not
+read exactly once.
 
 Cells
 -----

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import random
 import subprocess
@@ -79,7 +80,7 @@ def pops(case, blocks, channel=0):
         case.event(block, channel, "P")
 
 
-def build_cases():
+def build_cases(decoders=8):
     result = []
 
     case = cases.frame_case("modes", [
@@ -181,7 +182,95 @@ def build_cases():
     result.append(same_record_case())
     result.append(reset_case())
     result.append(random_case())
+    result.append(double_c_case(decoders))
     return result
+
+
+def double_c_case(decoders):
+    """One C-B frame, its copy on the neighbour channel and a T decoder holding on the far side.
+
+    T flags at blocks 974 and 982 on channel 22 (the preamble of a T meter on channel 23)
+    start decoders 0 and 5, which meet invalid codes and hold. The C-B frame on channel 20 is first taken by the T tree (decoder 6, which holds and
+    is taken over by the C-B flag at block 1051). The copy on channel 21 (block 1051) and a
+    second C-B flag on channel 20 (block 1052) must stay with decoder 6: the frame is queued
+    once. Four long frames keep decoders 1 to 4 busy (fewer with fewer decoders, so that the
+    holding T decoders are always numbered below the frame's owner).
+    """
+    background = [
+        ("T", 6, 400.7, 60, 0.0, {}),
+        ("CA", 10, 440.1, 120, 0.0, {}),
+        ("T", 14, 520.5, 60, 0.0, {}),
+        ("CB", 28, 600.3, 100, 0.0, {}),
+    ]
+    specs = [("T", 2, 150.2, 10, 0.0, {})]
+    specs += background[:max(0, min(len(background), decoders - 3))]
+    # the T meter on channel 23 sends its sync at block 1160; its preamble passes the T tree
+    # of channel 22 at blocks 974 and 982
+    specs.append(("T", 23, 960.4, 20, 0.0,
+                  {"extra": ((974 - 1160, -1, 157, None), (982 - 1160, -1, 158, None))}))
+    # the C-B frame: T flag (181) at block 987, C-B flag (194) at block 1051, its copy (162)
+    # on channel 21 at block 1051 and a second C-B flag (215) on channel 20 at block 1052
+    specs.append(("CB", 20, 763.3, 10, 0.0,
+                  {"score": 194, "t_first": True, "t_score": 181,
+                   "extra": ((0, 1, 162, None), (1, 0, 215, None))}))
+    case = cases.frame_case("double_c", specs, channels=32)
+    cb = [t for t in case.transmissions if t.mode == "CB" and t.channel == 20 and t.stored]
+    case.exactly_once = [frame_key(frames.halfwords("CB", 20, cb[0].rssi, 0, cb[0].stored))]
+    case.setup = double_c_setup
+    return case
+
+
+def double_c_setup(case, num_decoders):
+    """None if the model, just before the copy flag on channel 21 at block 1051, has a T decoder
+    holding on channel 22 numbered below a busy C-B decoder on channel 20; otherwise why not."""
+    pool = DecoderPool(num_decoders)
+    for line in case.lines():
+        fields = line.split()
+        if fields[0] != "R":
+            continue
+        record, flag = parse_record(fields[1:])
+        if flag is not None and (flag.time, flag.channel) == (1051, 21):
+            holding = [index for index, decoder in enumerate(pool.decoders)
+                       if decoder.busy and getattr(decoder, "mode", None) == 1
+                       and getattr(decoder, "hold", False) and getattr(decoder, "channel", None) == 22]
+            owners = [index for index, decoder in enumerate(pool.decoders)
+                      if decoder.busy and getattr(decoder, "mode", None) == 3
+                      and getattr(decoder, "channel", None) == 20]
+            if not holding or not owners:
+                return ("at the copy flag the model has no T decoder holding on channel 22 (%s) "
+                        "or no C-B decoder on channel 20 (%s)" % (holding, owners))
+            if min(holding) > min(owners):
+                return ("the T decoder holding on channel 22 (%d) is numbered above the owner "
+                        "of the C-B frame (%d)" % (min(holding), min(owners)))
+            return None
+        pool.step(record, flag)
+    return "the copy flag on channel 21 at block 1051 is missing"
+
+
+def frame_key(words):
+    """A frame as the host reads it, without its header: the stored byte count and the data."""
+    count = words[1] & 0x1FF
+    return (count,) + tuple(words[4:4 + (count + 1) // 2])
+
+
+def repeated_frames(case, queued):
+    """Frames queued more often than they were sent, or not exactly once where the case says so.
+
+    queued: frames as halfword lists (header first). The check does not use the model."""
+    sent = collections.Counter(frame_key(frames.halfwords(t.mode, t.channel, t.rssi, 0, t.stored))
+                               for t in case.transmissions if t.stored)
+    got = collections.Counter(frame_key(words) for words in queued)
+    once = getattr(case, "exactly_once", ())
+    faults = []
+    for key in once:
+        if got.get(key, 0) != 1:
+            faults.append("the frame of %d bytes (%s) queued %d times, expected once"
+                          % (key[0], " ".join("%04x" % word for word in key[1:4]), got.get(key, 0)))
+    for key, count in sorted(got.items()):
+        if key not in once and count > sent.get(key, 0) > 0:
+            faults.append("a frame of %d bytes (%s) queued %d times, sent %d"
+                          % (key[0], " ".join("%04x" % word for word in key[1:4]), count, sent[key]))
+    return faults
 
 
 def random_case():
@@ -240,7 +329,7 @@ def main():
     parser.add_argument("--model-only", action="store_true")
     parser.add_argument("--decoders", type=int, default=8)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "dec", "unit"))
-    parser.add_argument("--rtl", default="rtl2", help="RTL folder: rtl2 for release 2.0, rtl for 1.x")
+    parser.add_argument("--rtl", default="rtl2", help="RTL folder: rtl2 for release 2.0, rtl for 1.x (or a path)")
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
 
@@ -248,16 +337,25 @@ def main():
     failures = 0
     simulator = None if arguments.model_only else build(arguments.build, arguments.decoders, arguments.rtl)
     if simulator is not None:
+        gate_hold.RTL = rtl_folder(arguments.rtl)
         reason = gate_hold.prove(os.path.join(arguments.build, "hold"))
         if reason:
             print("FAIL gate hold: " + reason)
             failures += 1
         else:
             print("pass gate hold: every decoder register holds while its clock gate is closed")
-    for case in build_cases():
+    for case in build_cases(arguments.decoders):
         if arguments.cases and case.name not in arguments.cases:
             continue
+        setup = getattr(case, "setup", None)
+        reason = setup(case, arguments.decoders) if setup else None
+        if reason:
+            print("FAIL %s: the case does not build its sequence: %s" % (case.name, reason))
+            failures += 1
         sent, expected, transmitted, most = model_run(case.lines(), arguments.decoders)
+        for fault in repeated_frames(case, transmitted):
+            print("FAIL %s: the model: %s" % (case.name, fault))
+            failures += 1
         if case.name == "same_record" and most < 2:
             print("FAIL same_record: the two frames do not complete on one record")
             failures += 1
@@ -286,6 +384,11 @@ def main():
             continue
         with open(output) as handle:
             got = [line.strip() for line in handle if line.strip()]
+        read = [[int(word, 16) for word in line.split()[1:]] for line in got if line.startswith("F ")]
+        repeated = repeated_frames(case, read)
+        for fault in repeated:
+            print("FAIL %s: the RTL: %s" % (case.name, fault))
+            failures += 1
         if got != expected:
             failures += 1
             for index, (line_got, line_expected) in enumerate(zip(got, expected)):
@@ -295,12 +398,16 @@ def main():
                     break
             else:
                 print("FAIL %s: %d lines, expected %d" % (case.name, len(got), len(expected)))
-        else:
+        elif not repeated:
             print("pass %s; %s" % (summary, status.stdout.strip()))
     if failures:
         print("%d case(s) failed" % failures)
         return 1
     return 0
+
+
+def rtl_folder(rtl):
+    return os.path.join(ROOT, rtl)
 
 
 def build(folder, decoders, rtl):
@@ -315,7 +422,7 @@ def build(folder, decoders, rtl):
                 os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                 os.path.join(cells, "sg13g2_udp.v"), os.path.join(cells, "sg13g2_stdcell.v")]
     sources += [os.path.join(HERE, "tb_decoder.sv"), os.path.join(HERE, "tb_decoder.cpp")]
-    objects = os.path.join(folder, "obj_%s_%d" % (rtl, decoders))
+    objects = os.path.join(folder, "obj_%s_%d" % (rtl.strip(os.sep).replace(os.sep, "_"), decoders))
     command = ["verilator", "--cc", "--exe", "--build", "-j", "4", "-O2",
                "--top-module", "tb_decoder", "-GNUM_DECODERS=%d" % decoders,
                "+define+FUNCTIONAL", "--timescale", "1ns/1ps",
