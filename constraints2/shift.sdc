@@ -5,9 +5,10 @@ create_clock -name clk_spi -period 40.0 [get_ports spi_sclk]
 set_clock_uncertainty -setup 1.2 [get_clocks {clk_core clk_adc clk_spi}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_adc clk_spi}]
 
-# test mode with every scan enable asserted
+# test mode. scan_en is left free, so that its paths to the scan enables are
+# timed against the tester's budget; the capture paths that this also opens
+# are timed at the tester period too.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints2/board.sdc
 
