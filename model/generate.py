@@ -38,7 +38,7 @@ COEF_VALID = 1 << 3
 class Transmission:
     def __init__(self, mode, channel, data, start, amplitude, serial,
                  offset=0.0, ppm=0.0, timing=0.0, corrupt=False, invalid_code=False, stored=True, run=b"",
-                 edge=False):
+                 edge=False, preamble=None):
         generator = random.Random(serial)
         body = wmbus.link_header(0x44, "TLR", serial, 1, 7)
         if data:
@@ -47,11 +47,12 @@ class Transmission:
         self.stored_bytes = wmbus.stored_bytes(mode, wire)
         if corrupt:
             wire = wire[:-1] + bytes([wire[-1] ^ 0x01])
-        chips = wmbus.chip_sequence(mode, wire, PREAMBLE_PAIRS[mode], POSTAMBLE_PAIRS)
+        pairs = preamble or PREAMBLE_PAIRS[mode]
+        chips = wmbus.chip_sequence(mode, wire, pairs, POSTAMBLE_PAIRS)
 
         # one chip of the first three-out-of-six code flipped, which leaves two or four ones
         if invalid_code:
-            chips[2 * PREAMBLE_PAIRS[mode] + len(wmbus.SYNC[mode]) + 1] ^= 1
+            chips[2 * pairs + len(wmbus.SYNC[mode]) + 1] ^= 1
         self.mode = mode
         self.channel = channel
         self.offset = offset
@@ -157,7 +158,23 @@ def weak():
     return Case("weak", START, items, noise=0.0, cic_shift=15, low_bits=True)
 
 
-CASES = {"workload": workload, "r2": r2, "limits": limits, "reset": reset, "bist": bist, "weak": weak}
+def neighbour():
+    # shortest T1 preamble, and each second meter on a channel that sat idle beside the first one
+    items = []
+    begin = START
+    serial = 70000001
+    for first, second in ((4, 6), (10, 12)):
+        earlier = Transmission("T", first, 2, begin, 1300, serial, preamble=19)
+        later = Transmission("T", second, 6, earlier.meter.sample_range()[1] + 40 * BLOCK_SAMPLES, 1000,
+                             serial + 1, preamble=19)
+        items += [earlier, later]
+        begin = later.meter.sample_range()[1] + at(0, 0.2)
+        serial += 2
+    return Case("neighbour", START, items, noise=8.0)
+
+
+CASES = {"workload": workload, "r2": r2, "limits": limits, "reset": reset, "bist": bist, "weak": weak,
+         "neighbour": neighbour}
 
 
 def samples(case):

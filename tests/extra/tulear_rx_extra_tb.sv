@@ -228,9 +228,10 @@ module tulear_rx_extra_tb;
     endtask
 
     // frames
-    function automatic string describe(input logic [15:0] frame [$]);
-        return $sformatf("mode %0d channel %0d rssi %0d bytes %0d time %0d", frame[0][15:14], frame[0][12:8],
-                         frame[0][7:0], frame[1], {frame[2], frame[3]});
+    function automatic string describe(input logic [15:0] head, input logic [15:0] count,
+                                       input logic [15:0] time_high, input logic [15:0] time_low);
+        return $sformatf("mode %0d channel %0d rssi %0d bytes %0d time %0d", head[15:14], head[12:8], head[7:0],
+                         count, {time_high, time_low});
     endfunction
 
     task automatic read_frame(output logic [15:0] frame [$]);
@@ -256,8 +257,10 @@ module tulear_rx_extra_tb;
             end
             read_frame(frame);
             if (frame.size() != frame_halfwords(expected[offset + 1])) begin
-                fail($sformatf("frame %0d of case %s has %0d halfwords, expected %0d, %s", index, case_name,
-                               frame.size(), frame_halfwords(expected[offset + 1]), describe(frame)));
+                fail($sformatf("frame %0d of case %s is %s, expected %s", index, case_name,
+                               describe(frame[0], frame[1], frame[2], frame[3]),
+                               describe(expected[offset], expected[offset + 1], expected[offset + 2],
+                                        expected[offset + 3])));
             end else begin
                 foreach (frame[position]) begin
                     if (frame[position] !== expected[offset + position]) begin
@@ -280,9 +283,9 @@ module tulear_rx_extra_tb;
         end
     endtask
 
-    // a weak meter, read once every sample has been played
-    task automatic run_weak();
-        load_case("weak");
+    // a case read once every sample has been played
+    task automatic run_case(input string name);
+        load_case(name);
         release_reset();
         wait_dsp_ready();
         load_taps();
@@ -322,7 +325,7 @@ module tulear_rx_extra_tb;
         end
         #100;
         case (test_name)
-            "weak": run_weak();
+            "weak", "neighbour": run_case(test_name);
             default: fail("unknown test");
         endcase
         finish_run();
