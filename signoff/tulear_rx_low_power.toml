@@ -117,6 +117,14 @@ from = ["rst_n"]
 to = ["u_core.u_rst_core.stage*", "u_core.u_rst_adc.stage*", "u_core.u_rst_cfg.stage*"]
 reason = "asserts at once and is released through the two-flop reset synchronizers"
 
+# scan_en is free in the shift mode, so its capture paths open the functional
+# pins to the flops behind them
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["rst_n", "spi_mosi", "adc_data", "adc_ovr", "u_core.u_spi_slave.miso_shift[15]"]
+reason = "in test mode the tester holds rst_n high and the other functional inputs still through shift and capture, as the integration notes' Test access says, and does not strobe spi_miso"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
