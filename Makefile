@@ -244,4 +244,5 @@ include flow/power.mk
 include flow/gating.mk
 include flow/power_estimate.mk
 include flow/compare.mk
+include flow/port_margins.mk
 include flow/gates_picture.mk
