@@ -153,6 +153,39 @@ on its own netlist, and the project makes none; 241 of the 20,131 compare
 points of the RTL equivalence, all bits of multiplier products, rest on random
 cycles; the bench's ten runs take over 40 s together.
 
+Faults of releases 1.0.1 to 1.3
+-------------------------------
+
+Releases 1.0.1, 1.1, 1.2 and 1.3 share the RTL frozen at ``f7fd5b3`` and the
+constraints in ``constraints/``, and carry four faults that release 2.0 mends.
+No release of 1.x is planned to mend them.
+
+=====================================  =============================================================
+fault                                  effect in 1.0.1 to 1.3
+=====================================  =============================================================
+offset estimate of an idle channel     the estimate follows a meter on a neighbour channel or the
+                                       noise near the band edge, and takes about 48 chips to settle
+                                       on a new meter; a T meter with the shortest preamble (19 chip
+                                       pairs) that starts shortly after a meter one or two channels
+                                       away can be lost
+a C frame taken by two decoders        a holding T decoder numbered below the decoder that owns a
+                                       mode C frame can take over a copy of it on a neighbour channel
+                                       and then move onto the owner's channel, and the host reads the
+                                       frame twice; the unit testbench reproduces it with 8 and 12
+                                       decoders
+``CONTROL.soft_reset_adc``             asserts the front end's reset at a moment set by clk_core,
+                                       which can tear the last sample that crosses to the core and
+                                       give a false block count and timestamps after the soft reset
+``scan_en``                            timed in no mode, so the setup and hold of the scan enable of
+                                       each scan flop were never checked; the integration notes'
+                                       scan figures of 1.x are those of ``scan_in``
+=====================================  =============================================================
+
+The bench of 1.x compares with the expected outputs of the reference model of
+1.x (``python3 -m model.generate --release 1.x``), which stand in the test
+cases at commit ``d360098``. ``make signoff-1x`` runs there and refuses to run
+where the test cases hold the outputs of 2.0.
+
 Release 1.2
 ===========
 

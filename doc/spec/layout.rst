@@ -52,7 +52,11 @@ clocks are propagated in both. Setup is then repaired, and hold is repaired in
 every scene with 0.1 ns kept in hand. That margin covers the hold of the
 memories' write data and address (about -0.47 ns with ideal clocks). The
 memory read paths met setup with the trees balanced, so no memory clock is
-advanced. The ``scan_en`` buffer tree built at placement is kept.
+advanced. In release 2.0 the shift mode leaves ``scan_en`` free, so its paths
+to every scan enable are timed at both corners against the tester's budget and
+repaired with the rest, and so are the capture paths that it opens. In 1.x the
+shift mode holds ``scan_en`` high, and its buffer tree stays as placement built
+it.
 
 The functional mode holds ``scan_en`` low and leaves the scan inputs without a
 hold check, so only the shift mode shows the hold of the chains. There the
