@@ -294,8 +294,8 @@ Scan
 With ``test_mode`` high every clock gate is open, the reset synchronizers are
 bypassed so that ``rst_n`` drives every reset directly, the soft resets no
 longer reach a reset, and ``spi_cs_n`` no longer clears the SPI shift logic.
-``scan_en`` high selects the scan inputs. During shift ``rst_n`` and
-``spi_cs_n`` are held high and the other functional inputs are held still.
+``scan_en`` high selects the scan inputs. During shift and capture ``rst_n``
+and ``spi_cs_n`` are held high and the other functional inputs are held still.
 
 Four chains in placement order run from ``scan_in[n]`` to ``scan_out[n]`` on
 the north edge. Each smaller domain opens a chain of its own, and clk_core

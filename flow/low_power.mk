@@ -70,9 +70,9 @@ LP_BIST_SDC := constraints2/bist.sdc
 LP_FLOW = PNR_DIR=$(LP_PNR_DIR) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_SDC=$(LP_SDC) FLOW_SHIFT_SDC=$(LP_SHIFT_SDC) SDC="$(LP_SDC_FILES)" \
 	SCAN_OUT_HOLD=test_mode FLOW_PLACE_BLOCKAGES="{1537 1708 1680 1850 50}"
 
-.PHONY: low-power-place low-power-cts low-power-route low-power-finish low-power-gds
+.PHONY: low-power-place low-power-cts low-power-route low-power-finish low-power-gds low-power-pictures
 
-low-power-place low-power-cts low-power-route low-power-finish: $(LP_SRC)/sources.sum
+low-power-place low-power-cts low-power-route low-power-finish low-power-pictures: $(LP_SRC)/sources.sum
 	$(MAKE) --no-print-directory $(subst low-power-,,$@) $(LP_FLOW)
 
 low-power-gds: $(LP_SRC)/sources.sum

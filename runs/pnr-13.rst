@@ -5,7 +5,7 @@ The flow of pnr-12 ran from synthesis on the RTL and constraints of the mends
 (mends-01), on 8 threads, with no setting changed. Synthesis counts 37,463
 cells and 6,023 registers (37,351 and 6,015 in pnr-12): the two flops of the
 soft-reset synchronizer, the level track's compare and the decoder pool's
-owner-first choice. The stages take 0 to 20 s each.
+owner-first choice. The stages take 0 to 28 s each.
 
 The shift mode now times ``scan_en``. The clock-tree stage repairs the shift
 scenes with the functional ones, and the router's result needs no further
