@@ -8,7 +8,9 @@ ifdef POLARITY_SRC
 # run writes a running hash of every unit every 1,024 cycles, and a run that
 # differs is run again over the first window that differs to name the cycle,
 # the signal and both values. Differences with a reason stand in
-# tests/compare/accepted.txt.
+# tests/compare/accepted.txt, each for the runs that it names. A run of 1.3
+# that fails only the bench's checks, where 2.0 passes them, is judged by its
+# signals alone, since the test cases hold the outputs of 2.0.
 COMPARE_DIR := $(LP_DIR)/compare
 COMPARE_ACCEPTED := tests/compare/accepted.txt
 COMPARE_RUNS := workload limits reset_core phases reset_adc ovr_irq reset_dsp bist irq_polarity registers
@@ -35,8 +37,8 @@ compare-releases: $(POLARITY_SRC)/patched.sum $(LP_SRC)/sources.sum
 
 # A copy of 2.0 whose free-list gate in the frame store misses the slot
 # releases of the decoders, against the runs of 1.3 above. The locked bench
-# fails only the limits run of this copy, so reset_adc must pass the bench
-# and fail here.
+# fails only the limits run of this copy, so bist, where the free list of 2.0
+# keeps to that of 1.3, must pass the bench and fail here.
 COMPARE_BAD := $(COMPARE_DIR)/release_term
 
 test-compare-releases: compare-releases
@@ -50,8 +52,10 @@ test-compare-releases: compare-releases
 	$(call compare_runs,$(COMPARE_BAD)/test-copy)
 	$(call compare,$(COMPARE_BAD),$(COMPARE_BAD)/test-copy,1.3 test-copy) > $(COMPARE_BAD)/compare.log; test $$? -eq 1
 	cat $(COMPARE_BAD)/compare.log
-	grep -qx "BENCH PASS" $(COMPARE_BAD)/test-copy/reset_adc.log
-	grep -q "^compare: FAIL reset_adc: cycle [0-9]* ([0-9.]* ns), u_frame_store\.slot_free_index is 0x[0-9a-f]* in 1\.3 and 0x[0-9a-f]* in test-copy$$" $(COMPARE_BAD)/compare.log
+	grep -qx "BENCH PASS" $(COMPARE_BAD)/test-copy/bist.log
+	grep -q "^compare: FAIL bist: cycle [0-9]* ([0-9.]* ns), u_frame_store\.slot_free_index is 0x[0-9a-f]* in 1\.3 and 0x[0-9a-f]* in test-copy$$" $(COMPARE_BAD)/compare.log
+	grep -q "^compare: FAIL limits: the 1\.3 run BENCH FAIL limits: " $(COMPARE_BAD)/compare.log
+	grep -q "^compare: FAIL limits: the test-copy run BENCH FAIL limits: " $(COMPARE_BAD)/compare.log
 	grep -q "^compare: FAIL, test-copy differs from 1.3 or a run failed$$" $(COMPARE_BAD)/compare.log
 
 endif

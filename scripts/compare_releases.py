@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -68,17 +69,32 @@ def read_hashes(path, layout, names):
     return checkpoints
 
 
-def first_difference(old, new, accepted):
-    """Index of the first checkpoint whose compared hashes differ, and the groups seen to differ."""
+def checks_failed(folder, name):
+    """True if the run ended with the bench's own verdict of failed checks and nothing else went wrong."""
+    try:
+        words = (folder / f"{name}.status").read_text().split()
+        lines = [line for line in (folder / f"{name}.log").read_text(errors="replace").splitlines()
+                 if not line.startswith("- ")]
+    except OSError:
+        return False
+    return (words[:1] == ["0"] and bool(lines) and not any(line.startswith("%Error") for line in lines)
+            and re.fullmatch(rf"BENCH FAIL {re.escape(name)}: \d+ checks failed", lines[-1]) is not None)
+
+
+def first_difference(old, new, accepted, until):
+    """The checkpoint that ends the comparison, why, and the accepted groups seen to differ before it."""
     seen = set()
     for index, (before, after) in enumerate(zip(old, new)):
         groups = {group for group, (one, other) in enumerate(zip(before[3], after[3])) if one != other}
+        # hashes over runs of another length differ in every group, so the window runs judge the end
+        if before[:3] != after[:3] and "E" in (before[0], after[0]):
+            return index, "ends", seen
+        if groups & until:
+            return index, "until", seen
         seen |= groups & accepted
         if before[:3] != after[:3] or groups - accepted:
-            return index, seen
-    if len(old) != len(new):
-        return min(len(old), len(new)), seen
-    return None, seen
+            return index, "differs", seen
+    return None, None, seen
 
 
 def read_window(path):
@@ -106,8 +122,9 @@ def signal_differences(group, one, other):
     return differences
 
 
-def explain(run, layout, old_dir, new_dir, labels, start, end):
-    """Lines naming every signal that differs at the first differing edge of a window."""
+def compare_window(run, layout, old_dir, new_dir, labels, start, end, accepted, until):
+    """Both releases over a window: the lines naming every signal that differs at the first edge where a
+    compared group differs, the accepted groups seen to differ before it, and the until group that ends it."""
     command = ["sh", "tests/compare/run.sh", "run"]
     processes = [subprocess.Popen(command + [str(folder), run, str(start), str(end)], stdout=subprocess.PIPE,
                                   stderr=subprocess.STDOUT, text=True) for folder in (old_dir, new_dir)]
@@ -119,20 +136,44 @@ def explain(run, layout, old_dir, new_dir, labels, start, end):
     new = read_window(new_dir / f"{run}.detail.hash")
     groups = layout["groups"]
     lines = []
+    seen = set()
     first = None
+    # the pairs stop where the shorter run ends
     for (domain, edge, time, group, one), (domain_new, edge_new, _, group_new, other) in zip(old, new):
         if (domain, edge, group) != (domain_new, edge_new, group_new):
             raise CheckError(f"the window runs of {run} disagree on their edges at {time} ns")
         if first and first != (domain, edge):
             break
-        if one == other or groups[group]["accepted"]:
+        if one == other:
+            continue
+        if group in until and not first:
+            return [], seen, {group}
+        if group in accepted:
+            seen.add(group)
             continue
         first = (domain, edge)
         edge_name = "cycle" if domain == "core" else "adc_clk edge"
         for name, before, after in signal_differences(groups[group], int(one, 16), int(other, 16)):
             lines.append(f"compare: FAIL {run}: {edge_name} {edge} ({time} ns), {name} is {before} in {labels[0]} "
                          f"and {after} in {labels[1]}")
-    return lines or [f"compare: FAIL {run}: hashes differ in cycles {start} to {end}, but the window runs do not"]
+    return lines, seen, set()
+
+
+def until_line(run, names, start, end, size):
+    if not run.passed:
+        return []
+    signals = " ".join(names[group] for group in sorted(run.cut))
+    return [f"compare: pass {run.name}: {start - 1} clk_core cycles, up to the window of cycles {start} to {end} "
+            f"where {signals} differs and the comparison ends, {size}"]
+
+
+class Run:
+    def __init__(self, name):
+        self.name = name
+        self.lines = []
+        self.passed = False
+        self.seen = set()
+        self.cut = set()
 
 
 def main():
@@ -148,59 +189,117 @@ def main():
     labels = arguments.labels.split()
     try:
         layout, names = read_layout(arguments.layout)
-        accepted = {index for index, group in enumerate(layout["groups"]) if group["accepted"]}
-        failed = False
-        differing = []
-        for run in arguments.runs:
-            problems = [f"compare: FAIL {run}: the {label} run {reason}"
-                        for folder, label in zip([old_dir, new_dir], labels)
-                        if (reason := run_failure(folder, run))]
-            if problems:
-                print("\n".join(problems))
-                failed = True
+        groups = layout["groups"]
+        for pattern, entry in layout["accepted"].items():
+            unknown = sorted(set(entry["runs"]) - set(arguments.runs) - {"*"})
+            if unknown:
+                raise CheckError(f"the accepted entry {pattern} names {' '.join(unknown)}, which is no run here")
+        size = f"{sum(len(group['signals']) for group in groups)} signals in {len(names)} groups"
+        results = []
+        windows = []
+        for name in arguments.runs:
+            run = Run(name)
+            results.append(run)
+
+            # a case whose outputs moved with the mends of 2.0 fails the checks of 1.3
+            old_reason = run_failure(old_dir, name)
+            new_reason = run_failure(new_dir, name)
+            if old_reason and not new_reason and checks_failed(old_dir, name):
+                run.lines.append(f"compare: {name}: the {labels[0]} run fails the bench ({old_reason}) and the "
+                                 f"{labels[1]} run passes, so the case holds the outputs of {labels[1]} and "
+                                 f"{labels[0]} is judged by its signals alone")
+                old_reason = None
+            problems = [f"compare: FAIL {name}: the {label} run {reason}"
+                        for label, reason in zip(labels, [old_reason, new_reason]) if reason]
+            run.lines += problems
+
             try:
-                old = read_hashes(old_dir / f"{run}.hash", layout, names)
-                new = read_hashes(new_dir / f"{run}.hash", layout, names)
+                old = read_hashes(old_dir / f"{name}.hash", layout, names)
+                new = read_hashes(new_dir / f"{name}.hash", layout, names)
             except CheckError as error:
-                print(f"compare: FAIL {run}: {error}")
-                failed = True
+                run.lines.append(f"compare: FAIL {name}: {error}")
                 continue
-            index, seen = first_difference(old, new, accepted)
-            for group in sorted(seen):
-                print(f"compare: accepted {run}: {names[group]} differs ({layout['groups'][group]['reason']})")
-            if index is None and not problems:
-                _, cycles, adc_edges, _ = old[-1]
-                print(f"compare: pass {run}: {cycles} clk_core cycles and {adc_edges} adc_clk edges, "
-                      f"{sum(len(group['signals']) for group in layout['groups'])} signals in {len(names)} groups")
+            applies = [index for index, group in enumerate(groups) if {"*", name} & set(group["runs"])]
+            accepted = {index for index in applies if groups[index]["kind"] == "value"}
+            until = {index for index in applies if groups[index]["kind"] == "until"}
+            index, why, run.seen = first_difference(old, new, accepted, until)
+            run.passed = not problems
+            if why is None:
+                if run.passed:
+                    run.lines.append(f"compare: pass {name}: {old[-1][1]} clk_core cycles and {old[-1][2]} "
+                                     f"adc_clk edges, {size}")
                 continue
-            if index is None:
-                continue
-            failed = True
             start = old[index - 1][1] + 1 if index > 0 else 1
-            if index >= min(len(old), len(new)):
-                print(f"compare: FAIL {run}: the {labels[0]} run ends at cycle {old[-1][1]} and "
-                      f"the {labels[1]} run at {new[-1][1]}")
-                continue
             end = max(old[index][1], new[index][1])
-            groups = [names[group] for group, (one, other) in enumerate(zip(old[index][3], new[index][3]))
-                      if one != other and group not in accepted]
-            print(f"compare: {run} differs in cycles {start} to {end}, in {' '.join(groups) or 'its edge counts'}")
-            differing.append((run, start, end))
+            if why == "until":
+                run.cut = {group for group in until if old[index][3][group] != new[index][3][group]}
+                run.lines += until_line(run, names, start, end, size)
+                continue
+            if why == "differs":
+                run.passed = False
+                differing = [names[group] for group, (one, other) in enumerate(zip(old[index][3], new[index][3]))
+                             if one != other and group not in accepted]
+                run.lines.append(f"compare: {name} differs in cycles {start} to {end}, in "
+                                 f"{' '.join(differing) or 'its edge counts'}")
+            windows.append((run, why, start, end, accepted, until, old[-1][1], new[-1][1]))
+
         # both copies of a run side by side, so two runs at a time
         with ThreadPoolExecutor(max_workers=max(1, arguments.jobs // 2)) as pool:
-            explained = list(pool.map(lambda window: explain(window[0], layout, old_dir, new_dir, labels, *window[1:]),
-                                      differing))
-        for (run, _, _), lines in zip(differing, explained):
-            print("\n".join(lines[:SHOWN]))
+            found = list(pool.map(lambda window: compare_window(window[0].name, layout, old_dir, new_dir, labels,
+                                                                *window[2:6]), windows))
+        for (run, why, start, end, _, until, old_end, new_end), (lines, seen, cut) in zip(windows, found):
+            if why == "differs":
+                lines = lines or [f"compare: FAIL {run.name}: hashes differ in cycles {start} to {end}, "
+                                  f"but the window runs do not"]
+            elif cut:
+                run.cut = cut
+                run.lines += until_line(run, names, start, end, size)
+                continue
+            elif lines:
+                run.passed = False
+                run.lines.append(f"compare: {run.name} differs in cycles {start} to {end}, where the {labels[0]} "
+                                 f"run ends at cycle {old_end} and the {labels[1]} run at {new_end}")
+            else:
+                run.seen |= seen
+                if run.passed:
+                    run.lines.append(f"compare: pass {run.name}: {min(old_end, new_end)} clk_core cycles, where the "
+                                     f"{labels[0]} run ends at cycle {old_end} and the {labels[1]} run at "
+                                     f"{new_end}, {size}")
+                continue
+            run.lines += lines[:SHOWN]
             if len(lines) > SHOWN:
-                print(f"compare: FAIL {run}: {len(lines) - SHOWN} more signals differ at that edge")
+                run.lines.append(f"compare: FAIL {run.name}: {len(lines) - SHOWN} more signals differ at that edge")
+
+        for run in results:
+            for group in sorted(run.seen):
+                print(f"compare: accepted {run.name}: {names[group]} differs ({groups[group]['reason']})")
+            for group in sorted(run.cut):
+                print(f"compare: accepted {run.name}: {names[group]} differs, which ends the comparison "
+                      f"({groups[group]['reason']})")
+            print("\n".join(run.lines))
+
+        failed = not all(run.passed for run in results)
+
+        # once every run passes, an entry must act in each run that it names, or in some run for *
+        for pattern, entry in layout["accepted"].items():
+            if failed or entry["kind"] == "port":
+                continue
+            members = {index for index, group in enumerate(groups) if group["entry"] == pattern}
+            idle = [run.name for run in results if members.isdisjoint(run.seen | run.cut)
+                    and {"*", run.name} & set(entry["runs"])]
+            if idle and (entry["runs"] != ["*"] or len(idle) == len(results)):
+                print(f"compare: FAIL, the {entry['kind']} entry {pattern} names {','.join(entry['runs'])}, "
+                      f"but none of its signals differs in {' '.join(idle)}")
+                failed = True
     except CheckError as error:
         print(f"compare: error: {error}")
         return 2
     if failed:
         print(f"compare: FAIL, {labels[1]} differs from {labels[0]} or a run failed")
         return 1
-    print(f"compare: PASS, {len(arguments.runs)} runs alike at every unit port of u_core and every output")
+    accepted = len({group for run in results for group in run.seen | run.cut})
+    print(f"compare: PASS, {len(arguments.runs)} runs alike at every unit port of u_core and every output "
+          f"but {accepted} accepted signals")
     return 0
 
 

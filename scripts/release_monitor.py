@@ -113,30 +113,38 @@ def read_accepted(path):
         if not text or text.startswith("#"):
             continue
         words = text.split(None, 2)
-        if len(words) < 3 or words[1] not in ("port", "value"):
-            raise MonitorError(f"{path}:{number}: expected a signal pattern, 'port' or 'value', and a reason")
-        entries.append({"line": number, "pattern": words[0], "kind": words[1], "reason": words[2], "used": 0})
+        if len(words) < 3 or words[1] not in ("port", "value", "until"):
+            raise MonitorError(f"{path}:{number}: expected a signal pattern, 'port', 'value' or 'until', and a reason")
+        runs = ["*"]
+        if words[1] != "port":
+            words = text.split(None, 3)
+            if len(words) < 4 or not re.fullmatch(r"\*|\w+(,\w+)*", words[2]):
+                raise MonitorError(f"{path}:{number}: expected the runs of a {words[1]} entry, comma-separated "
+                                   f"or *, and a reason")
+            runs = words[2].split(",")
+        entries.append({"line": number, "pattern": words[0], "kind": words[1], "runs": runs, "reason": words[-1],
+                        "used": 0})
     return entries
 
 
-def accepted_entry(entries, signal, kind):
+def accepted_entry(entries, signal, kinds):
     for entry in entries:
-        if entry["kind"] == kind and fnmatch.fnmatchcase(signal, entry["pattern"]):
+        if entry["kind"] in kinds and fnmatch.fnmatchcase(signal, entry["pattern"]):
             entry["used"] += 1
             return entry
     return None
 
 
 def layout(old_units, new_units, entries):
-    if set(old_units) != set(new_units):
-        raise MonitorError(f"instances under u_core differ: {sorted(set(old_units) ^ set(new_units))}")
     groups = []
-    for instance in old_units:
-        old, new = old_units[instance], new_units[instance]
+    # an instance of one release alone has no shared port, so each of its ports needs a port entry
+    for instance in list(old_units) + [instance for instance in new_units if instance not in old_units]:
+        old = old_units.get(instance) or dict(new_units[instance], signals={})
+        new = new_units.get(instance) or dict(old, signals={})
         if old["domain"] != new["domain"]:
             raise MonitorError(f"{instance} is clocked from another domain in each release")
         for signal in sorted(set(old["signals"]) ^ set(new["signals"])):
-            if not accepted_entry(entries, signal, "port"):
+            if not accepted_entry(entries, signal, ("port",)):
                 release = "1.3" if signal in old["signals"] else "2.0"
                 raise MonitorError(f"{signal} is a port of release {release} alone and is not accepted")
         shared = [signal for signal in new["signals"] if signal in old["signals"]]
@@ -144,21 +152,23 @@ def layout(old_units, new_units, entries):
             if old["signals"][signal] != new["signals"][signal]:
                 raise MonitorError(f"{signal} is {old['signals'][signal]} bits wide in 1.3 and "
                                    f"{new['signals'][signal]} in 2.0")
-        reasons = {signal: accepted_entry(entries, signal, "value") for signal in shared}
-        compared = [signal for signal in shared if not reasons[signal]]
+        entry_of = {signal: accepted_entry(entries, signal, ("value", "until")) for signal in shared}
+        compared = [signal for signal in shared if not entry_of[signal]]
         # an accepted signal gets a group of its own, so that it hides no other
-        for members, accepted in [(compared, False)] + [([signal], True) for signal in shared if reasons[signal]]:
+        for members, entry in [(compared, None)] + [([signal], entry_of[signal]) for signal in shared
+                                                    if entry_of[signal]]:
             if not members:
                 continue
-            name = instance if not accepted else members[0]
             offset = sum(old["signals"][signal] for signal in members)
             signals = []
             for signal in members:
                 offset -= old["signals"][signal]
                 path = (old["path"] + "." if old["path"] else "") + signal.split(".", 1)[1]
                 signals.append({"name": signal, "width": old["signals"][signal], "lsb": offset, "path": path})
-            groups.append({"name": name, "domain": old["domain"], "accepted": accepted,
-                           "reason": reasons[members[0]]["reason"] if accepted else "", "signals": signals,
+            groups.append({"name": members[0] if entry else instance, "domain": old["domain"],
+                           "kind": entry["kind"] if entry else "compared", "entry": entry["pattern"] if entry else "",
+                           "runs": entry["runs"] if entry else [],
+                           "reason": entry["reason"] if entry else "", "signals": signals,
                            "width": sum(signal["width"] for signal in signals)})
     stale = [entry for entry in entries if not entry["used"]]
     if stale:
@@ -296,8 +306,8 @@ def main():
         return 2
     digest = hashlib.sha256(json.dumps(groups, sort_keys=True).encode()).hexdigest()[:16]
     Path(arguments.monitor).write_text(monitor(groups, digest))
-    accepted = {entry["pattern"]: {"kind": entry["kind"], "reason": entry["reason"], "signals": entry["used"]}
-                for entry in entries}
+    accepted = {entry["pattern"]: {"kind": entry["kind"], "runs": entry["runs"], "reason": entry["reason"],
+                                   "signals": entry["used"]} for entry in entries}
     Path(arguments.layout).write_text(json.dumps({"digest": digest, "checkpoint": CHECKPOINT, "groups": groups,
                                                   "accepted": accepted}, indent=1) + "\n")
     signals = sum(len(group["signals"]) for group in groups)

@@ -410,7 +410,7 @@ measure:
 | `make pad-antenna` | antennas at the output pads | the router's ratio on every net into an output pad, with the pad's input gate | a pad input with almost no gate |
 | `make check-floorplan` | floorplan and scan targets | the placed DEF, as the specification's floorplan section lists | a macro turned by 90 degrees |
 | `make gate-idle` | 2.0: clock gates closed while their unit idles | every `clock_gate` instance on the workload, found by a monitor bound into the wrapper, against the specification's share open and a closed stretch of its unit's idle time | a gate tied open, a gate missing from the table, a cut log, a garbled limit |
-| `make compare-releases` | 2.0: the function of 1.3 | the RTL of 1.3 and of 2.0 in the ten bench runs, every port of every unit and memory wrapper and the macro pins in every cycle | an enable that misses one term, which the locked bench passes in two runs |
+| `make compare-releases` | 2.0: the function of 1.3 | the RTL of 1.3 and of 2.0 in the ten bench runs, every port of every unit and memory wrapper and the macro pins in every cycle, but the signals that the onset restart and the synchronized soft_reset_adc of 2.0 change, in the runs where they change them | an enable that misses one term, which the locked bench passes in two runs |
 | `make power-units` | where the power goes | sign-off's per-instance power table by unit, memory, clock domain and clock branch, every instance placed | an instance that reaches no unit, a row that the netlist lacks, a cut row, a power that is not a number, a missing netlist |
 | `make power-estimate` | 2.0: power judged before routing | a stage's netlist simulated over the workload's traffic window, then power with placement parasitics (within 2.7% of sign-off on 1.0.1) | a window past the run, an activity file of another design |
 | `make handoff` | every view built and read back | slack of the read-back netlist within 1% of sign-off's; each timing model, with the derates, within 10 ps of flat timing with the derates at every ADC and SPI port at its own corner; the spare list against the netlist view | a wrong sign-off figure, a report without it, an empty view, a fast model with the slow corner's delays, a slow model without the derates, a spare list with a missing spare and a wrong tie net |
