@@ -173,8 +173,17 @@ def neighbour():
     return Case("neighbour", START, items, noise=8.0)
 
 
+def mirror():
+    # no noise: the image of the first meter on channel 12 must stay under every threshold, and the
+    # second holds its offset estimate through a run of 40 zero chips on channel 29
+    first = Transmission("CA", 20, 12, START, 2000, 80000001, timing=0.3, run=bytes(5))
+    second = Transmission("CA", 29, 12, first.meter.sample_range()[1] + at(0, 0.2), 2000, 80000002,
+                          timing=0.3, run=bytes(5))
+    return Case("mirror", START, [first, second], noise=0.0)
+
+
 CASES = {"workload": workload, "r2": r2, "limits": limits, "reset": reset, "bist": bist, "weak": weak,
-         "neighbour": neighbour}
+         "neighbour": neighbour, "mirror": mirror}
 
 
 def samples(case):

@@ -131,8 +131,10 @@ from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 reason = "clk_spi has no reset synchronizer because sclk runs only inside a transaction. A release while sclk runs can only upset a transaction that the armed check then refuses, and the next rise of spi_cs_n clears the domain again."
 
-# a weak meter whose RSSI rests on the lowest bits of the front end's output
+# a weak meter whose RSSI rests on the lowest bits of the front end's output,
+# T meters with the shortest preamble after a neighbour, and a strong meter's
+# image with the offset hold on channel 29
 [[extra_bench]]
 top = "tulear_rx_extra_tb"
 files = ["tb/spi_host.sv", "tb/adc_source.sv", "tests/extra/tulear_rx_extra_tb.sv"]
-plusargs = ["+test=weak", "+test=neighbour"]
+plusargs = ["+test=weak", "+test=neighbour", "+test=mirror"]
