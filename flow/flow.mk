@@ -4,6 +4,8 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_HOOKS ?= tools/hooks
+# the RTL whose hierarchy names the synchronizers for the scan stitch
+FLOW_RTL_DIR ?= rtl
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
 STITCHED_NETLIST := $(PNR_DIR)/scan_stitch.v
@@ -18,7 +20,7 @@ FLOW_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef 
 
 # at most eight threads for a layout run, set before the export so that it is not empty
 PNR_THREADS ?= 8
-export PNR_DIR PNR_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_HOOKS LIB_SLOW LIB_FAST
+export PNR_DIR PNR_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_HOOKS FLOW_RTL_DIR LIB_SLOW LIB_FAST
 
 .PHONY: $(subst _,-,$(PNR_STAGES)) check-floorplan check-chains test-chains test-flow pictures clock-report gds FORCE
 
@@ -28,7 +30,7 @@ macros_inputs := $(PNR_DIR)/floorplan.odb
 scan_replace_inputs := $(PNR_DIR)/macros.odb
 power_grid_inputs := $(PNR_DIR)/scan_replace.odb
 global_place_inputs := $(PNR_DIR)/power_grid.odb
-scan_stitch_inputs := $(PNR_DIR)/global_place.odb
+scan_stitch_inputs := $(PNR_DIR)/global_place.odb $(wildcard $(FLOW_RTL_DIR)/*.sv)
 place_inputs := $(PNR_DIR)/scan_stitch.odb
 cts_inputs := $(PNR_DIR)/place.odb
 global_route_inputs := $(PNR_DIR)/cts.odb
@@ -130,8 +132,8 @@ check-chains: $(FINAL_DEF)
 	grep "^chain\|^spares\|^scan order\|^fail\|^floorplan check\|rror" $(CHAINS_DIR)/final.log; exit $$status
 
 # a chain without its lockup latch, two flops swapped in a chain, an inverted
-# scan input and a scan output held by bist_en rather than test_mode, each made
-# from the final layout, must be refused
+# scan input, an inverted scan enable and a scan output held by bist_en rather
+# than test_mode, each made from the final layout, must be refused
 test-chains: $(FINAL_DEF)
 	@mkdir -p $(CHAINS_DIR)
 	CHAIN_DEF=$(FINAL_DEF) BAD_DEF=$(CHAINS_DIR)/no_lockup.def \
@@ -148,6 +150,10 @@ test-chains: $(FINAL_DEF)
 		openroad -exit -no_init -no_splash tests/chains/invert_scan.tcl > $(CHAINS_DIR)/inverted_write.log 2>&1
 	$(call check_floorplan,$(CHAINS_DIR)/inverted.def) > $(CHAINS_DIR)/inverted.log 2>&1; test $$? -eq 1
 	grep -q "^fail: chain 3 arrives inverted at " $(CHAINS_DIR)/inverted.log
+	CHAIN_DEF=$(FINAL_DEF) CHAIN_ORDER=$(SCAN_ORDER) BAD_DEF=$(CHAINS_DIR)/inverted_enable.def \
+		openroad -exit -no_init -no_splash tests/chains/invert_scan_en.tcl > $(CHAINS_DIR)/inverted_enable_write.log 2>&1
+	$(call check_floorplan,$(CHAINS_DIR)/inverted_enable.def) > $(CHAINS_DIR)/inverted_enable.log 2>&1; test $$? -eq 1
+	grep -q "^fail: scan_en reaches 1 scan enables inverted$$" $(CHAINS_DIR)/inverted_enable.log
 	CHAIN_DEF=$(FINAL_DEF) BAD_DEF=$(CHAINS_DIR)/hold_elsewhere.def \
 		openroad -exit -no_init -no_splash tests/chains/move_hold_input.tcl > $(CHAINS_DIR)/hold_elsewhere_write.log 2>&1
 	$(call check_floorplan,$(CHAINS_DIR)/hold_elsewhere.def) > $(CHAINS_DIR)/hold_elsewhere.log 2>&1; test $$? -eq 1

@@ -67,7 +67,7 @@ $(LP_SYNTH_NETLIST): $(LP_SRC)/sources.sum
 LP_PNR_DIR := $(LP_DIR)/pnr
 LP_SHIFT_SDC := constraints2/shift.sdc
 LP_BIST_SDC := constraints2/bist.sdc
-LP_FLOW = PNR_DIR=$(LP_PNR_DIR) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_SDC=$(LP_SDC) FLOW_SHIFT_SDC=$(LP_SHIFT_SDC) SDC="$(LP_SDC_FILES)" \
+LP_FLOW = PNR_DIR=$(LP_PNR_DIR) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_SDC=$(LP_SDC) FLOW_SHIFT_SDC=$(LP_SHIFT_SDC) SDC="$(LP_SDC_FILES)" FLOW_RTL_DIR=rtl2 \
 	SCAN_OUT_HOLD=test_mode FLOW_PLACE_BLOCKAGES="{1537 1708 1680 1850 50}"
 
 .PHONY: low-power-place low-power-cts low-power-route low-power-finish low-power-gds low-power-pictures

@@ -34,7 +34,7 @@ proc distance {a b} {
 # a scope of a generate loop matches each of its indices
 proc instance_paths {top wanted} {
     set bodies {}
-    foreach file [glob rtl/*.sv] {
+    foreach file [glob $::env(FLOW_RTL_DIR)/*.sv] {
         set channel [open $file]
         set text [read $channel]
         close $channel

@@ -665,14 +665,15 @@ if {![info exists ::env(CHECK_SCAN_ORDER)]} {
     }
 }
 
-# scan_en through a buffer tree to every scan flop
-set queue [list [[[pad_instance scan_en] findITerm p2c] getNet]]
+# scan_en through a tree of buffers, delay cells and inverters to every scan
+# flop, each enable reached through an even number of inverters
+set queue [list [[[pad_instance scan_en] findITerm p2c] getNet] 0]
 set buffers 0
 set enables 0
+set inverted_enables 0
 set widest 0
 while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
+    set queue [lassign $queue net inverters]
     set fanout 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -680,20 +681,27 @@ while {[llength $queue] > 0} {
         }
         incr fanout
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set repeating [repeater [[$inst getMaster] getName]]
+        if {[llength $repeating] > 0 && [[$iterm getMTerm] getName] eq [lindex $repeating 0]} {
             incr buffers
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
+            set output [$inst findITerm [lindex $repeating 1]]
+            if {[$output getNet] ne "NULL"} {
+                lappend queue [$output getNet] [expr {$inverters + [lindex $repeating 2]}]
             }
         } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
-            incr enables
+            if {$inverters % 2 == 0} {
+                incr enables
+            } else {
+                incr inverted_enables
+            }
         }
     }
     set widest [expr {max($widest, $fanout)}]
 }
-puts "scan_en: $buffers buffers, $enables scan enables, fanout up to $widest"
+puts "scan_en: $buffers repeaters, $enables scan enables, fanout up to $widest"
+if {$inverted_enables > 0} {
+    fault "scan_en reaches $inverted_enables scan enables inverted"
+}
 if {$enables != $scan_total} {
     fault "scan_en reaches $enables of $scan_total scan flops"
 }

@@ -508,6 +508,19 @@ def assign_cells(design, kinds, owners, domains, units):
                     clocks[domain[load]] += 1
         return votes, clocks
 
+    def source(driver):
+        # back through repeaters that no unit has taken, such as a pad's
+        # inverters whose other branch feeds a scan input
+        for _ in range(64):
+            if unit.get(driver) in units or driver not in comb_set or not design.cell(driver).buffer():
+                return driver
+            feeders = [feeder for _, net in design.inputs(driver) for feeder, _ in design.drivers.get(net, [])
+                       if feeder is not None]
+            if len(feeders) != 1:
+                return driver
+            driver = feeders[0]
+        return driver
+
     def driver_votes(number):
         votes = collections.Counter()
         clocks = collections.Counter()
@@ -515,8 +528,9 @@ def assign_cells(design, kinds, owners, domains, units):
             for driver, _ in design.drivers.get(net, []):
                 if driver is None or driver == number:
                     continue
-                if unit.get(driver) in units:
-                    votes[unit[driver]] += 1
+                origin = source(driver)
+                if unit.get(origin) in units:
+                    votes[unit[origin]] += 1
                 if domain.get(driver) not in (None, NO_CLOCK):
                     clocks[domain[driver]] += 1
         return votes, clocks

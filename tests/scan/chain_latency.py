@@ -68,43 +68,50 @@ def trace_clock(net, ports, instances, drivers):
 
 
 def from_test_mode(net, instances, drivers):
-    # test_mode from its pad, through buffers
+    # test_mode from its pad, through buffers and pairs of inverters
+    inversions = 0
     for _ in range(1000):
         if net not in drivers:
             return False
         name, _pin = drivers[net]
         cell, pins = instances[name]
         if cell == "sg13g2_IOPadIn":
-            return pins.get("pad") == "test_mode"
-        if not BUFFERS.match(cell):
+            return pins.get("pad") == "test_mode" and inversions % 2 == 0
+        if INVERTERS.match(cell):
+            inversions += 1
+        elif not BUFFERS.match(cell):
             return False
         net = pins["A"]
     return False
 
 
 def chain_end(chain, net, instances, drivers, loads):
-    # the scan_out pad that a chain's last output reaches through buffers and
-    # and gates, with the gates passed on the way
-    queue = [(net, ())]
+    # the scan_out pad that a chain's last output reaches through buffers,
+    # inverters and and gates, with the gates passed on the way
+    queue = [(net, (), 0)]
     seen = set()
     ends = []
     while queue:
-        net, gates = queue.pop(0)
+        net, gates, inversions = queue.pop(0)
         if net in seen:
             continue
         seen.add(net)
         for name, pin in loads.get(net, []):
             cell, pins = instances[name]
             if OUTPUT_PADS.match(cell) and pin == "c2p" and pins.get("pad", "").startswith("scan_out["):
-                ends.append((pins["pad"], gates))
+                ends.append((pins["pad"], gates, inversions))
             elif BUFFERS.match(cell) and pin == "A" and "X" in pins:
-                queue.append((pins["X"], gates))
-            elif HOLD_GATES.match(cell) and pin in ("A", "B") and "X" in pins:
-                queue.append((pins["X"], gates + ((name, pins["B" if pin == "A" else "A"]),)))
+                queue.append((pins["X"], gates, inversions))
+            elif INVERTERS.match(cell) and pin == "A" and "Y" in pins:
+                queue.append((pins["Y"], gates, inversions + 1))
+            elif HOLD_GATES.match(cell) and pin in ("A", "B") and "X" in pins and inversions % 2 == 0:
+                queue.append((pins["X"], gates + ((name, pins["B" if pin == "A" else "A"]),), inversions))
     port = f"scan_out[{chain}]"
     reached = [end for end in ends if end[0] == port]
     if len(ends) != 1 or not reached:
         sys.exit(f"chain {chain}: the last flop reaches {', '.join(end[0] for end in ends) or 'no scan output'}, not {port}")
+    if reached[0][2] % 2:
+        sys.exit(f"chain {chain}: the last flop reaches {port} through {reached[0][2]} inverters")
     gates = reached[0][1]
     for name, other in gates:
         if not from_test_mode(other, instances, drivers):

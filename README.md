@@ -315,7 +315,7 @@ area as a goal. The derivation is in the specification's floorplan section.
 | `model/` | the bit-accurate reference model and the case generator |
 | `tests/` | generated cases, unit testbenches, model self-tests, and the project checks' bad inputs |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` of 1.x |
-| `constraints2/` | the SDC of release 2.0, those of 1.3 without the scan outputs' functional bounds |
+| `constraints2/` | the SDC of release 2.0: those of 1.3 without the scan outputs' functional bounds, and a shift mode that leaves `scan_en` free |
 | `flow/` | the layout stages from floorplan to GDS, and the hand-off views |
 | `scripts/` | the project's own checks and the timing summary |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
@@ -341,18 +341,19 @@ mutant 10 s plus five times the unmutated run's processor time. The ten runs
 took 49 s under the load of signoff-11 and 68 s in signoff-13, where the clock
 gates of 2.0 make each run slower, so 2.0's copy states 60 s and 1.x keep 40.
 
-The test command is `.ci/run`. It runs the sign-off command's lock, design,
-bench, coverage and mutants checks beside synthesis, memory BIST on planted
-faults in the RTL and the synthesized netlist with its refusal of a blind BIST,
-placement, the equivalence
-proof, the early sign-off on the placed DEF, the floorplan check and the
-refusal of a bad floorplan and a skewed clock tree, and beside them the
-lock, design and bench checks of the patched copies of releases 1.1
-(`make eco-signoff-function`) and 1.3 (`make polarity-signoff-function`), and
-for release 2.0 its lock, design, bench, coverage and mutants checks (`make
+The test command is `.ci/run`. For release 2.0 it runs the sign-off
+command's lock, design, bench, coverage and mutants checks (`make
 low-power-signoff-function`, with the extra bench) beside its synthesis,
 placement, equivalence proof, early sign-off, floorplan check and idle-gate
-check, and fails if any step fails or cannot run.
+check. Beside them it runs the flow of 1.0.1 (synthesis, memory BIST on
+planted faults in the RTL and the synthesized netlist with its refusal of a
+blind BIST, placement, the equivalence proof, the early sign-off on the placed
+DEF, the floorplan check and the refusal of a bad floorplan and a skewed clock
+tree), and it fails if any step fails or cannot run. The expected outputs of
+the test cases are those of the reference model of 2.0, so the function checks
+of 1.0.1 to 1.3, whose RTL carries the faults that 2.0 mends, run at commit
+`d360098`, where the cases hold the outputs of the model of 1.x (`python3 -m
+model.generate --release 1.x` writes them again).
 
 `make signoff` builds release 2.0 from a clean checkout to its GDS with
 spares, judges it with `signoff/tulear_rx_low_power.toml` beside the kit's
@@ -361,8 +362,9 @@ checks on its layout (`make low-power-project-checks`: the four-state check
 of `rtl2/`, BIST on planted faults, the scan shift, clock reports per domain
 with the gates, current density, utilization, the pad list, the pad antennas,
 the chain trace, spare reach, power by unit and the delay from `rst_n` to
-`host_irq`). `make signoff-1x` rebuilds everything from a clean checkout to
-the GDS of release 1.0.1, runs the ECO of release 1.1 on that layout, the spare stage of 1.2 on
+`host_irq`). `make signoff-1x`, at commit `d360098` (`make cases-1x` stops it
+where the test cases hold the outputs of 2.0), rebuilds everything from a
+clean checkout to the GDS of release 1.0.1, runs the ECO of release 1.1 on that layout, the spare stage of 1.2 on
 the ECO's and the metal-only stage of 1.3 on the spares', then judges the four
 layouts two side by side, each with `ECO_SIGNOFF_CORES` (1.0.1 then 1.2 beside
 1.1 then 1.3), while the kit's antenna deck and its stricter reading run on
@@ -377,7 +379,13 @@ limit and the mask comparison with 1.2), and fails if any of them fails;
 `make handoff RELEASE=1.3` (into `build/handoff_1.3/`), `1.2`, `1.1` or
 `1.0.1` those of an earlier release. For 2.0 also: `make power-estimate`
 (power on the workload at a stage before routing), `make gate-idle`, `make
-compare-releases`, `make power-units` and `make gates-picture`.
+compare-releases`, `make power-units`, `make gates-picture`, `make
+low-power-pictures` and `make port-margins` (the worst slack at each group of
+pins, from the sign-off run's endpoint tables, for the integration notes).
+The unit testbenches run by hand: `python3 tests/unit/decoder/run.py`,
+`tests/unit/sync/run.py` and `tests/unit/adc_reset/run.py`, each with `--rtl`
+(`rtl2` by default, `rtl` for 1.x), and the model's self-tests in
+`tests/model/`.
 Other
 targets: `make synth`, `make place`, `make gds` and each stage by name,
 `make equivalence`, `make sim` (four-state testbench runs), `make pictures`,
@@ -411,6 +419,7 @@ measure:
 | `make check-floorplan` | floorplan and scan targets | the placed DEF, as the specification's floorplan section lists | a macro turned by 90 degrees |
 | `make gate-idle` | 2.0: clock gates closed while their unit idles | every `clock_gate` instance on the workload, found by a monitor bound into the wrapper, against the specification's share open and a closed stretch of its unit's idle time | a gate tied open, a gate missing from the table, a cut log, a garbled limit |
 | `make compare-releases` | 2.0: the function of 1.3 | the RTL of 1.3 and of 2.0 in the ten bench runs, every port of every unit and memory wrapper and the macro pins in every cycle, but the signals that the onset restart and the synchronized soft_reset_adc of 2.0 change, in the runs where they change them | an enable that misses one term, which the locked bench passes in two runs |
+| `make port-margins` | pin figures of the integration notes | the worst setup and hold slack of the endpoints whose worst path starts or ends at each group of pins, at three corners, from sign-off's endpoint tables | a missing table, a slack that is not a number (`make test-port-margins`) |
 | `make power-units` | where the power goes | sign-off's per-instance power table by unit, memory, clock domain and clock branch, every instance placed | an instance that reaches no unit, a row that the netlist lacks, a cut row, a power that is not a number, a missing netlist |
 | `make power-estimate` | 2.0: power judged before routing | a stage's netlist simulated over the workload's traffic window, then power with placement parasitics (within 2.7% of sign-off on 1.0.1) | a window past the run, an activity file of another design |
 | `make handoff` | every view built and read back | slack of the read-back netlist within 1% of sign-off's; each timing model, with the derates, within 10 ps of flat timing with the derates at every ADC and SPI port at its own corner; the spare list against the netlist view | a wrong sign-off figure, a report without it, an empty view, a fast model with the slow corner's delays, a slow model without the derates, a spare list with a missing spare and a wrong tie net |
