@@ -68,3 +68,6 @@ power-02,2026-12-23,a1cc614,power,,,,,,,2.0 against 1.3 on the workload: 42.470 
 signoff-13,2026-12-23,b4ada4d,signoff,0.736,0.00,0.053,0,0,757038,whole sign-off of 2.0 from a clean clone with --record: SIGNOFF OPEN on the routing and exceptions tool rows alone; 27 passed; power 42.47 mW (goal 56.5); mutants 26 of 30 with the extra bench (25 with the locked bench alone); project checks and antenna decks pass; 49 min
 handoff-07,2026-12-23,b4ada4d,handoff,0.736,,0.068,,,,18 views of 2.0 built and read back in 167 s on the build of signoff-13; models within 3.8 ps of flat timing; test-handoff passes
 release-2.0,2026-12-23,b4ada4d,signoff release,0.736,0.00,0.053,0,0,757038,release bars on the build of signoff-13: FAIL on mutants (25 of 30 with the locked bench alone) and the two tool rows; 27 checks pass with lock and record 20 of 20; 29.5 min
+mends-01,2026-12-24,9c146d9,rtl,,,,,,,four faults of 2.0 mended (onset restart of the offset estimate; owner-first decision; soft_reset_adc synchronized into clk_adc; scan_en timed in the shift mode); each test fails on d360098 and passes after
+pnr-13,2026-12-24,dd6ed6d,route,0.921,0.00,0.061,0,0,,layout of the mends on 8 threads; shift mode times scan_en and the clock-tree repair meets it (clk_spi setup +0.469 ns slow); no overflow, no router marker
+signoff-14,2026-12-24,dd6ed6d,signoff,0.503,0.00,0.053,0,0,765717,whole sign-off of the mends from a clean clone: FAIL on mutants (24 of 30) besides the routing and exceptions tool rows; project checks scan-shift, check-chains and power-units failed on limits of the checks and of the stitch; 83 min
