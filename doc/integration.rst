@@ -256,8 +256,8 @@ pins                              check        slow        fast        mode
 ``spi_mosi``, ``spi_cs_n``        hold         9.358 ns    9.711 ns    func
 ``spi_miso``                      setup        2.037 ns    6.472 ns    func
 ``spi_miso``                      hold         5.439 ns    1.408 ns    func
-``scan_in[3:0]``, ``scan_en``     setup        2.788 ns    2.829 ns    shift
-``scan_in[3:0]``, ``scan_en``     hold         0.226 ns    0.064 ns    shift
+``scan_in[3:0]``                  setup        2.788 ns    2.829 ns    shift
+``scan_in[3:0]``                  hold         0.226 ns    0.064 ns    shift
 ``scan_out[3:0]``                 setup        15.320 ns   19.594 ns   shift
 ``scan_out[3:0]``                 hold         6.045 ns    2.346 ns    shift
 ================================  ===========  ==========  ==========  ==========
@@ -267,7 +267,8 @@ The ADC bus margins are set by the capture flops beside the pads
 1.3 ns (slow) after the edge at ``adc_clk``. The SPI input margin is set by the
 reset of the slave's state by ``spi_cs_n``, and the ``spi_miso`` margin by the
 falling-edge flop ``miso_shift[15]`` through the output pad into 10 pF. The
-``bist`` mode gives the same figures as ``func``.
+``bist`` mode gives the same figures as ``func``. The shift mode of 1.x holds
+``scan_en`` at 1, so no path from it is timed; release 2.0 times it (below).
 
 Board
 =====
@@ -543,9 +544,27 @@ clock gates                 79, each opened by ``test_mode``; ``test_mode`` must
 spare cells                 the clusters of 1.2 on the same lattice, in a new spare list
 ==========================  ==============================================================
 
+Release 2.0 also mends four faults of 1.x, which change what a host sees in
+three places. A T meter with the shortest preamble that follows a meter on a
+nearby channel is received, a mode C frame is read once however many decoders
+hold, and ``CONTROL.soft_reset_adc`` takes effect one or two ``adc_clk``
+cycles later, so that the last sample before it crosses whole or not at all.
+``scan_en`` is now timed in the shift mode against the interface manual's
+budget.
+
+The margins at the pins of 2.0, by ``make port-margins`` from the endpoint
+tables of the whole sign-off run signoff-15, are the worst slack of the
+endpoints whose worst path starts or ends at each group of pins, with the 5%
+derates, at the slow, typical and fast corners:
+
+S15_MARGINS
+
+The worst ``scan_en`` setup is that of the falling-edge SPI flops at the head
+of chain 1, whose edge comes 20 ns after the tester's, 4 ns after its latest
+change of ``scan_en``.
+
 The hand-off of 2.0 is built by ``make handoff``; ``make handoff
-RELEASE=1.3`` and earlier still build the views of 1.x. The whole sign-off,
-release run and hand-off of 2.0 from a clean clone have not yet run.
+RELEASE=1.3`` and earlier still build the views of 1.x. S15_HANDOFF
 
 Pads and bonding
 ================

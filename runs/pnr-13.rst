@@ -30,11 +30,19 @@ that path, at +0.469 ns.
 
 Global route ends with no overflow, detailed route with no marker, and
 utilization reads 52% by the flow's count. The spare stage passes with 33
-clusters. The picture is that of the routed layout, which keeps the placement
-of pnr-12 in outline:
+clusters. The picture is that of the routed layout of signoff-15's build,
+which keeps the placement of pnr-12 in outline:
 
 .. image:: pnr-13.png
    :width: 480
 
+signoff-14 found that the stitch had taken the synchronizers from the
+hierarchy of ``rtl/``, so the new one of ``soft_reset_adc`` was stitched apart
+from its second stage. With the stitch reading ``rtl2/`` (commit ``e12c8cc``)
+it pairs 13 synchronizers instead of 12, and the layout from the stitch on
+reads, at route, clk_core setup +0.945 ns (func, slow), hold +0.070 ns (fast)
+and clk_spi setup +0.464 ns (shift, slow), with no overflow and no router
+marker. signoff-15 judged that layout.
+
 Not judged here: sign-off's timing, the clock reports and the other project
-checks, which signoff-14 runs on a rebuild of the same layout.
+checks, which signoff-14 and signoff-15 run on rebuilds of these layouts.
