@@ -557,14 +557,33 @@ tables of the whole sign-off run signoff-15, are the worst slack of the
 endpoints whose worst path starts or ends at each group of pins, with the 5%
 derates, at the slow, typical and fast corners:
 
-S15_MARGINS
+================================  ===========  ==========  ==========  ==========  ==========
+pins                              check        slow        typical     fast        mode
+================================  ===========  ==========  ==========  ==========  ==========
+``adc_data[11:0]``, ``adc_ovr``   setup        5.428 ns    5.729 ns    5.913 ns    func
+``adc_data[11:0]``, ``adc_ovr``   hold         0.520 ns    0.664 ns    0.758 ns    func
+``spi_mosi``, ``spi_cs_n``        setup        7.095 ns    8.072 ns    8.641 ns    func
+``spi_mosi``, ``spi_cs_n``        hold         10.020 ns   9.936 ns    9.914 ns    func
+``spi_miso``                      setup        2.333 ns    5.135 ns    6.555 ns    func
+``spi_miso``                      hold         5.038 ns    2.519 ns    1.304 ns    func
+``scan_en``                       setup        0.495 ns    1.363 ns    1.843 ns    shift
+``scan_en``                       hold         0.743 ns    0.415 ns    0.261 ns    shift
+``scan_in[3:0]``                  setup        2.706 ns    2.763 ns    2.794 ns    shift
+``scan_in[3:0]``                  hold         0.681 ns    0.398 ns    0.207 ns    shift
+``scan_out[3:0]``                 setup        13.233 ns   17.009 ns   18.950 ns   shift
+``scan_out[3:0]``                 hold         6.395 ns    3.762 ns    2.494 ns    shift
+================================  ===========  ==========  ==========  ==========  ==========
 
 The worst ``scan_en`` setup is that of the falling-edge SPI flops at the head
 of chain 1, whose edge comes 20 ns after the tester's, 4 ns after its latest
 change of ``scan_en``.
 
 The hand-off of 2.0 is built by ``make handoff``; ``make handoff
-RELEASE=1.3`` and earlier still build the views of 1.x. S15_HANDOFF
+RELEASE=1.3`` and earlier still build the views of 1.x. The views of 2.0 with
+the mends were built on the build of signoff-15 (handoff-08), but their timing
+models of ``spi_cs_n`` and ``spi_miso`` give up to 42 ps more hold-side slack
+than flat timing, against the 10 ps that the read-back allows, so they are not
+released.
 
 Pads and bonding
 ================

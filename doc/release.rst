@@ -6,11 +6,11 @@ Release 2.0
 ===========
 
 Release 2.0 is a new implementation of the function of release 1.3, from
-synthesis, for lower power. Clock gates stop the clock of each register group
-in the cycles in which it does not load, and the scan outputs are held low
-outside test mode. The pads, their bond pads and order, the pins, the outline,
-the macro placement, the power grid and every target of the requirements are
-those of 1.x.
+synthesis, for lower power, with four faults of 1.x mended. Clock gates stop
+the clock of each register group in the cycles in which it does not load, and
+the scan outputs are held low outside test mode. The pads, their bond pads and
+order, the pins, the outline, the macro placement, the power grid and every
+target of the requirements are those of 1.x.
 
 Changes
 -------
@@ -18,20 +18,29 @@ Changes
 =====================================  =============================================================
 item                                   in 2.0
 =====================================  =============================================================
-power on the workload                  42.47 mW against 66.52 mW for 1.3 (signoff-12, power-02),
+power on the workload                  43.77 mW against 66.52 mW for 1.3 (signoff-15, power-02),
                                        under the goal of 56.5 mW
 clock gates                            75 new, behind the ``clock_gate`` wrapper, with the four
-                                       decoder gates of 1.3: 79 gates clock 4,829 of 6,083
-                                       registers; every gate opens under ``test_mode``
+                                       decoder gates of 1.3: 79 gates; every gate opens under
+                                       ``test_mode``
 scan outputs                           low while ``test_mode`` is low (an and gate at each chain's
                                        end); the chains and their shift budget as before in test
 ``CONTROL[4]``, ``CONTROL[5]``         as in 1.1 and 1.3, now RTL and scan flops (review finding P1
                                        of 1.3 closed for 2.0)
-RTL and constraints                    ``rtl2/`` and ``constraints2/``; the function checked against
-                                       1.3 at every unit port in every cycle of the bench's runs
+offset estimate                        restarted at a signal's onset, 15 dB above the channel's
+                                       level, so that a T meter with the shortest preamble after a
+                                       nearby meter is received
+decoder ownership                      a flag inside a decoder's ownership period goes to that
+                                       decoder before any takeover, so a C frame is read once
+``CONTROL.soft_reset_adc``             through a synchronizer in clk_adc, one or two ``adc_clk``
+                                       cycles later than in 1.x; the last sample crosses whole
+``scan_en``                            timed in the shift mode at every corner and repaired
+RTL and constraints                    ``rtl2/`` and ``constraints2/``; compared with 1.3 at every
+                                       unit port in every cycle of the bench's runs, but the signals
+                                       that the mends change
 layout                                 new placement, clock trees, chains and routing on the
                                        floorplan of 1.x; the spare clusters of 1.2 on the same
-                                       lattice, 33 clusters
+                                       lattice
 hand-off                               new netlist, Liberty, SPEF and spare list; pins and pads as 1.x
 =====================================  =============================================================
 
@@ -41,31 +50,36 @@ Verdicts
 ==========================  ===============================================================
 run                         verdict
 ==========================  ===============================================================
-signoff-13                  SIGNOFF OPEN: 27 passed, open routing and exceptions (tool rows,
-                            as in 1.3); goal ``power_mw`` met at 42.47 mW; project checks
+signoff-15                  SIGNOFF OPEN: 27 passed, open routing and exceptions (tool rows,
+                            as in 1.3); goal ``power_mw`` met at 43.77 mW; project checks
                             and antenna decks pass
-handoff-07                  18 views built and read back in 167 s; test-handoff passes
-release-2.0                 SIGNOFF FAIL on mutants (25 of 30 with the locked bench alone)
-                            and the two tool rows: 27 passed, record 20 of 20
+handoff-08                  18 views built; read-back FAIL on the timing models of
+                            ``spi_cs_n`` and ``spi_miso``, up to 42 ps apart from flat
+                            timing on the hold side against 10 ps
 ==========================  ===============================================================
 
-Setup +0.736 ns and hold +0.053 ns, clk_core skew 0.225 ns and insertion 2.113
-ns, utilization 51.65%, coverage 99.21% of lines and 98.27% of branches,
-mutants 26 of 30 (with the extra bench) and 19 of 20, every cell within 245.6
-um of a spare of each type, ``rst_n`` to ``host_irq`` at most 9.731 ns
-against 14.284 ns (signoff-13). signoff-13 ran on commit b4ada4d from start to
-end in one clean clone.
+Setup +0.978 ns in the functional and BIST modes and +0.495 ns in shift
+(``scan_en``), hold +0.070 ns, clk_core skew 0.187 ns and insertion 2.209 ns,
+utilization 52.00%, coverage 99.41% of lines and 98.47% of branches, mutants
+26 of 30 (with the extra bench) and 19 of 20, every cell within 246.7 um of a
+spare of each type, ``rst_n`` to ``host_irq`` at most 8.980 ns against
+14.284 ns (signoff-15). signoff-15 ran on commit e12c8cc from start to end in
+one clean clone. The first run of the mends, signoff-14, failed on mutants and
+on three project checks, each mended before e12c8cc.
 
 Open in 2.0
 -----------
 
 The design is not signed off. The two tool rows of 1.3 stand for 2.0 as well.
-The locked bench alone catches 25 of 30 mutants, which is what binds at a
+The locked bench alone catches 23 of 30 mutants, which is what binds at a
 release; the extra bench that brings the figure to 26 does not count there.
-The chain of 1.x has not been judged from the same clone as 2.0. The enables of
-the clock gates are not observed by scan (review finding L7), a scan test
-program for 2.0 must be generated on its own netlist, and 239 of 20,164 RTL
-equivalence points, multiplier bits, rest on random cycles.
+The release run has not run on the build of the mends (release-2.0 judged
+that of b4ada4d), the views of handoff-08 fail their read-back on the SPI
+timing models, and the chain of 1.x runs at d360098 and did not run with
+it. The enables of the clock gates are not observed by scan (review
+finding L7), a scan test program for 2.0 must be generated on its own netlist,
+and 487 of 20,188 RTL equivalence points, multiplier bits and the front end's
+mixer and sine values, rest on random cycles.
 
 Release 1.3
 ===========

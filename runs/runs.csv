@@ -71,3 +71,5 @@ release-2.0,2026-12-23,b4ada4d,signoff release,0.736,0.00,0.053,0,0,757038,relea
 mends-01,2026-12-24,9c146d9,rtl,,,,,,,four faults of 2.0 mended (onset restart of the offset estimate; owner-first decision; soft_reset_adc synchronized into clk_adc; scan_en timed in the shift mode); each test fails on d360098 and passes after
 pnr-13,2026-12-24,dd6ed6d,route,0.921,0.00,0.061,0,0,,layout of the mends on 8 threads; shift mode times scan_en and the clock-tree repair meets it (clk_spi setup +0.469 ns slow); no overflow, no router marker
 signoff-14,2026-12-24,dd6ed6d,signoff,0.503,0.00,0.053,0,0,765717,whole sign-off of the mends from a clean clone: FAIL on mutants (24 of 30) besides the routing and exceptions tool rows; project checks scan-shift, check-chains and power-units failed on limits of the checks and of the stitch; 83 min
+signoff-15,2026-12-24,e12c8cc,signoff,0.495,0.00,0.070,0,0,766118,whole sign-off of 2.0 with the mends from a clean clone with --record: SIGNOFF OPEN on the routing and exceptions tool rows alone; 27 passed; scan_en timed (setup +0.495 ns slow, hold +0.261 ns fast); power 43.77 mW (goal 56.5); mutants 26 of 30 with the extra bench (23 with the locked bench alone); project checks and antenna decks pass; 97 min
+handoff-08,2026-12-24,e12c8cc,handoff,0.978,,0.070,,,,18 views of 2.0 with the mends built on the build of signoff-15 in 299 s; read-back FAIL: timing models of spi_cs_n and spi_miso up to 42 ps from flat timing on the hold side (limit 10 ps); test-handoff not run

@@ -24,64 +24,81 @@ work and not yet cut. It keeps the function of release 1.3 and every pad, pin,
 the outline and the macro placement of 1.x, and stops the clock of each
 register group in the cycles in which it does not load: 75 clock gates behind
 the `clock_gate` wrapper, with the four decoder gates of 1.3, clock 4,829 of
-the 6,083 registers, and the scan outputs are held low outside test mode. Its
+the 6,083 registers in pnr-12, and the scan outputs are held low outside test
+mode. Its
 RTL is in `rtl2/` and its constraints in `constraints2/`, so that every module
 of 2.0 reads as a file while `rtl/`, frozen at `f7fd5b3`, and the patches in
 `eco/` still rebuild the layouts of 1.0.1 to 1.3 unchanged. It is a new
 implementation from synthesis on the floorplan of 1.x (`flow/low_power.mk`,
-run record pnr-12), with the spare clusters of 1.2 on its routed database.
+run records pnr-12 and pnr-13), with the spare clusters of 1.2 on its routed
+database.
 
-`make signoff` on one clean clone at commit `b4ada4d` (signoff-13) built 2.0
-from synthesis, judged it with `signoff/tulear_rx_low_power.toml` and ran the
-project's checks on its layout in 49 minutes. It ends SIGNOFF OPEN with 27
-checks passing and only the two tool rows of 1.3 open: the routing check's top
-layer and the bound from `rst_n` to `host_irq` (below). The goal `power_mw`
-passes at 42.47 mW against 56.5 mW, 36% under 1.3's 66.52 mW (power-02), and
-every project check, the antenna decks among them, passes. The first sign-off
-run (signoff-12) had failed on two stale bounds to the scan outputs, one Metal1
-window under 25% and mutants at 25 of 30, which the commits before `b4ada4d`
-mend. Mutants reach 26 of 30 with the extra bench `tulear_rx_extra_tb`; the
-locked bench alone, which is what binds at a release, catches 25. `make handoff` built and read
-back the 18 views of 2.0 on the same build (handoff-07), and the release run
-ends SIGNOFF FAIL with 27 checks passing, the record among them, on the two
-tool rows and on mutants, which at a release count the locked bench alone
-(release-2.0). The chain of 1.x did not run from the same clone. Later
-commits change documents, run records, the tools' notes, CI's pending row for
-the early run and the name of the folder of 2.0's equivalence step, none of
-which changes what `make signoff` builds or judges (the pending row names the early run alone).
+Four faults of 2.0 as laid out at `d360098` are mended in `rtl2/`,
+`constraints2/`, the reference model and the specification (run record
+mends-01): the discriminator restarts a channel's offset estimate at a
+signal's onset, so that a T meter with the shortest preamble that follows a
+nearby meter is no longer lost; a flag inside a decoder's ownership period goes
+to that decoder before any takeover, so that no mode C frame is read twice;
+`CONTROL.soft_reset_adc` passes a synchronizer in clk_adc before it clears the
+front end, so that no torn sample crosses to the core; and the shift mode
+times `scan_en` at both corners, and the layout repairs its paths. Each fault
+has a test that fails on `d360098` and passes now: the extra bench's
+`neighbour` case, the decoder unit testbench's `double_c` case, the unit
+testbench `tests/unit/adc_reset` and the shift mode's timing. The expected
+outputs of the test cases are those of the corrected model; releases 1.0.1 to
+1.3 carry the four faults, and their chain runs at `d360098` (release note).
+
+`make signoff` on one clean clone at commit `e12c8cc` (signoff-15) built 2.0
+with the mends from synthesis, judged it with
+`signoff/tulear_rx_low_power.toml` and ran the project's checks on its layout
+in 97 minutes. It ends SIGNOFF OPEN with 27 checks passing and only the two
+tool rows of 1.3 open, as signoff-13 did: the routing check's top layer and
+the bound from `rst_n` to `host_irq` (below). `scan_en` is timed at every
+corner (setup +0.495 ns, hold +0.261 ns at worst), the goal `power_mw` passes
+at 43.77 mW against 56.5 mW, and every project check and the antenna decks
+pass. Mutants reach 26 of 30 with the extra bench, whose `neighbour` and
+`mirror` cases catch a lost T frame and two mutants of the mends' RTL; the
+locked bench alone, which is what binds at a release, catches 23. The first
+whole run of the mends (signoff-14, at `dd6ed6d`) failed on mutants (24 of 30)
+and on three project checks whose trace did not follow the repairs of the
+timed `scan_en`, and the commits up to `e12c8cc` mend each. Later commits
+change documents, run records, the run tables and the wording of two pending
+rows, none of which changes what `make signoff` builds or judges.
 
 Release 1.3 is cut from commit `68258ac` and stays as recorded in signoff-11,
-handoff-06 and release-1.3 (below). `make signoff` now builds and judges 2.0;
-`make signoff-1x` is the former chain of 1.0.1 to 1.3.
+handoff-06 and release-1.3 (below). `make signoff` builds and judges 2.0;
+`make signoff-1x`, at `d360098`, is the chain of 1.0.1 to 1.3.
 
 ## Targets
 
 ### Release 2.0
 
-Every figure comes from signoff-13, the whole sign-off of 2.0 from one clean
-clone at commit `b4ada4d`, and from the project's checks that `make signoff`
-ran on the same layout.
+Every figure comes from signoff-15, the whole sign-off of 2.0 with the mends
+from one clean clone at commit `e12c8cc`, and from the project's checks that
+`make signoff` ran on the same layout.
 
 | target (requirements) | specification | measured | run |
 |---|---|---|---|
-| power on the workload | at most 56.5 mW (goal of 2.0) | 42.47 mW (1.3: 66.52 mW); clock 6.64, sequential 15.97, combinational 6.45, memories 13.38, pads 0.03 | signoff-13, power-02 |
-| function | that of 1.3 | the locked bench's ten runs pass on the RTL and netlists; every port of every unit and memory wrapper equal to 1.3's in every cycle of the ten runs | signoff-13, `make compare-releases` |
-| clock gates | closed while their unit idles | 79 gates, each within the specification's share open on the workload and closed through its unit's idle stretch | `make gate-idle` |
-| block period, latency | 349.5 to 350.5 cycles; at most 20, constant | 350.12; 18, spread 0 | signoff-13 |
-| standard cells | limit 62,000 | 37,315 synthesized, 35,783 logic cells | signoff-13 (`size`) |
-| clk_core 140 MHz, setup, every mode and corner | met | +0.736 ns (func and bist, slow) | signoff-13 |
-| hold, every mode and corner | met | +0.053 ns (shift, fast), +0.067 ns (func and bist, fast) | signoff-13 |
-| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.225 ns, clk_adc 0.301, clk_spi 0.173 (slow) | signoff-13 (`clock-report`) |
-| clock insertion from the pad | clk_core 3.5 ns | clk_core 2.113 ns, clk_adc 1.663, clk_spi 1.560 (slow) | signoff-13 (`clock-report`) |
-| hold buffers | under 8% of cell area | 2.41% | signoff-13 (`clock-report`) |
-| utilization | 52% | 51.65% | signoff-13 (`utilization`) |
-| spares | every cell within 250 um of each type | 33 clusters; at most 245.6 um | signoff-13 (`spare-reach`) |
-| scan | four chains in placement order, lockup latches | 1,503 to 1,505 flops, one latch in chains 0 and 1, each ending through its and gate on `test_mode` | signoff-13 (`check-chains`, `scan-shift`) |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30 with the extra bench (25 with the locked bench alone), 19 of 20 | signoff-13 |
-| coverage, lines and branches | 90% | 99.21% and 98.27% | signoff-13 |
-| `rst_n` to `host_irq` | 14.284 ns | 9.731 ns (slow), 5.738 (typical), 3.738 (fast) at worst | signoff-13 (`low-power-irq-delay`) |
-| static IR drop, current density | 3%; the technology LEF | 0.35%; pass | signoff-13, `em-check` |
-| antennas, DRC, LVS | clean | kit deck and stricter reading 0 markers; DRC no marker that counts; LVS 26 of 26 | signoff-13 |
+| power on the workload | at most 56.5 mW (goal of 2.0) | 43.77 mW (1.3: 66.52 mW); clock 7.93, sequential 16.07, combinational 6.37, memories 13.37, pads 0.03 | signoff-15 |
+| function | that of 1.3, with the four mends | the locked bench's ten runs and the extra bench's three pass on the RTL and netlists; every port of every unit equal to 1.3's in every cycle of the ten runs but the 217 signals, each in its named runs, that the mends change | signoff-15, `make compare-releases` |
+| a T meter with the shortest preamble after a nearby meter | received | both second meters of the `neighbour` case received | signoff-15 (extra bench) |
+| clock gates | closed while their unit idles | 79 gates, each within the specification's share open on the workload and closed through its unit's idle stretch | `make gate-idle` (CI rehearsal at `9285777`) |
+| block period, latency | 349.5 to 350.5 cycles; at most 20, constant | 350.12; 18, spread 0 | signoff-15 |
+| standard cells | limit 62,000 | 37,427 synthesized, 35,878 logic cells | signoff-15 (`size`) |
+| clk_core 140 MHz, setup, every mode and corner | met | +0.978 ns (func and bist, slow); +0.495 ns in shift (`scan_en`, slow) | signoff-15 |
+| hold, every mode and corner | met | +0.070 ns (func, bist and shift, fast) | signoff-15 |
+| scan pins, 40% of the shift period | met | `scan_en` setup +0.495 ns, hold +0.743 ns (slow), +1.843 and +0.261 ns (fast); `scan_in` hold +0.207 ns (fast) | signoff-15 (`make port-margins`) |
+| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.187 ns, clk_adc 0.207, clk_spi 0.154 (slow) | signoff-15 (`clock-report`) |
+| clock insertion from the pad | clk_core 3.5 ns | clk_core 2.209 ns, clk_adc 1.729, clk_spi 1.327 (slow) | signoff-15 (`clock-report`) |
+| hold buffers | under 8% of cell area | 2.69% | signoff-15 (`clock-report`) |
+| utilization | 52% | 52.00% | signoff-15 (`utilization`) |
+| spares | every cell within 250 um of each type | 33 clusters; at most 246.7 um | signoff-15 (`spare-reach`) |
+| scan | four chains in placement order, lockup latches | 1,505 to 1,507 flops, one latch in chains 0 and 1, 13 synchronizers with their second stages, each chain ending through its and gate on `test_mode` | signoff-15 (`check-chains`, `scan-shift`) |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30 with the extra bench (23 with the locked bench alone), 19 of 20 | signoff-15 |
+| coverage, lines and branches | 90% | 99.41% and 98.47% | signoff-15 |
+| `rst_n` to `host_irq` | 14.284 ns | 8.980 ns (slow), 5.288 (typical), 3.455 (fast) at worst | signoff-15 (`low-power-irq-delay`) |
+| static IR drop, current density | 3%; the technology LEF | 0.35%; pass | signoff-15, `em-check` |
+| antennas, DRC, LVS | clean | kit deck and stricter reading 0 markers; DRC no marker that counts; LVS 26 of 26 | signoff-15 |
 
 ### Releases 1.0.1 to 1.3
 
@@ -139,12 +156,20 @@ review-02); the RTL in `rtl2/`, with `CONTROL[4]` and `CONTROL[5]` as RTL and
 scanned, which closes review finding P1 for 2.0; its constraints; the flow
 from synthesis to the GDS with spares; the power estimate before routing
 (`make power-estimate`); the idle-gate check, the comparison with 1.3 and the
-extra bench; the picture of the gates (pnr-12); the whole sign-off of 2.0
-from a clean clone with its project checks (signoff-13). Open for 2.0: the run of the 1.x
-chain from the same clone as 2.0's sign-off; review findings L7 (enables not observed
-by scan) and the proof and enable mutants of L2 and the four-state netlist run
-of L10 are not done; an extra bench does not count at a release, where the
-locked bench alone catches 25 of 30 mutants, one under the bar.
+extra bench; the picture of the gates (pnr-12); the four faults of mends-01,
+each with its test (the extra bench's `neighbour` and `mirror` cases, the
+decoder unit testbench's `double_c` case, `tests/unit/adc_reset`), and
+`scan_en` timed in the shift mode; the whole sign-off of 2.0 from a clean
+clone with its project checks (signoff-15). Open for 2.0: the run of the 1.x
+chain from the same clone as 2.0's sign-off (the chain now runs at `d360098`
+and did not run here); review findings L7 (enables not observed by scan) and
+the proof and enable mutants of L2 and the four-state netlist run of L10 are
+not done; an extra bench does not count at a release, where the locked bench
+alone catches 23 of 30 mutants, under the bar of 26; the views of 2.0
+built on signoff-15's build fail their read-back on the timing models of
+`spi_cs_n` and `spi_miso`, up to 42 ps apart from flat timing on the hold side
+against the 10 ps allowed (handoff-08), and the release run has not run on the
+build of the mends (release-2.0 judged that of `b4ada4d`).
 
 For releases 1.0.1 to 1.3, closed: the specification, interface manual and
 review table; the reference model and its generated cases; the full RTL, frozen at `f7fd5b3`; the
