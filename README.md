@@ -25,8 +25,7 @@ the outline and the macro placement of 1.x, and stops the clock of each
 register group in the cycles in which it does not load: 75 clock gates behind
 the `clock_gate` wrapper, with the four decoder gates of 1.3, clock 4,829 of
 the 6,083 registers in pnr-12, and the scan outputs are held low outside test
-mode. Its
-RTL is in `rtl2/` and its constraints in `constraints2/`, so that every module
+mode. Its RTL is in `rtl2/` and its constraints in `constraints2/`, so that every module
 of 2.0 reads as a file while `rtl/`, frozen at `f7fd5b3`, and the patches in
 `eco/` still rebuild the layouts of 1.0.1 to 1.3 unchanged. It is a new
 implementation from synthesis on the floorplan of 1.x (`flow/low_power.mk`,
@@ -57,11 +56,12 @@ the bound from `rst_n` to `host_irq` (below). `scan_en` is timed at every
 corner (setup +0.495 ns, hold +0.261 ns at worst), the goal `power_mw` passes
 at 43.77 mW against 56.5 mW, and every project check and the antenna decks
 pass. Mutants reach 26 of 30 with the extra bench, whose `neighbour` and
-`mirror` cases catch a lost T frame and two mutants of the mends' RTL; the
-locked bench alone, which is what binds at a release, catches 23. The first
-whole run of the mends (signoff-14, at `dd6ed6d`) failed on mutants (24 of 30)
-and on three project checks whose trace did not follow the repairs of the
-timed `scan_en`, and the commits up to `e12c8cc` mend each. Later commits
+`mirror` cases catch a lost T frame and two mutants that the locked cases
+miss; the locked bench alone, which is what binds at a release, catches 23.
+The first whole run of the mends (signoff-14, at `dd6ed6d`) failed on mutants
+(24 of 30) and on three project checks, which met the inverters and delay
+cells that the repair of the timed `scan_en` added and a scan stitch that took
+the synchronizers from `rtl/`; the commits up to `e12c8cc` mend each. Later commits
 change documents, run records, the run tables and the wording of two pending
 rows, none of which changes what `make signoff` builds or judges.
 
