@@ -1,6 +1,8 @@
 CORDIC_ANGLES = (512, 302, 160, 81, 41, 20, 10)
 S_STEPS_PER_BLOCK = 1024
 ONSET_STEPS = 5
+OFFSET_LIMIT = 32768
+OFFSET_GAIN = 2
 S_STEP_PERIOD = 3125
 
 
@@ -77,8 +79,9 @@ class ChannelState:
 
 
 class Discriminator:
-    def __init__(self, onset=True):
+    def __init__(self, onset=True, bounded=True):
         self.onset = onset
+        self.bounded = bounded
         self.states = [ChannelState() for _ in range(32)]
         self.expected = 0
         self.remainder = 0
@@ -126,9 +129,13 @@ class Discriminator:
             state.level += (level > state.level) - (level < state.level)
 
         state.phase = z
-        if start and not held:
+        if held:
+            pass
+        elif start:
             state.offset = 0
-        elif not held:
+        elif self.bounded:
+            state.offset = max(-OFFSET_LIMIT, min(OFFSET_LIMIT - 1, state.offset + OFFSET_GAIN * g))
+        else:
             state.offset = wrap(state.offset + g, 18)
         state.g3 = state.g2
         state.g2 = state.g1

@@ -27,14 +27,14 @@ def receive(adc, thresholds=None, cic_shift=CIC_SHIFT_RESET, taps=None,
 def receive_samples(samples, thresholds=None, taps=None, num_decoders=NUM_DECODERS, release="2.0"):
     """As receive, from the front end's output samples (count, i, q).
 
-    release "1.x" leaves out the discriminator's onset restart and the decoder
-    pool's owner-first decision, as releases 1.0.1 to 1.3 do."""
+    release "1.x" leaves out the discriminator's onset restart and offset bound
+    and the decoder pool's owner-first decision, as releases 1.0.1 to 1.3 do."""
     if release not in RELEASES:
         raise ValueError("release is one of " + ", ".join(RELEASES))
     if taps is None:
         taps = prototype_taps()
     current = release == "2.0"
-    discriminator = Discriminator(onset=current)
+    discriminator = Discriminator(onset=current, bounded=current)
     correlator = Correlator(thresholds)
     pool = DecoderPool(num_decoders, owner_first=current)
 

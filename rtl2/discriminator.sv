@@ -309,6 +309,22 @@ module discriminator (
         end
     end
 
+    // offset estimate at twice the frequency, kept within 50 kHz of the channel centre
+    logic signed [18:0] offset_sum;
+    logic signed [17:0] offset_bounded;
+
+    assign offset_sum = 19'(offset) + 19'(frequency) + 19'(frequency);
+
+    always_comb begin
+        if (offset_sum > 19'sd32767) begin
+            offset_bounded = 18'sd32767;
+        end else if (offset_sum < -19'sd32768) begin
+            offset_bounded = -18'sd32768;
+        end else begin
+            offset_bounded = 18'(offset_sum);
+        end
+    end
+
     // new state
     logic signed [13:0] quarter_sum;
     logic signed [17:0] new_offset;
@@ -323,7 +339,7 @@ module discriminator (
         end else if (onset) begin
             new_offset = 18'sd0;
         end else begin
-            new_offset = offset + 18'(frequency);
+            new_offset = offset_bounded;
         end
     end
     assign new_word0[29:12] = new_offset;

@@ -143,13 +143,13 @@ The state written back is
 
    l = rssi >> 2,  onset = (l >= v + 5)
    p' = z,  g1' = g, g2' = g1, g3' = g2
-   o' = o on a held channel, else 0 at an onset, else w18(o + g)
+   o' = o on a held channel, else 0 at an onset, else min(max(o + 2g, -32768), 32767)
    v' = v + 1 if l > v,  v - 1 if l < v,  else v
    at an S step:  a' = 0,  q1' = w14(a + g),  q2' = q1,  q3' = q2
    otherwise:     a' = w14(a + g), q1, q2, q3 unchanged
 
 The offset estimate is a first-order average of the frequency with a time
-constant of 64 samples (16 T/C chips). A meter 50 kHz off its channel centre is
+constant of 32 samples (8 T/C chips). A meter 50 kHz off its channel centre is
 seen at +512 units on one channel and at -512 on the next. The correlation
 patterns hold as many ones as zeros, so a small residual offset biases the soft
 chips but not the correlation scores. A large one saturates them at -7 or 7 and
@@ -158,17 +158,21 @@ lowers the scores.
 The estimate runs on every channel, so an idle channel follows whatever its
 samples hold: a meter on a neighbour channel, which is about 20 dB down at
 200 kHz, or the slope of the noise near the edge of the band. Next to a T meter
-200 kHz away it sits near -1,180 units (-115 kHz), and from there it needs about
-three time constants (48 chips) to settle, which is longer than the 19 chip
-pairs and sync word of the shortest T preamble. The level track ``v`` follows
-the channel's level by one step of 3 dB a sample. A sample 15 dB or more above
-it is an onset, the start of a signal far stronger than what the channel held,
-and the estimate restarts from zero there, as after a reset. A meter's ramp
-raises several samples in a row to an onset, so the estimate restarts near the
-top of the ramp and settles on the meter alone. For Gaussian noise the chance
-that a sample lies 15 dB above the median level is about 3 x 10^-10, and a meter
-that rises less than 15 dB above its channel's level does not restart the
-estimate. A held channel keeps its estimate through an onset.
+200 kHz away it would sit near -1,180 units (-115 kHz). The estimate is
+therefore bounded to 512 units (50 kHz) either side of the channel centre,
+which is as far as a meter can lie from the centre of its nearest channel. From
+the bound, the estimate comes within 5% of a meter anywhere in the channel in three time
+constants (24 chips), which is shorter than the 19 chip pairs of the shortest
+T preamble. This holds whether the neighbour has stopped or is still sending,
+since the start never lies outside the bound.
+
+The level track ``v`` follows the channel's level by one step of 3 dB a
+sample. A sample 15 dB or more above it is an onset, the start of a signal far
+stronger than what the channel held, and the estimate restarts from zero there,
+as after a reset. A meter's ramp raises several samples in a row to an onset,
+so the estimate restarts near the top of the ramp and settles on the meter
+alone. For Gaussian noise the chance that a sample lies 15 dB above the median
+level is about 3 x 10^-10. A held channel keeps its estimate through an onset.
 
 Offset hold
 ~~~~~~~~~~~

@@ -114,7 +114,7 @@ def stimulus(rng, blocks, first_block, meters, noise, full_scale_channels, jump_
 
 
 def expected(lines, thresholds):
-    discriminator = Discriminator(onset=RTL != "rtl")
+    discriminator = Discriminator(onset=RTL != "rtl", bounded=RTL != "rtl")
     correlator = Correlator(thresholds)
     records = []
     flags = []
