@@ -54,7 +54,7 @@ HANDOFF_VIEWS += $(if $(HANDOFF_MASK_LIST),$(HANDOFF_DIR)/mask_layers.txt)
 HANDOFF_FUNC_SDC ?= constraints/func.sdc
 HANDOFF_SDC_DIR ?= constraints
 
-HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
+HANDOFF_OPENROAD = PNR_THREADS=$(HANDOFF_THREADS) openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 
 # one step: its command, its log and its time
 handoff_step = @start=$$(date +%s); \

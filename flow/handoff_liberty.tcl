@@ -72,22 +72,33 @@ sta::set_recovery_removal_checks_enabled 1
 # The model writer sets the derates aside, so they are carried in annotated
 # delays instead: the delays are written without derate and without the board
 # load, which the writer also sets aside, and read back with each delay
-# scaled by its derate. Timing checks keep their library values.
+# scaled by its derate. Timing checks keep their library values, but under
+# on-chip variation the SDF reader times every check with the maximum value
+# of its triple, which for a hold or removal check is the margin at the setup
+# analysis's slews. Where a pin's two slews differ (the reset of the SPI
+# registers, which an AOI gate drives from spi_cs_n and rst_n), the model's
+# hold arcs came out optimistic. Hold and removal checks are therefore written
+# with their minimum value twice, setup and recovery with their maximum.
 proc scale_sdf {input output factors} {
     set in [open $input]
     set out [open $output w]
+    set triple {\((-?[0-9.]+)::(-?[0-9.]+)\)}
     while {[gets $in line] >= 0} {
         if {[regexp {\((IOPATH|INTERCONNECT) } $line -> kind]} {
             set kind [expr {$kind eq "IOPATH" ? "cell" : "net"}]
             set result ""
-            while {[regexp -indices {\((-?[0-9.]+)::(-?[0-9.]+)\)} $line whole min max]} {
+            while {[regexp -indices $triple $line whole min max]} {
+                set values [dict create min [string range $line {*}$min] max [string range $line {*}$max]]
                 append result [string range $line 0 [expr {[lindex $whole 0] - 1}]]
                 append result [format "(%.6f::%.6f)" \
-                    [expr {[string range $line {*}$min] * [dict get $factors min,$kind]}] \
-                    [expr {[string range $line {*}$max] * [dict get $factors max,$kind]}]]
+                    [expr {[dict get $values min] * [dict get $factors min,$kind]}] \
+                    [expr {[dict get $values [dict get $factors max,source]] * [dict get $factors max,$kind]}]]
                 set line [string range $line [expr {[lindex $whole 1] + 1}] end]
             }
             set line $result$line
+        } elseif {[regexp {^\s*\((HOLD|REMOVAL|SETUP|RECOVERY) } $line -> check]} {
+            set own [expr {$check in {HOLD REMOVAL} ? 1 : 2}]
+            regsub $triple $line "(\\${own}::\\${own})" line
         }
         puts $out $line
     }
@@ -100,14 +111,16 @@ set_timing_derate -late 1.0
 set_load 0 [all_outputs]
 write_sdf -digits 6 -no_timestamp $work/delays_$corner.sdf
 
-# the late model takes early delays on its minimum paths and late ones on its
+# The late model takes early delays on its minimum paths and late ones on its
 # maximum paths, as a check does. Its clock-to-output arcs come from the
-# maximum paths alone, so a second model with early delays there gives the
-# early clock-to-output arcs.
+# maximum paths alone, so a second model gives the early clock-to-output arcs,
+# with the minimum delays, early, in both slots. The maximum delays would not
+# do, because they are calculated at the upper end of each pin's capacitance
+# range and at the larger slews, which flat timing's minimum paths do not see.
 set views {}
-foreach {view min_edge max_edge} {late early late early early early} {
+foreach {view min_edge max_edge max_source} {late early late max early early early min} {
     set factors [dict create min,cell [dict get $derate $min_edge,cell] min,net [dict get $derate $min_edge,net] \
-        max,cell [dict get $derate $max_edge,cell] max,net [dict get $derate $max_edge,net]]
+        max,cell [dict get $derate $max_edge,cell] max,net [dict get $derate $max_edge,net] max,source $max_source]
     scale_sdf $work/delays_$corner.sdf $work/delays_${corner}_$view.sdf $factors
     read_sdf $work/delays_${corner}_$view.sdf
     write_timing_model -library_name ${design}_$corner -cell_name $design $work/model_${corner}_$view.lib
