@@ -81,10 +81,12 @@ low-power-gds: $(LP_SRC)/sources.sum
 # The spare clusters of 1.2, on the lattice of 1.2, placed by the same stage on
 # the routed database of 2.0. That layout is new and not frozen, so the stage
 # reports a change of its slack or a rerouted neighbour (0.7 ps and one net in
-# the first run) and leaves the timing to sign-off.
+# the first run) and leaves the timing to sign-off. A hold buffer at the core's
+# right edge beside u_hist_lo is nearest a lattice point that no cell of 1.2
+# reached, so the lattice holds 31 clusters.
 LP_SPARES_DIR := $(LP_DIR)/spares
 LP_SPARES = SPARES_DIR=$(LP_SPARES_DIR) SPARES_START_DB=$(LP_PNR_DIR)/finish.odb SPARES_START_ORDER=$(LP_PNR_DIR)/scan_chains.txt \
-	SPARES_ORIGIN="357.36 360.99" SPARES_START_FROZEN=0 FILL_FRONT_ARGS="-rd metal1_rows=0.22"
+	SPARES_ORIGIN="357.36 360.99" SPARES_START_FROZEN=0 SPARES_CLUSTERS=31 FILL_FRONT_ARGS="-rd metal1_rows=0.22"
 
 .PHONY: low-power-spares low-power-spares-gds
 

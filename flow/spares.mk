@@ -21,7 +21,7 @@ $(SPARES_DIR)/spares.sum: $(SPARES_START_DB) $(SPARES_START_ORDER) flow/spares.t
 		flow/settings.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) FORCE
 	@mkdir -p $(SPARES_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@$(if $(strip $(SPARES_ORIGIN)$(SPARES_START_FROZEN)),echo "SPARES_ORIGIN $(SPARES_ORIGIN) SPARES_START_FROZEN $(SPARES_START_FROZEN)" >> $@.new,true)
+	@$(if $(strip $(SPARES_ORIGIN)$(SPARES_START_FROZEN)$(SPARES_CLUSTERS)),echo "SPARES_ORIGIN $(SPARES_ORIGIN) SPARES_START_FROZEN $(SPARES_START_FROZEN) SPARES_CLUSTERS $(SPARES_CLUSTERS)" >> $@.new,true)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SPARES_DB): $(SPARES_DIR)/spares.sum

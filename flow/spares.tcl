@@ -82,6 +82,9 @@ global_route -start_incremental
 set pitch 225.0
 set lift 140.0
 set cluster_count 30
+if {[info exists ::env(SPARES_CLUSTERS)] && $::env(SPARES_CLUSTERS) ne ""} {
+    set cluster_count $::env(SPARES_CLUSTERS)
+}
 set centres {}
 foreach inst [[block] getInsts] {
     set type [[$inst getMaster] getType]
