@@ -6,7 +6,7 @@ Release 2.0
 ===========
 
 Release 2.0 is a new implementation of the function of release 1.3, from
-synthesis, for lower power, with four faults of 1.x mended. Clock gates stop
+synthesis, for lower power, with five faults of 1.x mended. Clock gates stop
 the clock of each register group in the cycles in which it does not load, and
 the scan outputs are held low outside test mode. The pads, their bond pads and
 order, the pins, the outline, the macro placement, the power grid and every
@@ -28,8 +28,10 @@ scan outputs                           low while ``test_mode`` is low (an and ga
 ``CONTROL[4]``, ``CONTROL[5]``         as in 1.1 and 1.3, now RTL and scan flops (review finding P1
                                        of 1.3 closed for 2.0)
 offset estimate                        restarted at a signal's onset, 15 dB above the channel's
-                                       level, so that a T meter with the shortest preamble after a
-                                       nearby meter is received
+                                       level, bounded to 50 kHz from the channel centre and
+                                       settling in 32 samples, so that a T meter with the shortest
+                                       preamble is received after a nearby meter and while a
+                                       stronger one two channels away still sends
 decoder ownership                      a flag inside a decoder's ownership period goes to that
                                        decoder before any takeover, so a C frame is read once
 ``CONTROL.soft_reset_adc``             through a synchronizer in clk_adc, one or two ``adc_clk``
@@ -171,7 +173,7 @@ Faults of releases 1.0.1 to 1.3
 -------------------------------
 
 Releases 1.0.1, 1.1, 1.2 and 1.3 share the RTL frozen at ``f7fd5b3`` and the
-constraints in ``constraints/``, and carry four faults that release 2.0 mends.
+constraints in ``constraints/``, and carry five faults that release 2.0 mends.
 No release of 1.x is planned to mend them.
 
 =====================================  =============================================================
@@ -182,6 +184,10 @@ offset estimate of an idle channel     the estimate follows a meter on a neighbo
                                        on a new meter; a T meter with the shortest preamble (19 chip
                                        pairs) that starts shortly after a meter one or two channels
                                        away can be lost
+a T meter beside a sending meter       a T meter with the shortest preamble that starts while a
+                                       stronger meter two channels away is still sending is lost:
+                                       22 of 24 such pairs 10 dB apart in the model, none with 40
+                                       chip pairs of preamble or with the other meter 800 kHz away
 a C frame taken by two decoders        a holding T decoder numbered below the decoder that owns a
                                        mode C frame can take over a copy of it on a neighbour channel
                                        and then move onto the owner's channel, and the host reads the
