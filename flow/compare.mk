@@ -37,8 +37,8 @@ compare-releases: $(POLARITY_SRC)/patched.sum $(LP_SRC)/sources.sum
 
 # A copy of 2.0 whose free-list gate in the frame store misses the slot
 # releases of the decoders, against the runs of 1.3 above. The locked bench
-# fails only the limits run of this copy, so bist, where the free list of 2.0
-# keeps to that of 1.3, must pass the bench and fail here.
+# fails only the limits run of this copy, so bist, where the slot reservations
+# of 2.0 keep to those of 1.3, must pass the bench and fail here.
 COMPARE_BAD := $(COMPARE_DIR)/release_term
 
 test-compare-releases: compare-releases
@@ -53,7 +53,7 @@ test-compare-releases: compare-releases
 	$(call compare,$(COMPARE_BAD),$(COMPARE_BAD)/test-copy,1.3 test-copy) > $(COMPARE_BAD)/compare.log; test $$? -eq 1
 	cat $(COMPARE_BAD)/compare.log
 	grep -qx "BENCH PASS" $(COMPARE_BAD)/test-copy/bist.log
-	grep -q "^compare: FAIL bist: cycle [0-9]* ([0-9.]* ns), u_frame_store\.slot_free_index is 0x[0-9a-f]* in 1\.3 and 0x[0-9a-f]* in test-copy$$" $(COMPARE_BAD)/compare.log
+	grep -q "^compare: FAIL bist: cycle [0-9]* ([0-9.]* ns), u_frame_store\.slot_reserve_index is 0x[0-9a-f]* in 1\.3 and 0x[0-9a-f]* in test-copy$$" $(COMPARE_BAD)/compare.log
 	grep -q "^compare: FAIL limits: the 1\.3 run BENCH FAIL limits: " $(COMPARE_BAD)/compare.log
 	grep -q "^compare: FAIL limits: the test-copy run BENCH FAIL limits: " $(COMPARE_BAD)/compare.log
 	grep -q "^compare: FAIL, test-copy differs from 1.3 or a run failed$$" $(COMPARE_BAD)/compare.log
