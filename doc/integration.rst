@@ -404,10 +404,14 @@ sign-off. The model writer sets derates aside, so the model step writes the
 die's delays without derate and without the board load, reads them back with
 every cell and net delay scaled by 0.95 on early paths and 1.05 on late ones,
 and writes the model from them. A setup arc then holds late data against an
-early clock, and a hold arc the reverse. The writer takes clock-to-output arcs
-from late paths only, so the early arcs come from a second model written from
-early delays, and stand beside the late ones in the same model, one timing
-group for each output edge. A timer takes the later of the two arcs for setup
+early clock, and a hold arc the reverse. The timer that reads the delays back
+takes the maximum value of every timing check under on-chip variation, so the
+hold and removal checks are written with their minimum value alone (the setup
+analysis's slew would otherwise lend the SPI registers' reset up to 42 ps of
+removal margin). The writer takes clock-to-output arcs from late paths only,
+so the early arcs come from a second model written from the minimum delays,
+early, and stand beside the late ones in the same model, one timing group for
+each output edge. A timer takes the later of the two arcs for setup
 and the earlier for hold. The writer adds the output pad's change with load
 from its Liberty, without derate, so each clock-to-output table is stretched by
 the cell derate about its value at the pin's own load.
