@@ -65,8 +65,9 @@ class Transmission:
 
 class Case:
     def __init__(self, name, start, transmissions, nonzero=(), gap=None, read_after=False,
-                 noise=NOISE, cic_shift=CIC_SHIFT, low_bits=False):
+                 noise=NOISE, cic_shift=CIC_SHIFT, low_bits=False, thresholds=None):
         self.name = name
+        self.thresholds = dict(THRESHOLDS, **(thresholds or {}))
         self.start = start
         self.transmissions = transmissions
         self.nonzero = set(nonzero)
@@ -196,8 +197,15 @@ def overlap():
     return Case("overlap", START, items, noise=8.0)
 
 
+def edge():
+    # a weak T meter whose best record scores exactly the T threshold, raised to that score, and whose
+    # soft chips are not saturated there, so that an error of one step in a chip or a partial sum loses it
+    item = Transmission("T", 20, 0, START, 1.52, 20001212, offset=6.4e3, timing=0.613, edge=True)
+    return Case("edge", START, [item], thresholds={"T": 216})
+
+
 CASES = {"workload": workload, "r2": r2, "limits": limits, "reset": reset, "bist": bist, "weak": weak,
-         "neighbour": neighbour, "mirror": mirror, "overlap": overlap}
+         "neighbour": neighbour, "mirror": mirror, "overlap": overlap, "edge": edge}
 
 
 def samples(case):
@@ -208,15 +216,11 @@ def samples(case):
     return values, scale
 
 
-def thresholds():
-    return dict(THRESHOLDS)
-
-
 def config_writes(case):
     return [
-        (REG_THRESH_S, THRESHOLDS["S"]),
-        (REG_THRESH_T, THRESHOLDS["T"]),
-        (REG_THRESH_C, THRESHOLDS["C"]),
+        (REG_THRESH_S, case.thresholds["S"]),
+        (REG_THRESH_T, case.thresholds["T"]),
+        (REG_THRESH_C, case.thresholds["C"]),
         (REG_ADC_CONFIG, (ADC_ENABLE << 4) | case.cic_shift),
         (REG_CONTROL, COEF_VALID | IRQ_ENABLE),
     ]
@@ -231,7 +235,7 @@ def run_chain(case, values, taps, zero_before=None):
     adc = [0] * case.start + values
     if zero_before is not None:
         adc[:zero_before] = [0] * zero_before
-    return top.receive(adc, thresholds(), case.cic_shift, taps, release=RELEASE)
+    return top.receive(adc, case.thresholds, case.cic_shift, taps, release=RELEASE)
 
 
 def match(case, frames, transmissions):
@@ -274,9 +278,10 @@ def edge_flags(case, flags):
         begin, end = item.meter.sample_range()
         scores = [flag["score"] for flag in flags
                   if flag["channel"] == item.channel and begin // BLOCK_SAMPLES <= flag["time"] <= end // BLOCK_SAMPLES]
-        if scores != [THRESHOLDS[item.mode]]:
+        threshold = case.thresholds["C" if item.mode in ("CA", "CB") else item.mode]
+        if scores != [threshold]:
             problems.append("%s: %s meter on channel %d raises flags of scores %s, not one at the threshold %d"
-                            % (case.name, item.mode, item.channel, scores, THRESHOLDS[item.mode]))
+                            % (case.name, item.mode, item.channel, scores, threshold))
     return problems
 
 
@@ -291,7 +296,7 @@ def low_bit_errors(case, values, taps, result):
     problems = []
     for part, forced in (("I", [(count, i | 2, q) for count, i, q in samples]),
                          ("Q", [(count, i, q | 2) for count, i, q in samples])):
-        other = top.receive_samples(forced, thresholds(), taps, release=RELEASE)
+        other = top.receive_samples(forced, case.thresholds, taps, release=RELEASE)
         if (other.frames, other.flag_drops, other.store_drops, other.crc_errors) == seen:
             problems.append("%s: bit 1 of %s held high leaves the frames and counters unchanged" % (case.name, part))
     return problems

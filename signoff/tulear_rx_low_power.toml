@@ -137,4 +137,4 @@ reason = "clk_spi has no reset synchronizer because sclk runs only inside a tran
 [[extra_bench]]
 top = "tulear_rx_extra_tb"
 files = ["tb/spi_host.sv", "tb/adc_source.sv", "tests/extra/tulear_rx_extra_tb.sv"]
-plusargs = ["+test=weak", "+test=neighbour", "+test=mirror", "+test=overlap"]
+plusargs = ["+test=weak", "+test=neighbour", "+test=mirror", "+test=overlap", "+test=edge"]

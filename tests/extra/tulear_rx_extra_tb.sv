@@ -325,7 +325,7 @@ module tulear_rx_extra_tb;
         end
         #100;
         case (test_name)
-            "weak", "neighbour", "mirror", "overlap": run_case(test_name);
+            "weak", "neighbour", "mirror", "overlap", "edge": run_case(test_name);
             default: fail("unknown test");
         endcase
         finish_run();
