@@ -73,3 +73,6 @@ pnr-13,2026-12-24,dd6ed6d,route,0.921,0.00,0.061,0,0,,layout of the mends on 8 t
 signoff-14,2026-12-24,dd6ed6d,signoff,0.503,0.00,0.053,0,0,765717,whole sign-off of the mends from a clean clone: FAIL on mutants (24 of 30) besides the routing and exceptions tool rows; project checks scan-shift, check-chains and power-units failed on limits of the checks and of the stitch; 83 min
 signoff-15,2026-12-24,e12c8cc,signoff,0.495,0.00,0.070,0,0,766118,whole sign-off of 2.0 with the mends from a clean clone with --record: SIGNOFF OPEN on the routing and exceptions tool rows alone; 27 passed; scan_en timed (setup +0.495 ns slow, hold +0.261 ns fast); power 43.77 mW (goal 56.5); mutants 26 of 30 with the extra bench (23 with the locked bench alone); project checks and antenna decks pass; 97 min
 handoff-08,2026-12-24,e12c8cc,handoff,0.978,,0.070,,,,18 views of 2.0 with the mends built on the build of signoff-15 in 299 s; read-back FAIL: timing models of spi_cs_n and spi_miso up to 42 ps from flat timing on the hold side (limit 10 ps); test-handoff not run
+mends-02,2026-12-24,9fbaf10,rtl,,,,,,,offset estimate bounded to 50 kHz with a time constant of 32 samples; a T meter with the shortest preamble beside a sending meter 10 dB stronger lost 21 of 24 times in the model before and none after; extra-bench case overlap fails on c19dd75 and passes now
+pnr-14,2026-12-24,0950744,route,0.891,0.00,0.073,0,0,,layout of the offset bound on 8 threads; the spare stage first refused 31 lattice points (a hold buffer at the core's right edge) and passes with SPARES_CLUSTERS=31; no overflow or router marker
+signoff-16,2026-12-24,0950744,signoff,0.884,0.00,0.073,0,0,766497,whole sign-off of the offset bound from a clean clone: FAIL on mutants (24 of 30; the r2 edge meter's two catches survive) besides the two tool rows; lock not run (clone beside no locked limits); project checks and antenna decks pass; power 43.50 mW; 82 min
