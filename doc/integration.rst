@@ -534,7 +534,7 @@ or package of 1.x takes it unchanged. What an integrator sees change:
 ==========================  ==============================================================
 item                        in 2.0
 ==========================  ==============================================================
-power on the workload       42.5 mW against 66.5 mW for 1.3 (run record power-02), typical
+power on the workload       43.5 mW against 66.5 mW for 1.3 (signoff-17), typical
                             corner, functional mode
 ``scan_out[3:0]``           low while ``test_mode`` is low; in test mode they follow the
                             chains as before, with the same shift budget
@@ -548,46 +548,45 @@ clock gates                 79, each opened by ``test_mode``; ``test_mode`` must
 spare cells                 the clusters of 1.2 on the same lattice, in a new spare list
 ==========================  ==============================================================
 
-Release 2.0 also mends four faults of 1.x, which change what a host sees in
+Release 2.0 also mends five faults of 1.x, which change what a host sees in
 three places. A T meter with the shortest preamble that follows a meter on a
-nearby channel is received, a mode C frame is read once however many decoders
+nearby channel, or starts while a stronger one two channels away is still
+sending, is received, a mode C frame is read once however many decoders
 hold, and ``CONTROL.soft_reset_adc`` takes effect one or two ``adc_clk``
 cycles later, so that the last sample before it crosses whole or not at all.
 ``scan_en`` is now timed in the shift mode against the interface manual's
 budget.
 
 The margins at the pins of 2.0, by ``make port-margins`` from the endpoint
-tables of the whole sign-off run signoff-15, are the worst slack of the
+tables of the whole sign-off run signoff-17, are the worst slack of the
 endpoints whose worst path starts or ends at each group of pins, with the 5%
 derates, at the slow, typical and fast corners:
 
 ================================  ===========  ==========  ==========  ==========  ==========
 pins                              check        slow        typical     fast        mode
 ================================  ===========  ==========  ==========  ==========  ==========
-``adc_data[11:0]``, ``adc_ovr``   setup        5.428 ns    5.729 ns    5.913 ns    func
-``adc_data[11:0]``, ``adc_ovr``   hold         0.520 ns    0.664 ns    0.758 ns    func
-``spi_mosi``, ``spi_cs_n``        setup        7.095 ns    8.072 ns    8.641 ns    func
-``spi_mosi``, ``spi_cs_n``        hold         10.020 ns   9.936 ns    9.914 ns    func
-``spi_miso``                      setup        2.333 ns    5.135 ns    6.555 ns    func
-``spi_miso``                      hold         5.038 ns    2.519 ns    1.304 ns    func
-``scan_en``                       setup        0.495 ns    1.363 ns    1.843 ns    shift
-``scan_en``                       hold         0.743 ns    0.415 ns    0.261 ns    shift
-``scan_in[3:0]``                  setup        2.706 ns    2.763 ns    2.794 ns    shift
-``scan_in[3:0]``                  hold         0.681 ns    0.398 ns    0.207 ns    shift
-``scan_out[3:0]``                 setup        13.233 ns   17.009 ns   18.950 ns   shift
-``scan_out[3:0]``                 hold         6.395 ns    3.762 ns    2.494 ns    shift
+``adc_data[11:0]``, ``adc_ovr``   setup        5.085 ns    5.527 ns    5.786 ns    func
+``adc_data[11:0]``, ``adc_ovr``   hold         0.767 ns    0.834 ns    0.881 ns    func
+``spi_mosi``, ``spi_cs_n``        setup        7.619 ns    8.398 ns    8.850 ns    func
+``spi_mosi``, ``spi_cs_n``        hold         9.753 ns    9.767 ns    9.805 ns    func
+``spi_miso``                      setup        2.342 ns    5.121 ns    6.526 ns    func
+``spi_miso``                      hold         5.139 ns    2.592 ns    1.359 ns    func
+``scan_en``                       setup        0.884 ns    1.605 ns    1.999 ns    shift
+``scan_en``                       hold         0.848 ns    0.504 ns    0.337 ns    shift
+``scan_in[3:0]``                  setup        2.903 ns    2.891 ns    2.881 ns    shift
+``scan_in[3:0]``                  hold         0.375 ns    0.214 ns    0.151 ns    shift
+``scan_out[3:0]``                 setup        13.243 ns   17.020 ns   18.962 ns   shift
+``scan_out[3:0]``                 hold         6.676 ns    3.901 ns    2.558 ns    shift
 ================================  ===========  ==========  ==========  ==========  ==========
 
 The worst ``scan_en`` setup is that of the falling-edge SPI flops at the head
-of chain 1, whose edge comes 20 ns after the tester's, 4 ns after its latest
-change of ``scan_en``.
+of chain 1 (``miso_shift[15]``), whose edge comes 20 ns after the tester's,
+4 ns after its latest change of ``scan_en``.
 
 The hand-off of 2.0 is built by ``make handoff``; ``make handoff
-RELEASE=1.3`` and earlier still build the views of 1.x. The views of 2.0 with
-the mends were built on the build of signoff-15 (handoff-08), but their timing
-models of ``spi_cs_n`` and ``spi_miso`` give up to 42 ps more hold-side slack
-than flat timing, against the 10 ps that the read-back allows, so they are not
-released.
+RELEASE=1.3`` and earlier still build the views of 1.x. The views of 2.0 are
+built on the build of signoff-17 (handoff-09) and read back, with timing
+models within 0.1 ps of flat timing at every ADC and SPI port.
 
 Pads and bonding
 ================

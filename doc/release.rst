@@ -18,7 +18,7 @@ Changes
 =====================================  =============================================================
 item                                   in 2.0
 =====================================  =============================================================
-power on the workload                  43.77 mW against 66.52 mW for 1.3 (signoff-15, power-02),
+power on the workload                  43.50 mW against 66.52 mW for 1.3 (signoff-17, power-02),
                                        under the goal of 56.5 mW
 clock gates                            75 new, behind the ``clock_gate`` wrapper, with the four
                                        decoder gates of 1.3: 79 gates; every gate opens under
@@ -52,36 +52,35 @@ Verdicts
 ==========================  ===============================================================
 run                         verdict
 ==========================  ===============================================================
-signoff-15                  SIGNOFF OPEN: 27 passed, open routing and exceptions (tool rows,
-                            as in 1.3); goal ``power_mw`` met at 43.77 mW; project checks
+signoff-17                  SIGNOFF OPEN: 27 passed, open routing and exceptions (tool rows,
+                            as in 1.3); goal ``power_mw`` met at 43.50 mW; project checks
                             and antenna decks pass
-handoff-08                  18 views built; read-back FAIL on the timing models of
-                            ``spi_cs_n`` and ``spi_miso``, up to 42 ps apart from flat
-                            timing on the hold side against 10 ps
+handoff-09                  18 views built and read back in 225 s; timing models within
+                            0.1 ps of flat timing
 ==========================  ===============================================================
 
-Setup +0.978 ns in the functional and BIST modes and +0.495 ns in shift
-(``scan_en``), hold +0.070 ns, clk_core skew 0.187 ns and insertion 2.209 ns,
-utilization 52.00%, coverage 99.41% of lines and 98.47% of branches, mutants
-26 of 30 (with the extra bench) and 19 of 20, every cell within 246.7 um of a
-spare of each type, ``rst_n`` to ``host_irq`` at most 8.980 ns against
-14.284 ns (signoff-15). signoff-15 ran on commit e12c8cc from start to end in
-one clean clone. The first run of the mends, signoff-14, failed on mutants and
-on three project checks, each mended before e12c8cc.
+Setup +0.961 ns in the functional and BIST modes and +0.884 ns in shift
+(``scan_en``), hold +0.073 ns, clk_core skew 0.208 ns and insertion 2.255 ns,
+utilization 52.02%, coverage 99.41% of lines and 98.47% of branches, mutants
+26 of 30 (with the extra bench) and 19 of 20, every cell within 247.3 um of a spare of each type, ``rst_n`` to
+``host_irq`` at most 10.550 ns against 14.284 ns (signoff-17). signoff-17 ran
+on commit bd19e51 from start to end in one clean clone. The first run of the
+offset bound, signoff-16, failed on mutants, which the extra bench's ``edge``
+case mends.
 
 Open in 2.0
 -----------
 
 The design is not signed off. The two tool rows of 1.3 stand for 2.0 as well.
-The locked bench alone catches 23 of 30 mutants, which is what binds at a
-release; the extra bench that brings the figure to 26 does not count there.
-The release run has not run on the build of the mends (release-2.0 judged
-that of b4ada4d), the views of handoff-08 fail their read-back on the SPI
-timing models, and the chain of 1.x runs at d360098 and did not run with
-it. The enables of the clock gates are not observed by scan (review
-finding L7), a scan test program for 2.0 must be generated on its own netlist,
-and 487 of 20,188 RTL equivalence points, multiplier bits and the front end's
-mixer and sine values, rest on random cycles.
+The locked bench alone catches 21 of 30 mutants, which is what binds at a
+release; the extra bench that brings the figure to the bar does not count
+there. The weak meter of the locked ``r2`` case no longer sits at the sync
+threshold under the offset bound. The release run has not run on the build of
+the mends (release-2.0 judged that of b4ada4d), and the chain of 1.x runs at
+d360098 and did not run with it. The enables of the clock gates are not
+observed by scan (review finding L7), a scan test program for 2.0 must be
+generated on its own netlist, and 242 of 20,188 RTL equivalence points,
+multiplier bits and the front end's mixer values, rest on random cycles.
 
 Release 1.3
 ===========

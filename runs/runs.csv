@@ -76,3 +76,5 @@ handoff-08,2026-12-24,e12c8cc,handoff,0.978,,0.070,,,,18 views of 2.0 with the m
 mends-02,2026-12-24,9fbaf10,rtl,,,,,,,offset estimate bounded to 50 kHz with a time constant of 32 samples; a T meter with the shortest preamble beside a sending meter 10 dB stronger lost 21 of 24 times in the model before and none after; extra-bench case overlap fails on c19dd75 and passes now
 pnr-14,2026-12-24,0950744,route,0.891,0.00,0.073,0,0,,layout of the offset bound on 8 threads; the spare stage first refused 31 lattice points (a hold buffer at the core's right edge) and passes with SPARES_CLUSTERS=31; no overflow or router marker
 signoff-16,2026-12-24,0950744,signoff,0.884,0.00,0.073,0,0,766497,whole sign-off of the offset bound from a clean clone: FAIL on mutants (24 of 30; the r2 edge meter's two catches survive) besides the two tool rows; lock not run (clone beside no locked limits); project checks and antenna decks pass; power 43.50 mW; 82 min
+signoff-17,2026-12-24,bd19e51,signoff,0.884,0.00,0.073,0,0,766497,whole sign-off of 2.0 with the five mends from a clean clone beside the locked limits with --record: SIGNOFF OPEN on the routing and exceptions tool rows alone; 27 passed; mutants 26 of 30 with the extra bench (21 locked alone); power 43.50 mW; project checks and antenna decks pass; 100 min
+handoff-09,2026-12-24,bd19e51,handoff,0.961,,0.073,,,,18 views of 2.0 with the five mends built on signoff-17's build and read back in 225 s: PASS; timing models within 0.1 ps of flat timing; test-handoff passes

@@ -40,65 +40,73 @@ nearby meter is no longer lost; a flag inside a decoder's ownership period goes
 to that decoder before any takeover, so that no mode C frame is read twice;
 `CONTROL.soft_reset_adc` passes a synchronizer in clk_adc before it clears the
 front end, so that no torn sample crosses to the core; and the shift mode
-times `scan_en` at both corners, and the layout repairs its paths. Each fault
-has a test that fails on `d360098` and passes now: the extra bench's
-`neighbour` case, the decoder unit testbench's `double_c` case, the unit
+times `scan_en` at both corners, and the layout repairs its paths. A fifth
+fault, a T meter with the shortest preamble lost while a stronger meter two
+channels away is still sending, is mended after the layout of `c19dd75` (run
+record mends-02): the offset estimate is bounded to 50 kHz from the channel
+centre and settles with a time constant of 32 samples. Each fault has a test
+that fails before its mend and passes now: the extra bench's `neighbour` and
+`overlap` cases, the decoder unit testbench's `double_c` case, the unit
 testbench `tests/unit/adc_reset` and the shift mode's timing. The expected
 outputs of the test cases are those of the corrected model; releases 1.0.1 to
-1.3 carry the four faults, and their chain runs at `d360098` (release note).
+1.3 carry the five faults, and their chain runs at `d360098` (release note).
 
-`make signoff` on one clean clone at commit `e12c8cc` (signoff-15) built 2.0
-with the mends from synthesis, judged it with
-`signoff/tulear_rx_low_power.toml` and ran the project's checks on its layout
-in 97 minutes. It ends SIGNOFF OPEN with 27 checks passing and only the two
-tool rows of 1.3 open, as signoff-13 did: the routing check's top layer and
-the bound from `rst_n` to `host_irq` (below). `scan_en` is timed at every
-corner (setup +0.495 ns, hold +0.261 ns at worst), the goal `power_mw` passes
-at 43.77 mW against 56.5 mW, and every project check and the antenna decks
-pass. Mutants reach 26 of 30 with the extra bench, whose `neighbour` and
-`mirror` cases catch a lost T frame and two mutants that the locked cases
-miss; the locked bench alone, which is what binds at a release, catches 23.
-The first whole run of the mends (signoff-14, at `dd6ed6d`) failed on mutants
-(24 of 30) and on three project checks, which met the inverters and delay
-cells that the repair of the timed `scan_en` added and a scan stitch that took
-the synchronizers from `rtl/`; the commits up to `e12c8cc` mend each. Later commits
-change documents, run records, the run tables and the wording of two pending
-rows, none of which changes what `make signoff` builds or judges.
+`make signoff` on one clean clone at commit `bd19e51` (signoff-17) built 2.0
+with the mends from synthesis (layout pnr-14), judged it with
+`signoff/tulear_rx_low_power.toml` and ran the project's checks on its layout.
+It ends SIGNOFF OPEN with 27 checks passing and only the two tool rows of 1.3
+open, as signoff-15 did: the routing check's top layer and the bound from
+`rst_n` to `host_irq` (below). Setup is +0.961 ns in the functional and BIST
+modes and +0.884 ns in shift (`scan_en`), hold +0.073 ns, the goal `power_mw`
+passes at 43.50 mW against 56.5 mW, mutants reach 26 of 30 with the extra
+bench (21 with the locked bench alone, which is what binds at a release), and
+every project check and the antenna decks pass.
+The first whole run of the offset bound (signoff-16, at `0950744`) failed on
+mutants (24 of 30): the offset bound moved the `r2` case's weak meter off the
+sync threshold, and with it the catch of a CORDIC angle and a partial sum of
+the T tree. The extra bench's `edge` case, a weak meter with the T threshold
+set at its best score, catches both again (commit `bd19e51`). Later commits
+change documents and run records, none of which changes what `make signoff`
+builds or judges. The views of the layout are handoff-09 (18 views read back, timing models within 0.1 ps of flat timing).
 
 Release 1.3 is cut from commit `68258ac` and stays as recorded in signoff-11,
 handoff-06 and release-1.3 (below). `make signoff` builds and judges 2.0;
-`make signoff-1x`, at `d360098`, is the chain of 1.0.1 to 1.3.
+`make signoff-1x`, at `d360098`, is the chain of 1.0.1 to 1.3. The ECO stage
+of 1.1 and the metal-only stage of 1.3 with their patches and plan (`eco/`,
+`flow/eco.tcl`, `flow/metal_eco.tcl`), which the layout of 2.0 does not need,
+stay in the tree outside `make signoff` and CI and run in that chain at
+`d360098`.
 
 ## Targets
 
 ### Release 2.0
 
-Every figure comes from signoff-15, the whole sign-off of 2.0 with the mends
-from one clean clone at commit `e12c8cc`, and from the project's checks that
-`make signoff` ran on the same layout.
+Every figure comes from signoff-17, the whole sign-off of 2.0 with the five
+mends from one clean clone at commit `bd19e51`, and from the project's checks
+that `make signoff` ran on the same layout.
 
 | target (requirements) | specification | measured | run |
 |---|---|---|---|
-| power on the workload | at most 56.5 mW (goal of 2.0) | 43.77 mW (1.3: 66.52 mW); clock 7.93, sequential 16.07, combinational 6.37, memories 13.37, pads 0.03 | signoff-15 |
-| function | that of 1.3, with the four mends | the locked bench's ten runs and the extra bench's three pass on the RTL and netlists; every port of every unit equal to 1.3's in every cycle of the ten runs but the 217 signals, each in its named runs, that the mends change | signoff-15, `make compare-releases` |
-| a T meter with the shortest preamble after a nearby meter | received | both second meters of the `neighbour` case received | signoff-15 (extra bench) |
-| clock gates | closed while their unit idles | 79 gates, each within the specification's share open on the workload and closed through its unit's idle stretch | `make gate-idle` (CI rehearsal at `9285777`) |
-| block period, latency | 349.5 to 350.5 cycles; at most 20, constant | 350.12; 18, spread 0 | signoff-15 |
-| standard cells | limit 62,000 | 37,427 synthesized, 35,878 logic cells | signoff-15 (`size`) |
-| clk_core 140 MHz, setup, every mode and corner | met | +0.978 ns (func and bist, slow); +0.495 ns in shift (`scan_en`, slow) | signoff-15 |
-| hold, every mode and corner | met | +0.070 ns (func, bist and shift, fast) | signoff-15 |
-| scan pins, 40% of the shift period | met | `scan_en` setup +0.495 ns, hold +0.743 ns (slow), +1.843 and +0.261 ns (fast); `scan_in` hold +0.207 ns (fast) | signoff-15 (`make port-margins`) |
-| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.187 ns, clk_adc 0.207, clk_spi 0.154 (slow) | signoff-15 (`clock-report`) |
-| clock insertion from the pad | clk_core 3.5 ns | clk_core 2.209 ns, clk_adc 1.729, clk_spi 1.327 (slow) | signoff-15 (`clock-report`) |
-| hold buffers | under 8% of cell area | 2.69% | signoff-15 (`clock-report`) |
-| utilization | 52% | 52.00% | signoff-15 (`utilization`) |
-| spares | every cell within 250 um of each type | 33 clusters; at most 246.7 um | signoff-15 (`spare-reach`) |
-| scan | four chains in placement order, lockup latches | 1,505 to 1,507 flops, one latch in chains 0 and 1, 13 synchronizers with their second stages, each chain ending through its and gate on `test_mode` | signoff-15 (`check-chains`, `scan-shift`) |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30 with the extra bench (23 with the locked bench alone), 19 of 20 | signoff-15 |
-| coverage, lines and branches | 90% | 99.41% and 98.47% | signoff-15 |
-| `rst_n` to `host_irq` | 14.284 ns | 8.980 ns (slow), 5.288 (typical), 3.455 (fast) at worst | signoff-15 (`low-power-irq-delay`) |
-| static IR drop, current density | 3%; the technology LEF | 0.35%; pass | signoff-15, `em-check` |
-| antennas, DRC, LVS | clean | kit deck and stricter reading 0 markers; DRC no marker that counts; LVS 26 of 26 | signoff-15 |
+| power on the workload | at most 56.5 mW (goal of 2.0) | 43.50 mW (1.3: 66.52 mW); clock 7.68, sequential 16.00, combinational 6.44, memories 13.34, pads 0.03 | signoff-17 |
+| function | that of 1.3, with the five mends | the locked bench's ten runs and the extra bench's five pass on the RTL and netlists; every port of every unit equal to 1.3's in every cycle of the ten runs but the 212 signals, each in its named runs, that the mends change | signoff-17, `make compare-releases` |
+| a T meter with the shortest preamble after a nearby meter, and while a stronger one two channels away sends | received | the second meters of the `neighbour` and `overlap` cases received | signoff-17 (extra bench) |
+| clock gates | closed while their unit idles | 79 gates, each within the specification's share open on the workload and closed through its unit's idle stretch | `make gate-idle` (CI rehearsal at `bd19e51`) |
+| block period, latency | 349.5 to 350.5 cycles; at most 20, constant | 350.12; 18, spread 0 | signoff-17 |
+| standard cells | limit 62,000 | 37,389 synthesized, 35,815 logic cells | signoff-17 (`size`) |
+| clk_core 140 MHz, setup, every mode and corner | met | +0.961 ns (func and bist, slow); +0.884 ns in shift (`scan_en`, slow) | signoff-17 |
+| hold, every mode and corner | met | +0.073 ns (func, bist and shift, fast) | signoff-17 |
+| scan pins, 40% of the shift period | met | `scan_en` setup +0.884 ns, hold +0.848 ns (slow), +1.999 and +0.337 ns (fast); `scan_in` hold +0.151 ns (fast) | signoff-17 (`make port-margins`) |
+| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.208 ns, clk_adc 0.165, clk_spi 0.205 (slow) | signoff-17 (`clock-report`) |
+| clock insertion from the pad | clk_core 3.5 ns | clk_core 2.255 ns (slow) | signoff-17 (`clock-report`) |
+| hold buffers | under 8% of cell area | 2.39% | signoff-17 (`clock-report`) |
+| utilization | 52% | 52.02% | signoff-17 (`utilization`) |
+| spares | every cell within 250 um of each type | 36 clusters (31 on the lattice of 1.2); at most 247.3 um | signoff-17 (`spare-reach`) |
+| scan | four chains in placement order, lockup latches | 1,505 to 1,506 flops, one latch in chains 0 and 1, 13 synchronizers with their second stages, each chain ending through its and gate on `test_mode` | signoff-17 (`check-chains`, `scan-shift`) |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30 with the extra bench (21 with the locked bench alone), 19 of 20 | signoff-17 |
+| coverage, lines and branches | 90% | 99.41% and 98.47% | signoff-17 |
+| `rst_n` to `host_irq` | 14.284 ns | 10.550 ns (slow), 6.242 (typical), 4.080 (fast) at worst | signoff-17 (`low-power-irq-delay`) |
+| static IR drop, current density | 3%; the technology LEF | 0.35%; pass | signoff-17, `em-check` |
+| antennas, DRC, LVS | clean | kit deck and stricter reading 0 markers; DRC no marker that counts; LVS 26 of 26 | signoff-17 |
 
 ### Releases 1.0.1 to 1.3
 
@@ -159,17 +167,19 @@ from synthesis to the GDS with spares; the power estimate before routing
 extra bench; the picture of the gates (pnr-12); the four faults of mends-01,
 each with its test (the extra bench's `neighbour` and `mirror` cases, the
 decoder unit testbench's `double_c` case, `tests/unit/adc_reset`), and
-`scan_en` timed in the shift mode; the whole sign-off of 2.0 from a clean
-clone with its project checks (signoff-15). Open for 2.0: the run of the 1.x
-chain from the same clone as 2.0's sign-off (the chain now runs at `d360098`
-and did not run here); review findings L7 (enables not observed by scan) and
-the proof and enable mutants of L2 and the four-state netlist run of L10 are
-not done; an extra bench does not count at a release, where the locked bench
-alone catches 23 of 30 mutants, under the bar of 26; the views of 2.0
-built on signoff-15's build fail their read-back on the timing models of
-`spi_cs_n` and `spi_miso`, up to 42 ps apart from flat timing on the hold side
-against the 10 ps allowed (handoff-08), and the release run has not run on the
-build of the mends (release-2.0 judged that of `b4ada4d`).
+`scan_en` timed in the shift mode; the fifth fault of mends-02, the offset
+bound, with the extra bench's `overlap` case, and the `edge` case that puts a
+weak meter at the T threshold again; the layout pnr-14 and the whole sign-off
+of 2.0 from a clean clone with its project checks (signoff-17); the hand-off
+read-back of the SPI timing models. Open for 2.0: the run of the 1.x chain
+from the same clone as 2.0's sign-off (the chain runs at `d360098` and did
+not run here); review findings L7 (enables not observed by scan) and the proof
+and enable mutants of L2 and the four-state netlist run of L10 are not done;
+an extra bench does not count at a release, where the locked bench alone
+catches 21 of 30 mutants, under the bar of 26; the `r2` case's weak
+meter no longer sits at the sync threshold (its stimulus is locked), which the
+case generator lists as a miss; and the release run has not run on the build
+of the mends (release-2.0 judged that of `b4ada4d`).
 
 For releases 1.0.1 to 1.3, closed: the specification, interface manual and
 review table; the reference model and its generated cases; the full RTL, frozen at `f7fd5b3`; the
@@ -433,7 +443,7 @@ measure:
 | `make clock-report` | skew 0.6 ns, clk_core insertion 3.5 ns, hold cells under 8% | each domain in every mode at slow and fast, SRAM clock pins included, one report per domain | a skewed tree with too many hold cells |
 | `make em-check` | DC current density | every supply segment and cut against the technology LEF | a grid over its limit, a garbled or missing report |
 | `make eco` | release 1.1 no worse than 1.0.1 | setup at the slow corner and hold at both, with sign-off's Liberty and extraction, against the start within 0.5 ps; no changed net over the fanout limit | a choice of signal copies that put 9 loads on one net (eco-01) |
-| `make spares` | release 1.2 adds only the spares | no start cell moved, no net but the tie nets rerouted, setup at the slow corner and hold at both within 0.5 ps of the start | a plan of 31 clusters, a spare pushed 40 um from its point, a start cell turned (each seen once in development) |
+| `make spares` | release 1.2 adds only the spares | no start cell moved, no net but the tie nets rerouted, setup at the slow corner and hold at both within 0.5 ps of the start | a lattice of one point more than the plan's clusters (seen in the development of 1.2 and on the first layout of pnr-14), a spare pushed 40 um from its point, a start cell turned (each seen once in development) |
 | `make spare-reach` | every cell within 250 um of a spare of each type | the final DEF, centre to centre, with the ties of every spare input and the open outputs; after an ECO (`--used`) the free spares, without a bar | a cluster taken out, a spare input off its tie, a missing or cut-short DEF, a used spare that the layout lacks |
 | `make metal-eco` | release 1.3 changes metal and vias only | the plan against the cones of the patched synthesis, no cell changed, no net but the plan's rerouted, no antenna left, every mode and corner timed against the start with each endpoint that moved by over 0.5 ps listed, no new violation, no changed net over the fanout limit | a plan that misses a changed endpoint, a plan that puts a ninth sink on a clock leaf (`make test-metal-eco`) |
 | `make mask-layers` | a metal-only revision | the XOR of every layer of the GDS of 1.2 and 1.3, the changed masks, nothing below Metal1 changed | one Activ shape moved, a missing GDS |
@@ -443,7 +453,7 @@ measure:
 | `make pad-antenna` | antennas at the output pads | the router's ratio on every net into an output pad, with the pad's input gate | a pad input with almost no gate |
 | `make check-floorplan` | floorplan and scan targets | the placed DEF, as the specification's floorplan section lists | a macro turned by 90 degrees |
 | `make gate-idle` | 2.0: clock gates closed while their unit idles | every `clock_gate` instance on the workload, found by a monitor bound into the wrapper, against the specification's share open and a closed stretch of its unit's idle time | a gate tied open, a gate missing from the table, a cut log, a garbled limit |
-| `make compare-releases` | 2.0: the function of 1.3 | the RTL of 1.3 and of 2.0 in the ten bench runs, every port of every unit and memory wrapper and the macro pins in every cycle, but the signals that the onset restart and the synchronized soft_reset_adc of 2.0 change, in the runs where they change them | an enable that misses one term, which the locked bench passes in two runs |
+| `make compare-releases` | 2.0: the function of 1.3 | the RTL of 1.3 and of 2.0 in the ten bench runs, every port of every unit and memory wrapper and the macro pins in every cycle, but the signals that the onset restart, the offset bound and the synchronized soft_reset_adc of 2.0 change, in the runs where they change them | an enable that misses one term, which the locked bench passes in two runs |
 | `make port-margins` | pin figures of the integration notes | the worst setup and hold slack of the endpoints whose worst path starts or ends at each group of pins, at three corners, from sign-off's endpoint tables | a missing table, a slack that is not a number (`make test-port-margins`) |
 | `make power-units` | where the power goes | sign-off's per-instance power table by unit, memory, clock domain and clock branch, every instance placed | an instance that reaches no unit, a row that the netlist lacks, a cut row, a power that is not a number, a missing netlist |
 | `make power-estimate` | 2.0: power judged before routing | a stage's netlist simulated over the workload's traffic window, then power with placement parasitics (within 2.7% of sign-off on 1.0.1) | a window past the run, an activity file of another design |
