@@ -78,3 +78,4 @@ pnr-14,2026-12-24,0950744,route,0.891,0.00,0.073,0,0,,layout of the offset bound
 signoff-16,2026-12-24,0950744,signoff,0.884,0.00,0.073,0,0,766497,whole sign-off of the offset bound from a clean clone: FAIL on mutants (24 of 30; the r2 edge meter's two catches survive) besides the two tool rows; lock not run (clone beside no locked limits); project checks and antenna decks pass; power 43.50 mW; 82 min
 signoff-17,2026-12-24,bd19e51,signoff,0.884,0.00,0.073,0,0,766497,whole sign-off of 2.0 with the five mends from a clean clone beside the locked limits with --record: SIGNOFF OPEN on the routing and exceptions tool rows alone; 27 passed; mutants 26 of 30 with the extra bench (21 locked alone); power 43.50 mW; project checks and antenna decks pass; 100 min
 handoff-09,2026-12-24,bd19e51,handoff,0.961,,0.073,,,,18 views of 2.0 with the five mends built on signoff-17's build and read back in 225 s: PASS; timing models within 0.1 ps of flat timing; test-handoff passes
+scores-01,2026-12-24,e2a1034,model,,,,,,,scores of clean frames and of noise alone in the 2.0 model for the Thresholds part of the correlator section: clean best scores 215 to 224 on the channel centre and 201 to 223 at 50 kHz offset (208 on the better channel); noise alone at 4 LSB highest 153 in 20.4 million scores; no RTL, test or layout run

@@ -96,12 +96,30 @@ does not depend on when the next block starts.
 Thresholds
 ----------
 
-The reset value of each threshold is 192 (``0x0C0``). A clean frame of any mode
-scores 205 to 224 at its best phase, also with a carrier offset of 50 kHz. The
-preamble alone reaches at most 168 on the T tree. On noise alone the model gives
-about one score in 10^5 above 128 and none above 135 in 313,000, so a threshold
-of 192 leaves a margin of about 30 on either side. A threshold above 224 turns
-its trees off.
+The reset value of each threshold is 192 (``0x0C0``). The figures below are the
+model's (run record scores-01), with one meter at a time at 1000 LSB and its
+first chip at a random point of the sample grid, 24 meters of each mode.
+
+========================  ==========  ==========  ==========  ==========
+best score, no noise      S           T           C-A         C-B
+========================  ==========  ==========  ==========  ==========
+on the channel centre     219 to 223  222 to 224  217 to 223  215 to 222
+50 kHz above the centre   218 to 222  210 to 223  208 to 215  208 to 212
+50 kHz below the centre   216 to 221  210 to 221  202 to 215  201 to 212
+========================  ==========  ==========  ==========  ==========
+
+The best score is that of the meter's own tree on its own channel. With an
+offset of 50 kHz the meter lies halfway to the next channel, and the better of
+the two channels gives at least 208 in every mode. Only some T frames reach the
+full 224. A preamble alone, alternating chips at 100 kchip/s, reaches at most
+169 on the T tree.
+
+On noise alone, 4 LSB rms at the ADC (the noise of most test cases), about one
+score in 10^5 is above 128 and one in 300,000 above 135; the highest of 20.4
+million scores is 153. A threshold of 192 thus lies 39 above the highest score
+of noise, 23 below the lowest best score of a clean frame on its channel centre
+and 9 below the lowest with an offset of 50 kHz. A threshold above 224 turns its
+trees off.
 
 Latency monitor
 ---------------

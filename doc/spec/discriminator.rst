@@ -121,12 +121,12 @@ so ``tc`` is the sum over the last four samples, one T/C chip, with a gain of 5/
 that puts the full scale of 7 at a deviation of 35 kHz. Mode C sends 45 kHz (461
 units a sample). When the chip edges fall half a sample off the sample grid, a
 chip between two opposite chips keeps three of its four samples, 1,383 units,
-which reads 7 with the gain and 5 without it. Without the gain a clean C sync
-word scored 180 to 184 at that timing, below the reset threshold of 192. With it,
-every mode scores 224 at any timing in the absence of noise, and the highest
-score on noise alone rises from 135 to 141 in 298,000 (the model, with the noise
-of the test cases). ``tc`` is zero or positive exactly when ``u`` is, as it was
-without the gain, so the decoders' chip decisions do not change.
+which reads 7 with the gain and 5 without it. The gain is there so that a clean
+frame of every mode passes the reset threshold at any timing (see Thresholds, in
+the correlator section): without it, the best score of a clean C meter on its
+channel centre falls to 187, below the reset threshold of 192 (run record
+scores-01). ``tc`` is zero or positive exactly when ``u`` is, as it would be
+without the gain, so the gain does not change the decoders' chip decisions.
 
 The S soft chip sums the last four S quarters, which is one S chip of 12 or 13
 samples:

@@ -67,7 +67,9 @@ sync threshold, and with it the catch of a CORDIC angle and a partial sum of
 the T tree. The extra bench's `edge` case, a weak meter with the T threshold
 set at its best score, catches both again (commit `bd19e51`). Later commits
 change documents and run records, none of which changes what `make signoff`
-builds or judges. The views of the layout are handoff-09 (18 views read back, timing models within 0.1 ps of flat timing).
+builds or judges. The scores of clean frames and of noise alone that the
+specification's Thresholds part (correlator section) gives come from the
+reference model at `e2a1034` (scores-01). The views of the layout are handoff-09 (18 views read back, timing models within 0.1 ps of flat timing).
 
 Release 1.3 is cut from commit `68258ac` and stays as recorded in signoff-11,
 handoff-06 and release-1.3 (below). `make signoff` builds and judges 2.0;
