@@ -216,7 +216,8 @@ Open, in `signoff/pending`, each with a row that starts with `tool:`:
   and 2.0). It counts the 34
   signal ports, whose pins lie on the bond pads in TopMetal2 as a pad
   requires, as routing above Metal5. It was tried again with the command's
-  version 1.6d in signoff-11. The routing-layer count of the project's
+  version 1.6d in signoff-11, and for 2.0 in signoff-17 and in a routing and
+  exceptions run on signoff-17's build on 2026-12-24, with the same 34 nets. The routing-layer count of the project's
   floorplan check (`scripts/check_floorplan.tcl`, run on the final layout by
   `make check-chains`) stands in for it and finds no routed net with wires off
   Metal1 to Metal5.
@@ -228,7 +229,8 @@ Open, in `signoff/pending`, each with a row that starts with `tool:`:
   the bound matches no path. `make irq-delay` times the path with the clear
   arcs enabled at every corner against the figure in those constraints and
   stands in (9.268 ns at worst, slow). This row keeps 1.3 from ending OPEN on
-  the routing row alone.
+  the routing row alone. For 2.0 it was tried again on signoff-17's build on
+  2026-12-24 with the same result.
 
 Not checked: the compare points of the RTL equivalence that rest on random
 cycles, 246 in 1.0.1, 242 in 1.1 and 1.2 and 241 in 1.3, are all bits of
