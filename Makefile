@@ -120,6 +120,33 @@ antenna-strict: $(ANTENNA_GDS)
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(TOP) -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb \
 		> $(ANTENNA_DIR)/strict.log 2>&1 || { tail -20 $(ANTENNA_DIR)/strict.log; exit 2; }
 
+# The kit's rule TM2.bR on the whole GDS: 5 um of space beside a TopMetal2
+# line wider than 5 um over a run of more than 50 um, such as the core ring's.
+# The kit's deck, as the sign-off command runs it, reports a narrow line beside
+# a wide one but not two wide lines facing each other (the script says how).
+TOP_METAL_GDS ?= $(ANTENNA_GDS)
+TOP_METAL_CELL ?= $(TOP)
+
+.PHONY: top-metal-spacing test-top-metal-spacing
+
+top-metal-spacing: $(TOP_METAL_GDS)
+	python3 scripts/top_metal_spacing.py $(TOP_METAL_GDS) --cell $(TOP_METAL_CELL)
+
+# two lines 10 um wide over 200 um, 3 um apart, must fail; 5 um apart they
+# pass, and so do two lines 5 um wide 3 um apart
+test-top-metal-spacing:
+	rm -rf $(BUILD)/top_metal_test
+	mkdir -p $(BUILD)/top_metal_test
+	python3 tests/drc/top_metal_lines.py $(BUILD)/top_metal_test
+	python3 scripts/top_metal_spacing.py $(BUILD)/top_metal_test/close.gds --cell lines > $(BUILD)/top_metal_test/close.log; \
+		test $$? -eq 1
+	grep -q "^top_metal_spacing: TM2.bR space 3.000 um" $(BUILD)/top_metal_test/close.log
+	grep -q "^top_metal_spacing: FAIL, 1 markers" $(BUILD)/top_metal_test/close.log
+	python3 scripts/top_metal_spacing.py $(BUILD)/top_metal_test/apart.gds --cell lines
+	python3 scripts/top_metal_spacing.py $(BUILD)/top_metal_test/narrow.gds --cell lines
+	python3 scripts/top_metal_spacing.py $(BUILD)/top_metal_test/close.gds --cell rings > $(BUILD)/top_metal_test/no_cell.log; \
+		test $$? -eq 2
+
 # every check runs, and any failure fails the whole; the scan shift runs on
 # the final netlist
 project-checks:
@@ -228,7 +255,7 @@ test-antenna: $(PLACED_DEF)
 		> $(BUILD)/antenna_bad/markers.log; test $$? -eq 1
 	grep -q "Ant.b_Metal4 at output pad u_pad_bist_done" $(BUILD)/antenna_bad/markers.log
 
-test-checks: test-xcheck test-scan-shift test-bist-fault test-em test-utilization test-pads test-antenna test-chains test-spares test-irq-delay test-mask-layers test-metal-eco
+test-checks: test-top-metal-spacing test-xcheck test-scan-shift test-bist-fault test-em test-utilization test-pads test-antenna test-chains test-spares test-irq-delay test-mask-layers test-metal-eco
 
 include flow/handoff.mk
 include flow/eco.mk
