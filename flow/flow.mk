@@ -42,7 +42,7 @@ define pnr_stage
 $(PNR_DIR)/$(1).sum: $$($(1)_inputs) flow/$(1).tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(SDC) $$(wildcard $(FLOW_HOOKS)/$(1).tcl) FORCE
 	@mkdir -p $(PNR_DIR)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@$(if $(strip $(SCAN_OUT_HOLD)$(FLOW_PLACE_BLOCKAGES)),echo "SCAN_OUT_HOLD $(SCAN_OUT_HOLD) FLOW_PLACE_BLOCKAGES $(FLOW_PLACE_BLOCKAGES)" >> $$@.new,true)
+	@$(if $(strip $(SCAN_OUT_HOLD)$(FLOW_PLACE_BLOCKAGES)$(FLOW_RING_SPACING)),echo "SCAN_OUT_HOLD $(SCAN_OUT_HOLD) FLOW_PLACE_BLOCKAGES $(FLOW_PLACE_BLOCKAGES)$(if $(FLOW_RING_SPACING), FLOW_RING_SPACING $(FLOW_RING_SPACING))" >> $$@.new,true)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum

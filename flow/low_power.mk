@@ -63,12 +63,14 @@ $(LP_SYNTH_NETLIST): $(LP_SRC)/sources.sum
 # The flow of 1.x on the synthesis of 2.0 in a folder of its own: the same
 # floorplan, pad ring, macro placement and power grid, found by query. The
 # scan outputs are held low outside test mode, since the chains' last flops
-# toggle with the function and each drives a pad into 10 pF.
+# toggle with the function and each drives a pad into 10 pF. The core ring's
+# two nets stand 5 um apart on TopMetal2, as the kit's rule TM2.bR asks beside
+# a line wider than 5 um.
 LP_PNR_DIR := $(LP_DIR)/pnr
 LP_SHIFT_SDC := constraints2/shift.sdc
 LP_BIST_SDC := constraints2/bist.sdc
 LP_FLOW = PNR_DIR=$(LP_PNR_DIR) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_SDC=$(LP_SDC) FLOW_SHIFT_SDC=$(LP_SHIFT_SDC) SDC="$(LP_SDC_FILES)" FLOW_RTL_DIR=rtl2 \
-	SCAN_OUT_HOLD=test_mode FLOW_PLACE_BLOCKAGES="{1537 1708 1680 1850 50}"
+	SCAN_OUT_HOLD=test_mode FLOW_PLACE_BLOCKAGES="{1537 1708 1680 1850 50}" FLOW_RING_SPACING=5.0
 
 .PHONY: low-power-place low-power-cts low-power-route low-power-finish low-power-gds low-power-pictures
 
@@ -83,10 +85,13 @@ low-power-gds: $(LP_SRC)/sources.sum
 # reports a change of its slack or a rerouted neighbour (0.7 ps and one net in
 # the first run) and leaves the timing to sign-off. A hold buffer at the core's
 # right edge beside u_hist_lo is nearest a lattice point that no cell of 1.2
-# reached, so the lattice holds 31 clusters.
+# reached, so the lattice holds 31 clusters. With the core ring's 5 um space
+# the hold repair orders and places a few buffers differently, two lattice
+# clusters step aside from wires, and the cells that no lattice cluster reaches
+# within 248 um take seven gap clusters (five before).
 LP_SPARES_DIR := $(LP_DIR)/spares
 LP_SPARES = SPARES_DIR=$(LP_SPARES_DIR) SPARES_START_DB=$(LP_PNR_DIR)/finish.odb SPARES_START_ORDER=$(LP_PNR_DIR)/scan_chains.txt \
-	SPARES_ORIGIN="357.36 360.99" SPARES_START_FROZEN=0 SPARES_CLUSTERS=31 FILL_FRONT_ARGS="-rd metal1_rows=0.22"
+	SPARES_ORIGIN="357.36 360.99" SPARES_START_FROZEN=0 SPARES_CLUSTERS=31 SPARES_GAP_CLUSTERS=7 FILL_FRONT_ARGS="-rd metal1_rows=0.22"
 
 .PHONY: low-power-spares low-power-spares-gds
 
@@ -139,6 +144,7 @@ low-power-project-checks:
 	$(MAKE) --no-print-directory -k $(filter-out xcheck bist-fault,$(PROJECT_CHECKS)) spare-reach power-units $(LP_FLOW) $(LP_SPARES) $(LP_LAYOUT) \
 		SCAN_NETLIST=$(LP_FINAL_DIR)/spares.v || status=1; \
 	$(MAKE) --no-print-directory low-power-irq-delay || status=1; \
+	$(MAKE) --no-print-directory top-metal-spacing TOP_METAL_GDS=$(LP_GDS) || status=1; \
 	exit $$status
 
 # the checks that CI runs on the placement of 2.0, as on that of 1.x

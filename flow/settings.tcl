@@ -65,7 +65,11 @@ set adc_capture_reach 150.0
 
 # power grid
 set ring_width 10.0
-set ring_spacing 3.0
+# The kit's rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um
+# over a run of more than 50 um, which the ring's two nets are. Release 2.0
+# sets FLOW_RING_SPACING to 5.0; the layouts of 1.0.1 to 1.3, whose masks
+# stand, keep the 3 um that they were drawn with.
+set ring_spacing [expr {[info exists ::env(FLOW_RING_SPACING)] ? $::env(FLOW_RING_SPACING) : 3.0}]
 set ring_offset 4.0
 set rail_width 0.44
 set stripe_widths {TopMetal1 2.2 TopMetal2 5.0}

@@ -601,9 +601,12 @@ set clusters $placed
 # the gap limit from a spare of some type, centre to centre, get a cluster of
 # their own at the middle of those within 250 um of the first of them. The
 # limit leaves 2 um of the specification's 250 um, and the count is bounded by the room that the
-# utilization range leaves.
+# utilization range leaves: 5 unless SPARES_GAP_CLUSTERS sets it.
 set gap_limit 248.0
 set gap_max 5
+if {[info exists ::env(SPARES_GAP_CLUSTERS)] && $::env(SPARES_GAP_CLUSTERS) ne ""} {
+    set gap_max $::env(SPARES_GAP_CLUSTERS)
+}
 
 proc uncovered {} {
     global centres added spare_cells gap_limit
