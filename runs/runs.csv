@@ -79,3 +79,6 @@ signoff-16,2026-12-24,0950744,signoff,0.884,0.00,0.073,0,0,766497,whole sign-off
 signoff-17,2026-12-24,bd19e51,signoff,0.884,0.00,0.073,0,0,766497,whole sign-off of 2.0 with the five mends from a clean clone beside the locked limits with --record: SIGNOFF OPEN on the routing and exceptions tool rows alone; 27 passed; mutants 26 of 30 with the extra bench (21 locked alone); power 43.50 mW; project checks and antenna decks pass; 100 min
 handoff-09,2026-12-24,bd19e51,handoff,0.961,,0.073,,,,18 views of 2.0 with the five mends built on signoff-17's build and read back in 225 s: PASS; timing models within 0.1 ps of flat timing; test-handoff passes
 scores-01,2026-12-24,e2a1034,model,,,,,,,scores of clean frames and of noise alone in the 2.0 model for the Thresholds part of the correlator section: clean best scores 215 to 224 on the channel centre and 201 to 223 at 50 kHz offset (208 on the better channel); noise alone at 4 LSB highest 153 in 20.4 million scores; no RTL, test or layout run
+pnr-15,2026-12-25,c220c2a,route,0.890,0.00,0.067,0,0,,layout of 2.0 with the core ring's two nets 5 um apart on TopMetal2 (kit rule TM2.bR; the layout of 427e6da broke it twice at 3 um); 9 hold buffers placed differently; the spare stage needs 7 gap clusters (SPARES_GAP_CLUSTERS=7); top-metal-spacing passes
+signoff-18,2026-12-25,c220c2a,signoff,0.882,0.00,0.069,0,0,766940,whole sign-off of 2.0 with the 5 um ring from a clean clone beside the locked limits with --record: SIGNOFF OPEN on the routing and exceptions tool rows alone; 27 passed; mutants 26 of 30 with the extra bench (21 locked alone); power 43.50 mW; project checks with top-metal-spacing and antenna decks pass; 60 min
+handoff-10,2026-12-25,c220c2a,handoff,0.965,,0.069,,,,18 views of 2.0 with the 5 um ring built on signoff-18's build and read back in 181 s: PASS; timing models within 0.1 ps of flat timing

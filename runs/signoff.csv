@@ -40,19 +40,19 @@ tulear_rx_low_power,bench_sync_latency_cycles,18
 tulear_rx_low_power,bench_sync_latency_spread_cycles,0
 tulear_rx_low_power,bench_traffic_end_ns,8.83797e+06
 tulear_rx_low_power,bench_traffic_start_ns,640124
-tulear_rx_low_power,cell_area_um2,766497
+tulear_rx_low_power,cell_area_um2,766940
 tulear_rx_low_power,core_area_um2,2.55575e+06
 tulear_rx_low_power,die_area_um2,5.3361e+06
 tulear_rx_low_power,excepted_endpoints,9198
 tulear_rx_low_power,exceptions,24
-tulear_rx_low_power,hold_slack_ns,0.073423
+tulear_rx_low_power,hold_slack_ns,0.069434
 tulear_rx_low_power,max_delays_ns,136.568
 tulear_rx_low_power,period_ns,7.142
-tulear_rx_low_power,power_mw,43.4982
-tulear_rx_low_power,setup_slack_ns,0.883922
+tulear_rx_low_power,power_mw,43.496
+tulear_rx_low_power,setup_slack_ns,0.881908
 tulear_rx_low_power,synth_cells,37389
 tulear_rx_low_power,timed_endpoints,55333
-tulear_rx_low_power,wire_length_um,2.58704e+06
+tulear_rx_low_power,wire_length_um,2.58724e+06
 tulear_rx_ovr_irq,bench_block_cycles,350.12
 tulear_rx_ovr_irq,bench_sync_latency_cycles,18
 tulear_rx_ovr_irq,bench_sync_latency_spread_cycles,0
