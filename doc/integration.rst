@@ -528,13 +528,14 @@ Release 2.0
 
 Release 2.0 is a new implementation of the function of 1.3 for lower power,
 on the floorplan of 1.x: the pads, their order and bond pads, the pins, the
-outline, the macro placement and the power grid are those of 1.x, so a board
-or package of 1.x takes it unchanged. What an integrator sees change:
+outline, the macro placement and the power grid are those of 1.x, but for the
+core ring's two nets, which stand 5 um apart on TopMetal2 (3 um in 1.x) as the
+kit's rule TM2.bR asks, so a board or package of 1.x takes it unchanged. What an integrator sees change:
 
 ==========================  ==============================================================
 item                        in 2.0
 ==========================  ==============================================================
-power on the workload       43.5 mW against 66.5 mW for 1.3 (signoff-17), typical
+power on the workload       43.5 mW against 66.5 mW for 1.3 (signoff-18), typical
                             corner, functional mode
 ``scan_out[3:0]``           low while ``test_mode`` is low; in test mode they follow the
                             chains as before, with the same shift budget
@@ -545,7 +546,8 @@ timing models               new Liberty views and netlist, written from the layo
                             the pin budgets of the interface manual are unchanged
 clock gates                 79, each opened by ``test_mode``; ``test_mode`` must not change
                             while the clocks run
-spare cells                 the clusters of 1.2 on the same lattice, in a new spare list
+spare cells                 the clusters of 1.2 on the same lattice and 7 gap clusters,
+                            38 in all (304 spares), in a new spare list
 ==========================  ==============================================================
 
 Release 2.0 also mends five faults of 1.x, which change what a host sees in
@@ -558,25 +560,25 @@ cycles later, so that the last sample before it crosses whole or not at all.
 budget.
 
 The margins at the pins of 2.0, by ``make port-margins`` from the endpoint
-tables of the whole sign-off run signoff-17, are the worst slack of the
+tables of the whole sign-off run signoff-18, are the worst slack of the
 endpoints whose worst path starts or ends at each group of pins, with the 5%
 derates, at the slow, typical and fast corners:
 
 ================================  ===========  ==========  ==========  ==========  ==========
 pins                              check        slow        typical     fast        mode
 ================================  ===========  ==========  ==========  ==========  ==========
-``adc_data[11:0]``, ``adc_ovr``   setup        5.085 ns    5.527 ns    5.786 ns    func
-``adc_data[11:0]``, ``adc_ovr``   hold         0.767 ns    0.834 ns    0.881 ns    func
-``spi_mosi``, ``spi_cs_n``        setup        7.619 ns    8.398 ns    8.850 ns    func
-``spi_mosi``, ``spi_cs_n``        hold         9.753 ns    9.767 ns    9.805 ns    func
-``spi_miso``                      setup        2.342 ns    5.121 ns    6.526 ns    func
-``spi_miso``                      hold         5.139 ns    2.592 ns    1.359 ns    func
-``scan_en``                       setup        0.884 ns    1.605 ns    1.999 ns    shift
-``scan_en``                       hold         0.848 ns    0.504 ns    0.337 ns    shift
-``scan_in[3:0]``                  setup        2.903 ns    2.891 ns    2.881 ns    shift
-``scan_in[3:0]``                  hold         0.375 ns    0.214 ns    0.151 ns    shift
-``scan_out[3:0]``                 setup        13.243 ns   17.020 ns   18.962 ns   shift
-``scan_out[3:0]``                 hold         6.676 ns    3.901 ns    2.558 ns    shift
+``adc_data[11:0]``, ``adc_ovr``   setup        5.087 ns    5.529 ns    5.785 ns    func
+``adc_data[11:0]``, ``adc_ovr``   hold         0.767 ns    0.833 ns    0.879 ns    func
+``spi_mosi``, ``spi_cs_n``        setup        7.615 ns    8.395 ns    8.848 ns    func
+``spi_mosi``, ``spi_cs_n``        hold         9.679 ns    9.728 ns    9.782 ns    func
+``spi_miso``                      setup        2.336 ns    5.118 ns    6.524 ns    func
+``spi_miso``                      hold         5.145 ns    2.595 ns    1.360 ns    func
+``scan_en``                       setup        0.882 ns    1.604 ns    1.998 ns    shift
+``scan_en``                       hold         0.855 ns    0.508 ns    0.339 ns    shift
+``scan_in[3:0]``                  setup        2.900 ns    2.889 ns    2.880 ns    shift
+``scan_in[3:0]``                  hold         0.385 ns    0.218 ns    0.152 ns    shift
+``scan_out[3:0]``                 setup        13.015 ns   16.888 ns   18.884 ns   shift
+``scan_out[3:0]``                 hold         6.662 ns    3.893 ns    2.553 ns    shift
 ================================  ===========  ==========  ==========  ==========  ==========
 
 The worst ``scan_en`` setup is that of the falling-edge SPI flops at the head
@@ -585,7 +587,7 @@ of chain 1 (``miso_shift[15]``), whose edge comes 20 ns after the tester's,
 
 The hand-off of 2.0 is built by ``make handoff``; ``make handoff
 RELEASE=1.3`` and earlier still build the views of 1.x. The views of 2.0 are
-built on the build of signoff-17 (handoff-09) and read back, with timing
+built on the build of signoff-18 (handoff-10) and read back, with timing
 models within 0.1 ps of flat timing at every ADC and SPI port.
 
 Pads and bonding

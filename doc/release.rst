@@ -6,11 +6,13 @@ Release 2.0
 ===========
 
 Release 2.0 is a new implementation of the function of release 1.3, from
-synthesis, for lower power, with five faults of 1.x mended. Clock gates stop
+synthesis, for lower power, with five faults of 1.x mended and the core ring
+drawn to the kit's rule TM2.bR. Clock gates stop
 the clock of each register group in the cycles in which it does not load, and
 the scan outputs are held low outside test mode. The pads, their bond pads and
-order, the pins, the outline, the macro placement, the power grid and every
-target of the requirements are those of 1.x.
+order, the pins, the outline, the macro placement, the power grid but for the
+space between the core ring's two nets, and every target of the requirements
+are those of 1.x.
 
 Changes
 -------
@@ -18,7 +20,7 @@ Changes
 =====================================  =============================================================
 item                                   in 2.0
 =====================================  =============================================================
-power on the workload                  43.50 mW against 66.52 mW for 1.3 (signoff-17, power-02),
+power on the workload                  43.50 mW against 66.52 mW for 1.3 (signoff-18, power-02),
                                        under the goal of 56.5 mW
 clock gates                            75 new, behind the ``clock_gate`` wrapper, with the four
                                        decoder gates of 1.3: 79 gates; every gate opens under
@@ -42,7 +44,9 @@ RTL and constraints                    ``rtl2/`` and ``constraints2/``; compared
                                        that the mends change
 layout                                 new placement, clock trees, chains and routing on the
                                        floorplan of 1.x; the spare clusters of 1.2 on the same
-                                       lattice
+                                       lattice, with 7 gap clusters (38 in all)
+core ring                              its two nets 5 um apart on TopMetal2 (1.x: 3 um), as the
+                                       kit's rule TM2.bR asks beside a line wider than 5 um
 hand-off                               new netlist, Liberty, SPEF and spare list; pins and pads as 1.x
 =====================================  =============================================================
 
@@ -52,21 +56,24 @@ Verdicts
 ==========================  ===============================================================
 run                         verdict
 ==========================  ===============================================================
-signoff-17                  SIGNOFF OPEN: 27 passed, open routing and exceptions (tool rows,
-                            as in 1.3); goal ``power_mw`` met at 43.50 mW; project checks
-                            and antenna decks pass
-handoff-09                  18 views built and read back in 225 s; timing models within
+signoff-18                  SIGNOFF OPEN: 27 passed, open routing and exceptions (tool rows,
+                            as in 1.3); goal ``power_mw`` met at 43.50 mW; project checks,
+                            the TopMetal2 spacing among them, and antenna decks pass
+handoff-10                  18 views built and read back in 181 s; timing models within
                             0.1 ps of flat timing
 ==========================  ===============================================================
 
-Setup +0.961 ns in the functional and BIST modes and +0.884 ns in shift
-(``scan_en``), hold +0.073 ns, clk_core skew 0.208 ns and insertion 2.255 ns,
-utilization 52.02%, coverage 99.41% of lines and 98.47% of branches, mutants
-26 of 30 (with the extra bench) and 19 of 20, every cell within 247.3 um of a spare of each type, ``rst_n`` to
-``host_irq`` at most 10.550 ns against 14.284 ns (signoff-17). signoff-17 ran
-on commit bd19e51 from start to end in one clean clone. The first run of the
-offset bound, signoff-16, failed on mutants, which the extra bench's ``edge``
-case mends.
+Setup +0.965 ns in the functional and BIST modes and +0.882 ns in shift
+(``scan_en``), hold +0.069 ns, clk_core skew 0.209 ns and insertion 2.250 ns,
+utilization 52.03%, coverage 99.41% of lines and 98.47% of branches, mutants
+26 of 30 (with the extra bench) and 19 of 20, every cell within 241.0 um of a
+spare of each type, ``rst_n`` to ``host_irq`` at most 10.557 ns against
+14.284 ns, no TM2.bR marker (signoff-18). signoff-18 ran on commit c220c2a
+from start to end in one clean clone. The first run of the offset bound,
+signoff-16, failed on mutants, which the extra bench's ``edge`` case mends.
+The layouts up to commit 427e6da held the core ring's nets 3 um apart, which
+breaks TM2.bR twice; the sign-off command's drc check does not report it, and
+the project check ``make top-metal-spacing`` stands in (pnr-15).
 
 Open in 2.0
 -----------
@@ -172,7 +179,8 @@ Faults of releases 1.0.1 to 1.3
 -------------------------------
 
 Releases 1.0.1, 1.1, 1.2 and 1.3 share the RTL frozen at ``f7fd5b3`` and the
-constraints in ``constraints/``, and carry five faults that release 2.0 mends.
+constraints in ``constraints/``, and carry five faults of function and test
+and one of layout that release 2.0 mends.
 No release of 1.x is planned to mend them.
 
 =====================================  =============================================================
@@ -198,6 +206,14 @@ a C frame taken by two decoders        a holding T decoder numbered below the de
 ``scan_en``                            timed in no mode, so the setup and hold of the scan enable of
                                        each scan flop were never checked; the integration notes'
                                        scan figures of 1.x are those of ``scan_in``
+core ring, ``drc:rule/TM2.bR``         the ring's two nets 3 um apart on TopMetal2, 10 um wide along
+                                       the core's south and north, where the kit's rule asks for
+                                       5 um: two markers, centres (1154.40, 339.82) and (1154.40,
+                                       1969.76), on the GDS of 1.0.1 rebuilt at d360098 (pnr-15);
+                                       1.1 to 1.3 are built on that layout and keep its power grid
+                                       (their GDS was not read). The sign-off command's drc check
+                                       passed each of them, since the kit's deck does not report two
+                                       wide lines facing each other
 =====================================  =============================================================
 
 The bench of 1.x compares with the expected outputs of the reference model of

@@ -129,7 +129,7 @@ Power grid
 ================  ===========  ==========  =========  ===========================
 shape             layer        width (um)  pitch      joins
 ================  ===========  ==========  =========  ===========================
-core ring         TopMetal1/2  10          3 apart    the 8 core supply pairs
+core ring         TopMetal1/2  10          5 apart    the 8 core supply pairs
 rails             Metal1       0.44        rows       standard cells
 stripes           TopMetal1    2.2         75.6 um    rails, by via stacks
 stripes           TopMetal2    5.0         75.6 um    TopMetal1 stripes
@@ -137,7 +137,15 @@ macro straps      Metal5       2.8         20 um      VDD!, VDDARRAY!, VSS! on M
                                                       and TopMetal1
 ================  ===========  ==========  =========  ===========================
 
-The ring sits 4 um outside the core. ``VDDARRAY!`` joins ``VDD``. The mesh is
+The ring sits 4 um outside the core. Its two nets stand 5 um apart, since the
+kit's rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um over a
+run of more than 50 um, and the ring's TopMetal2 sides are 10 um wide along the
+whole south and north of the core; the layouts of 1.0.1 to 1.3 hold them 3 um
+apart (release note). The space is ``$ring_spacing`` in ``flow/settings.tcl``,
+3 um unless the environment variable ``FLOW_RING_SPACING`` sets it, which the
+flow of release 2.0 does (``flow/low_power.mk``), so that the layouts of 1.x
+build unchanged; the hash that decides whether a stage runs again covers the
+variable's value where it is set. ``VDDARRAY!`` joins ``VDD``. The mesh is
 fed only from the pads through the ring. With about 150 mA spread over the core
 and TopMetal2 stripes of 0.011 ohm per square, the drop across the mesh is
 about 3 mV, and along a Metal1 rail between two via stacks under 0.1 mV, well

@@ -51,25 +51,35 @@ testbench `tests/unit/adc_reset` and the shift mode's timing. The expected
 outputs of the test cases are those of the corrected model; releases 1.0.1 to
 1.3 carry the five faults, and their chain runs at `d360098` (release note).
 
-`make signoff` on one clean clone at commit `bd19e51` (signoff-17) built 2.0
-with the mends from synthesis (layout pnr-14), judged it with
+The core ring of every layout up to `427e6da` held its two nets 3 um apart on
+TopMetal2, where the kit's rule TM2.bR asks for 5 um beside a line wider than
+5 um over a run of more than 50 um: two markers along the south and north of
+the core, which the sign-off command's deck run does not report. The flow of
+2.0 now draws them 5 um apart (commit `c220c2a`, layout pnr-15), and the
+project check `make top-metal-spacing`, which reads the rule on the whole GDS
+and refuses the 3 um pair, stands in for the command there. The layouts of
+1.0.1 to 1.3 keep the 3 um ring (release note).
+
+`make signoff` on one clean clone at commit `c220c2a` (signoff-18) built 2.0
+from synthesis (layout pnr-15), judged it with
 `signoff/tulear_rx_low_power.toml` and ran the project's checks on its layout.
 It ends SIGNOFF OPEN with 27 checks passing and only the two tool rows of 1.3
-open, as signoff-15 did: the routing check's top layer and the bound from
-`rst_n` to `host_irq` (below). Setup is +0.961 ns in the functional and BIST
-modes and +0.884 ns in shift (`scan_en`), hold +0.073 ns, the goal `power_mw`
+open, as signoff-17 did: the routing check's top layer and the bound from
+`rst_n` to `host_irq` (below). Setup is +0.965 ns in the functional and BIST
+modes and +0.882 ns in shift (`scan_en`), hold +0.069 ns, the goal `power_mw`
 passes at 43.50 mW against 56.5 mW, mutants reach 26 of 30 with the extra
 bench (21 with the locked bench alone, which is what binds at a release), and
-every project check and the antenna decks pass.
-The first whole run of the offset bound (signoff-16, at `0950744`) failed on
-mutants (24 of 30): the offset bound moved the `r2` case's weak meter off the
-sync threshold, and with it the catch of a CORDIC angle and a partial sum of
-the T tree. The extra bench's `edge` case, a weak meter with the T threshold
-set at its best score, catches both again (commit `bd19e51`). Later commits
-change documents and run records, none of which changes what `make signoff`
-builds or judges. The scores of clean frames and of noise alone that the
-specification's Thresholds part (correlator section) gives come from the
-reference model at `e2a1034` (scores-01). The views of the layout are handoff-09 (18 views read back, timing models within 0.1 ps of flat timing).
+every project check, the TopMetal2 spacing among them, and the antenna decks
+pass. The first whole run of the offset bound (signoff-16, at `0950744`)
+failed on mutants (24 of 30): the offset bound moved the `r2` case's weak
+meter off the sync threshold, and with it the catch of a CORDIC angle and a
+partial sum of the T tree. The extra bench's `edge` case, a weak meter with
+the T threshold set at its best score, catches both again (commit `bd19e51`).
+Later commits change documents and run records, none of which changes what
+`make signoff` builds or judges. The scores of clean frames and of noise alone
+that the specification's Thresholds part (correlator section) gives come from
+the reference model at `e2a1034` (scores-01). The views of the layout are
+handoff-10 (18 views read back on signoff-18's build).
 
 Release 1.3 is cut from commit `68258ac` and stays as recorded in signoff-11,
 handoff-06 and release-1.3 (below). `make signoff` builds and judges 2.0;
@@ -83,32 +93,32 @@ stay in the tree outside `make signoff` and CI and run in that chain at
 
 ### Release 2.0
 
-Every figure comes from signoff-17, the whole sign-off of 2.0 with the five
-mends from one clean clone at commit `bd19e51`, and from the project's checks
-that `make signoff` ran on the same layout.
+Every figure comes from signoff-18, the whole sign-off of 2.0 with the core
+ring's nets 5 um apart from one clean clone at commit `c220c2a`, and from the
+project's checks that `make signoff` ran on the same layout.
 
 | target (requirements) | specification | measured | run |
 |---|---|---|---|
-| power on the workload | at most 56.5 mW (goal of 2.0) | 43.50 mW (1.3: 66.52 mW); clock 7.68, sequential 16.00, combinational 6.44, memories 13.34, pads 0.03 | signoff-17 |
-| function | that of 1.3, with the five mends | the locked bench's ten runs and the extra bench's five pass on the RTL and netlists; every port of every unit equal to 1.3's in every cycle of the ten runs but the 212 signals, each in its named runs, that the mends change | signoff-17, `make compare-releases` |
-| a T meter with the shortest preamble after a nearby meter, and while a stronger one two channels away sends | received | the second meters of the `neighbour` and `overlap` cases received | signoff-17 (extra bench) |
-| clock gates | closed while their unit idles | 79 gates, each within the specification's share open on the workload and closed through its unit's idle stretch | `make gate-idle` (CI rehearsal at `bd19e51`) |
-| block period, latency | 349.5 to 350.5 cycles; at most 20, constant | 350.12; 18, spread 0 | signoff-17 |
-| standard cells | limit 62,000 | 37,389 synthesized, 35,815 logic cells | signoff-17 (`size`) |
-| clk_core 140 MHz, setup, every mode and corner | met | +0.961 ns (func and bist, slow); +0.884 ns in shift (`scan_en`, slow) | signoff-17 |
-| hold, every mode and corner | met | +0.073 ns (func, bist and shift, fast) | signoff-17 |
-| scan pins, 40% of the shift period | met | `scan_en` setup +0.884 ns, hold +0.848 ns (slow), +1.999 and +0.337 ns (fast); `scan_in` hold +0.151 ns (fast) | signoff-17 (`make port-margins`) |
-| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.208 ns, clk_adc 0.165, clk_spi 0.205 (slow) | signoff-17 (`clock-report`) |
-| clock insertion from the pad | clk_core 3.5 ns | clk_core 2.255 ns (slow) | signoff-17 (`clock-report`) |
-| hold buffers | under 8% of cell area | 2.39% | signoff-17 (`clock-report`) |
-| utilization | 52% | 52.02% | signoff-17 (`utilization`) |
-| spares | every cell within 250 um of each type | 36 clusters (31 on the lattice of 1.2); at most 247.3 um | signoff-17 (`spare-reach`) |
-| scan | four chains in placement order, lockup latches | 1,505 to 1,506 flops, one latch in chains 0 and 1, 13 synchronizers with their second stages, each chain ending through its and gate on `test_mode` | signoff-17 (`check-chains`, `scan-shift`) |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30 with the extra bench (21 with the locked bench alone), 19 of 20 | signoff-17 |
-| coverage, lines and branches | 90% | 99.41% and 98.47% | signoff-17 |
-| `rst_n` to `host_irq` | 14.284 ns | 10.550 ns (slow), 6.242 (typical), 4.080 (fast) at worst | signoff-17 (`low-power-irq-delay`) |
-| static IR drop, current density | 3%; the technology LEF | 0.35%; pass | signoff-17, `em-check` |
-| antennas, DRC, LVS | clean | kit deck and stricter reading 0 markers; DRC no marker that counts; LVS 26 of 26 | signoff-17 |
+| power on the workload | at most 56.5 mW (goal of 2.0) | 43.50 mW (1.3: 66.52 mW); clock 7.68, sequential 16.00, combinational 6.44, memories 13.34, pads 0.03 | signoff-18 |
+| function | that of 1.3, with the five mends | the locked bench's ten runs and the extra bench's five pass on the RTL and netlists; every port of every unit equal to 1.3's in every cycle of the ten runs but the 212 signals, each in its named runs, that the mends change | signoff-18; `make compare-releases` on the same RTL (at `bd19e51`) |
+| a T meter with the shortest preamble after a nearby meter, and while a stronger one two channels away sends | received | the second meters of the `neighbour` and `overlap` cases received | signoff-18 (extra bench) |
+| clock gates | closed while their unit idles | 79 gates, each within the specification's share open on the workload and closed through its unit's idle stretch | `make gate-idle` (CI rehearsal at `c220c2a`) |
+| block period, latency | 349.5 to 350.5 cycles; at most 20, constant | 350.12; 18, spread 0 | signoff-18 |
+| standard cells | limit 62,000 | 37,389 synthesized, 35,815 logic cells | signoff-18 (`size`) |
+| clk_core 140 MHz, setup, every mode and corner | met | +0.965 ns (func and bist, slow); +0.882 ns in shift (`scan_en`, slow) | signoff-18 |
+| hold, every mode and corner | met | +0.069 ns (func, bist and shift, fast) | signoff-18 |
+| scan pins, 40% of the shift period | met | `scan_en` setup +0.882 ns, hold +0.855 ns (slow), +1.998 and +0.339 ns (fast); `scan_in` hold +0.152 ns (fast) | signoff-18 (`make port-margins`) |
+| skew in each domain, SRAM clock pins included | 0.6 ns | clk_core 0.209 ns, clk_adc 0.180, clk_spi 0.205 (slow) | signoff-18 (`clock-report`) |
+| clock insertion from the pad | clk_core 3.5 ns | clk_core 2.250 ns (slow) | signoff-18 (`clock-report`) |
+| hold buffers | under 8% of cell area | 2.39% | signoff-18 (`clock-report`) |
+| utilization | 52% | 52.03% | signoff-18 (`utilization`) |
+| spares | every cell within 250 um of each type | 38 clusters (31 on the lattice of 1.2, 7 in its gaps); at most 241.0 um | signoff-18 (`spare-reach`) |
+| scan | four chains in placement order, lockup latches | 1,505 to 1,506 flops, one latch in chains 0 and 1, 13 synchronizers with their second stages, each chain ending through its and gate on `test_mode` | signoff-18 (`check-chains`, `scan-shift`) |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30 with the extra bench (21 with the locked bench alone), 19 of 20 | signoff-18 |
+| coverage, lines and branches | 90% | 99.41% and 98.47% | signoff-18 |
+| `rst_n` to `host_irq` | 14.284 ns | 10.557 ns (slow), 6.245 (typical), 4.081 (fast) at worst | signoff-18 (`low-power-irq-delay`) |
+| static IR drop, current density | 3%; the technology LEF | 0.35%; pass | signoff-18, `em-check` |
+| antennas, DRC, LVS | clean | kit deck and stricter reading 0 markers; DRC no marker that counts; TM2.bR 0 markers (`top-metal-spacing`, which stands in for the command's deck there); LVS 26 of 26 | signoff-18 |
 
 ### Releases 1.0.1 to 1.3
 
@@ -145,7 +155,7 @@ apart from the function's cells.
 | scan | four chains in placement order, lockup latches | 1,500 to 1,502 flops (chain 1 holds 1,501 from 1.1), one latch in chains 0 and 1, traced on the final layout of each release; the 70 spare flops of 1.2 are in no chain, nor is the spare flop that takes the polarity bit in 1.3 | signoff-11 (`check-chains`, `scan-shift`) |
 | antennas | the kit's rules | sign-off check passes; kit deck and its stricter reading: no marker on 1.1, 1.2 and 1.3 (signoff-11) nor on 1.0.1 (antenna-01); pad inputs at most 27.5 of 200 | signoff-11 (`antenna-decks`), antenna-01 |
 | power on the workload | none set | 66.5 mW in each release | signoff-11 |
-| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count | signoff-11 |
+| DRC | clean, no waiver | no marker that counts; 829 Pad.fR markers where the kit's bond pad meets its I/O cell, which the command notes and does not count; missed: the core ring breaks TM2.bR with two markers, which the command's deck does not report (`top-metal-spacing` on the GDS of 1.0.1 rebuilt at `d360098`; the later releases keep its ring) | signoff-11, pnr-15 |
 | LVS | clean | 26 of 26 | signoff-11 |
 | equivalence of the final netlist | proved | proved against the synthesized netlist, and for 1.1, 1.2 and 1.3 against their patched synthesis; against the RTL all but 246 of 20,125 points (1.1 and 1.2: 242 of 20,128; 1.3: 241 of 20,131), all of them bits of multiplier products, on 20,000 random cycles | signoff-11, equiv-01 |
 | testbench, RTL and netlists | BENCH PASS | eight runs for 1.0.1, nine for 1.1 and 1.2 (`ovr_irq` with the cases of review findings V6 and V11) and ten for 1.3 (`irq_polarity`), pass in Verilator and in gate-level simulation from four starts | signoff-11 |
@@ -171,9 +181,11 @@ each with its test (the extra bench's `neighbour` and `mirror` cases, the
 decoder unit testbench's `double_c` case, `tests/unit/adc_reset`), and
 `scan_en` timed in the shift mode; the fifth fault of mends-02, the offset
 bound, with the extra bench's `overlap` case, and the `edge` case that puts a
-weak meter at the T threshold again; the layout pnr-14 and the whole sign-off
-of 2.0 from a clean clone with its project checks (signoff-17); the hand-off
-read-back of the SPI timing models. Open for 2.0: the run of the 1.x chain
+weak meter at the T threshold again; the core ring's nets 5 um apart on
+TopMetal2, as the kit's rule TM2.bR asks, with the check that reads the rule
+(pnr-15); the layout pnr-15 and the whole sign-off of 2.0 from a clean clone
+with its project checks (signoff-18); the hand-off read-back of the SPI timing
+models (handoff-10). Open for 2.0: the run of the 1.x chain
 from the same clone as 2.0's sign-off (the chain runs at `d360098` and did
 not run here); review findings L7 (enables not observed by scan) and the proof
 and enable mutants of L2 and the four-state netlist run of L10 are not done;
@@ -216,8 +228,9 @@ Open, in `signoff/pending`, each with a row that starts with `tool:`:
   and 2.0). It counts the 34
   signal ports, whose pins lie on the bond pads in TopMetal2 as a pad
   requires, as routing above Metal5. It was tried again with the command's
-  version 1.6d in signoff-11, and for 2.0 in signoff-17 and in a routing and
-  exceptions run on signoff-17's build on 2026-12-24, with the same 34 nets. The routing-layer count of the project's
+  version 1.6d in signoff-11, and for 2.0 in signoff-17, in a routing and
+  exceptions run on signoff-17's build on 2026-12-24 and in signoff-18 on
+  2026-12-25, with the same 34 nets. The routing-layer count of the project's
   floorplan check (`scripts/check_floorplan.tcl`, run on the final layout by
   `make check-chains`) stands in for it and finds no routed net with wires off
   Metal1 to Metal5.
@@ -230,7 +243,17 @@ Open, in `signoff/pending`, each with a row that starts with `tool:`:
   arcs enabled at every corner against the figure in those constraints and
   stands in (9.268 ns at worst, slow). This row keeps 1.3 from ending OPEN on
   the routing row alone. For 2.0 it was tried again on signoff-17's build on
-  2026-12-24 with the same result.
+  2026-12-24 and in signoff-18 on 2026-12-25 with the same result (10.557 ns
+  at worst by `make low-power-irq-delay`, slow).
+
+Not in `signoff/pending`, since the command passes it: the kit's rule TM2.bR
+(5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um).
+The command's drc check runs the kit's deck, which takes the space between the
+layer and its wide part and so reports a narrow line beside a wide one but not
+two wide lines facing each other; it passed the layout of `427e6da`, whose
+ring broke the rule twice. `make top-metal-spacing` reads the rule on the
+whole GDS and stands in (pnr-15); it passes on 2.0 (signoff-18) and finds the
+two markers on 1.0.1 to 1.3, a known fault of those releases.
 
 Not checked: the compare points of the RTL equivalence that rest on random
 cycles, 246 in 1.0.1, 242 in 1.1 and 1.2 and 241 in 1.3, are all bits of
@@ -388,7 +411,8 @@ check. Beside them it runs the flow of 1.0.1 (synthesis, memory BIST on
 planted faults in the RTL and the synthesized netlist with its refusal of a
 blind BIST, placement, the equivalence proof, the early sign-off on the placed
 DEF, the floorplan check and the refusal of a bad floorplan and a skewed clock
-tree), and it fails if any step fails or cannot run. The expected outputs of
+tree), and the TopMetal2 spacing check's refusal of two wide lines 3 um apart,
+and it fails if any step fails or cannot run. The expected outputs of
 the test cases are those of the reference model of 2.0, so the function checks
 of 1.0.1 to 1.3, whose RTL carries the faults that 2.0 mends, run at commit
 `d360098`, where the cases hold the outputs of the model of 1.x (`python3 -m
@@ -400,8 +424,8 @@ antenna deck and its stricter reading on its GDS, and then runs the project's
 checks on its layout (`make low-power-project-checks`: the four-state check
 of `rtl2/`, BIST on planted faults, the scan shift, clock reports per domain
 with the gates, current density, utilization, the pad list, the pad antennas,
-the chain trace, spare reach, power by unit and the delay from `rst_n` to
-`host_irq`). `make signoff-1x`, at commit `d360098` (`make cases-1x` stops it
+the chain trace, spare reach, power by unit, the delay from `rst_n` to
+`host_irq` and the TopMetal2 spacing of the kit's rule TM2.bR). `make signoff-1x`, at commit `d360098` (`make cases-1x` stops it
 where the test cases hold the outputs of 2.0), rebuilds everything from a
 clean checkout to the GDS of release 1.0.1, runs the ECO of release 1.1 on that layout, the spare stage of 1.2 on
 the ECO's and the metal-only stage of 1.3 on the spares', then judges the four
@@ -455,6 +479,7 @@ measure:
 | `make utilization` | 52% | cells and macros over the core, within half a point | a crowded and a sparse core |
 | `make pad-list` | pad ring and bonding as planned | every pad, its edge, order, bond pad and package pin, against `doc/bonding_list.rst` | `adc_clk` out of the middle, two bond pads swapped |
 | `make pad-antenna` | antennas at the output pads | the router's ratio on every net into an output pad, with the pad's input gate | a pad input with almost no gate |
+| `make top-metal-spacing` | the kit's rule TM2.bR: 5 um beside a TopMetal2 line wider than 5 um over more than 50 um | every space on the GDS's merged TopMetal2 under 5 um with a projection over 50 um that has an edge on a part wider than 5 um, whole die at once | two 10 um lines 3 um apart over 200 um (`make test-top-metal-spacing`, in CI), and the GDS of the layouts up to `427e6da` (pnr-15) |
 | `make check-floorplan` | floorplan and scan targets | the placed DEF, as the specification's floorplan section lists | a macro turned by 90 degrees |
 | `make gate-idle` | 2.0: clock gates closed while their unit idles | every `clock_gate` instance on the workload, found by a monitor bound into the wrapper, against the specification's share open and a closed stretch of its unit's idle time | a gate tied open, a gate missing from the table, a cut log, a garbled limit |
 | `make compare-releases` | 2.0: the function of 1.3 | the RTL of 1.3 and of 2.0 in the ten bench runs, every port of every unit and memory wrapper and the macro pins in every cycle, but the signals that the onset restart, the offset bound and the synchronized soft_reset_adc of 2.0 change, in the runs where they change them | an enable that misses one term, which the locked bench passes in two runs |
