@@ -71,9 +71,9 @@ spare of each type, ``rst_n`` to ``host_irq`` at most 10.557 ns against
 14.284 ns, no TM2.bR marker (signoff-18). signoff-18 ran on commit c220c2a
 from start to end in one clean clone. The first run of the offset bound,
 signoff-16, failed on mutants, which the extra bench's ``edge`` case mends.
-The layouts up to commit 427e6da held the core ring's nets 3 um apart, which
-breaks TM2.bR twice; the sign-off command's drc check does not report it, and
-the project check ``make top-metal-spacing`` stands in (pnr-15).
+The sign-off command's drc check does not report the kit's rule TM2.bR
+between two wide TopMetal2 lines, and the project check ``make
+top-metal-spacing`` stands in (pnr-15).
 
 Open in 2.0
 -----------

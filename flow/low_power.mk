@@ -85,10 +85,8 @@ low-power-gds: $(LP_SRC)/sources.sum
 # reports a change of its slack or a rerouted neighbour (0.7 ps and one net in
 # the first run) and leaves the timing to sign-off. A hold buffer at the core's
 # right edge beside u_hist_lo is nearest a lattice point that no cell of 1.2
-# reached, so the lattice holds 31 clusters. With the core ring's 5 um space
-# the hold repair orders and places a few buffers differently, two lattice
-# clusters step aside from wires, and the cells that no lattice cluster reaches
-# within 248 um take seven gap clusters (five before).
+# reached, so the lattice holds 31 clusters. The cells that no lattice cluster
+# reaches within 248 um take seven gap clusters (run record pnr-15).
 LP_SPARES_DIR := $(LP_DIR)/spares
 LP_SPARES = SPARES_DIR=$(LP_SPARES_DIR) SPARES_START_DB=$(LP_PNR_DIR)/finish.odb SPARES_START_ORDER=$(LP_PNR_DIR)/scan_chains.txt \
 	SPARES_ORIGIN="357.36 360.99" SPARES_START_FROZEN=0 SPARES_CLUSTERS=31 SPARES_GAP_CLUSTERS=7 FILL_FRONT_ARGS="-rd metal1_rows=0.22"

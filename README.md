@@ -51,14 +51,13 @@ testbench `tests/unit/adc_reset` and the shift mode's timing. The expected
 outputs of the test cases are those of the corrected model; releases 1.0.1 to
 1.3 carry the five faults, and their chain runs at `d360098` (release note).
 
-The core ring of every layout up to `427e6da` held its two nets 3 um apart on
-TopMetal2, where the kit's rule TM2.bR asks for 5 um beside a line wider than
-5 um over a run of more than 50 um: two markers along the south and north of
-the core, which the sign-off command's deck run does not report. The flow of
-2.0 now draws them 5 um apart (commit `c220c2a`, layout pnr-15), and the
-project check `make top-metal-spacing`, which reads the rule on the whole GDS
-and refuses the 3 um pair, stands in for the command there. The layouts of
-1.0.1 to 1.3 keep the 3 um ring (release note).
+The flow of 2.0 draws the core ring's two nets 5 um apart on TopMetal2, as
+the kit's rule TM2.bR asks beside a line wider than 5 um over a run of more
+than 50 um (commit `c220c2a`, layout pnr-15). The sign-off command's drc check
+does not report that rule between two wide lines, and the project check `make
+top-metal-spacing`, which reads it on the whole GDS and refuses the 3 um pair,
+stands in there. The layouts of 1.0.1 to 1.3 hold the ring's nets 3 um apart
+and break the rule twice (release note).
 
 `make signoff` on one clean clone at commit `c220c2a` (signoff-18) built 2.0
 from synthesis (layout pnr-15), judged it with
@@ -250,10 +249,10 @@ Not in `signoff/pending`, since the command passes it: the kit's rule TM2.bR
 (5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um).
 The command's drc check runs the kit's deck, which takes the space between the
 layer and its wide part and so reports a narrow line beside a wide one but not
-two wide lines facing each other; it passed the layout of `427e6da`, whose
-ring broke the rule twice. `make top-metal-spacing` reads the rule on the
+two wide lines facing each other; it passes the layouts of 1.0.1 to 1.3, whose
+ring breaks the rule twice. `make top-metal-spacing` reads the rule on the
 whole GDS and stands in (pnr-15); it passes on 2.0 (signoff-18) and finds the
-two markers on 1.0.1 to 1.3, a known fault of those releases.
+two markers on the GDS of 1.0.1, a known fault of 1.0.1 to 1.3.
 
 Not checked: the compare points of the RTL equivalence that rest on random
 cycles, 246 in 1.0.1, 242 in 1.1 and 1.2 and 241 in 1.3, are all bits of
