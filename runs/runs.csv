@@ -82,3 +82,4 @@ scores-01,2026-12-24,e2a1034,model,,,,,,,scores of clean frames and of noise alo
 pnr-15,2026-12-25,c220c2a,route,0.890,0.00,0.067,0,0,,layout of 2.0 with the core ring's two nets 5 um apart on TopMetal2 (kit rule TM2.bR; the layout of 427e6da broke it twice at 3 um); 9 hold buffers placed differently; the spare stage needs 7 gap clusters (SPARES_GAP_CLUSTERS=7); top-metal-spacing passes
 signoff-18,2026-12-25,c220c2a,signoff,0.882,0.00,0.069,0,0,766940,whole sign-off of 2.0 with the 5 um ring from a clean clone beside the locked limits with --record: SIGNOFF OPEN on the routing and exceptions tool rows alone; 27 passed; mutants 26 of 30 with the extra bench (21 locked alone); power 43.50 mW; project checks with top-metal-spacing and antenna decks pass; 60 min
 handoff-10,2026-12-25,c220c2a,handoff,0.965,,0.069,,,,18 views of 2.0 with the 5 um ring built on signoff-18's build and read back in 181 s: PASS; timing models within 0.1 ps of flat timing
+scores-02,2026-12-26,a58f2b9,model,,,,,,,best scores of clean frames as the chip runs (decoders raise flags and hold the offset estimate) in the 2.0 model for the Thresholds part of the correlator section: C-A 213 to 218 and C-B 214 to 219 on the channel centre (scores-01 without flags: 217 to 223 and 215 to 222); lowest at 50 kHz 195; S and T as scores-01; every clean meter received at the reset thresholds; no RTL, test or layout run

@@ -96,30 +96,40 @@ does not depend on when the next block starts.
 Thresholds
 ----------
 
-The reset value of each threshold is 192 (``0x0C0``). The figures below are the
-model's (run record scores-01), with one meter at a time at 1000 LSB and its
-first chip at a random point of the sample grid, 24 meters of each mode.
+The reset value of each threshold is 192 (``0x0C0``). The best scores of clean
+frames below are the model's as the chip runs with the reset thresholds (run
+record scores-02): one meter at a time at 1000 LSB, no noise, its first chip at a
+random point of the sample grid, 40 meters of each mode.
 
 ========================  ==========  ==========  ==========  ==========
 best score, no noise      S           T           C-A         C-B
 ========================  ==========  ==========  ==========  ==========
-on the channel centre     219 to 223  222 to 224  217 to 223  215 to 222
-50 kHz above the centre   218 to 222  210 to 223  208 to 215  208 to 212
-50 kHz below the centre   216 to 221  210 to 221  202 to 215  201 to 212
+on the channel centre     219 to 223  222 to 224  213 to 218  214 to 219
+50 kHz above the centre   218 to 222  210 to 223  208 to 218  208 to 218
+50 kHz below the centre   215 to 221  210 to 221  195 to 211  198 to 208
 ========================  ==========  ==========  ==========  ==========
 
-The best score is that of the meter's own tree on its own channel. With an
+The best score is that of the meter's own tree on its own channel. The first
+half of a C sync word is the T sync word, so the T tree passes about 16 chips
+before the C trees peak, a decoder takes the T flag, and the channel's offset
+estimate is held while it does (Offset hold, in the discriminator section); the
+C trees score the rest of the sync word with the estimate held. With
+``THRESH_T`` above 224 the T trees raise no flag, and the C-A and C-B trees score
+217 to 223 and 215 to 222 on the channel centre, 208 to 215 and 208 to 212 at
+50 kHz above it, and 202 to 215 and 201 to 212 at 50 kHz below it. With an
 offset of 50 kHz the meter lies halfway to the next channel, and the better of
 the two channels gives at least 208 in every mode. Only some T frames reach the
 full 224. A preamble alone, alternating chips at 100 kchip/s, reaches at most
-169 on the T tree.
+169 on the T tree (run record scores-01).
 
 On noise alone, 4 LSB rms at the ADC (the noise of most test cases), about one
 score in 10^5 is above 128 and one in 300,000 above 135; the highest of 20.4
-million scores is 153. A threshold of 192 thus lies 39 above the highest score
-of noise, 23 below the lowest best score of a clean frame on its channel centre
-and 9 below the lowest with an offset of 50 kHz. A threshold above 224 turns its
-trees off.
+million scores is 153 (run record scores-01). A threshold of 192 thus lies 39
+above the highest score of noise, 21 below the lowest best score of a clean
+frame on its channel centre and 3 below the lowest with an offset of 50 kHz.
+Every clean frame of the run was received at the reset thresholds, and every
+one on its channel centre also with all three thresholds at the lowest centre
+figure of its mode in the table. A threshold above 224 turns its trees off.
 
 Latency monitor
 ---------------

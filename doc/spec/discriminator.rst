@@ -124,8 +124,9 @@ chip between two opposite chips keeps three of its four samples, 1,383 units,
 which reads 7 with the gain and 5 without it. The gain is there so that a clean
 frame of every mode passes the reset threshold at any timing (see Thresholds, in
 the correlator section): without it, the best score of a clean C meter on its
-channel centre falls to 187, below the reset threshold of 192 (run record
-scores-01). ``tc`` is zero or positive exactly when ``u`` is, as it would be
+channel centre falls to 184, below the reset threshold of 192, and 10 of 40
+clean C-A meters on their channel centre are not received (run record
+scores-02). ``tc`` is zero or positive exactly when ``u`` is, as it would be
 without the gain, so the gain does not change the decoders' chip decisions.
 
 The S soft chip sums the last four S quarters, which is one S chip of 12 or 13

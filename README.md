@@ -75,9 +75,11 @@ meter off the sync threshold, and with it the catch of a CORDIC angle and a
 partial sum of the T tree. The extra bench's `edge` case, a weak meter with
 the T threshold set at its best score, catches both again (commit `bd19e51`).
 Later commits change documents and run records, none of which changes what
-`make signoff` builds or judges. The scores of clean frames and of noise alone
-that the specification's Thresholds part (correlator section) gives come from
-the reference model at `e2a1034` (scores-01). The views of the layout are
+`make signoff` builds or judges. The scores that the specification's Thresholds
+part (correlator section) gives come from the reference model: those of clean
+frames as the chip runs, with the decoders raising flags and holding the
+offset estimate, at `a58f2b9` (scores-02), and those of a preamble and of noise
+alone at `e2a1034` (scores-01); the model is the same at both. The views of the layout are
 handoff-10 (18 views read back on signoff-18's build).
 
 Release 1.3 is cut from commit `68258ac` and stays as recorded in signoff-11,
