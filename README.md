@@ -230,8 +230,9 @@ Open, in `signoff/pending`, each with a row that starts with `tool:`:
   signal ports, whose pins lie on the bond pads in TopMetal2 as a pad
   requires, as routing above Metal5. It was tried again with the command's
   version 1.6d in signoff-11, and for 2.0 in signoff-17, in a routing and
-  exceptions run on signoff-17's build on 2026-12-24 and in signoff-18 on
-  2026-12-25, with the same 34 nets. The routing-layer count of the project's
+  exceptions run on signoff-17's build on 2026-12-24, in signoff-18 on
+  2026-12-25 and in a routing and exceptions run on the layout built at
+  `2746214` on 2026-12-26, with the same 34 nets. The routing-layer count of the project's
   floorplan check (`scripts/check_floorplan.tcl`, run on the final layout by
   `make check-chains`) stands in for it and finds no routed net with wires off
   Metal1 to Metal5.
@@ -244,7 +245,8 @@ Open, in `signoff/pending`, each with a row that starts with `tool:`:
   arcs enabled at every corner against the figure in those constraints and
   stands in (9.268 ns at worst, slow). This row keeps 1.3 from ending OPEN on
   the routing row alone. For 2.0 it was tried again on signoff-17's build on
-  2026-12-24 and in signoff-18 on 2026-12-25 with the same result (10.557 ns
+  2026-12-24, in signoff-18 on 2026-12-25 and on the layout built at
+  `2746214` on 2026-12-26 with the same result (10.557 ns
   at worst by `make low-power-irq-delay`, slow).
 
 Not in `signoff/pending`, since the command passes it: the kit's rule TM2.bR
